@@ -1,0 +1,412 @@
+Timed-issue quantum instruction unit
+====================================
+
+The timed-issue quantum instruction unit (``qiu``) runs RV32I programs that
+also issue timed quantum operations for a 24-qubit control processor. Each
+cycle it can issue one classical and one quantum instruction. Quantum
+instructions put codewords, stamped with the cycle at which they must play,
+into timing queues. Each queue drives one codeword port to the DAC interface
+when the timeline reaches the stamp. Measurement results come back from the
+readout discriminator into a feedback register file. The program can read them
+into a register, and queued codewords can be predicated on them.
+
+The unit is one flat block in IHP SG13G2. The core clock ``clk`` runs at
+115 MHz (8.695 ns). The AHB-Lite host port runs on the fabric clock ``hclk``
+at 50 MHz, asynchronous to ``clk``. The block is delivered in a base revision
+and an I/O ECO revision (see `ECO revision`_).
+
+The dual-issue instruction buffer follows the approach of S. I. Aryashev,
+M. E. Barskikh and K. S. Bychkov, *Methods of increasing the performance of a
+superscalar RISC processor* (section "Instruction buffer"), cut down to one
+classical and one quantum slot.
+
+Parameters
+----------
+
+============== ======= ===================================================
+name           value   meaning
+============== ======= ===================================================
+``NUM_QUEUES`` 6       timing queues and codeword ports; 6 or 7 only
+============== ======= ===================================================
+
+Everything below is written for ``NUM_QUEUES`` = 6. With 7, queue 7 exists and
+bit 6 of a queue mask selects it.
+
+Programming model
+-----------------
+
+State
+~~~~~
+
+=================== ========= ====================================================
+state               width     notes
+=================== ========= ====================================================
+``x1`` to ``x31``   32 bits   integer registers, ``x0`` reads 0
+PC                  32 bits   bits [12:2] address the instruction memory
+timeline            32 bits   counts every cycle while the unit is active
+timing point (TP)   32 bits   the stamp of the next codeword, moved by the program
+result bits         24 bits   last measurement result of each qubit
+pending flags       24 bits   set by a measure, cleared by its result (interlock)
+predicate flags     24 bits   set at a measure's stamp, cleared by its result
+=================== ========= ====================================================
+
+Memories
+~~~~~~~~
+
+The instruction memory holds 2,048 instructions (8 KB) in two 512 x 64 SRAMs.
+One 128-bit line holds four instructions: words 0 and 1 of a line are in the
+first SRAM and words 2 and 3 in the second. PC bits [12:4] select the line and
+bits [3:2] the word. PC bits [31:13] are ignored, so the program space wraps.
+
+The data memory is 1 KB (256 x 32). Loads and stores use address bits [9:0]
+and ignore the rest. A word access ignores address bits [1:0], a halfword
+access ignores bit [0]. Byte and halfword stores write only their bytes.
+
+Instruction set
+~~~~~~~~~~~~~~~
+
+All of RV32I is supported, with these exceptions:
+
+* ``FENCE`` and ``FENCE.I`` do nothing.
+* ``ECALL`` and ``EBREAK`` end the program: the unit halts (see
+  `Run control`_) after every older instruction has completed.
+* Any other opcode, including the SYSTEM CSR instructions and the reserved
+  quantum ``funct3`` codes, is illegal. The unit halts as for ``EBREAK`` and
+  sets the ``ILLEGAL`` sticky flag. The illegal instruction has no effect.
+
+There is no delay slot, no branch prediction and no exception or interrupt.
+
+Quantum instructions
+~~~~~~~~~~~~~~~~~~~~
+
+Quantum instructions use the custom-0 opcode (``inst[6:0]`` = ``0001011``).
+``funct3`` (``inst[14:12]``) selects the operation. Fields that a format does
+not use must be 0, and are ignored.
+
+=========== ======= =========================== ===========================================
+mnemonic    funct3  fields                      effect
+=========== ======= =========================== ===========================================
+``qwait``   000     interval = ``inst[31:15]``  TP = TP + interval
+``qcw``     001     cw, mask, pre               TP = TP + pre, then one entry with stamp TP
+                                                into each queue that mask selects
+``qpcw1``   010     cw, mask, pre, qubit        as ``qcw``, played only if result bit
+                                                ``qubit`` is 1 at the stamp
+``qpcw0``   011     cw, mask, pre, qubit        as ``qcw``, played only if result bit
+                                                ``qubit`` is 0 at the stamp
+``qmeas``   100     qmask, group, pre           TP = TP + pre, then the named qubits are
+                                                measured with stamp TP
+``qfbr``    101     qmask, group, rd            rd = named result bits (see below)
+(reserved)  110-111                             illegal
+=========== ======= =========================== ===========================================
+
+=========== =============== ===============================================
+field       bits            meaning
+=========== =============== ===============================================
+interval    ``inst[31:15]`` 0 to 131,071 cycles
+cw          ``inst[31:24]`` codeword sent to the DAC interface
+mask        ``inst[23:17]`` bit n-1 selects queue n; bits above NUM_QUEUES
+                            are ignored
+pre         ``inst[16:15]`` pre-interval, 0 to 3 cycles
+qubit       ``inst[11:7]``  qubit 0 to 23; 24 to 31 make the entry
+                            unconditional
+qmask       ``inst[31:24]`` bit i names qubit 8 x group + i
+group       ``inst[18:17]`` 0 to 2; group 3 names no qubit
+rd          ``inst[11:7]``  destination register of ``qfbr``
+=========== =============== ===============================================
+
+``qfbr`` writes ``rd`` with zeros above bit 7, and in bit i the result bit of
+qubit 8 x group + i where qmask bit i is 1, else 0. The result bits are taken
+as they stand in the cycle the ``qfbr`` leaves EX. Its write happens in WB
+like a classical one, and is bypassed like one.
+
+A ``qcw`` with pre 1 every cycle moves TP at the pace of the timeline, so that
+each queue can play a codeword every cycle. ``qwait`` covers longer
+intervals. A codeword with an empty mask writes no entry but still moves TP.
+
+Pipeline
+--------
+
+The stages are F1 (next line address to the instruction SRAMs), F2 (SRAM read
+into the line buffer), IS (issue decision), RD (register read and bypass), EX
+(ALU, branch, address), MEM (data SRAM read, load alignment) and WB. Both
+slots go through RD, EX, MEM and WB in step.
+
+Issue
+~~~~~
+
+IS looks at the instruction at PC and the next one, when both are in the line
+buffer. In one cycle it issues:
+
+* both, when one is classical and the other quantum, in either order, and
+  neither waits for the other;
+* otherwise the older one alone.
+
+The younger instruction issues alone in a later cycle when the pair straddles
+a line end (PC bits [3:2] = 3), when both are classical or both quantum, or
+when the younger classical instruction reads the register that an older
+``qfbr`` of the pair writes. When both instructions of a pair write the same
+register, the younger value is the one that remains.
+
+IS stalls an instruction while:
+
+* an operand depends on a load that cannot yet be bypassed;
+* it is a ``qmeas`` or ``qfbr`` and one of its qubits is pending, or is named
+  by a ``qmeas`` between IS and the end of EX;
+* it is a quantum instruction that can move TP (``qwait``, a codeword or
+  ``qmeas``), and either TP leads the timeline by 131,040
+  (2\ :sup:`17` - 32) cycles or more, or a ``qwait`` is between IS and the
+  end of EX (run-ahead limit);
+* it is a ``qcw``, ``qpcw0`` or ``qpcw1`` and a queue that it selects has
+  fewer than 4 free entries.
+
+Branches and jumps resolve in EX. A taken branch or jump flushes every
+younger instruction in both slots, including the younger instruction of its
+own pair, and costs about four cycles. A quantum instruction changes nothing
+outside its slot (TP, queues, flags, registers) until it leaves EX, so a
+flushed quantum instruction has no effect.
+
+Throughput
+~~~~~~~~~~
+
+An aligned stream of classical and quantum instructions in alternate order,
+with no stalls, issues two instructions a cycle. Loops pay about four cycles
+for the taken branch, so a loop body needs about 72 instructions to keep 1.8
+instructions a cycle.
+
+Timeline and stamps
+-------------------
+
+The timeline is 0 in the first cycle after a start and counts every cycle
+while the unit is active (running or draining). TP is 0 after a start. Each
+quantum instruction updates TP when it leaves EX. The stamp of an entry is the
+TP value after the instruction's pre-interval. Queue entries keep the low
+18 bits of the stamp.
+
+Because TP is moved only by the program, the program must keep it ahead of
+the timeline. A program normally begins with a ``qwait`` of some tens of
+cycles. When an entry is written, the timestamp unit compares the full stamp
+with the full timeline:
+
+* lead of 4 cycles or more: the entry is written with its stamp;
+* less than 4 cycles: the entry is written as late, with the stamp
+  (timeline - 1) mod 2\ :sup:`18`, so that the queue head drops and counts it
+  (see `Queue heads`_).
+
+The run-ahead limit keeps every stored stamp less than 2\ :sup:`17` cycles
+ahead of the timeline: when an instruction issues, TP leads by less than
+131,040, and at most two instructions between IS and the end of EX can add
+their pre-intervals (3 each) before it adds its own. A head therefore reads an entry as
+
+* due, when its stamp equals the low 18 bits of the timeline;
+* late, when (timeline - stamp) mod 2\ :sup:`18` lies between 1 and
+  2\ :sup:`17` - 1;
+* future, otherwise.
+
+Timeline and TP differences are computed modulo 2\ :sup:`32`. TP must never
+fall behind the timeline by 2\ :sup:`31` cycles (18.7 s).
+
+Timing queues
+-------------
+
+Queue n (1 to NUM_QUEUES) drives codeword port n. Each queue is a FIFO of 256
+32-bit entries in a two-port SRAM, with a two-entry head in flip-flops.
+
+========== =========== ===============================================
+field      bits        meaning
+========== =========== ===============================================
+stamp      [31:14]     low 18 bits of the stamp
+codeword   [13:6]      codeword
+polarity   [5]         1: play if the result bit is 1; 0: if it is 0
+qubit      [4:0]       qubit 0 to 23; 24 to 31: unconditional
+========== =========== ===============================================
+
+``qcw`` writes polarity 1 and qubit 31. Each queue accepts one entry and
+plays one codeword a cycle. Two entries for one queue with the same stamp
+cannot both play: the second is late one cycle later and is dropped and
+counted.
+
+Queue heads
+~~~~~~~~~~~
+
+In each cycle the head entry of each queue is judged against the timeline:
+
+=================================== ==========================================
+head entry                          outcome
+=================================== ==========================================
+future                              waits
+late                                dropped, ``LATE`` set, late count + 1
+due, unconditional                  played
+due, predicate flag of qubit set    dropped, ``PRED_PENDING`` set, count + 1
+due, predicate holds                played
+due, predicate fails                dropped silently
+=================================== ==========================================
+
+A played codeword appears on ``cw_codeword`` with ``cw_trigger`` high for
+exactly one cycle, in the cycle after the one whose timeline equals the
+stamp. ``cw_codeword`` keeps the last played codeword between triggers. A
+dropped entry never blocks its queue: the next entry is judged in the next
+cycle.
+
+Feedback
+--------
+
+Each qubit k has a result bit, a pending flag and a predicate flag.
+
+* When a ``qmeas`` leaves EX, the pending flag of each named qubit is set. If
+  its stamp has already been reached (timeline at or past the stamp), the
+  predicate flag is set at once. Otherwise the stamp is stored, and the
+  predicate flag is set in the cycle whose timeline equals the stamp.
+* When ``meas_valid[k]`` is high, ``meas_result[k]`` becomes the result bit,
+  both flags are cleared and a stored stamp is dropped.
+
+A result for a qubit that is not pending updates its result bit. When a
+``qmeas`` leaves EX in the same cycle that a result for one of its qubits is
+written, the result bit takes the new result and the flags are set (the
+measure wins). The interlock keeps a later ``qmeas`` of a qubit from issuing
+until the earlier one's result has arrived, so a predicate always belongs to
+the latest measure that has reached its stamp.
+
+Feedback bound
+~~~~~~~~~~~~~~
+
+A result at the measurement port in cycle c (``meas_valid[k]`` high at the
+clock edge that ends cycle c) is registered for cycle c+1, written into the
+feedback file for c+2, copied to each queue head for c+3, and used by the
+output register, which drives the trigger in c+4. So, for an entry
+predicated on qubit k with stamp s (the timeline of cycle s is s):
+
+* a result in cycle s-3 or earlier decides the entry, and a played codeword
+  appears in cycle s+1, 4 cycles after the result;
+* a result in cycle s-2 or later is too late for it: the entry finds its
+  predicate flag set, and is dropped and counted as ``PRED_PENDING``. If the
+  predicate flag had not been set (no measure reached its stamp), the entry
+  uses the old result bit.
+
+Heads see the feedback file as it stood one cycle earlier. A predicate flag
+is set at the end of the cycle whose timeline equals the measure's stamp m, so
+an entry with stamp s sees it when m is s-2 or earlier. A predicated entry
+should therefore have a stamp at least 2 cycles after its measure's, and in
+practice it follows the result by far more.
+
+Run control
+-----------
+
+The unit is in one of three states, shown in ``STATUS``.
+
+========== ================================================================
+state      meaning
+========== ================================================================
+idle       after reset, after draining and after an abort; timeline stopped
+running    fetching and issuing from PC
+draining   issue has stopped, the timeline counts, queues play their entries
+========== ================================================================
+
+* ``START`` (in idle only; ignored otherwise) clears the timeline, TP, the
+  queues, the pending, predicate and stored-stamp state, the counts and the
+  sticky flags, loads PC from ``START_PC`` and enters running. Registers and
+  result bits keep their values.
+* ``HALT``, ``ECALL``, ``EBREAK`` or an illegal instruction stop issue.
+  Instructions that issued before it complete, younger ones are discarded. The
+  unit drains: the timeline keeps counting until every queue is empty and no
+  qubit is pending, and then the unit is idle. ``HALT_PC`` holds the PC of the
+  first instruction that was not issued.
+* ``ABORT`` (any state) stops issue at once, discards instructions in flight,
+  empties the queues, clears pending, predicate and stored-stamp state and
+  enters idle. A result that arrives later only updates its result bit.
+
+A queued codeword therefore plays even after the program has ended, and a
+new program starts with empty queues and no pending qubit.
+
+Host port
+---------
+
+The host port is an AHB-Lite slave. It accepts 32-bit transfers only
+(``hsize`` = 2, ``haddr[1:0]`` = 0). ``hburst``, ``hprot`` and
+``hmastlock`` are not used: every transfer is taken as single. An IDLE or BUSY
+transfer, or one with ``hsel`` low, gets a zero-wait OKAY. A transfer into the
+unit gets wait states until the core has done it, then OKAY.
+
+Memory map
+~~~~~~~~~~
+
+========================= ======== =========================================
+address                   region   access
+========================= ======== =========================================
+0x0000_0000 - 0x0000_1FFF IMEM     read and write when the unit is not
+                                   running; ERROR while it runs
+0x0000_4000 - 0x0000_43FF DMEM     read and write at any time; the core has
+                                   priority, the host takes a free cycle
+0x0000_8000 - 0x0000_803F CSR      registers below
+anything else                      ERROR
+========================= ======== =========================================
+
+Registers
+~~~~~~~~~
+
+====== ============ ====== ===================================================
+offset name         access fields
+====== ============ ====== ===================================================
+0x00   ``CTRL``     W      bit 0 ``START``, bit 1 ``HALT``, bit 2 ``ABORT``;
+                           reads 0. With several bits, ``ABORT`` wins, then
+                           ``HALT``.
+0x04   ``STATUS``   R      bit 0 running, bit 1 draining, bit 2 idle
+0x08   ``START_PC`` RW     bits [12:2]; other bits read 0. Reset 0
+0x0C   ``STICKY``   R/W1C  bit 0 ``LATE``, bit 1 ``PRED_PENDING``,
+                           bit 2 ``ILLEGAL``
+0x10   ``LATE``     R      late entries dropped since start (16 bits)
+0x14   ``PENDED``   R      entries dropped on a set predicate flag (16 bits)
+0x18   ``TIMELINE`` R      timeline
+0x1C   ``RESULTS``  R      result bits [23:0]
+0x20   ``PENDING``  R      pending flags [23:0]
+0x24   ``HALT_PC``  R      PC of the first instruction not issued
+others              R/W    read 0, writes ignored
+====== ============ ====== ===================================================
+
+The counts stop at 65,535.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``hresetn`` the AHB front end. Both are
+active low and asserted asynchronously. ``rst_n`` is released to the core
+through a two-flop synchronizer. ``hresetn`` resets the AHB front end
+directly, and its release must be synchronous to ``hclk``, as AHB-Lite
+requires. Each domain sees the other's reset through a synchronizer.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* The core state is reset: idle, timeline and TP 0, queues empty, all flags,
+  result bits, counts and sticky bits 0, ``START_PC`` 0, registers
+  ``x1`` to ``x31`` 0, ``cw_trigger`` and ``cw_codeword`` 0. Memory contents
+  are kept.
+* The AHB side ends a transfer into the core that is in flight with an ERROR
+  response, and answers every transfer into the core with ERROR while the core
+  is in reset and until its release has crossed to ``hclk``: two ``clk``
+  edges, then two ``hclk`` edges, after ``rst_n`` rises. A transfer that ended
+  with ERROR has no effect.
+* Transfers with no target (IDLE, ``hsel`` low) still get a zero-wait OKAY.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+* The AHB front end is reset: ``hreadyout`` 1, ``hresp`` OKAY, ``hrdata`` 0, no
+  transfer in progress. The address, data, size and direction holding
+  registers have no reset: they load only when a transfer is accepted.
+* The core keeps running. A core access that has started completes from the
+  core's own copy of address, data and direction, exactly once. Its read data
+  are discarded. The core then drops its acknowledge and takes the next
+  request as a new one.
+* The first transfer after ``hresetn`` rises, including one whose address
+  phase ends at the first ``hclk`` edge, is accepted normally. It waits until
+  an access started before the reset has finished.
+
+Scan
+----
+
+The unit has full scan with eight chains, ``scan_in[7:0]`` to
+``scan_out[7:0]``. Chains 0 to 6 hold ``clk`` flops and chain 7 ``hclk``
+flops. With ``scan_en`` high the chains shift on their clocks, and clock gates
+are open. ``scan_mode`` high bypasses both reset synchronizers, so the resets
+come straight from their pins. In functional use both are 0 and ``scan_out``
+is 0.
