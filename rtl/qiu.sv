@@ -188,6 +188,10 @@ module qiu #(
   logic [31:0] rs1_data;
   logic [4:0]  rs2_address;
   logic [31:0] rs2_data;
+  logic [4:0]  quantum_rs1_address;
+  logic [31:0] quantum_rs1_data;
+  logic [4:0]  quantum_rs2_address;
+  logic [31:0] quantum_rs2_data;
   logic        classical_write;
   logic [4:0]  classical_write_address;
   logic [31:0] classical_write_data;
@@ -203,6 +207,10 @@ module qiu #(
     .rs1_data                (rs1_data),
     .rs2_address             (rs2_address),
     .rs2_data                (rs2_data),
+    .quantum_rs1_address     (quantum_rs1_address),
+    .quantum_rs1_data        (quantum_rs1_data),
+    .quantum_rs2_address     (quantum_rs2_address),
+    .quantum_rs2_data        (quantum_rs2_data),
     .classical_write         (classical_write),
     .classical_write_address (classical_write_address),
     .classical_write_data    (classical_write_data),
@@ -214,6 +222,8 @@ module qiu #(
   // Classical and quantum pipes with the data SRAM
   logic        q_commit;
   logic [31:0] q_insn;
+  logic [31:0] q_operand_a;
+  logic [31:0] q_operand_b;
   logic        dmem_enable;
   logic        dmem_write;
   logic [7:0]  dmem_address;
@@ -221,7 +231,9 @@ module qiu #(
   logic [31:0] dmem_write_mask;
   logic [31:0] dmem_read_data;
 
-  qiu_exec u_exec (
+  qiu_exec #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_exec (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .scan_en                 (scan_en),
@@ -242,11 +254,17 @@ module qiu #(
     .redirect_target         (redirect_target),
     .q_commit                (q_commit),
     .q_insn                  (q_insn),
+    .q_operand_a             (q_operand_a),
+    .q_operand_b             (q_operand_b),
     .fb_result               (fb_result),
     .rs1_address             (rs1_address),
     .rs1_data                (rs1_data),
     .rs2_address             (rs2_address),
     .rs2_data                (rs2_data),
+    .quantum_rs1_address     (quantum_rs1_address),
+    .quantum_rs1_data        (quantum_rs1_data),
+    .quantum_rs2_address     (quantum_rs2_address),
+    .quantum_rs2_data        (quantum_rs2_data),
     .classical_write         (classical_write),
     .classical_write_address (classical_write_address),
     .classical_write_data    (classical_write_data),
@@ -304,6 +322,8 @@ module qiu #(
     .scan_en           (scan_en),
     .q_commit          (q_commit),
     .q_insn            (q_insn),
+    .q_operand_a       (q_operand_a),
+    .q_operand_b       (q_operand_b),
     .run_clear         (run_clear),
     .q_abort           (q_abort),
     .timeline_active   (timeline_active),

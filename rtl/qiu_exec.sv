@@ -2,7 +2,9 @@
 
 module qiu_exec
   import qiu_pkg::*;
-(
+#(
+  parameter int NUM_QUEUES = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -28,12 +30,18 @@ module qiu_exec
 
   output logic        q_commit,
   output logic [31:0] q_insn,
+  output logic [31:0] q_operand_a,
+  output logic [31:0] q_operand_b,
   input  logic [23:0] fb_result,
 
   output logic [4:0]  rs1_address,
   input  logic [31:0] rs1_data,
   output logic [4:0]  rs2_address,
   input  logic [31:0] rs2_data,
+  output logic [4:0]  quantum_rs1_address,
+  input  logic [31:0] quantum_rs1_data,
+  output logic [4:0]  quantum_rs2_address,
+  input  logic [31:0] quantum_rs2_data,
   output logic        classical_write,
   output logic [4:0]  classical_write_address,
   output logic [31:0] classical_write_data,
@@ -91,8 +99,12 @@ module qiu_exec
   logic [2:0]  exec_funct3;
   logic        exec_writes;
   logic [4:0]  exec_rd;
-  logic [31:0] exec_quantum_insn;
-  logic        exec_quantum_younger;
+  logic [31:0]           exec_quantum_insn;
+  logic                  exec_quantum_younger;
+  logic [16:0]           exec_quantum_rs1;
+  logic [NUM_QUEUES-1:0] exec_quantum_rs2;
+  logic [1:0]            exec_quantum_forward_classical;
+  logic [1:0]            exec_quantum_forward_quantum;
 
   // MEM stage registers
   logic [31:0] mem_result;
@@ -130,24 +142,30 @@ module qiu_exec
   assign read_funct3 = read_insn[14:12];
   assign rs1_address = read_insn[19:15];
   assign rs2_address = read_insn[24:20];
+  assign quantum_rs1_address = read_quantum_insn[19:15];
+  assign quantum_rs2_address = read_quantum_insn[24:20];
 
   // Bypass from MEM and WB, and mark a forward from EX for the next cycle
   logic        exec_quantum_writes;
-  logic [4:0]  operand_address [2];
-  logic [31:0] operand_regfile [2];
-  logic [31:0] operand_value [2];
-  logic [1:0]  forward_classical;
-  logic [1:0]  forward_quantum;
+  logic [4:0]  operand_address [4];
+  logic [31:0] operand_regfile [4];
+  logic [31:0] operand_value [4];
+  logic [3:0]  forward_classical;
+  logic [3:0]  forward_quantum;
 
   assign exec_quantum_writes = exec_quantum_insn[14:12] == QOP_FBR && exec_quantum_insn[11:7] != 5'd0;
   assign operand_address[0] = rs1_address;
   assign operand_address[1] = rs2_address;
+  assign operand_address[2] = quantum_rs1_address;
+  assign operand_address[3] = quantum_rs2_address;
   assign operand_regfile[0] = rs1_data;
   assign operand_regfile[1] = rs2_data;
+  assign operand_regfile[2] = quantum_rs1_data;
+  assign operand_regfile[3] = quantum_rs2_data;
 
   // Within one stage the younger instruction of the pair wins.
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 4; k++) begin
       logic exec_hit;
       logic exec_quantum_hit;
       logic mem_hit;
@@ -279,6 +297,27 @@ module qiu_exec
 
   assign alu_b = exec_use_immediate ? exec_immediate : operand_b;
 
+  // Forward the same way into the quantum operands
+  logic [16:0]           quantum_operand_a;
+  logic [NUM_QUEUES-1:0] quantum_operand_b;
+
+  always_comb begin
+    if (exec_quantum_forward_classical[0]) begin
+      quantum_operand_a = mem_result[16:0];
+    end else if (exec_quantum_forward_quantum[0]) begin
+      quantum_operand_a = {9'd0, mem_quantum_result};
+    end else begin
+      quantum_operand_a = exec_quantum_rs1;
+    end
+    if (exec_quantum_forward_classical[1]) begin
+      quantum_operand_b = mem_result[NUM_QUEUES-1:0];
+    end else if (exec_quantum_forward_quantum[1]) begin
+      quantum_operand_b = mem_quantum_result[NUM_QUEUES-1:0];
+    end else begin
+      quantum_operand_b = exec_quantum_rs2;
+    end
+  end
+
   // Compute the ALU result
   logic [31:0] sum;
   logic [31:0] alu_result;
@@ -331,6 +370,8 @@ module qiu_exec
   // Commit the quantum instruction unless its own pair's older jump was taken
   assign q_commit = exec_quantum_valid && !(exec_quantum_younger && redirect) && !core_abort;
   assign q_insn = exec_quantum_insn;
+  assign q_operand_a = {15'd0, quantum_operand_a};
+  assign q_operand_b = {{(32 - NUM_QUEUES){1'b0}}, quantum_operand_b};
 
   // Read the named result bits for qfbr
   logic [7:0] feedback_group;
@@ -431,6 +472,8 @@ module qiu_exec
   // Report hazards to issue
   logic read_quantum_meas;
   logic exec_quantum_meas;
+  logic read_quantum_wait;
+  logic exec_quantum_wait;
 
   assign load_dest_read = (read_valid && read_opcode == OPCODE_LOAD) ? read_insn[11:7] : 5'd0;
   assign load_dest_exec = (exec_valid && exec_load) ? exec_rd : 5'd0;
@@ -440,8 +483,9 @@ module qiu_exec
   assign exec_quantum_meas = exec_quantum_valid && exec_quantum_insn[14:12] == QOP_MEAS;
   assign meas_in_flight = (read_quantum_meas ? qubit_mask(read_quantum_insn[31:24], read_quantum_insn[18:17]) : 24'd0)
       | (exec_quantum_meas ? qubit_mask(exec_quantum_insn[31:24], exec_quantum_insn[18:17]) : 24'd0);
-  assign wait_in_flight = (read_quantum_valid && read_quantum_insn[14:12] == QOP_WAIT)
-      || (exec_quantum_valid && exec_quantum_insn[14:12] == QOP_WAIT);
+  assign read_quantum_wait = read_quantum_insn[14:12] == QOP_WAIT || read_quantum_insn[14:12] == QOP_WAITR;
+  assign exec_quantum_wait = exec_quantum_insn[14:12] == QOP_WAIT || exec_quantum_insn[14:12] == QOP_WAITR;
+  assign wait_in_flight = (read_quantum_valid && read_quantum_wait) || (exec_quantum_valid && exec_quantum_wait);
 
   // Advance the valid flags, flushing what is younger than a taken jump. An abort discards RD and EX, while
   // instructions that have left EX complete, so the registers and memory hold a precise state.
@@ -573,8 +617,8 @@ module qiu_exec
   always_ff @(posedge exec_clk) begin
     exec_rs1 <= operand_value[0];
     exec_rs2 <= operand_value[1];
-    exec_forward_classical <= forward_classical;
-    exec_forward_quantum <= forward_quantum;
+    exec_forward_classical <= forward_classical[1:0];
+    exec_forward_quantum <= forward_quantum[1:0];
     exec_immediate <= read_immediate;
     exec_use_immediate <= read_use_immediate;
     exec_use_alu <= read_use_alu;
@@ -591,9 +635,14 @@ module qiu_exec
     exec_rd <= read_insn[11:7];
   end
 
+  // Keep only the operand bits that qwaitr and qcwr use.
   always_ff @(posedge exec_quantum_clk) begin
     exec_quantum_insn <= read_quantum_insn;
     exec_quantum_younger <= read_quantum_younger;
+    exec_quantum_rs1 <= operand_value[2][16:0];
+    exec_quantum_rs2 <= operand_value[3][NUM_QUEUES-1:0];
+    exec_quantum_forward_classical <= forward_classical[3:2];
+    exec_quantum_forward_quantum <= forward_quantum[3:2];
   end
 
   always_ff @(posedge mem_clk) begin

@@ -50,13 +50,17 @@ module qiu_issue
   logic [1:0] quantum;
   logic [1:0] stop;
   logic [1:0] hold;
+  logic [1:0] uses_rs1;
+  logic [1:0] uses_rs2;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      logic [6:0]  opcode;
       logic [2:0]  funct3;
       logic        classical;
       logic        moves_timing_point;
       logic        codeword;
+      logic        register_codeword;
       logic        names_qubits;
       logic        busy;
       logic        run_ahead;
@@ -64,36 +68,45 @@ module qiu_issue
       logic        rs1_hazard;
       logic        rs2_hazard;
 
+      opcode = candidate[k][6:0];
       funct3 = candidate[k][14:12];
-      quantum[k] = is_quantum(candidate[k][6:0], funct3);
-      classical = is_classical(candidate[k][6:0], funct3, candidate[k][31:25]);
+      quantum[k] = is_quantum(opcode);
+      classical = is_classical(opcode, funct3, candidate[k][31:25]);
       stop[k] = !quantum[k] && !classical;
+      uses_rs1[k] = reads_rs1(opcode) || quantum_reads_rs1(opcode, funct3);
+      uses_rs2[k] = reads_rs2(opcode) || quantum_reads_rs2(opcode, funct3);
 
-      moves_timing_point = quantum[k] && funct3 <= QOP_MEAS;
+      moves_timing_point = quantum[k] && funct3 != QOP_FBR;
       codeword = quantum[k] && (funct3 == QOP_CW || funct3 == QOP_PCW1 || funct3 == QOP_PCW0);
+      register_codeword = quantum[k] && funct3 == QOP_CWR;
       names_qubits = quantum[k] && (funct3 == QOP_MEAS || funct3 == QOP_FBR);
       busy = names_qubits && (qubit_mask(candidate[k][31:24], candidate[k][18:17]) & (fb_pending | meas_in_flight)) != 24'd0;
       run_ahead = moves_timing_point && (lead_stall || wait_in_flight);
-      full = codeword && (candidate[k][17 +: NUM_QUEUES] & queue_nearly_full) != '0;
+
+      // Hold a qcwr on any nearly full queue, because its mask comes from a register.
+      full = (codeword && (candidate[k][17 +: NUM_QUEUES] & queue_nearly_full) != '0)
+          || (register_codeword && queue_nearly_full != '0);
 
       // Wait for a load until its data reach the write-back bypass
-      rs1_hazard = reads_rs1(candidate[k][6:0]) && candidate[k][19:15] != 5'd0
+      rs1_hazard = uses_rs1[k] && candidate[k][19:15] != 5'd0
           && (candidate[k][19:15] == load_dest_read || candidate[k][19:15] == load_dest_exec);
-      rs2_hazard = reads_rs2(candidate[k][6:0]) && candidate[k][24:20] != 5'd0
+      rs2_hazard = uses_rs2[k] && candidate[k][24:20] != 5'd0
           && (candidate[k][24:20] == load_dest_read || candidate[k][24:20] == load_dest_exec);
 
-      hold[k] = busy || run_ahead || full || (classical && (rs1_hazard || rs2_hazard));
+      hold[k] = busy || run_ahead || full || rs1_hazard || rs2_hazard;
     end
   end
 
-  // A younger classical instruction may not read what an older qfbr of its pair writes.
-  logic [4:0] feedback_dest;
-  logic       feedback_dependence;
+  // Keep a younger instruction back when it reads what the older one of its pair writes
+  logic [4:0] older_dest;
+  logic       older_writes;
+  logic       pair_dependence;
 
-  assign feedback_dest = candidate[0][11:7];
-  assign feedback_dependence = quantum[0] && candidate[0][14:12] == QOP_FBR && feedback_dest != 5'd0
-      && ((reads_rs1(candidate[1][6:0]) && candidate[1][19:15] == feedback_dest)
-          || (reads_rs2(candidate[1][6:0]) && candidate[1][24:20] == feedback_dest));
+  assign older_dest = candidate[0][11:7];
+  assign older_writes = writes_rd(candidate[0][6:0], older_dest)
+      || quantum_writes_rd(candidate[0][6:0], candidate[0][14:12], older_dest);
+  assign pair_dependence = older_writes
+      && ((uses_rs1[1] && candidate[1][19:15] == older_dest) || (uses_rs2[1] && candidate[1][24:20] == older_dest));
 
   // Decide the issue
   logic can_issue;
@@ -105,7 +118,7 @@ module qiu_issue
   assign can_issue = core_running && buffer_valid && !core_halt && !core_abort;
   assign issue_older = can_issue && !stop[0] && !hold[0];
   assign issue_younger = issue_older && younger_present && quantum[0] != quantum[1] && !stop[1] && !hold[1]
-      && !feedback_dependence;
+      && !pair_dependence;
 
   // An ending instruction waits for older jumps, since it may lie on a path that is not taken.
   assign stop_now = can_issue && stop[0] && !control_in_flight;

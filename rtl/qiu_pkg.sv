@@ -25,6 +25,8 @@ package qiu_pkg;
   localparam logic [2:0] QOP_PCW0 = 3'b011;
   localparam logic [2:0] QOP_MEAS = 3'b100;
   localparam logic [2:0] QOP_FBR = 3'b101;
+  localparam logic [2:0] QOP_WAITR = 3'b110;
+  localparam logic [2:0] QOP_CWR = 3'b111;
 
   // ALU operations
   typedef enum logic [3:0] {
@@ -47,8 +49,9 @@ package qiu_pkg;
   localparam logic [2:0] WIDTH_BYTE_UNSIGNED = 3'b100;
   localparam logic [2:0] WIDTH_HALF_UNSIGNED = 3'b101;
 
-  function automatic logic is_quantum(input logic [6:0] opcode, input logic [2:0] funct3);
-    return opcode == OPCODE_QUANTUM && funct3 <= QOP_FBR;
+  // Every funct3 of custom-0 is a quantum operation
+  function automatic logic is_quantum(input logic [6:0] opcode);
+    return opcode == OPCODE_QUANTUM;
   endfunction
 
   function automatic logic is_stop(input logic [31:0] insn);
@@ -91,6 +94,19 @@ package qiu_pkg;
 
   function automatic logic reads_rs2(input logic [6:0] opcode);
     return opcode == OPCODE_BRANCH || opcode == OPCODE_STORE || opcode == OPCODE_OP;
+  endfunction
+
+  // Register operands of qwaitr and qcwr, and the destination of qfbr
+  function automatic logic quantum_reads_rs1(input logic [6:0] opcode, input logic [2:0] funct3);
+    return opcode == OPCODE_QUANTUM && (funct3 == QOP_WAITR || funct3 == QOP_CWR);
+  endfunction
+
+  function automatic logic quantum_reads_rs2(input logic [6:0] opcode, input logic [2:0] funct3);
+    return opcode == OPCODE_QUANTUM && funct3 == QOP_CWR;
+  endfunction
+
+  function automatic logic quantum_writes_rd(input logic [6:0] opcode, input logic [2:0] funct3, input logic [4:0] rd);
+    return opcode == OPCODE_QUANTUM && funct3 == QOP_FBR && rd != 5'd0;
   endfunction
 
   function automatic logic writes_rd(input logic [6:0] opcode, input logic [4:0] rd);

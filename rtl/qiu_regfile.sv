@@ -9,6 +9,10 @@ module qiu_regfile (
   output logic [31:0] rs1_data,
   input  logic [4:0]  rs2_address,
   output logic [31:0] rs2_data,
+  input  logic [4:0]  quantum_rs1_address,
+  output logic [31:0] quantum_rs1_data,
+  input  logic [4:0]  quantum_rs2_address,
+  output logic [31:0] quantum_rs2_data,
 
   input  logic        classical_write,
   input  logic [4:0]  classical_write_address,
@@ -51,8 +55,10 @@ module qiu_regfile (
     assign register_table[i] = value;
   end
 
-  // Read two ports
+  // Read two ports for each slot
   assign rs1_data = register_table[rs1_address];
   assign rs2_data = register_table[rs2_address];
+  assign quantum_rs1_data = register_table[quantum_rs1_address];
+  assign quantum_rs2_data = register_table[quantum_rs2_address];
 
 endmodule

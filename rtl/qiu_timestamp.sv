@@ -9,6 +9,8 @@ module qiu_timestamp #(
 
   input  logic                     q_commit,
   input  logic [31:0]              q_insn,
+  input  logic [31:0]              q_operand_a,
+  input  logic [31:0]              q_operand_b,
 
   input  logic                     run_clear,
   input  logic                     q_abort,
@@ -39,6 +41,8 @@ module qiu_timestamp #(
   localparam logic [2:0] FUNCT3_PCW1 = 3'b010;
   localparam logic [2:0] FUNCT3_PCW0 = 3'b011;
   localparam logic [2:0] FUNCT3_MEAS = 3'b100;
+  localparam logic [2:0] FUNCT3_WAITR = 3'b110;
+  localparam logic [2:0] FUNCT3_CWR = 3'b111;
   localparam logic [31:0] LEAD_LIMIT = 32'd131040;
 
   logic [31:0] timing_point;
@@ -50,24 +54,26 @@ module qiu_timestamp #(
   // Decode the committed instruction
   logic        commit;
   logic [2:0]  funct3;
+  logic        register_codeword;
   logic [1:0]  pre;
-  logic        is_wait;
+  logic [16:0] interval;
+  logic        codeword_operation;
   logic        is_codeword;
-  logic        is_measure;
   logic [31:0] advance;
 
   assign commit = q_commit && !queue_clear;
   assign funct3 = q_insn[14:12];
-  assign pre = q_insn[16:15];
-  assign is_wait = commit && funct3 == FUNCT3_WAIT;
-  assign is_codeword = commit && (funct3 == FUNCT3_CW || funct3 == FUNCT3_PCW1 || funct3 == FUNCT3_PCW0);
-  assign is_measure = commit && funct3 == FUNCT3_MEAS;
+  assign register_codeword = funct3 == FUNCT3_CWR;
+  assign pre = register_codeword ? q_insn[26:25] : q_insn[16:15];
+  assign interval = funct3 == FUNCT3_WAITR ? q_operand_a[16:0] : q_insn[31:15];
+  assign codeword_operation = funct3 == FUNCT3_CW || funct3 == FUNCT3_PCW1 || funct3 == FUNCT3_PCW0 || register_codeword;
+  assign is_codeword = commit && codeword_operation;
 
   always_comb begin
     advance = 32'd0;
-    if (is_wait) begin
-      advance = {15'd0, q_insn[31:15]};
-    end else if (is_codeword || is_measure) begin
+    if (funct3 == FUNCT3_WAIT || funct3 == FUNCT3_WAITR) begin
+      advance = {15'd0, interval};
+    end else if (codeword_operation || funct3 == FUNCT3_MEAS) begin
       advance = {30'd0, pre};
     end
   end
@@ -87,10 +93,18 @@ module qiu_timestamp #(
 
   // Advance timeline, timing point and lead
   logic        timeline_step;
-  logic [31:0] lead_next;
+  logic [31:0] lead_stepped;
+  logic [31:0] lead_advanced;
+  logic        stall_stepped;
+  logic        stall_advanced;
 
   assign timeline_step = timeline_active && !run_clear;
-  assign lead_next = lead + advance - {31'd0, timeline_step};
+  assign lead_stepped = lead - {31'd0, timeline_step};
+  assign lead_advanced = lead + advance - {31'd0, timeline_step};
+
+  // Compute both outcomes ahead and let q_commit pick one, because it comes late from the branch compare.
+  assign stall_stepped = !lead_stepped[31] && lead_stepped >= LEAD_LIMIT;
+  assign stall_advanced = !lead_advanced[31] && lead_advanced >= LEAD_LIMIT;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,27 +121,36 @@ module qiu_timestamp #(
       if (timeline_active) begin
         timeline <= timeline + 32'd1;
       end
-      timing_point <= timing_point + advance;
-      lead <= lead_next;
-      lead_stall <= !lead_next[31] && lead_next >= LEAD_LIMIT;
+      if (commit) begin
+        timing_point <= timing_point + advance;
+        lead <= lead_advanced;
+        lead_stall <= stall_advanced;
+      end else begin
+        lead <= lead_stepped;
+        lead_stall <= stall_stepped;
+      end
     end
   end
 
   // Build the queue entry
   logic [31:0] entry;
   logic [17:0] late_stamp;
+  logic [7:0]  codeword;
   logic        polarity;
   logic [4:0]  qubit;
 
   assign late_stamp = timeline[17:0] - 18'd1;
+  assign codeword = register_codeword ? q_operand_a[7:0] : q_insn[31:24];
   assign polarity = funct3 != FUNCT3_PCW0;
-  assign qubit = funct3 == FUNCT3_CW ? 5'd31 : q_insn[11:7];
-  assign entry = {stamp_late ? late_stamp : stamp, q_insn[31:24], polarity, qubit};
+  assign qubit = (funct3 == FUNCT3_CW || register_codeword) ? 5'd31 : q_insn[11:7];
+  assign entry = {stamp_late ? late_stamp : stamp, codeword, polarity, qubit};
 
   // Register one write bus per queue
+  logic [NUM_QUEUES-1:0] queue_mask;
   logic [NUM_QUEUES-1:0] write_select;
 
-  assign write_select = is_codeword ? q_insn[17 +: NUM_QUEUES] : '0;
+  assign queue_mask = register_codeword ? q_operand_b[NUM_QUEUES-1:0] : q_insn[17 +: NUM_QUEUES];
+  assign write_select = is_codeword ? queue_mask : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,10 +217,14 @@ module qiu_timestamp #(
     end
   end
 
-  // The opcode was checked at issue.
-  logic [6:0] unused_opcode;
+  // The opcode was checked at issue, and the operands carry only the bits that qwaitr and qcwr use.
+  logic [6:0]             unused_opcode;
+  logic [14:0]            unused_operand_a;
+  logic [31-NUM_QUEUES:0] unused_operand_b;
 
   assign unused_opcode = q_insn[6:0];
+  assign unused_operand_a = q_operand_a[31:17];
+  assign unused_operand_b = q_operand_b[31:NUM_QUEUES];
 
   // Track empty queues, including entries on their way
   always_ff @(posedge clk or negedge rst_n) begin
