@@ -390,6 +390,7 @@ module qiu #(
   end
 
   // Host bridge
+  logic        fabric_live;
   logic        bridge_request;
   logic [1:0]  bridge_region;
   logic [10:0] bridge_index;
@@ -418,6 +419,7 @@ module qiu #(
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .core_rst_n         (core_rst_n),
+    .fabric_live        (fabric_live),
     .bridge_request     (bridge_request),
     .bridge_region      (bridge_region),
     .bridge_index       (bridge_index),
@@ -431,7 +433,7 @@ module qiu #(
   qiu_host u_host (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .hresetn            (hresetn),
+    .fabric_live        (fabric_live),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
     .bridge_request     (bridge_request),

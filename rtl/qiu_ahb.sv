@@ -22,6 +22,7 @@ module qiu_ahb (
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        core_rst_n,
+  output logic        fabric_live,
   output logic        bridge_request,
   output logic [1:0]  bridge_region,
   output logic [10:0] bridge_index,
@@ -92,6 +93,16 @@ module qiu_ahb (
   end
 
   assign launch_ready = settle_count[1] & ~acknowledge;
+
+  // Hand the fabric reset to the core from a register, so that the crossing
+  // starts at a flop and not at the port with its input delay.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_live <= 1'b0;
+    end else begin
+      fabric_live <= 1'b1;
+    end
+  end
 
   // Decode the address phase
   assign transfer = hsel & htrans[1] & hready;

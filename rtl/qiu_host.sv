@@ -3,7 +3,7 @@
 module qiu_host (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        hresetn,
+  input  logic        fabric_live,
   input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        bridge_request,
@@ -112,7 +112,7 @@ module qiu_host (
   // Fabric reset as seen on clk
   qiu_reset_sync u_fabric_reset_sync (
     .clk        (clk),
-    .rst_n      (hresetn),
+    .rst_n      (fabric_live),
     .scan_mode  (scan_mode),
     .sync_rst_n (fabric_ready)
   );

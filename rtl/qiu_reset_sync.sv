@@ -21,7 +21,14 @@ module qiu_reset_sync (
     end
   end
 
-  // Bypass in scan so the tester controls the reset
-  assign sync_rst_n = scan_mode ? rst_n : second_stage;
+  // Bypass in scan so the tester controls the reset. The mux is a kit cell so
+  // that synthesis cannot fold it into the logic that the reset feeds, where
+  // the scan-mode case analysis could no longer cut the raw reset off.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_stage),
+    .A1 (rst_n),
+    .S  (scan_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule
