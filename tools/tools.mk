@@ -1,0 +1,23 @@
+# Tool commands of the flow
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+run_synthesis = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
+
+# Place and route scripts
+PNR := laypnr
+run_pnr = $(PNR) -threads $(THREADS) -exit $(1)
+
+# Log lines of a place and route run whose constraints name nothing
+pnr_unmatched = grep -E '\[WARNING STA-(0363|0364|0365|0366|0367|0471)\]'
+
+# Simulation
+SIM := poppy
+run_simulation = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_JOB := tools/eqcheck_job.py
+write_equivalence_job = python3 $(EQUIV_JOB) --design $(1) --netlist $(2) --stages $(3) --folder $(4) --threads $(THREADS) --libs $(5)
+run_equivalence = (cd $$(realpath $(1)) && $(EQUIV) --config job.yaml)
