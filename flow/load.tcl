@@ -1,0 +1,39 @@
+# Libraries and design loading
+
+source flow/settings.tcl
+
+# Find a macro view
+# The platform's copy of a view is taken before the kit's, as sign-off does.
+proc macro_view {name kind {corner slow}} {
+    global platform_dir sram_dir macro_suffix
+    set folder [expr {[file exists $platform_dir/lef/$name.lef] ? $platform_dir : $sram_dir}]
+    if {$kind eq "lef"} { return $folder/lef/$name.lef }
+    return $folder/lib/${name}_$macro_suffix($corner).lib
+}
+
+# Read both corners
+proc read_libraries {} {
+    global platform_dir corner_names corner_suffix macro_names
+    define_corners {*}$corner_names
+    foreach corner $corner_names {
+        read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+        foreach name $macro_names { read_liberty -corner $corner [macro_view $name lib $corner] }
+    }
+}
+
+# Read technology and cell views
+proc read_physical {} {
+    global tech_lef cell_lef macro_names
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach name $macro_names { read_lef [macro_view $name lef] }
+}
+
+# Load a checkpoint with its constraints
+proc read_stage {odb sdc} {
+    global platform_dir
+    read_libraries
+    read_db $odb
+    read_sdc $sdc
+    source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,66 @@
+# Flow settings of qiu
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set corner_names {slow fast}
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(fast) fast_1p32V_m40C
+# The SRAM views name their fast corner at -55 C, the cells at -40 C.
+set macro_suffix(slow) slow_1p08V_125C
+set macro_suffix(fast) fast_1p32V_m55C
+
+# Synthesis
+# Scan flops come in after the floorplan and delay cells are left to hold
+# repair, so synthesis uses neither.
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
+    sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
+}
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.5
+set core_margin 20.0
+set keepout_share 0.2
+# Scan flops add a fifth to the synthesized cell area (4,444 flops at about
+# 15.5 um2 each) and placement repair about another twentieth. Placed runs
+# came to 52.1% with this value.
+set cell_growth 1.25
+set eco_corridor 40.0
+set line_channel 90.0
+set head_channel 80.0
+set queue_column_gap 34.0
+set queue_east_margin 10.0
+set place_site CoreSite
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 20.0
+set topmetal1_width 5.0
+set topmetal1_pitch 75.6
+
+# Placement
+set place_dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
+}
+set place_density 0.60
+# Metal1 is left to cell pins and rails.
+set routing_layer_bottom Metal2
+set routing_layer_top Metal5
+
+# Scan
+set scan_chain_count 8
+set scan_chain_clocks {clk clk clk clk clk clk clk hclk}
+set scan_enable_fanout 8

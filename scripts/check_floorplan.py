@@ -1,0 +1,424 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed qiu."""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from fnmatch import fnmatch
+
+UTILIZATION_TOLERANCE = 0.03
+PIN_REACH_FROM_KEEPOUT = 60.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+IMEM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+DMEM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+QUEUE = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+
+SETTINGS_DUMP = r"""
+source [lindex $argv 0]
+foreach name [lsort [info globals]] {
+    if {[array exists $name] || [string match tcl* $name] || $name in {env argv argv0 argc auto_path errorInfo errorCode}} continue
+    puts "$name\t[string map {"\n" " "} [set $name]]"
+}
+"""
+
+
+def read_settings(path):
+    """Source the settings in tclsh and return the scalar variables."""
+    result = subprocess.run(["tclsh", "/dev/stdin", path], input=SETTINGS_DUMP, capture_output=True, text=True, check=True)
+    return dict(line.split("\t", 1) for line in result.stdout.splitlines() if "\t" in line)
+
+
+def read_lef(paths):
+    """Sizes and pin directions of the LEF macros."""
+    sizes, directions = {}, defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, directions
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Die, components, pins, blockages, supply layers and net connections."""
+    text = open(path).read()
+    design = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    scale = design["units"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [int(value) / scale for value in die.groups()]
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        return [part.strip() for part in found.group(1).split(";") if part.strip()] if found else []
+
+    design["components"] = {}
+    for entry in section("COMPONENTS"):
+        found = re.match(r"- (\S+) (\S+)(?:.*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+))?", entry, re.S)
+        if found:
+            name, master, x, y, orient = found.groups()
+            place = (int(x) / scale, int(y) / scale) if x is not None else None
+            design["components"][unescape(name)] = {"master": master, "place": place, "orient": orient}
+    design["pins"] = {}
+    for entry in section("PINS"):
+        found = re.match(r"- (\S+) \+ NET (\S+)", entry)
+        if not found:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        design["pins"][unescape(found.group(1))] = {
+            "net": unescape(found.group(2)), "layer": layer.group(1) if layer else None,
+            "place": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
+            "direction": direction.group(1) if direction else None, "special": "+ SPECIAL" in entry}
+    design["blockages"] = []
+    for entry in section("BLOCKAGES"):
+        found = re.match(r"- (LAYER (\S+)|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry, re.S)
+        if found:
+            kind = found.group(2) or "PLACEMENT"
+            design["blockages"].append((kind, [int(value) / scale for value in found.groups()[2:]]))
+    design["supply_shapes"] = []
+    for entry in section("SPECIALNETS"):
+        for layer, width, coordinates in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE \S+ ((?:\( [-\d* ]+ \) ?)+)", entry):
+            points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: \S+)? \)", coordinates)
+            xs, ys = [], []
+            for x, y in points:
+                xs.append(int(x) / scale if x != "*" else xs[-1])
+                ys.append(int(y) / scale if y != "*" else ys[-1])
+            half = int(width) / scale / 2
+            kind = "strap" if int(width) else "via"
+            design["supply_shapes"].append((layer, [min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half], kind))
+    design["nets"] = {}
+    for entry in section("NETS"):
+        found = re.match(r"- (\S+)(.*)", entry, re.S)
+        if found:
+            pins = [(unescape(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", found.group(2))]
+            design["nets"][unescape(found.group(1))] = pins
+    return design
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def expect(self, condition, message):
+        print(f"check_floorplan: {'ok  ' if condition else 'FAIL'} {message}", flush=True)
+        if not condition:
+            self.failures += 1
+        return condition
+
+
+def macro_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["place"]
+    return [x, y, x + width, y + height]
+
+
+def dictionary_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", help="the stitch's chain list, compared with the chains found")
+    args = parser.parse_args()
+    check = Check()
+
+    # Read settings, views and the placed design
+    print(f"check_floorplan: reading {args.settings} and {args.def_path}", flush=True)
+    settings = read_settings(args.settings)
+    macro_names = settings["macro_names"].split()
+    lefs = [settings["tech_lef"], settings["cell_lef"]]
+    for name in macro_names:
+        own = os.path.join(settings["platform_dir"], "lef", name + ".lef")
+        lefs.append(own if os.path.exists(own) else os.path.join(settings["sram_dir"], "lef", name + ".lef"))
+    sizes, directions = read_lef(lefs)
+    design = read_def(args.def_path)
+    components, pins = design["components"], design["pins"]
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+
+    # Outline and keep-out
+    aspect = float(settings["aspect_ratio"])
+    check.expect(abs(width / height - aspect) < 0.01, f"outline {width:.2f} x {height:.2f} um is {aspect}:1 wider east-west")
+    side = width * float(settings["keepout_share"])
+    keepout = [die[2] - side, die[3] - side, die[2], die[3]]
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", open(args.def_path).read(), re.M)
+    scale = design["units"]
+    row_boxes = [[int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale, int(y) / scale + 3.78]
+                 for x, y, count, step in rows]
+    core = [min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
+            max(box[2] for box in row_boxes), max(box[3] for box in row_boxes)] if row_boxes else die
+    margin = float(settings["core_margin"])
+    check.expect(core[0] - die[0] >= margin - 0.01 and core[1] - die[1] >= margin - 0.01 and die[2] - core[2] >= margin - 0.01
+                 and die[3] - core[3] >= margin - 0.01, f"core lies at least {margin:g} um inside the die")
+    check.expect(not any(overlaps(box, keepout) for box in row_boxes), "no placement row enters the keep-out")
+    blocked = {kind for kind, box in design["blockages"]
+               if box[0] <= keepout[0] + 0.01 and box[1] <= keepout[1] + 0.01 and box[2] >= keepout[2] - 0.01 and box[3] >= keepout[3] - 0.01}
+    wanted = {"PLACEMENT", *SIGNAL_LAYERS, "TopMetal1", "TopMetal2"}
+    check.expect(wanted <= blocked, f"keep-out {side:.2f} um square is blocked for placement and on every metal "
+                 f"(missing: {', '.join(sorted(wanted - blocked)) or 'none'})")
+
+    # Nothing inside the keep-out
+    inside = []
+    for name, component in components.items():
+        if component["place"] is None:
+            continue
+        size = sizes.get(component["master"])
+        if size is None:
+            inside.append(f"{name} (unknown master {component['master']})")
+            continue
+        if overlaps(macro_box(component, sizes), keepout):
+            inside.append(name)
+    check.expect(not inside, f"no cell or macro in the keep-out ({len(inside)} found{': ' + ', '.join(inside[:3]) if inside else ''})")
+    grid_inside = [layer for layer, box, kind in design["supply_shapes"] if overlaps(box, keepout)]
+    check.expect(not grid_inside, f"no supply wire in the keep-out ({len(grid_inside)} found)")
+    pins_inside = [name for name, pin in pins.items() if pin["place"] and keepout[0] < pin["place"][0] < keepout[2]
+                   and keepout[1] < pin["place"][1] < keepout[3] and not pin["special"]]
+    check.expect(not pins_inside, f"no signal pin in the keep-out ({', '.join(pins_inside[:3]) or 'none'})")
+
+    # Utilization of the core less the keep-out
+    cell_area = macro_area = 0.0
+    for component in components.values():
+        master = component["master"]
+        if master not in sizes or fnmatch(master, "sg13g2_fill*") or fnmatch(master, "sg13g2_decap*"):
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if master in macro_names:
+            macro_area += area
+        else:
+            cell_area += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    usable = core_area - max(0.0, core[2] - keepout[0]) * max(0.0, core[3] - keepout[1])
+    utilization = (cell_area + macro_area) / usable if usable > 0 else 0.0
+    target = float(settings["utilization"])
+    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"utilization {100 * utilization:.1f}% of the core less the keep-out (cells {cell_area:.0f} um2, macros "
+                 f"{macro_area:.0f} um2, usable {usable:.0f} um2) is within {100 * UTILIZATION_TOLERANCE:.0f} points of {100 * target:.0f}%")
+
+    # Macro places and orientations
+    def placed(master):
+        return sorted((name for name, component in components.items() if component["master"] == master), key=dictionary_key)
+
+    imems, dmems, queues = placed(IMEM), placed(DMEM), placed(QUEUE)
+    check.expect(len(imems) == 2 and len(dmems) == 1 and len(queues) in (6, 7),
+                 f"macros: {len(imems)} instruction, {len(dmems)} data and {len(queues)} queue SRAMs")
+    row_height = 3.78
+    boxes = {name: macro_box(components[name], sizes) for name in imems + dmems + queues}
+    if len(imems) == 2:
+        top, lower = boxes[imems[0]], boxes[imems[1]]
+        check.expect(components[imems[0]]["orient"] == "N" and abs(top[0] - core[0]) < 0.01 and core[3] - top[3] < row_height,
+                     f"IMEM 0 ({imems[0]}) is R0 in the north-west corner")
+        check.expect(components[imems[1]]["orient"] == "FS" and abs(lower[0] - core[0]) < 0.01
+                     and top[1] - lower[3] >= float(settings["line_channel"]) - 0.01,
+                     f"IMEM 1 ({imems[1]}) is MX below IMEM 0 with a {top[1] - lower[3]:.2f} um line buffer channel")
+    if dmems:
+        box = boxes[dmems[0]]
+        check.expect(components[dmems[0]]["orient"] == "FS" and abs(box[0] - core[0]) < 0.01 and abs(box[1] - core[1]) < 0.01,
+                     f"DMEM ({dmems[0]}) is MX in the south-west corner")
+    head_channel = float(settings["head_channel"])
+    channels = {}
+    for index, name in enumerate(queues):
+        box = boxes[name]
+        column, row = index % 2, index // 2
+        above = [boxes[other] for other in queues if boxes[other][1] > box[1] + 1 and overlaps(
+            [box[0], box[3], box[2], box[3] + head_channel], boxes[other])]
+        check.expect(components[name]["orient"] == "FS" and not above,
+                     f"queue {index + 1} ({name}) is MX in column {column + 1}, row {row + 1}, with its {head_channel:g} um head channel free")
+        channels[index] = (box[3], box[3] + head_channel)
+    if len(queues) >= 6:
+        top_row = max(boxes[name][1] for name in queues)
+        check.expect(all(abs(boxes[queues[index]][1] - top_row) < 0.01 for index in (4, 5)), "queues 5 and 6 are in the top row")
+        check.expect(boxes[queues[5]][0] > boxes[queues[4]][0], "queue 6 is the one nearest the keep-out")
+        east = max(boxes[name][2] for name in queues)
+        check.expect(core[2] - east < 20, f"the queue block reaches to {core[2] - east:.2f} um of the east core edge")
+    corridor = float(settings["eco_corridor"])
+    band = [keepout[0] - corridor, keepout[1] - corridor, keepout[2], keepout[3]]
+    crowding = [name for name, box in boxes.items() if overlaps(box, band)]
+    check.expect(not crowding, f"no macro within the {corridor:g} um ECO corridor beside the keep-out ({', '.join(crowding) or 'none'})")
+    clashes = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
+    check.expect(not clashes, "no macros overlap")
+
+    # Pin sides
+    def side_of(pin):
+        x, y = pin["place"]
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        return min(distances, key=distances.get)
+
+    groups = {
+        "west": [name for name in pins if re.match(r"h|scan_", name)],
+        "south": [name for name in pins if name.startswith("meas_")],
+        "east": [name for name in pins if name.startswith("cw_")],
+        "north": [name for name in pins if name in ("clk", "rst_n")],
+    }
+    for edge, names in groups.items():
+        wrong = [name for name in names if pins[name]["place"] is None or side_of(pins[name]) != edge]
+        check.expect(names and not wrong, f"{len(names)} pins on the {edge} edge ({', '.join(wrong[:3]) or 'all there'})")
+    ahb = [pins[name]["place"][1] for name in groups["west"] if not name.startswith("scan_") and pins[name]["place"]]
+    scan = [pins[name]["place"][1] for name in groups["west"] if name.startswith("scan_") and pins[name]["place"]]
+    check.expect(ahb and scan and max(scan) < min(ahb), "scan pins lie south of the AHB group")
+    near = [name for name in groups["north"] if pins[name]["place"] and not
+            (keepout[0] - PIN_REACH_FROM_KEEPOUT <= pins[name]["place"][0] <= keepout[0])]
+    check.expect(not near, f"clk and rst_n enter within {PIN_REACH_FROM_KEEPOUT:g} um west of the keep-out")
+    if len(queues) >= 6:
+        for port in range(1, len(queues) + 1):
+            lane = port - 1
+            names = [f"cw_codeword[{8 * lane + bit}]" for bit in range(8)] + [f"cw_trigger[{lane}]"]
+            ys = [pins[name]["place"][1] for name in names if name in pins and pins[name]["place"]]
+            if port <= 4:
+                low, high = channels[lane]
+                check.expect(len(ys) == 9 and all(low <= y <= high for y in ys),
+                             f"codeword port {port} faces the head channel of queue {port} (y {low:.1f} to {high:.1f})")
+            else:
+                check.expect(len(ys) == 9 and all(keepout[1] - 150 <= y <= keepout[1] for y in ys),
+                             f"codeword port {port} sits at the top of the east edge below the keep-out")
+
+    # Routing and grid layers
+    check.expect(settings["routing_layer_top"] == "Metal5" and settings["routing_layer_bottom"] in SIGNAL_LAYERS,
+                 f"signals route on {settings['routing_layer_bottom']} to {settings['routing_layer_top']}")
+    supply_layers = {layer for layer, box, kind in design["supply_shapes"] if kind == "strap"}
+    check.expect(supply_layers == {"Metal1", "Metal5", "TopMetal1"},
+                 f"the grid draws wires on {', '.join(sorted(supply_layers)) or 'no layer'}, which must be Metal1, Metal5 and TopMetal1")
+    vertical = [box for layer, box, kind in design["supply_shapes"] if layer == "TopMetal1" and box[3] - box[1] > box[2] - box[0]]
+    horizontal = [box for layer, box, kind in design["supply_shapes"] if layer == "Metal5" and box[2] - box[0] > box[3] - box[1]]
+    check.expect(vertical and horizontal, f"{len(vertical)} vertical TopMetal1 straps and {len(horizontal)} horizontal Metal5 straps")
+    supply_pins = {pin["layer"] for pin in pins.values() if pin["special"]}
+    check.expect(supply_pins == {"TopMetal1"}, f"supply pins on {', '.join(sorted(filter(None, supply_pins))) or 'nothing'}")
+
+    # Scan chains and their clocks
+    driver = {}
+    loads = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            master = components[instance]["master"] if instance in components else None
+            if instance == "PIN":
+                if pins.get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = ("PIN", pin)
+                else:
+                    loads[net].append(("PIN", pin))
+            elif master and directions.get(master, {}).get(pin) == "OUTPUT":
+                driver[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+    net_of = {(instance, pin): net for net, connections in design["nets"].items() for instance, pin in connections}
+    clock_cache = {}
+
+    def clock_of(net):
+        """The clock port behind buffers and clock gates."""
+        if net in clock_cache:
+            return clock_cache[net]
+        clock_cache[net] = None
+        source = driver.get(net)
+        found = None
+        if source and source[0] == "PIN":
+            found = source[1]
+        elif source:
+            master = components[source[0]]["master"]
+            pin = "CLK" if "gcp" in master else "A" if re.match(r"sg13g2_(buf|inv)_", master) else None
+            if pin and (source[0], pin) in net_of:
+                found = clock_of(net_of[(source[0], pin)])
+        clock_cache[net] = found
+        return found
+
+    def data_origin(net, depth=0):
+        """Where a data pin's value starts: a clock, 'port', 'constant' or 'logic'."""
+        source = driver.get(net)
+        if source is None:
+            return "constant"
+        if source[0] == "PIN":
+            return "port"
+        master = components[source[0]]["master"]
+        if master.startswith("sg13g2_tie"):
+            return "constant"
+        if re.match(r"sg13g2_(buf|inv|dlygate)", master) and depth < 50:
+            return data_origin(net_of.get((source[0], "A")), depth + 1)
+        if master.startswith("sg13g2_sdf") or master.startswith("sg13g2_dfr"):
+            return clock_of(net_of.get((source[0], "CLK")))
+        return "logic"
+
+    flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+    plain = [name for name, component in components.items() if re.match(r"sg13g2_(dfrb|dlh|dll)", component["master"])]
+    check.expect(not plain, f"every flop is a scan flop ({len(plain)} plain flops or latches{': ' + plain[0] if plain else ''})")
+    clocks = settings["scan_chain_clocks"].split()
+    count = int(settings["scan_chain_count"])
+    seen, lengths, chain_clocks, ends = set(), [], [], []
+    def scan_loads(net, inverted=False, depth=0):
+        """Pins that take the net's value, also behind buffers and inverter pairs."""
+        found = []
+        for instance, pin in loads.get(net, []):
+            master = components[instance]["master"] if instance in components else ""
+            if re.match(r"sg13g2_(buf|dlygate)", master) and depth < 20:
+                found += scan_loads(net_of.get((instance, "X")), inverted, depth + 1)
+            elif re.match(r"sg13g2_inv_", master) and depth < 20:
+                found += scan_loads(net_of.get((instance, "Y")), not inverted, depth + 1)
+            elif not inverted:
+                found.append((instance, pin))
+        return found
+
+    for index in range(count):
+        net = pins.get(f"scan_in[{index}]", {}).get("net")
+        chain = []
+        while net is not None:
+            following = [(instance, pin) for instance, pin in scan_loads(net) if pin == "SCD" and instance in flops]
+            if len(following) != 1:
+                break
+            instance = following[0][0]
+            if instance in seen:
+                break
+            seen.add(instance)
+            chain.append(instance)
+            net = net_of.get((instance, "Q"))
+        reaches = net is not None and ("PIN", f"scan_out[{index}]") in scan_loads(net)
+        domains = {clock_of(net_of.get((instance, "CLK"))) for instance in chain}
+        lengths.append(len(chain))
+        chain_clocks.append(domains)
+        check.expect(chain and reaches and domains == {clocks[index]},
+                     f"chain {index}: {len(chain)} flops from scan_in[{index}] to scan_out[{index}], all on {', '.join(sorted(map(str, domains))) or 'nothing'}")
+        if chain:
+            origin = data_origin(net_of.get((chain[-1], "D")))
+            check.expect(origin in ("logic", clocks[index]), f"chain {index} ends on {chain[-1]}, which is no synchronizer's first stage")
+            ends.append(chain[-1])
+    check.expect(seen == flops, f"{len(seen)} of {len(flops)} scan flops are on a chain")
+    for clock in set(clocks):
+        own = [lengths[index] for index in range(count) if clocks[index] == clock]
+        check.expect(own and max(own) - min(own) <= 1, f"chains on {clock} are balanced ({min(own, default=0)} to {max(own, default=0)} flops)")
+    if args.chains:
+        listed = [line.split() for line in open(args.chains) if line.strip()]
+        check.expect(len(listed) == count and all(int(row[2]) == lengths[int(row[0])] for row in listed),
+                     f"the stitch's list {args.chains} agrees with the chains found")
+
+    print(f"check_floorplan: {check.failures} failed", flush=True)
+    sys.exit(1 if check.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,36 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN qiu ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2099520 1402380 ) ;
+ROW ROW_0 CoreSite 20160 22680 N DO 4290 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 20160 1356480 FS DO 4290 BY 1 STEP 480 0 ;
+COMPONENTS 3 ;
+    - u_imem0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIRM ( 20160 1187760 ) S ;
+    - u_fetch.line_buffer\[0\]$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 1900000 1300000 ) N ;
+    - u_ahb.hresp$_DFF_PN0_ sg13g2_dfrbpq_1 + PLACED ( 500000 500000 ) N ;
+END COMPONENTS
+PINS 4 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -150 0 ) ( 150 600 )
+        + PLACED ( 600000 1402380 ) S ;
+    - hsel + NET hsel + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -150 0 ) ( 150 600 )
+        + PLACED ( 0 600000 ) E ;
+    - cw_trigger[0] + NET cw_trigger[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -150 0 ) ( 150 600 )
+        + PLACED ( 0 700000 ) E ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -150 0 ) ( 150 600 )
+        + PLACED ( 0 900000 ) E ;
+END PINS
+NETS 2 ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_fetch.line_buffer\[0\]$_DFF_P_ SCD ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( u_fetch.line_buffer\[0\]$_DFF_P_ CLK ) ( u_ahb.hresp$_DFF_PN0_ CLK ) + USE CLOCK ;
+END NETS
+END DESIGN
