@@ -70,11 +70,14 @@ All of RV32I is supported, with these exceptions:
 * ``FENCE`` and ``FENCE.I`` do nothing.
 * ``ECALL`` and ``EBREAK`` end the program: the unit halts (see
   `Run control`_) after every older instruction has completed.
-* Any other opcode, including the SYSTEM CSR instructions and the reserved
-  quantum ``funct3`` codes, is illegal. The unit halts as for ``EBREAK`` and
+* Any other opcode or variant, including the SYSTEM CSR instructions, is
+  illegal. Decoding is strict: a wrong ``funct7`` or ``funct3`` variant, and
+  any SYSTEM word other than the exact ``ECALL`` and ``EBREAK`` encodings, is
+  illegal. The unit halts as for ``EBREAK`` and
   sets the ``ILLEGAL`` sticky flag. The illegal instruction has no effect.
 
 There is no delay slot, no branch prediction and no exception or interrupt.
+Branch and jump targets ignore address bits [1:0].
 
 Quantum instructions
 ~~~~~~~~~~~~~~~~~~~~
@@ -96,7 +99,10 @@ mnemonic    funct3  fields                      effect
 ``qmeas``   100     qmask, group, pre           TP = TP + pre, then the named qubits are
                                                 measured with stamp TP
 ``qfbr``    101     qmask, group, rd            rd = named result bits (see below)
-(reserved)  110-111                             illegal
+``qwaitr``  110     rs1                         TP = TP + rs1[16:0]
+``qcwr``    111     rs1, rs2, pre2              TP = TP + pre2, then one unconditional entry
+                                                with codeword rs1[7:0] and stamp TP into each
+                                                queue that rs2[6:0] selects
 =========== ======= =========================== ===========================================
 
 =========== =============== ===============================================
@@ -112,7 +118,14 @@ qubit       ``inst[11:7]``  qubit 0 to 23; 24 to 31 make the entry
 qmask       ``inst[31:24]`` bit i names qubit 8 x group + i
 group       ``inst[18:17]`` 0 to 2; group 3 names no qubit
 rd          ``inst[11:7]``  destination register of ``qfbr``
+rs1         ``inst[19:15]`` source register of ``qwaitr`` and ``qcwr``
+rs2         ``inst[24:20]`` source register of ``qcwr``
+pre2        ``inst[26:25]`` pre-interval of ``qcwr``, 0 to 3 cycles
 =========== =============== ===============================================
+
+``qwaitr`` and ``qcwr`` let a program compute an interval, a codeword or a
+queue mask at run time. They read their registers in RD through the quantum
+slot's two read ports, with the same bypass as classical instructions.
 
 ``qfbr`` writes ``rd`` with zeros above bit 7, and in bit i the result bit of
 qubit 8 x group + i where qmask bit i is 1, else 0. The result bits are taken
@@ -143,13 +156,13 @@ buffer. In one cycle it issues:
 
 The younger instruction issues alone in a later cycle when the pair straddles
 a line end (PC bits [3:2] = 3), when both are classical or both quantum, or
-when the younger classical instruction reads the register that an older
-``qfbr`` of the pair writes. When both instructions of a pair write the same
+when it reads a register that the older instruction of the pair writes. When both instructions of a pair write the same
 register, the younger value is the one that remains.
 
 IS stalls an instruction while:
 
-* an operand depends on a load that cannot yet be bypassed;
+* an operand depends on a load in RD or EX (a load's value reaches the
+  consumer two cycles after the load issued);
 * it is a ``qmeas`` or ``qfbr`` and one of its qubits is pending, or is named
   by a ``qmeas`` between IS and the end of EX;
 * it is a quantum instruction that can move TP (``qwait``, a codeword or
@@ -157,11 +170,20 @@ IS stalls an instruction while:
   (2\ :sup:`17` - 32) cycles or more, or a ``qwait`` is between IS and the
   end of EX (run-ahead limit);
 * it is a ``qcw``, ``qpcw0`` or ``qpcw1`` and a queue that it selects has
-  fewer than 4 free entries.
+  fewer than 4 free entries, or it is a ``qcwr`` and any queue has fewer than
+  4 free entries.
 
-Branches and jumps resolve in EX. A taken branch or jump flushes every
-younger instruction in both slots, including the younger instruction of its
-own pair, and costs about four cycles. A quantum instruction changes nothing
+``qwaitr`` counts as a ``qwait`` for the run-ahead limit. An ending
+instruction (``ECALL``, ``EBREAK`` or an illegal word) waits at IS while a
+branch or jump is in RD or EX, then stops issue without issuing. If it is the
+younger of a pair, the older issues alone. A host ``HALT`` stops issue in the
+cycle it arrives.
+
+An instruction issued in cycle i is in RD in i+1, EX in i+2, MEM in i+3 and
+WB in i+4, and a quantum instruction takes effect at the end of i+2. Branches
+and jumps resolve in EX. A taken branch or jump flushes every younger
+instruction in both slots, including the younger instruction of its own
+pair, and costs four cycles. A branch that is not taken costs nothing. A quantum instruction changes nothing
 outside its slot (TP, queues, flags, registers) until it leaves EX, so a
 flushed quantum instruction has no effect.
 
@@ -169,9 +191,10 @@ Throughput
 ~~~~~~~~~~
 
 An aligned stream of classical and quantum instructions in alternate order,
-with no stalls, issues two instructions a cycle. Loops pay about four cycles
-for the taken branch, so a loop body needs about 72 instructions to keep 1.8
-instructions a cycle.
+with no stalls, issues two instructions a cycle. Loops pay four cycles
+for the taken branch, so a loop body needs 72 instructions to keep 1.8
+instructions a cycle (72 / (36 + 4)). The host takes the data memory only in
+a cycle with no load or store in EX.
 
 Timeline and stamps
 -------------------
@@ -208,8 +231,14 @@ fall behind the timeline by 2\ :sup:`31` cycles (18.7 s).
 Timing queues
 -------------
 
-Queue n (1 to NUM_QUEUES) drives codeword port n. Each queue is a FIFO of 256
-32-bit entries in a two-port SRAM, with a two-entry head in flip-flops.
+Queue n (1 to NUM_QUEUES) drives codeword port n. Each queue is a FIFO of
+32-bit entries in a two-port SRAM, with a four-entry head in flip-flops that
+port B fills ahead of the compare. A queue holds 256 entries in all, counted
+from the cycle an entry is on its write bus until it plays or is dropped.
+Into an empty queue an entry goes straight to the head, one cycle after it
+leaves EX. Four head entries are needed so that a burst of one codeword a
+cycle, at the least lead of 4 cycles, plays at one a cycle while later
+entries come back from the SRAM, which takes four cycles.
 
 ========== =========== ===============================================
 field      bits        meaning
@@ -221,7 +250,7 @@ qubit      [4:0]       qubit 0 to 23; 24 to 31: unconditional
 ========== =========== ===============================================
 
 ``qcw`` writes polarity 1 and qubit 31. Each queue accepts one entry and
-plays one codeword a cycle. Two entries for one queue with the same stamp
+plays one codeword a cycle. Drops in several queues in one cycle all count. Two entries for one queue with the same stamp
 cannot both play: the second is late one cycle later and is dropped and
 counted.
 
@@ -310,9 +339,16 @@ draining   issue has stopped, the timeline counts, queues play their entries
   unit drains: the timeline keeps counting until every queue is empty and no
   qubit is pending, and then the unit is idle. ``HALT_PC`` holds the PC of the
   first instruction that was not issued.
-* ``ABORT`` (any state) stops issue at once, discards instructions in flight,
+* ``ABORT`` (any state) stops issue at once, discards the instructions in RD
+  and EX (those in MEM and WB complete, so the register state stays precise),
   empties the queues, clears pending, predicate and stored-stamp state and
-  enters idle. A result that arrives later only updates its result bit.
+  enters idle. TP keeps its value until the next ``START``. A result that
+  arrives later only updates its result bit.
+
+In the cycle of a ``START`` or an ``ABORT`` no entry plays or is counted.
+Draining ends once issue has stopped, the pipeline is empty, every queue is
+empty and no qubit is pending, for 4 cycles in a row, so the timeline counts
+4 cycles past the last codeword.
 
 A queued codeword therefore plays even after the program has ended, and a
 new program starts with empty queues and no pending qubit.
@@ -324,7 +360,11 @@ The host port is an AHB-Lite slave. It accepts 32-bit transfers only
 (``hsize`` = 2, ``haddr[1:0]`` = 0). ``hburst``, ``hprot`` and
 ``hmastlock`` are not used: every transfer is taken as single. An IDLE or BUSY
 transfer, or one with ``hsel`` low, gets a zero-wait OKAY. A transfer into the
-unit gets wait states until the core has done it, then OKAY.
+unit gets wait states until the core has done it, then OKAY (a register
+access takes 5 to 7 ``hclk`` cycles, a memory access 7 or 8). Address, size
+and alignment errors are answered with ERROR at once, and an IMEM access while
+running with ERROR after the wait states. ``hrdata`` keeps the last read
+data.
 
 Memory map
 ~~~~~~~~~~
@@ -383,23 +423,27 @@ Core reset alone
 * The AHB side ends a transfer into the core that is in flight with an ERROR
   response, and answers every transfer into the core with ERROR while the core
   is in reset and until its release has crossed to ``hclk``: two ``clk``
-  edges, then two ``hclk`` edges, after ``rst_n`` rises. A transfer that ended
-  with ERROR has no effect.
+  edges, then two ``hclk`` edges, after ``rst_n`` rises. A transfer answered
+  with ERROR while the core was in reset has no effect. A write that the core
+  had already done when the reset came stays done.
 * Transfers with no target (IDLE, ``hsel`` low) still get a zero-wait OKAY.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 * The AHB front end is reset: ``hreadyout`` 1, ``hresp`` OKAY, ``hrdata`` 0, no
-  transfer in progress. The address, data, size and direction holding
-  registers have no reset: they load only when a transfer is accepted.
+  transfer in progress. The address, data and direction holding registers
+  have no reset: they load only when a transfer is accepted. Only word
+  transfers reach the core, so no size is held.
 * The core keeps running. A core access that has started completes from the
   core's own copy of address, data and direction, exactly once. Its read data
   are discarded. The core then drops its acknowledge and takes the next
   request as a new one.
 * The first transfer after ``hresetn`` rises, including one whose address
-  phase ends at the first ``hclk`` edge, is accepted normally. It waits until
-  an access started before the reset has finished.
+  phase ends at the first ``hclk`` edge, is accepted normally. Its request to
+  the core waits two ``hclk`` edges, then until the acknowledge of an access
+  started before the reset has fallen. An access that the core had not taken
+  before the reset is never done.
 
 Scan
 ----
@@ -410,3 +454,107 @@ flops. With ``scan_en`` high the chains shift on their clocks, and clock gates
 are open. ``scan_mode`` high bypasses both reset synchronizers, so the resets
 come straight from their pins. In functional use both are 0 and ``scan_out``
 is 0.
+
+Physical plan
+-------------
+
+The block is placed and routed flat. The numbers below are derived from the
+plan's first estimate (0.53 mm\ :sup:`2` of cells after repair and
+0.93 mm\ :sup:`2` of macros with six queues), and the floorplan script takes
+them from the synthesized netlist.
+
+Outline
+~~~~~~~
+
+Standard cells and macros fill 52% of the core less the PLL keep-out:
+(0.53 + 0.93) / 0.52 = 2.81 mm\ :sup:`2`. A 3:2 die of width W with a 20 um
+core margin and a keep-out of (W/5)\ :sup:`2` gives
+(W - 40)(2W/3 - 40) - W\ :sup:`2`/25 = 2.81 mm\ :sup:`2`, so W = 2,160 um and
+the die is 2,160 x 1,440 um. The keep-out is a 432 um square in the
+north-east corner, blocked for placement, routing and the grid.
+
+=============== ======= ============================================== =====================
+macro           count   use                                            size (um)
+=============== ======= ============================================== =====================
+512 x 64        2       instructions, one 64-bit half of a line each   784.5 x 191.3
+256 x 32        1       data memory                                    416.6 x 118.8
+256 x 32 2-port 6       timing queues                                  702.8 x 137.0
+=============== ======= ============================================== =====================
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow. Instructions enter at the north-west,
+issue and the timestamp unit sit north-centre, and codewords leave through
+the queues in the south-east to the east edge.
+
+=========================== ================================================================
+object                      place (um, die origin at the south-west corner)
+=========================== ================================================================
+IMEM 0                      north-west corner, R0, pins facing south, x 20 to 804.5,
+                            y 1228.5 to 1419.84
+IMEM 1                      below it, MX, pins facing north, y 947 to 1138.3; the line buffer
+                            sits in the 90 um channel between the two
+DMEM                        south-west corner, MX, pins facing north, x 20 to 436.6
+queues                      two columns of three in the south-east, x 690 to 1392.8 and
+                            1427 to 2129.8, each MX with an 80 um head channel above its pins;
+                            the channels line up across both columns and open to the east edge
+queues 5 and 6              top row, nearest the keep-out
+issue, timestamp, control   north-centre, between the line buffer's east end and the queues
+classical pipe              west-centre, between DMEM and IMEM 1
+feedback                    south edge between DMEM and the queues, by the measurement pins
+=========================== ================================================================
+
+The AHB and scan pins are on the west edge, the measurement pins on the south
+edge and the codeword pins on the east edge. Codeword pins 1 to 4 face their
+head channels. Pins 5 and 6 sit at the top of the east edge, just below the
+keep-out, and their output registers are placed south-west of the keep-out
+corner, about as far from these pins as from the north-edge sites that the
+ECO revision uses. A corridor about 40 um wide along the keep-out's south
+and west sides stays free of macros for that route.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV.
+
+=================================== ==============================================================
+path                                budget
+=================================== ==============================================================
+clock period                        8.695 ns, 8.435 ns after 0.26 ns setup uncertainty
+512 x 64 read into the line buffer  6.7 ns x 1.05 = 7.04 ns, leaving 1.4 ns for setup and wire;
+                                    the SRAM clock about 0.5 ns early adds 0.5 ns
+256 x 32 read into a register       5.4 ns x 1.05 = 5.67 ns, leaving 2.8 ns
+AHB address decode to hreadyout     20 ns - 9 ns input delay - 0.26 ns = 10.74 ns
+measurement input register          8.435 ns - 3.48 ns = 4.96 ns (4.09 ns after the ECO)
+codeword output register to pin     8.435 ns - 3.91 ns = 4.53 ns (3.66 ns after the ECO)
+=================================== ==============================================================
+
+Because every SRAM output goes straight into a register beside its pins, and
+every port has its own register, no budget above crosses more than one
+placement region.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters on the north edge beside the keep-out. A trunk takes it to the
+die centre, where the tree is built. The SRAM clock pins hang on a branch
+whose insertion delay is about 0.5 ns below the registers', which helps the
+SRAM read paths and the SRAM input hold together. Address and data hold into
+the SRAMs (0.3 to 1.4 ns at the slow corner, up to 0.64 ns at the fast one)
+is closed with delay cells. ``hclk`` enters on the west edge with the AHB pins
+and reaches only the AHB half of the bridge.
+
+Clock gates (``sg13g2_slgcp_1``, with ``scan_en`` as test enable) sit on the
+register file's write enables, the line buffer, the pipeline stage enables,
+the queue heads and the bridge's holding registers. The measurement input
+and codeword output registers have no clock gate.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, horizontal Metal5 straps that also cross the
+SRAMs' Metal4 supply pins, and vertical TopMetal1 straps, which are the
+block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1
+to Metal5. The static drop on each rail stays under 3% of the supply, which
+is the block's share of the chip's drop budget.

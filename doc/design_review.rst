@@ -1,0 +1,72 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone, by working concrete cases through it. The
+table keeps every fault that was shown, the fix that went into the plan and
+the specification, and the testbench run or flow check that covers it. Runs
+are named as in the testbench (``+test=NAME``).
+
+First review
+------------
+
+===== ======== ================================================= ================================================= ==========================
+id    severity failing case                                      fix                                               covered by
+===== ======== ================================================= ================================================= ==========================
+DR-1  high     A taken ``bne`` paired with a fall-through         Both slots run RD, EX, MEM and WB in step. A      ``branch``
+               ``qcw`` stamped and queued the codeword before     quantum instruction changes nothing until it
+               the branch resolved, so every iteration played a   leaves EX, and a taken branch flushes every
+               spurious codeword. A wrong-path ``qmeas`` set a    younger instruction, its own pair included.
+               flag that no result cleared.
+DR-2  high     One busy flag served the interlock and the         Two flags a qubit. The pending flag drives the    ``feedback``
+               predicates, so measure, predicated codeword,       interlock, the predicate flag (set at the
+               measure on one qubit lost the conditional pulse.   measure's stamp) drives the queue heads.
+DR-3  high     Unbounded run-ahead aliased 18-bit stamps: 100     Timeline and TP are 32 bits, quantum issue stalls ``timeline``
+               shots 2,700 cycles apart made a codeword for an    at a lead of 2\ :sup:`17` - 32, and a head reads
+               empty queue play 2.28 ms early, and 14 waits of    an entry in the late half of the 18-bit circle
+               10,000 made an entry read as late.                 as late.
+DR-4  high     A ``qmeas`` took its qubit mask from a register,   Measure and feedback read name their qubits in    ``interlock``
+               which IS cannot see, so a second measure issued    the instruction word (group and mask), and IS
+               while the first was pending.                       also checks the masks of measures in RD and EX.
+DR-5  medium   The feedback read wrote its register early and     ``qfbr`` writes in WB through the second write    ``branch``
+               was overwritten by an older ``add``.               port and is bypassed like a classical result.
+DR-6  high     ``hreadyout`` and ``hresp`` could not answer in    The address-phase decode feeds the ``hreadyout``  ``ahb``
+               the first data-phase cycle, so IDLE got a wait     and ``hresp`` registers directly.
+               state or a read returned stale data.
+DR-7  medium   A fabric reset changed the payload of a host       The core copies the payload when it accepts a     ``reset_fabric``
+               access to DMEM that was waiting for a free cycle;  request and finishes the access from its copy.
+               X was lost and the next transfer ran twice.
+DR-8  low      IMEM 0 stood 0.34 um above the core.               IMEM 0 at y 1228.5 to 1419.84.                    floorplan check in CI,
+                                                                                                                    check_placement
+===== ======== ================================================= ================================================= ==========================
+
+Second review
+-------------
+
+===== ======== ================================================= ================================================= ==========================
+id    severity failing case                                      fix                                               covered by
+===== ======== ================================================= ================================================= ==========================
+R2-1  high     A codeword issued 150,000 cycles after start with  The timestamp unit compares the full stamp with   ``timeline``
+               stamp 1 read as a future entry, blocked its queue  the full timeline and writes an entry that leads
+               for 0.98 ms and then played.                       by less than 4 cycles as late, with stamp
+                                                                  timeline - 1.
+R2-2  high     The first AHB transfer after ``hresetn`` rose was  The AHB front end is reset directly by            ``reset_fabric``
+               lost while a release synchronizer still held the   ``hresetn``, whose release AHB-Lite makes
+               slave in reset.                                    synchronous to ``hclk``. Its recovery and removal
+                                                                  are timed against the 9 ns input budget.
+R2-3  medium   A ``qmeas`` that left EX after its own stamp never The predicate flag is set at once when the stamp  ``queues``
+               set its predicate flag, so a predicated codeword   has already been reached, and a stored stamp is
+               played on the old result.                          dropped when it matches or when the result comes.
+R2-4  medium   A fabric reset cleared the holding registers while The fabric-side address, data, size and direction ``reset_fabric``
+               the core copied them, so a write could land at a   registers have no reset and load only when a
+               partly cleared address.                            transfer is accepted.
+R2-5  medium   Halt and restart left the timeline, queued         Halt stops issue only. The unit drains until the  ``ahb``
+               codewords and pending measures undefined.          queues are empty and no result is pending, then
+                                                                  is idle. ``ABORT`` empties everything, and
+                                                                  ``START`` clears timeline, TP, queues and flags.
+===== ======== ================================================= ================================================= ==========================
+
+The fix of R2-2 changes the reset scheme of the plan for the fabric side. It
+was checked against the same cases as the rest of the plan: the first transfer
+after the release, a reset in mid-transfer (R2-4, DR-7) and the core's view of
+the fabric reset, which still goes through a synchronizer.
