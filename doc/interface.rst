@@ -37,7 +37,7 @@ port                             dir   clock meaning
 ``scan_en``                      in          scan shift enable; 0 in functional use
 ``scan_mode``                    in          scan mode, bypasses the reset synchronizers; 0 in use
 ``scan_in[7:0]``                 in          scan chain inputs
-``scan_out[7:0]``                out         scan chain outputs; 0 in functional use
+``scan_out[7:0]``                out         scan chain outputs; no functional data
 ================================ ===== ===== =============================================================
 
 Port timing

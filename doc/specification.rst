@@ -452,8 +452,9 @@ The unit has full scan with eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chains 0 to 6 hold ``clk`` flops and chain 7 ``hclk``
 flops. With ``scan_en`` high the chains shift on their clocks, and clock gates
 are open. ``scan_mode`` high bypasses both reset synchronizers, so the resets
-come straight from their pins. In functional use both are 0 and ``scan_out``
-is 0.
+come straight from their pins. In functional use both are 0, and
+``scan_out`` shows the last flop of each chain, which carries no functional
+data.
 
 Physical plan
 -------------
