@@ -47,6 +47,7 @@ module qiu_ahb (
   logic   resp_next;
   logic   request_next;
   logic   core_ready;
+  logic   fabric_settled;
   logic   request_rst_n;
   logic   acknowledge;
   logic [1:0] settle_count;
@@ -98,11 +99,20 @@ module qiu_ahb (
   // starts at a flop and not at the port with its input delay.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      fabric_live <= 1'b0;
+      fabric_settled <= 1'b0;
     end else begin
-      fabric_live <= 1'b1;
+      fabric_settled <= 1'b1;
     end
   end
+
+  // Take the port in scan mode, because the register shifts with chain 7 and
+  // would pulse the core's resets while the chains shift.
+  sg13g2_mux2_1 u_fabric_bypass (
+    .A0 (fabric_settled),
+    .A1 (hresetn),
+    .S  (scan_mode),
+    .X  (fabric_live)
+  );
 
   // Decode the address phase
   assign transfer = hsel & htrans[1] & hready;

@@ -40,9 +40,9 @@ reason = "the core reset is released through u_core_reset_sync"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ahb.fabric_live"]
+from = ["u_ahb.fabric_settled"]
 modes = ["func"]
-reason = "the fabric reset reaches the core only from the register u_ahb.fabric_live, through u_host.u_fabric_reset_sync"
+reason = "the fabric reset reaches the core only from the register u_ahb.fabric_settled, through u_host.u_fabric_reset_sync"
 
 [[crossing]]
 scheme = "other"
