@@ -15,6 +15,8 @@ pnr_unmatched = grep -E '\[WARNING STA-(0363|0364|0365|0366|0367|0471)\]'
 # Simulation
 SIM := poppy
 run_simulation = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+# Netlists run on the kit's functional cell and SRAM models without timing.
+simulate_models = $(call run_simulation,$(1),$(2),$(3)) --threads $(THREADS) -nospecify +define+FUNCTIONAL
 
 # Equivalence
 EQUIV := eqcheck
