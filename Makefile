@@ -148,3 +148,45 @@ ci-flow: report equiv early check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Scan shift and four-state checks
+# NETLIST and CHAINS default to the placed design. Pass the final netlist as
+# NETLIST once it exists; its chains are the ones that the stitch recorded.
+SCRIPTS_BUILD ?= build/scripts
+NETLIST ?= $(BUILD)/placed.v
+CHAINS ?= $(BUILD)/stitch.chains
+SCAN_BREAK ?= 0
+SIMULATOR_COMMAND = '$(call simulate_models,{files},{top},1)'
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-bad
+
+scan-shift: $(NETLIST)
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --folder $(SCRIPTS_BUILD)/scan_shift --simulator $(SIMULATOR_COMMAND)
+
+# Show that a chain with one flop bypassed fails in simulation
+scan-shift-bad: $(NETLIST)
+	@mkdir -p $(SCRIPTS_BUILD)
+	@if python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --folder $(SCRIPTS_BUILD)/scan_shift_bad \
+		--break $(SCAN_BREAK) --simulator $(SIMULATOR_COMMAND) > $(SCRIPTS_BUILD)/scan_shift_bad.log 2>&1; then \
+		cat $(SCRIPTS_BUILD)/scan_shift_bad.log; echo "scan-shift-bad: the broken netlist passed"; exit 1; fi
+	@cat $(SCRIPTS_BUILD)/scan_shift_bad.log
+	@grep -q "FAIL chain $(SCAN_BREAK): .* bits differ" $(SCRIPTS_BUILD)/scan_shift_bad.log || \
+		{ echo "scan-shift-bad: the simulation did not catch the break in chain $(SCAN_BREAK)"; exit 1; }
+	@echo "scan-shift-bad: chain $(SCAN_BREAK) failed in simulation, as it must"
+
+xcheck: $(NETLIST)
+	python3 scripts/xcheck.py --design $(DESIGN) --folder $(SCRIPTS_BUILD)/xcheck_rtl --simulator $(SIMULATOR_COMMAND)
+	python3 scripts/xcheck.py --netlist $(NETLIST) --folder $(SCRIPTS_BUILD)/xcheck_netlist --simulator $(SIMULATOR_COMMAND)
+
+# Show that a core reset left unasserted leaves outputs unknown
+xcheck-bad: $(NETLIST)
+	@mkdir -p $(SCRIPTS_BUILD)
+	@for source in "--design $(DESIGN)" "--netlist $(NETLIST)"; do \
+		if python3 scripts/xcheck.py $$source --folder $(SCRIPTS_BUILD)/xcheck_bad --no-core-reset --simulator $(SIMULATOR_COMMAND) \
+			> $(SCRIPTS_BUILD)/xcheck_bad.log 2>&1; then \
+			cat $(SCRIPTS_BUILD)/xcheck_bad.log; echo "xcheck-bad: $$source passed without a core reset"; exit 1; fi; \
+		cat $(SCRIPTS_BUILD)/xcheck_bad.log; \
+		grep -q "cw_trigger unknown" $(SCRIPTS_BUILD)/xcheck_bad.log || \
+			{ echo "xcheck-bad: $$source failed, but not on cw_trigger"; exit 1; }; \
+	done
+	@echo "xcheck-bad: both runs without a core reset failed, as they must"
