@@ -66,6 +66,33 @@ R2-5  medium   Halt and restart left the timeline, queued         Halt stops iss
                                                                   ``START`` clears timeline, TP, queues and flags.
 ===== ======== ================================================= ================================================= ==========================
 
+Changes during design
+---------------------
+
+Four changes to the plan came up while the units were built. Each was worked
+through with the failing case that called for it, and each has a test or run.
+
+===== ======== ================================================= ================================================= ==========================
+id    severity failing case                                      fix                                               covered by
+===== ======== ================================================= ================================================= ==========================
+C-1   high     A burst of one codeword a cycle at the least lead  The queue head holds four entries, filled in      ``workload``
+               of 4 cycles keeps three entries between the write  order, so the SRAM enables depend only on
+               bus and the compare, and an entry that passes the  registers.
+               SRAM takes four cycles back to the head. A two-
+               entry head let entries fall late and be dropped.
+C-2   medium   After the DR-4 fix no quantum instruction read a   ``qwaitr`` and ``qcwr`` take an interval, a       ``branch``, ``random``
+               register, so the quantum slot's two read ports     codeword and a queue mask from registers, with
+               had no use and the register file fell short of    the classical bypass and the same-pair rule.
+               four read ports.
+C-3   high     With the AHB side reset straight from ``hresetn``  The fabric reset is launched into the core from   ``make ci-flow`` (placed
+               (R2-2), the core's fabric-reset synchronizer took  a register on ``hclk``, so the crossing starts    timing)
+               the port too, and its bound counted the 9 ns input at a flop.
+               delay: placed WNS -1.24 ns.
+C-4   high     That register sits on scan chain 7, so during      In scan mode a kit mux takes the reset from the   ``make scan-shift``
+               shift it pulsed the resets of clk-side flops and   ``hresetn`` pin, as the reset synchronizers'
+               chain 6 did not shift.                             own bypass does.
+===== ======== ================================================= ================================================= ==========================
+
 The fix of R2-2 changes the reset scheme of the plan for the fabric side. It
 was checked against the same cases as the rest of the plan: the first transfer
 after the release, a reset in mid-transfer (R2-4, DR-7) and the core's view of
