@@ -347,8 +347,11 @@ draining   issue has stopped, the timeline counts, queues play their entries
 
 In the cycle of a ``START`` or an ``ABORT`` no entry plays or is counted.
 Draining ends once issue has stopped, the pipeline is empty, every queue is
-empty and no qubit is pending, for 4 cycles in a row, so the timeline counts
-4 cycles past the last codeword.
+empty and no qubit is pending, for 4 cycles in a row. A queue counts as empty
+from the cycle after its last trigger, and a qubit stops pending in cycle c+2
+for a result at the port in cycle c. In idle, ``TIMELINE`` reads one past the
+last draining cycle: s + 6 when the drain ends on an entry with stamp s, and
+c + 6 when it ends on a result in cycle c.
 
 A queued codeword therefore plays even after the program has ended, and a
 new program starts with empty queues and no pending qubit.
@@ -442,7 +445,9 @@ Fabric reset alone
 * The first transfer after ``hresetn`` rises, including one whose address
   phase ends at the first ``hclk`` edge, is accepted normally. Its request to
   the core waits two ``hclk`` edges, then until the acknowledge of an access
-  started before the reset has fallen. An access that the core had not taken
+  started before the reset has fallen. A register access whose address phase
+  ends at the first ``hclk`` edge after ``hresetn`` rises therefore takes 7 to
+  9 ``hclk`` cycles, and one that ends at the second edge 6 to 8. An access that the core had not taken
   before the reset is never done.
 
 Scan

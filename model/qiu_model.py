@@ -199,7 +199,9 @@ class Outcome:
         self.pended = 0
         self.sticky = 0
         self.halt_pc = 0
+        self.halt_cycle = None
         self.idle_cycle = None
+        self.exact_idle = None
         self.result_bits = 0
         self.measured = {}
         self.issued = []
@@ -249,8 +251,9 @@ class Model:
         self.at_once = {qubit: [] for qubit in range(NUM_QUBITS)}
         self.result_consumed = {qubit: 0 for qubit in range(NUM_QUBITS)}
 
-        # Queues
+        # Queues, each empty from the cycle after its last judgment
         self.queues = [deque() for _ in range(num_queues)]
+        self.queues_quiet_from = 0
         self.last_judged = [None] * num_queues
         self.feedback_reads = []
 
@@ -417,6 +420,7 @@ class Model:
     def halt(self, pc, cycle):
         self.running = False
         self.halt_pc = pc
+        self.outcome.halt_cycle = cycle
 
     def try_issue(self, cycle):
         if cycle < self.fetch_ready:
@@ -545,6 +549,7 @@ class Model:
             return False
         queue.popleft()
         entry.judged = cycle
+        self.queues_quiet_from = max(self.queues_quiet_from, cycle + 1)
         previous = self.last_judged[queue_index]
         self.last_judged[queue_index] = entry
         outcome = self.outcome
@@ -619,9 +624,9 @@ class Model:
                 active = True
             self.previous = current
 
-            # Idle after four drained cycles in a row
+            # Idle after four drained cycles in a row. TIMELINE stops one past the last of them.
             if not self.running and not self.in_flight and self.pending == 0 \
-                    and not any(self.queues):
+                    and not any(self.queues) and cycle >= self.queues_quiet_from:
                 self.outcome.idle_cycle = cycle + 5
                 break
 
@@ -649,6 +654,8 @@ class Model:
                 candidates.append(max(hint, cycle + 1))
         if self.events:
             candidates.append(max(self.events[0][0], cycle + 1))
+        if self.queues_quiet_from > cycle:
+            candidates.append(self.queues_quiet_from)
         for queue in self.queues:
             if not queue:
                 continue
@@ -734,6 +741,8 @@ def check_case(words, dmem, delay, results, **options):
     nominal.slow_idle_cycle = nominal.idle_cycle
     generator = random.Random(1)
     registers = [generator.getrandbits(32) for _ in range(32)]
+    idles = [nominal.idle_cycle]
+    halts = [nominal.halt_cycle]
     variants = [("fast", {}), ("slow", {}),
                 ("nominal", {"registers": registers, "result_bits": generator.getrandbits(NUM_QUBITS)})]
     for name, start in variants:
@@ -747,6 +756,12 @@ def check_case(words, dmem, delay, results, **options):
             problems.append("%s changes the expected result" % label)
         if name == "slow":
             nominal.slow_idle_cycle = other.idle_cycle
+        idles.append(other.idle_cycle)
+        halts.append(other.halt_cycle)
+
+    # The end is exact when a queue or a result sets it, well after the pipeline has emptied
+    if len(set(idles)) == 1 and None not in halts and nominal.idle_cycle >= max(halts) + MARGIN:
+        nominal.exact_idle = nominal.idle_cycle
     return nominal, problems
 
 
@@ -763,7 +778,7 @@ def read_hex(path):
 
 def read_expect(path):
     expect = {"delay": 1, "results": {}, "cw": [], "dmem": {}, "count": None, "sticky": None,
-              "halt_pc": None, "cycles": None}
+              "halt_pc": None, "cycles": None, "timeline": None}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -786,6 +801,8 @@ def read_expect(path):
                 expect["halt_pc"] = int(fields[1], 16)
             elif key == "cycles":
                 expect["cycles"] = int(fields[1])
+            elif key == "timeline":
+                expect["timeline"] = int(fields[1])
             elif key == "feedback":
                 expect["feedback"] = (int(fields[1]), int(fields[2]))
             elif key == "end":
@@ -812,6 +829,8 @@ def compare_case(folder):
         differences.append("sticky %x, expected %x" % (outcome.sticky, expect["sticky"]))
     if expect["halt_pc"] is not None and expect["halt_pc"] != outcome.halt_pc:
         differences.append("halt_pc %x, expected %x" % (outcome.halt_pc, expect["halt_pc"]))
+    if expect["timeline"] is not None and expect["timeline"] != outcome.idle_cycle:
+        differences.append("timeline %d at idle, expected %d" % (outcome.idle_cycle, expect["timeline"]))
     if expect["cycles"] is not None and outcome.idle_cycle > expect["cycles"]:
         differences.append("idle at %d, watchdog %d" % (outcome.idle_cycle, expect["cycles"]))
     for qubit, bits in expect["results"].items():

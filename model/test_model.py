@@ -22,7 +22,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 CASE_NAMES = sorted(gen_cases.CASES)
 
 # Bench budget for all cases together, in core cycles
-CYCLE_BUDGET = 720000
+CYCLE_BUDGET = 760000
 
 
 def words(source):
@@ -200,7 +200,24 @@ def test_targets_ignore_low_bits():
 def test_codeword_plays_at_stamp():
     outcome = run("qwait 50\nqcw 0x12, 0x05, 1\nqcw 0x13, 0x01, 2\nebreak\n")
     assert outcome.played == [(1, 51, 0x12), (3, 51, 0x12), (1, 53, 0x13)]
-    assert outcome.idle_cycle == 58
+    assert outcome.idle_cycle == 59
+
+
+def test_drain_end_after_queues_and_results():
+    # The last entry has stamp 101, so the timeline stops at 107
+    words = qiu_asm.assemble("qwait 100\nqcw 0x11, 0x01, 1\nebreak\n").words
+    outcome, problems = qiu_model.check_case(words, None, 1, {})
+    assert problems == [] and outcome.exact_idle == 107
+
+    # The readout plays in 102, so the result is at the port in 142 and the timeline stops at 148
+    words = qiu_asm.assemble("qwait 100\nqmeas 0x01, 0, 0\nqcw 0x80, 0x20, 1\nebreak\n").words
+    outcome, problems = qiu_model.check_case(words, None, 40, {0: [1]})
+    assert problems == [] and outcome.exact_idle == 148
+
+    # Issue sets the end of a program without queued codewords
+    words = qiu_asm.assemble("li x1, 5\nqwait 10\nebreak\n").words
+    outcome, problems = qiu_model.check_case(words, None, 1, {})
+    assert problems == [] and outcome.exact_idle is None
 
 
 def test_late_and_equal_stamps():

@@ -231,9 +231,19 @@ module qiu_tb;
     #1;
   endtask
 
+  // Count hclk edges since the fabric reset
+  int edges_since_reset = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) edges_since_reset <= 0;
+    else if (edges_since_reset < 1000) edges_since_reset <= edges_since_reset + 1;
+  end
+
   // Address phase now, data phase until hready; aligned waits for the next hclk edge first
   always begin
     int waits;
+    int address_edge;
+    int settle_waits;
     logic ready;
     logic response_bit;
     logic [31:0] read_data;
@@ -250,6 +260,7 @@ module qiu_tb;
     hmastlock <= 1'b0;
     do hclk_edge(ready, response_bit, read_data, reset_high); while (reset_high && ready !== 1'b1);
     address_time = $realtime - 1.0;
+    address_edge = edges_since_reset;
     if (!reset_high) begin
       bus_idle();
       bus_response = ABORTED;
@@ -284,9 +295,13 @@ module qiu_tb;
     if (bus_check == CHECK_ERROR_AT_ONCE && bus_response == ERROR && bus_waits != 2)
       fail($sformatf("%s: ERROR took %0d cycles, expected 2", bus_what, bus_waits));
 
-    // Register accesses take 5 to 7 hclk cycles
-    if (bus_response == OKAY && bus_size == 3'd2 && bus_address[1:0] == 2'b00 && bus_address >= CTRL && bus_address < CTRL + 32'h40 && (bus_waits < 5 || bus_waits > 7))
-      fail($sformatf("register access to %h took %0d hclk cycles", bus_address, bus_waits));
+    // Register accesses take 5 to 7 hclk cycles, and the request of one whose address phase
+    // ends at the first or second edge after the fabric reset waits for the third edge
+    settle_waits = address_edge < 3 ? 3 - address_edge : 0;
+    if (bus_response == OKAY && bus_size == 3'd2 && bus_address[1:0] == 2'b00 && bus_address >= CTRL && bus_address < CTRL + 32'h40
+        && (bus_waits < 5 + settle_waits || bus_waits > 7 + settle_waits))
+      fail($sformatf("register access to %h took %0d hclk cycles, its address phase ended at edge %0d after the fabric reset",
+                     bus_address, bus_waits, address_edge));
     bus_request = 0;
   end
 
@@ -518,6 +533,8 @@ module qiu_tb;
   logic [31:0] expected_sticky;
   bit has_halt_pc;
   logic [31:0] expected_halt_pc;
+  bit has_timeline;
+  logic [31:0] expected_timeline;
   longint case_cycles;
   int case_delay;
   string case_results [QUBITS];
@@ -569,6 +586,7 @@ module qiu_tb;
     has_count = 0;
     has_sticky = 0;
     has_halt_pc = 0;
+    has_timeline = 0;
     case_cycles = 0;
     case_delay = 1;
     case_mark_queue = -1;
@@ -620,6 +638,9 @@ module qiu_tb;
         has_halt_pc = 1;
       end else if (key == "cycles") begin
         void'($sscanf(line, "%s %d", key, case_cycles));
+      end else if (key == "timeline") begin
+        void'($sscanf(line, "%s %d", key, expected_timeline));
+        has_timeline = 1;
       end else if (key == "feedback") begin
         void'($sscanf(line, "%s %d %d", key, case_mark_queue, case_mark_stamp));
         case_mark_queue = case_mark_queue - 1;
@@ -729,8 +750,11 @@ module qiu_tb;
         expect_on = 0;
         read_word(TIMELINE, timeline_end);
         expect_word(TIMELINE, timeline_end, $sformatf("%s: TIMELINE stopped in idle", step_case));
-        if (locked && longint'(timeline_end) <= last_stamp_played)
+        // The timeline stops no earlier than 6 past the last stamp played
+        if (locked && longint'(timeline_end) < last_stamp_played + 6)
           fail($sformatf("%s: TIMELINE %0d at idle, yet stamp %0d played", step_case, timeline_end, last_stamp_played));
+        if (has_timeline && timeline_end !== expected_timeline)
+          fail($sformatf("%s: TIMELINE %0d at idle, expected %0d", step_case, timeline_end, expected_timeline));
         for (int index = 0; index < check_index.size(); index++)
           expect_word(DMEM_BASE + 32'(4 * check_index[index]), check_value[index], $sformatf("%s: data word %0d", step_case, check_index[index]));
         if (has_count) begin
@@ -795,6 +819,10 @@ module qiu_tb;
     if (timeline_end < 1000) fail($sformatf("%s: window of %0d cycles is shorter than 1000", name, timeline_end));
     $display("%0d instructions in %0d cycles from START to idle", count, timeline_end);
     $display("FIGURE ipc %0.2f", real'(count) / real'(timeline_end));
+
+    // Every pair issues in one cycle; 24 cycles cover the pipeline's fill and the drain
+    if (timeline_end > count / 2 + 24)
+      fail($sformatf("%s: %0d cycles for %0d instructions that issue in pairs", name, timeline_end, count));
   endtask
 
   task automatic report_queue_rate();
@@ -814,7 +842,7 @@ module qiu_tb;
   endtask
 
   // Runs
-  string feedback_cases [2] = '{"feedback_edge", "feedback"};
+  string feedback_cases [3] = '{"feedback_edge", "feedback", "early_result"};
 
   task automatic run_workload();
     run_case("dual_issue");
@@ -969,6 +997,24 @@ module qiu_tb;
     start_case(0);
     wait_idle();
     finish_case(1);
+
+    // Core reset in the data phase of a write, before its request reaches the core
+    $display("[%0t] core reset in the data phase of a write", $time);
+    fork
+      ahb_access(1, 1, DMEM_BASE + 32'd92, 32'hFACE_0023, 3'd2, data, response);
+      begin
+        hclk_cycles(2);
+        #5.0;
+        rst_n = 1'b0;
+      end
+    join
+    if (response != ERROR) fail("write with a core reset in its data phase did not end with ERROR");
+    hclk_cycles(3);
+    #4.2;
+    rst_n = 1'b1;
+    clk_cycles(2);
+    hclk_cycles(3);
+    expect_word(DMEM_BASE + 32'd92, dmem_words[23], "data word of the write cut by the core reset");
   endtask
 
   // Fabric reset in mid-traffic
@@ -1041,6 +1087,38 @@ module qiu_tb;
     hresetn = 1'b1;
     ahb_access(0, 0, DMEM_BASE + 32'h80, 32'd0, 3'd2, data, response);
     if (response != OKAY || data !== 32'h2222_0080) fail("read at the first edge after an idle fabric reset");
+
+    // Sweep a one-edge fabric reset across the end of a read, so that the acknowledge of the old
+    // read is still in its synchronizer when the next read starts at the first edge
+    $display("[%0t] short fabric resets across the end of a read", $time);
+    for (int step = 0; step < 120; step++) begin
+      fork
+        ahb_access(1, 0, DMEM_BASE + 32'd28, 32'd0, 3'd2, data, response);
+        begin
+          hclk_cycles(2);
+          #(0.35 + 1.3 * step);
+          hresetn = 1'b0;
+          @(posedge hclk);
+          #1;
+          hresetn = 1'b1;
+        end
+      join
+      ahb_access(0, 0, DMEM_BASE + 32'd24, 32'd0, 3'd2, data, response);
+      if (response != OKAY || data !== dmem_words[6])
+        fail($sformatf("read at the first edge after a fabric reset %0.1f ns into a read returned %h, expected %h",
+                       0.35 + 1.3 * step, data, dmem_words[6]));
+    end
+
+    // A register read at the first edge after a fabric reset waits two more edges
+    for (int step = 0; step < 16; step++) begin
+      hclk_cycles(1);
+      #(0.35 + 1.1 * step);
+      hresetn = 1'b0;
+      @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      bus_post(0, 0, START_PC, 32'd0, 3'd2, CHECK_VALUE, 32'd0, "START_PC read at the first edge after a fabric reset");
+    end
   endtask
 
   // Host port protocol, errors and run control
@@ -1247,10 +1325,12 @@ module qiu_tb;
       "reset_fabric": run_reset_fabric();
       "ahb": begin
         run_host();
-        run_listed("drain,illegal");
+        run_listed("drain,drain_pending,illegal");
         run_back_to_back();
       end
       "timeline": run_listed("timeline_waits,timeline_shots,timeline_late");
+      "branch": run_listed("branch,upper_code");
+      "queues": run_listed("queues,count_limit");
       "random": run_listed("random,random_2");
       default: run_listed(name);
     endcase

@@ -167,7 +167,10 @@ def host_drain():
         timing_point += 1
         case.expect_codeword(mask, timing_point, 0x10 + index)
     case.emit(EBREAK)
-    case.lines += ["readout 1", "count 0 0", "sticky 0", f"halt_pc {4 * (len(case.words) - 1):x}", "cycles 2000"]
+
+    # The queues end the drain long after the pipeline
+    case.lines += ["readout 1", "count 0 0", "sticky 0", f"halt_pc {4 * (len(case.words) - 1):x}", "cycles 2000",
+                   f"timeline {timing_point + 6}"]
     return case
 
 
@@ -253,6 +256,11 @@ def alu(name, a, b):
     return a & b
 
 
+# Destinations of a classical instruction older in its pair. The younger qcw gets mask and pre
+# bits that match rd where other formats keep rs1, and the pair must still issue together.
+PAIRED_DESTINATIONS = (1, 5, 9, 13)
+
+
 def dual_issue():
     # Straight code, one classical and one quantum instruction every cycle
     case = Case("dual_issue")
@@ -274,19 +282,21 @@ def dual_issue():
             classical = sw(register, 4 * word, 0)
             memory[word] = registers[register]
         elif index % 8 == 3:
-            rd = generator.randrange(1, 16)
+            rd = generator.choice(PAIRED_DESTINATIONS)
             imm = generator.randrange(-2048, 2048)
             classical = addi(rd, generator.randrange(0, 16), imm)
             registers[rd] = (registers[(classical >> 15) & 31] + imm) & 0xFFFFFFFF
         else:
             name = generator.choice(sorted(ALU))
             funct7, funct3 = ALU[name]
-            rd = generator.randrange(1, 16)
+            rd = generator.choice(PAIRED_DESTINATIONS) if index % 2 else generator.randrange(1, 16)
             rs1 = generator.randrange(1, 16)
             rs2 = generator.randrange(1, 16)
             classical = encode_r(funct7, rs2, rs1, funct3, rd)
             registers[rd] = alu(name, registers[rs1], registers[rs2])
         mask = generator.randrange(1, 64)
+        if index % 2 and index % 8 != 7:
+            mask = generator.randrange(1, 8) << 3 | rd >> 2
         codeword = generator.randrange(0, 128)
         timing_point += 1
         case.expect_codeword(mask, timing_point, codeword)

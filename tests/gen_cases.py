@@ -169,6 +169,8 @@ def write_case(case, program, outcome, folder):
     lines.append("sticky %x" % outcome.sticky)
     lines.append("halt_pc %x" % outcome.halt_pc)
     lines.append("cycles %d" % watchdog)
+    if outcome.exact_idle is not None:
+        lines.append("timeline %d" % outcome.exact_idle)
     lines += case.items
     lines.append("end")
     with open(os.path.join(path, "expect.txt"), "w") as handle:
@@ -314,6 +316,31 @@ def case_feedback():
     return case
 
 
+# Results that arrive before their measure's stamp
+def case_early_result():
+    case = Case("early_result", 6, [
+        "Every qubit is read out before the stamp of its measure, so the result drops the",
+        "stored stamp and the predicated codewords after that stamp play.",
+    ])
+    case.qwait(80)
+    pattern = [1, 0, 0, 1, 1, 1, 0, 1, 0, 1, 1, 0, 0, 0, 1, 1, 0, 1, 1, 0, 1, 0, 0, 1]
+    for group in range(3):
+        qubits = list(range(8 * group, 8 * group + 8))
+        last = 0
+        for qubit in qubits:
+            last = case.readout_only(qubit, pattern[qubit])
+        case.wait_until(last + 30)
+        case.qmeas(qubits)
+        case.qwait(6)
+        for index, qubit in enumerate(qubits):
+            case.qpcw(pattern[qubit], 0x40 | qubit, [1 + index % 5], qubit)
+        case.qwait(40)
+    case.qfbr("x5", range(8, 16))
+    case.emit("sw x5, 0(x0)")
+    case.emit("ebreak")
+    return case
+
+
 # Taken branches paired with quantum instructions, and the qfbr write order
 def case_branch():
     case = Case("branch", 6, [
@@ -418,6 +445,74 @@ def case_branch():
     case.emit("jalr x0, 14(x16)")
     case.emit("li x15, 2")
     case.emit("sw x15, 104(x0)")
+    case.emit("ebreak")
+    return case
+
+
+# Code above PC 0x1000, and pairs whose quantum instruction reads an older result
+def case_upper_code():
+    case = Case("upper_code", 8, [
+        "Runs from PC 0x1000 up: auipc, jal and jalr links and a counted loop there, then",
+        "auipc paired with qcwr and qwaitr that read it, qcwr fed by the qfbr just before it,",
+        "and qmeas and qfbr of group 3, which name no qubit.",
+    ])
+    for register, value in ((7, 0x55), (8, 0x66), (9, 0x03), (15, 0), (20, 0x2a), (24, 0x123), (26, 0x77)):
+        case.emit("li x%d, %d" % (register, value))
+
+    # Results 1, 0, 1, 1, 0, 1 on qubits 0 to 5 for the feedback reads
+    case.qwait(60)
+    for qubit, bit in enumerate((1, 0, 1, 1, 0, 1)):
+        case.measure(qubit, bit)
+    case.emit("jal x1, upper")
+    case.emit(".p2align 12")
+
+    # Links and PC-relative values in the upper half
+    case.label("upper")
+    case.emit("auipc x10, 0")
+    case.emit("auipc x11, 0x12")
+    case.emit("jal x12, linked")
+    case.emit("li x24, 0x7ad")
+    case.label("linked")
+    case.emit("auipc x13, 0")
+    case.emit("jalr x14, 12(x13)")
+    case.emit("li x24, 0x7ae")
+    case.emit("li x2, 0")
+    case.emit("li x3, 3")
+    case.label("upper_loop")
+    case.emit("addi x2, x2, 5")
+    case.emit("addi x3, x3, -1")
+    case.emit("bne x3, x0, upper_loop")
+    for index, register in enumerate((1, 2, 10, 11, 12, 13, 14, 24)):
+        case.emit("sw x%d, %d(x0)" % (register, 4 * index))
+    case.qwait(case.delay + 60)
+
+    # Each quantum instruction reads the register that the older auipc of its pair writes
+    case.align()
+    case.emit("auipc x7, 0")
+    case.emit("qcwr x7, x9, 1")
+    case.emit("auipc x8, 0")
+    case.emit("qcwr x20, x8, 1")
+    # Take 0x1000 off the PC so that qwaitr waits only for its low bits
+    case.emit("auipc x15, 0xfffff")
+    case.emit("qwaitr x15")
+    case.tp += 2
+    case.qwait(40)
+    for _ in range(4):
+        case.emit("nop")
+
+    # Register forms fed by the qfbr one cycle older
+    case.qfbr("x21", range(6))
+    case.emit("qcwr x20, x21, 1")
+    case.qfbr("x23", range(6))
+    case.emit("qcwr x23, x9, 1")
+    case.tp += 2
+
+    # Group 3 names no qubit
+    case.emit("qmeas 0xff, 3, 1")
+    case.emit("qfbr x26, 0xff, 3")
+    case.qcw(0x19, [2], 1)
+    for index, register in enumerate((7, 8, 15, 21, 23, 26)):
+        case.emit("sw x%d, %d(x0)" % (register, 64 + 4 * index))
     case.emit("ebreak")
     return case
 
@@ -588,6 +683,47 @@ def case_queues():
     case.qpcw(0, 0x82, [1], 11, 0)
     case.qfbr("x6", [11])
     case.emit("sw x6, 8(x0)")
+    case.emit("ebreak")
+    return case
+
+
+# Both drop counts up to their limit
+def case_count_limit():
+    case = Case("count_limit", 13500, [
+        "Six queues drop late entries every cycle, then entries whose predicate flag is",
+        "still set, until both counts stop at 65,535.",
+    ])
+    case.emit("li x1, 175")
+    case.emit("li x2, 0")
+    case.emit("li x3, 0")
+    for _ in range(40):
+        case.emit("nop")
+
+    # Codewords with pre 0 while TP stays at 0 are all late
+    case.align()
+    case.label("late_loop")
+    for index in range(64):
+        case.emit("addi x1, x1, -1" if index == 40 else "addi x2, x2, 1")
+        case.emit("qcw 0x%02x, 0x3f, 0" % (index & 0x7F))
+    case.emit("bne x1, x0, late_loop")
+
+    # Qubit 0 stays pending while its predicated entries fall due. TP restarts about
+    # 1,000 cycles ahead of the timeline, which ran on through the late loop.
+    case.emit("li x1, 172")
+    case.wait_until(40 + 175 * 69 + 1000)
+    stamp, result = case.measure(0, 1)
+    case.align()
+    case.label("pended_loop")
+    start_tp = case.tp
+    for index in range(64):
+        case.emit("addi x1, x1, -1" if index == 40 else "addi x3, x3, 1")
+        case.qpcw(1, index & 0x7F, range(1, 7), 0, 2 if index % 6 == 0 else 1)
+    case.emit("bne x1, x0, pended_loop")
+    last_stamp = start_tp + 172 * (case.tp - start_tp)
+    if last_stamp + 2 >= result:
+        raise CaseError("count_limit: entry at %d is not before the result at %d" % (last_stamp, result))
+    case.emit("sw x2, 0(x0)")
+    case.emit("sw x3, 4(x0)")
     case.emit("ebreak")
     return case
 
@@ -849,6 +985,18 @@ def case_drain():
     return case
 
 
+def case_drain_pending():
+    case = Case("drain_pending", 90, [
+        "Ends while a measured qubit waits for its result, long after the queues have",
+        "emptied, so the unit drains until the result arrives.",
+    ])
+    case.qwait(60)
+    case.qcw(0x15, range(1, 6), 1)
+    case.measure(7, 1)
+    case.emit("ebreak")
+    return case
+
+
 def case_illegal():
     case = Case("illegal", 1, [
         "Stops on an RV32M word, which is illegal. ILLEGAL is set and the words",
@@ -874,6 +1022,10 @@ CASES = {
     "timeline_waits": case_timeline_waits,
     "timeline_late": case_timeline_late,
     "queues": case_queues,
+    "count_limit": case_count_limit,
+    "early_result": case_early_result,
+    "upper_code": case_upper_code,
+    "drain_pending": case_drain_pending,
     "random": case_random,
     "random_2": lambda: case_random(2),
     "store_loop": case_store_loop,
