@@ -3,6 +3,7 @@
 include tools/tools.mk
 
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 DESIGN ?= design.json
 BUILD ?= build/flow
 SIGNOFF_CONFIG ?= signoff/qiu.toml
@@ -18,7 +19,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan scan grid place stitch detail report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
+.PHONY: synth floorplan scan grid place stitch detail clock shift route eco gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
 
 # Stage sums
 # A stage runs again only when the content of one of its inputs changes: its
@@ -92,6 +93,86 @@ $(BUILD)/placed.odb: $(BUILD)/sums/detail
 	@grep -E '^(worst slack|tns)' $(BUILD)/placed.log
 $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb
 detail: $(BUILD)/placed.odb
+
+# Clock tree, setup and hold repair
+$(BUILD)/sums/clock: $(BUILD)/placed.odb flow/clock_tree.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) /opt/signoff/sdc.tcl FORCE
+	$(inputs_sum)
+$(BUILD)/clock.odb: $(BUILD)/sums/clock
+	IN=$(BUILD)/placed.odb SDC=$(FUNC_SDC) OUT=$(BUILD)/clock \
+		$(call run_pnr_threads,flow/clock_tree.tcl,$(ROUTE_THREADS)) > $(BUILD)/clock.log 2>&1 || (tail -30 $(BUILD)/clock.log; exit 1)
+	@grep '^clock tree:' $(BUILD)/clock.log
+clock: $(BUILD)/clock.odb
+
+# Hold repair in scan shift
+$(BUILD)/sums/shift: $(BUILD)/clock.odb flow/shift_hold.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_sum)
+$(BUILD)/shift.odb: $(BUILD)/sums/shift
+	IN=$(BUILD)/clock.odb SDC=$(SHIFT_SDC) OUT=$(BUILD)/shift \
+		$(call run_pnr_threads,flow/shift_hold.tcl,$(ROUTE_THREADS)) > $(BUILD)/shift.log 2>&1 || (tail -30 $(BUILD)/shift.log; exit 1)
+	@grep '^shift hold:' $(BUILD)/shift.log
+shift: $(BUILD)/shift.odb
+
+# Global and detailed routing, antennas and fill
+$(BUILD)/sums/route: $(BUILD)/shift.odb flow/route.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_sum)
+$(BUILD)/routed.odb: $(BUILD)/sums/route
+	IN=$(BUILD)/shift.odb SDC=$(FUNC_SDC) OUT=$(BUILD)/routed \
+		$(call run_pnr_threads,flow/route.tcl,$(ROUTE_THREADS)) > $(BUILD)/routed.log 2>&1 || (tail -30 $(BUILD)/routed.log; exit 1)
+	@grep '^route:' $(BUILD)/routed.log
+route: $(BUILD)/routed.odb
+
+# Repair on extracted wires, final database, netlist and parasitics
+$(BUILD)/sums/eco: $(BUILD)/routed.odb flow/eco.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
+	$(inputs_sum)
+$(BUILD)/final.odb: $(BUILD)/sums/eco
+	IN=$(BUILD)/routed.odb SDC=$(FUNC_SDC) OUT=$(BUILD)/final \
+		$(call run_pnr_threads,flow/eco.tcl,$(ROUTE_THREADS)) > $(BUILD)/final.log 2>&1 || (tail -30 $(BUILD)/final.log; exit 1)
+	@grep '^eco:' $(BUILD)/final.log
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+eco: $(BUILD)/final.odb
+
+# GDS merge
+$(BUILD)/sums/gds: $(BUILD)/final.def flow/stream_gds.py flow/settings.tcl FORCE
+	$(inputs_sum)
+$(BUILD)/final.gds: $(BUILD)/sums/gds
+	klayout -zz -r flow/stream_gds.py -rd input_def=$(BUILD)/final.def -rd output_gds=$@ -rd settings=flow/settings.tcl \
+		> $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+	@grep '^stream:' $(BUILD)/gds.log
+gds: $(BUILD)/final.gds
+
+# Clock figures of the routed block
+$(BUILD)/clock_report.csv: $(BUILD)/final.odb $(BUILD)/final.spef scripts/clock_report.tcl $(SETTINGS) $(SDC_FILES)
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(FUNC_SDC) OUT=$(BUILD)/clock_report \
+		$(call run_pnr,scripts/clock_report.tcl) > $(BUILD)/clock_report.log 2>&1; status=$$?; \
+		grep '^clock report:' $(BUILD)/clock_report.log; [ $$status -eq 0 ] || rm -f $@; exit $$status
+clock-report: $(BUILD)/clock_report.csv
+
+# Show that the clock report fails on a skew limit no tree can meet
+clock-report-bad: $(BUILD)/final.odb $(BUILD)/final.spef
+	@if IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(FUNC_SDC) OUT=$(BUILD)/clock_report_bad CLOCK_SKEW_LIMIT=0.001 \
+		$(call run_pnr,scripts/clock_report.tcl) > $(BUILD)/clock_report_bad.log 2>&1; then \
+		echo "clock-report-bad: a 1 ps skew limit passed"; exit 1; \
+	else grep 'FAIL' $(BUILD)/clock_report_bad.log; echo "clock-report-bad: the 1 ps skew limit failed, as it must"; fi
+
+# Floorplan, utilization and routing layers of the routed block
+check-final: $(BUILD)/final.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.tcl --chains $(BUILD)/stitch.chains --routed
+
+# Show that the routed check fails on a signal wire moved to TopMetal2
+check-final-bad: $(BUILD)/final.def
+	@sed '0,/ROUTED Metal2 /s//ROUTED TopMetal2 /' $(BUILD)/final.def > $(BUILD)/final_bad.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/final_bad.def --settings flow/settings.tcl --routed > $(BUILD)/final_bad.log; then \
+		echo "check-final-bad: the bad case passed"; exit 1; \
+	else grep FAIL $(BUILD)/final_bad.log; echo "check-final-bad: the bad case failed, as it must"; fi
+
+# Picture of the routed block
+picture-final: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_final.tcl
+
+# Sign-off of the routed block and the block's own checks
+signoff: gds
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+		$(MAKE) --no-print-directory clock-report check-final || status=1; exit $$status
 
 # Timing reports and design checks in both modes
 $(BUILD)/sums/report-func $(BUILD)/sums/report-shift: $(BUILD)/placed.odb flow/report.tcl $(SETTINGS) $(SDC_FILES) FORCE
@@ -190,3 +271,26 @@ xcheck-bad: $(NETLIST)
 			{ echo "xcheck-bad: $$source failed, but not on cw_trigger"; exit 1; }; \
 	done
 	@echo "xcheck-bad: both runs without a core reset failed, as they must"
+
+# Continuous integration
+# Each step runs even when an earlier one fails, so that one landing shows
+# every miss. The last line counts the steps.
+CI_STEPS := ci-model ci-function ci-flow scan-shift xcheck
+
+.PHONY: ci ci-model ci-function
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

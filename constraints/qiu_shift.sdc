@@ -21,11 +21,18 @@ set_output_delay {*}$core_edge -max 20.0 $core_outputs
 
 # Fabric ports and chain 7
 set fabric_edge [at_mean_arrival hclk]
-set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] scan_in[7]}]
+set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*] scan_in[7]}]
 set fabric_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[7]}]
 set_input_delay {*}$fabric_edge -min 0.0 $fabric_inputs
 set_input_delay {*}$fabric_edge -max 20.0 $fabric_inputs
 set_output_delay {*}$fabric_edge -min 0.0 $fabric_outputs
 set_output_delay {*}$fabric_edge -max 20.0 $fabric_outputs
+
+# Fabric reset
+# scan_mode passes hresetn straight to the core-side reset synchronizers as
+# well as to the AHB front end, so in shift it is the tester's asynchronous
+# reset of both domains and is bounded as rst_n is, with no clock of its own.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
 
 source [file join [file dirname [info script]] qiu_crossings.sdc]

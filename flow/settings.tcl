@@ -64,3 +64,35 @@ set routing_layer_top Metal5
 set scan_chain_count 8
 set scan_chain_clocks {clk clk clk clk clk clk clk hclk}
 set scan_enable_fanout 8
+
+# Clock tree
+# The trunk is laid in steps of buf_16 from the clk pin to the die centre,
+# west of the ECO corridor. Leaves take eight sinks at most, the fanout limit
+# of the cells.
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_step 240.0
+set clock_root_cell sg13g2_buf_16
+set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.15
+# SRAM clock pins lead the registers' mean arrival by this much at the slow
+# corner, which helps the SRAM read paths and the hold of SRAM inputs.
+set sram_clock_lead 0.5
+set sram_clock_lead_tolerance 0.08
+set clock_delay_cell sg13g2_buf_2
+set hold_margin 0.1
+
+# Routing
+# Global routing keeps back most of Metal2 and Metal3, where pins and rails
+# crowd, which shortens detailed routing.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# Decap cells break rule M1.b next to routed Metal1, so only fill cells go in.
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Repair on extracted wires
+# Sign-off's own extraction read hold about 5 ps worse than this flow's, so
+# the routed layout is repaired again below this hold slack.
+set eco_hold_floor 0.05

@@ -118,6 +118,22 @@ def read_def(path):
     return design
 
 
+def read_signal_wires(path, scale):
+    """Layer and bounding box of each routed segment of the signal nets."""
+    text = open(path).read()
+    found = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    wires = []
+    for layer, coordinates in re.findall(r"(?:ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+| STYLE \d+)? ((?:\( [-\d* ]+\) ?(?:\S+ )?)+)",
+                                         found.group(1) if found else ""):
+        xs, ys = [], []
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", coordinates):
+            xs.append(int(x) / scale if x != "*" else xs[-1])
+            ys.append(int(y) / scale if y != "*" else ys[-1])
+        if xs:
+            wires.append((layer, [min(xs), min(ys), max(xs), max(ys)]))
+    return wires
+
+
 def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
@@ -150,6 +166,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", help="the stitch's chain list, compared with the chains found")
+    parser.add_argument("--routed", action="store_true", help="also check the layers and places of signal wires")
     args = parser.parse_args()
     check = Check()
 
@@ -313,6 +330,19 @@ def main():
     check.expect(vertical and horizontal, f"{len(vertical)} vertical TopMetal1 straps and {len(horizontal)} horizontal Metal5 straps")
     supply_pins = {pin["layer"] for pin in pins.values() if pin["special"]}
     check.expect(supply_pins == {"TopMetal1"}, f"supply pins on {', '.join(sorted(filter(None, supply_pins))) or 'nothing'}")
+
+    # Signal wires of the routed block
+    if args.routed:
+        wires = read_signal_wires(args.def_path, design["units"])
+        layers = {layer for layer, box in wires}
+        check.expect(wires and layers <= set(SIGNAL_LAYERS),
+                     f"{len(wires)} signal wire segments, on {', '.join(sorted(layers)) or 'no layer'}, all on Metal1 to Metal5")
+        check.expect(not any(layer == "Metal1" and box[2] - box[0] > 20 or layer == "Metal1" and box[3] - box[1] > 20
+                             for layer, box in wires), "Metal1 carries no signal wire longer than 20 um")
+        crossing = [box for layer, box in wires if overlaps(box, keepout)]
+        check.expect(not crossing, f"no signal wire in the keep-out ({len(crossing)} found)")
+        supply_layers = {layer for layer, box, kind in design["supply_shapes"]}
+        check.expect("TopMetal2" not in supply_layers and "TopMetal2" not in layers, "nothing is drawn on TopMetal2")
 
     # Scan chains and their clocks
     driver = {}

@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
 
+# AHB-Lite inputs that the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the host port takes every transfer as single and answers IDLE and BUSY alike (specification, Host port), so burst, protection, lock and the low bit of htrans, which tells SEQ from NONSEQ and BUSY from IDLE, are not read"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -83,3 +89,14 @@ reason = "the address and write data are held while the request is up and copied
 scheme = "qualified"
 from = ["u_host.bridge_rdata", "u_host.bridge_error"]
 reason = "the read data and error are held while the acknowledge is up and loaded on hclk only after u_ahb.u_acknowledge_sync shows it"
+
+# Coverage
+[[coverage.exclude]]
+module = "qiu_ahb"
+text = ["default: begin"]
+reason = "state is reset to STATE_IDLE and only loaded with the five codes of state_t, so the other three codes never occur"
+
+[[coverage.exclude]]
+module = "qiu_host"
+text = ["default: begin"]
+reason = "state is reset to HOST_IDLE and only loaded with the six codes of host_state_t, so the other two codes never occur"

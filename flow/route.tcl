@@ -1,0 +1,56 @@
+# Routing of qiu
+
+source flow/load.tcl
+set sdc $::env(SDC)
+read_stage $::env(IN) $sdc
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set out $::env(OUT)
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
+set block [ord::get_db_block]
+
+# Set cells, layers and capacity
+set_dont_use $place_dont_use_cells
+set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
+foreach {layer share} $route_layer_adjustments { set_global_routing_layer_adjustment $layer $share }
+
+# Route globally
+global_route -congestion_report_file $out.congestion.rpt
+estimate_parasitics -global_routing
+foreach corner $corner_names {
+    puts [format "route: global route, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach corner $corner_names {
+    puts [format "route: repaired, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# Repair antennas on global routes
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+puts "route: [check_antennas -report_file $out.antenna_global.rpt] antenna violations on global routes"
+
+# Route in detail
+detailed_route -output_drc $out.drc.rpt -droute_end_iter 64
+set markers [detailed_route_num_drvs]
+puts "route: $markers router violations after detailed routing"
+puts "route: [check_antennas -report_file $out.antenna.rpt] antenna violations"
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Save
+write_db $out.odb
+write_def $out.def

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Setup figures are at the
+slow corner and hold figures at the fast one, both in the functional mode,
+unless the note says otherwise. Placement runs are timed with ideal clocks
+and estimated wires, routed runs with extracted wires (sign-off's figures
+where a sign-off was run). Overflow is that of the global route after repair
+and counts only gcell edges without a free track. Area is the standard cell
+area without fill.
+
+==========  ===================  ==========  ========  =========  ========  =========  ===========  ================================
+Run         Stage reached        WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC count  Area (um2)   Record
+==========  ===================  ==========  ========  =========  ========  =========  ===========  ================================
+synth 1     synthesis            --          --        --         --        --         --           18,810 cells, 4,417 registers
+place 1     detailed placement   -1.242      --        --         --        --         --           ``placement_fabric_reset.rst``
+place 2     detailed placement   +1.24       0.00      -0.283     --        --         457,339      ``placement_fabric_reset.rst``
+route 1     GDS, whole sign-off  +1.415      0.00      +0.111     0         0          487,466      ``route_1.rst``
+route 2     GDS, whole sign-off  +1.397      0.00      +0.063     0         0          487,665      ``route_2.rst``
+==========  ===================  ==========  ========  =========  ========  =========  ===========  ================================
+
+The hold figure of place 2 is taken before the clock tree, with ideal
+clocks, and is repaired in the clock tree stage. The DRC counts are
+sign-off's, with the main and the extra rules. Route 1 also missed in scan
+shift (hold -0.039 ns and a recovery of -14.743 ns) and ended in SIGNOFF
+FAIL. Route 2 ended in SIGNOFF OPEN with only the three recovery items of
+the pending file failing (-14.832 ns at the slow corner), and its figures
+are recorded in ``signoff.csv``.
