@@ -8,6 +8,8 @@ run_synthesis = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
 # Place and route scripts
 PNR := laypnr
 run_pnr = $(PNR) -threads $(THREADS) -exit $(1)
+PNR_HOOKS := tools/pnr_hooks.tcl
+run_pnr_threads = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(2) -exit $(1)
 
 # Log lines of a place and route run whose constraints name nothing
 pnr_unmatched = grep -E '\[WARNING STA-(0363|0364|0365|0366|0367|0471)\]'
