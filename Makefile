@@ -172,7 +172,9 @@ picture-final: $(BUILD)/final.def
 # Sign-off of the routed block and the block's own checks
 signoff: gds
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-		$(MAKE) --no-print-directory clock-report check-final || status=1; exit $$status
+		$(MAKE) --no-print-directory clock-report check-final || status=1; \
+		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
+		exit $$status
 
 # Timing reports and design checks in both modes
 $(BUILD)/sums/report-func $(BUILD)/sums/report-shift: $(BUILD)/placed.odb flow/report.tcl $(SETTINGS) $(SDC_FILES) FORCE
