@@ -1,7 +1,7 @@
 // Timed-issue quantum instruction unit
 
 module qiu #(
-  parameter int NUM_QUEUES = 6
+  parameter int NUM_QUEUES = 7
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
