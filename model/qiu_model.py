@@ -7,7 +7,8 @@ import random
 import sys
 from collections import deque, namedtuple
 
-NUM_QUEUES = 6
+NUM_QUEUES = 7
+READOUT_QUEUE = 6
 NUM_QUBITS = 24
 QUEUE_DEPTH = 256
 MIN_FREE_ENTRIES = 4
@@ -589,7 +590,7 @@ class Model:
             return True
         entry.outcome = "played"
         outcome.played.append((queue_index + 1, cycle, entry.codeword))
-        if queue_index == 5 and entry.codeword & 0x80:
+        if queue_index + 1 == READOUT_QUEUE and entry.codeword & 0x80:
             self.measure(entry.codeword & 0x1F, cycle)
         return True
 

@@ -197,6 +197,16 @@ def test_targets_ignore_low_bits():
     assert outcome.dmem[0] == 1
 
 
+def test_seventh_queue():
+    # Mask bit 6 selects queue 7, from the word and from rs2 of qcwr
+    outcome = run("qwait 50\nqcw 0x17, 0x40, 1\nli x5, 0x144\nli x6, 0x7f\nqcwr x5, x6, 1\nebreak\n")
+    assert outcome.played == [(7, 51, 0x17)] + [(queue, 52, 0x44) for queue in range(1, 8)]
+
+    # A readout codeword on queue 7 measures nothing, because only queue 6 drives the discriminator
+    outcome = run("qwait 50\nqcw 0x83, 0x40, 1\nebreak\n")
+    assert outcome.played == [(7, 51, 0x83)] and outcome.measured.get(3, 0) == 0
+
+
 def test_codeword_plays_at_stamp():
     outcome = run("qwait 50\nqcw 0x12, 0x05, 1\nqcw 0x13, 0x01, 2\nebreak\n")
     assert outcome.played == [(1, 51, 0x12), (3, 51, 0x12), (1, 53, 0x13)]
@@ -317,7 +327,7 @@ def test_case_is_consistent(name):
     assert stamps == sorted(stamps)
     for queue, stamp, codeword in expect["cw"]:
         assert 1 <= queue <= qiu_model.NUM_QUEUES
-        if queue == 6 and codeword & 0x80:
+        if queue == qiu_model.READOUT_QUEUE and codeword & 0x80:
             assert codeword & 0x1F < qiu_model.NUM_QUBITS
     assert expect["cycles"] and expect["halt_pc"] is not None and expect["count"] is not None
 

@@ -4,7 +4,8 @@
 
 module qiu_tb;
 
-  localparam int NUM_QUEUES = 6;
+  localparam int NUM_QUEUES = 7;
+  localparam int READOUT_QUEUE = 6;
   localparam int QUBITS = 24;
   localparam int MAX_ERRORS = 12;
 
@@ -490,7 +491,7 @@ module qiu_tb;
         if (cw_trigger[queue] === 1'b1) begin
           take_trigger(queue, word);
           last_codeword[queue] = word;
-          if (queue == 5 && word[7]) schedule_readout(word);
+          if (queue == READOUT_QUEUE - 1 && word[7]) schedule_readout(word);
         end else if (cw_trigger[queue] !== 1'b0) begin
           fail($sformatf("cw_trigger[%0d] is unknown", queue));
         end else if (word !== last_codeword[queue]) begin

@@ -5,7 +5,8 @@ import random
 import sys
 from pathlib import Path
 
-NUM_QUEUES = 6
+NUM_QUEUES = 7
+ALL_QUEUES = (1 << NUM_QUEUES) - 1
 EBREAK = 0x00100073
 OPCODE_QUANTUM = 0x0B
 
@@ -139,7 +140,7 @@ def host_loop():
     slots = []
     for slot in range(11):
         classical = addi(1, 1, 1) if slot < 10 else sw(1, 40, 0)
-        mask = 1 << (slot % 5)
+        mask = 1 << (slot % NUM_QUEUES)
         codeword = (slot * 7 + 3) & 0x7F
         case.emit(classical, qcw(codeword, mask, 2))
         slots.append((mask, codeword))
@@ -162,7 +163,7 @@ def host_drain():
     case.emit(qwait(300), nop())
     timing_point = 300
     for index in range(4):
-        mask = 0x3F if index == 0 else 1 << index
+        mask = ALL_QUEUES if index == 0 else 1 << (2 * index)
         case.emit(qcw(0x10 + index, mask, 1), addi(2, 2, 1))
         timing_point += 1
         case.expect_codeword(mask, timing_point, 0x10 + index)
@@ -294,9 +295,9 @@ def dual_issue():
             rs2 = generator.randrange(1, 16)
             classical = encode_r(funct7, rs2, rs1, funct3, rd)
             registers[rd] = alu(name, registers[rs1], registers[rs2])
-        mask = generator.randrange(1, 64)
+        mask = generator.randrange(1, ALL_QUEUES + 1)
         if index % 2 and index % 8 != 7:
-            mask = generator.randrange(1, 8) << 3 | rd >> 2
+            mask = generator.randrange(1, 16) << 3 | rd >> 2
         codeword = generator.randrange(0, 128)
         timing_point += 1
         case.expect_codeword(mask, timing_point, codeword)
@@ -325,8 +326,8 @@ def codeword_burst():
     for index in range(300):
         codeword = (index * 5) & 0x7F
         timing_point += 1
-        case.expect_codeword(0x3F, timing_point, codeword)
-        case.emit(addi(1, 1, 1), qcw(codeword, 0x3F, 1))
+        case.expect_codeword(ALL_QUEUES, timing_point, codeword)
+        case.emit(addi(1, 1, 1), qcw(codeword, ALL_QUEUES, 1))
     for index in range(40):
         case.emit(addi(2, 2, 1), qfbr(0, 0, 3))
     case.emit(sw(1, 0, 0), sw(2, 4, 0))

@@ -42,519 +42,504 @@ jump_1:
     # block 1
     qwait 30
     bge x31, x16, skip_2
-    qcw 0x2f, 0x00, 0
-    sltiu x10, x4, 1409
+    qcw 0x1e, 0x40, 2
+    srli x23, x17, 12
 skip_2:
     # block 2
-    qwait 30
-    bne x10, x10, skip_3
-    lhu x16, 546(x0)
-    qcw 0x1b, 0x02, 3
-    lbu x16, 891(x0)
-    ori x10, x23, 1176
-skip_3:
+    qwait 26
+    fence
+    lui x13, 0xf5e04
+    qcw 0x29, 0x02, 0
+    sra x16, x24, x1
+    qcw 0x67, 0x08, 1
+    auipc x19, 0x2ec4
+    qcw 0x5d, 0x28, 3
     # block 3
     qwait 30
-    bltu x8, x1, skip_4
-    srli x8, x13, 22
-    add x18, x20, x31
-skip_4:
+    bltu x14, x16, skip_3
+    and x18, x20, x26
+    qcw 0x08, 0x18, 2
+    lb x15, 529(x0)
+skip_3:
     # block 4
-    qmeas 0x08, 2, 0
-    qcw 0x93, 0x20, 1
-    qpcw0 0x69, 0x10, 3, 19
-    qpcw1 0x00, 0x08, 2, 19
-    qfbr x15, 0x08, 2
-    sw x15, 268(x0)
-    qwait 75
+    qwait 30
+    qcw 0x74, 0x1e, 2
+    xori x4, x1, 764
+    or x4, x9, x29
+    fence
+    fence
+    lui x8, 0x12164
+    srl x23, x17, x22
+    or x21, x26, x23
+    ori x1, x13, 583
     # block 5
-    qwait 20
-    jal x6, jump_5
-    lw x27, 544(x0)
-jump_5:
-    auipc x31, 0
-    jalr x0, 12(x31)
-    xori x3, x28, -1929
+    li x2, 4
+    qwait 102
+loop_4:
+    fence
+    sb x30, 829(x0)
+    lbu x5, 770(x0)
+    qcw 0x60, 0x11, 0
+    li x20, 0xcdf53
+    li x28, 0x48000
+    qcwr x20, x28, 0
+    qcw 0x7c, 0x10, 2
+    addi x2, x2, -1
+    bne x2, x0, loop_4
     # block 6
-    li x8, 3
-    qwait 90
-loop_6:
-    sltu x3, x6, x6
-    sltu x9, x21, x23
-    sltu x16, x4, x1
-    qcw 0x39, 0x13, 0
-    li x17, 0x19460002
-    qwaitr x17
+    li x8, 2
+    qwait 114
+loop_5:
+    sltu x30, x18, x7
+    lw x11, 888(x0)
+    sra x28, x31, x20
+    xori x4, x11, -1449
+    auipc x5, 0x3ab89
+    srai x13, x3, 14
+    lui x12, 0xea60b
     addi x8, x8, -1
-    bne x8, x0, loop_6
+    bne x8, x0, loop_5
     # block 7
-    li x11, 4
-    qwait 138
-loop_7:
-    add x31, x7, x29
-    srli x10, x30, 10
-    add x1, x18, x29
-    sll x29, x19, x15
-    lhu x13, 550(x0)
-    srl x19, x22, x29
-    sltiu x31, x22, 2046
-    addi x13, x29, -763
-    xor x19, x26, x5
-    addi x11, x11, -1
-    bne x11, x0, loop_7
-    # block 8
-    qmeas 0x40, 2, 3
-    qcw 0x96, 0x20, 1
-    qpcw0 0x15, 0x01, 1, 22
-    qpcw0 0x44, 0x02, 2, 22
-    qpcw1 0x57, 0x04, 0, 22
-    qfbr x10, 0x40, 2
-    sw x10, 376(x0)
-    qwait 75
-    # block 9
     qwait 20
-    jal x25, jump_8
-    qpcw0 0x1d, 0x07, 2, 31
-    xor x3, x31, x9
-jump_8:
-    auipc x29, 0
-    jalr x0, 12(x29)
-    sra x18, x30, x4
-    # block 10
-    qwait 20
-    jal x26, jump_9
+    jal x26, jump_6
     sw x3, 524(x0)
-jump_9:
+jump_6:
     auipc x14, 0
     jalr x0, 12(x14)
     slt x29, x26, x2
-    # block 11
+    # block 8
     qwait 26
     sll x6, x22, x8
     or x30, x31, x13
     sh x11, 1000(x0)
-    qpcw0 0x66, 0x0b, 2, 19
+    qcw 0x10, 0x0b, 0
     lbu x9, 626(x0)
-    qpcw1 0x32, 0x10, 2, 22
-    qcw 0x0a, 0x00, 2
+    qcw 0x5c, 0x10, 1
+    qcw 0x2f, 0x00, 2
+    # block 9
+    qwait 30
+    lui x8, 0x7d7d7
+    qcw 0x7e, 0x32, 2
+    srli x4, x17, 4
+    slti x6, x25, 571
+    qcw 0x2d, 0x0c, 1
+    qcw 0x70, 0x05, 2
+    sh x6, 858(x0)
+    li x13, 0xcd546
+    li x19, 0x2c168
+    qcwr x13, x19, 2
+    xor x1, x6, x17
+    # block 10
+    qwait 30
+    bge x30, x22, skip_7
+    qcw 0x0c, 0x42, 1
+    lw x17, 672(x0)
+skip_7:
+    # block 11
+    li x10, 3
+    qwait 78
+loop_8:
+    sw x20, 984(x0)
+    and x20, x31, x17
+    and x14, x7, x31
+    srai x16, x22, 22
+    addi x10, x10, -1
+    bne x10, x0, loop_8
     # block 12
-    qwait 22
-    lw x11, 760(x0)
-    qpcw0 0x13, 0x26, 1, 19
-    qpcw0 0x2d, 0x24, 1, 22
-    sb x5, 812(x0)
-    sw x25, 544(x0)
+    qmeas 0x02, 0, 0
+    qcw 0x81, 0x20, 1
+    qpcw0 0x71, 0x02, 1, 1
+    qpcw1 0x2a, 0x08, 2, 1
+    qfbr x15, 0x02, 0
+    sw x15, 320(x0)
+    qwait 75
     # block 13
-    qwait 26
-    lh x10, 694(x0)
-    slt x23, x28, x22
-    li x6, 0xf8b56
-    li x9, 0x6380
-    qcwr x6, x9, 3
-    lhu x2, 530(x0)
-    sltiu x19, x5, 220
-    qcw 0x39, 0x06, 3
-    qcw 0x38, 0x02, 2
+    qwait 30
+    bne x4, x14, skip_9
+    lw x13, 764(x0)
+    and x7, x17, x15
+    qpcw1 0x72, 0x2c, 2, 1
+    srli x25, x7, 13
+skip_9:
     # block 14
     qwait 18
-    lw x17, 672(x0)
-    lw x23, 816(x0)
-    qpcw1 0x2d, 0x19, 3, 22
+    sw x18, 524(x0)
+    qpcw1 0x00, 0x04, 2, 1
+    and x18, x13, x11
     # block 15
-    qmeas 0x80, 2, 2
-    qcw 0x97, 0x20, 1
-    qpcw0 0x17, 0x10, 2, 23
-    qpcw0 0x23, 0x04, 0, 23
-    qfbr x15, 0x80, 2
-    sw x15, 376(x0)
+    qmeas 0x18, 1, 1
+    qcw 0x8b, 0x20, 1
+    qcw 0x8c, 0x20, 1
+    qpcw1 0x2b, 0x40, 3, 12
+    qpcw0 0x63, 0x04, 3, 11
+    qfbr x13, 0x18, 1
+    sw x13, 428(x0)
     qwait 75
     # block 16
-    qwait 24
-    lbu x30, 680(x0)
-    slt x30, x16, x31
-    andi x14, x30, 372
-    slt x18, x1, x31
-    slti x1, x21, 85
-    sltu x18, x7, x9
+    qwait 20
+    jal x24, jump_10
+    sltiu x21, x31, -1878
+jump_10:
+    auipc x14, 0
+    jalr x0, 12(x14)
+    xori x5, x21, 165
     # block 17
-    qwait 30
-    bgeu x15, x26, skip_10
-    slti x28, x4, 1091
-    qpcw1 0x13, 0x1a, 1, 31
-skip_10:
+    qwait 20
+    jal x3, jump_11
+    qcw 0x45, 0x08, 0
+jump_11:
+    auipc x17, 0
+    jalr x0, 12(x17)
+    xor x19, x14, x3
     # block 18
-    qwait 30
-    bge x17, x22, skip_11
-    sb x23, 964(x0)
-    and x13, x11, x26
-    ori x13, x13, -2017
-skip_11:
+    qwait 24
+    qpcw0 0x44, 0x60, 2, 1
+    lui x22, 0x564ca
+    qpcw1 0x54, 0x00, 2, 11
+    fence
+    srai x1, x28, 25
+    qcw 0x43, 0x14, 1
     # block 19
-    qwait 28
-    slli x27, x24, 29
-    sltiu x30, x24, -653
-    addi x7, x12, 1140
-    lui x11, 0xfc437
-    fence
-    auipc x10, 0x4fea5
-    lui x26, 0x25965
-    lw x26, 780(x0)
+    qmeas 0x80, 0, 2
+    qcw 0x87, 0x20, 1
+    qpcw0 0x4e, 0x01, 0, 7
+    qpcw1 0x52, 0x02, 3, 7
+    qfbr x30, 0x80, 0
+    sw x30, 304(x0)
+    qwait 75
     # block 20
-    li x22, 4
-    qwait 138
-loop_12:
-    add x6, x15, x17
-    li x13, 0x8d317
-    li x21, 0x4de96
-    qcwr x13, x21, 1
-    qcw 0x2b, 0x06, 0
-    qpcw1 0x42, 0x00, 3, 31
-    add x20, x23, x8
-    lbu x30, 836(x0)
-    slli x26, x9, 10
-    lhu x20, 662(x0)
-    sb x25, 653(x0)
-    addi x22, x22, -1
-    bne x22, x0, loop_12
+    qwait 18
+    andi x29, x25, -1764
+    ori x24, x31, 1575
+    slli x4, x20, 6
     # block 21
-    qwait 28
-    slt x13, x8, x4
-    xor x4, x8, x13
-    and x6, x2, x2
-    qpcw0 0x1e, 0x00, 2, 31
-    qcw 0x36, 0x0c, 3
-    slt x16, x19, x4
-    fence
-    qpcw1 0x07, 0x00, 1, 19
+    qwait 20
+    sltu x6, x8, x8
+    sltiu x7, x15, 656
+    add x7, x3, x2
+    lw x28, 904(x0)
     # block 22
-    qwait 28
-    xori x9, x5, 437
-    sb x2, 644(x0)
-    lbu x7, 605(x0)
-    qpcw0 0x3e, 0x00, 2, 22
-    srai x6, x12, 3
-    lhu x23, 716(x0)
-    sw x23, 580(x0)
-    qpcw0 0x0b, 0x3e, 3, 19
+    qwait 30
+    bge x6, x29, skip_12
+    sh x29, 660(x0)
+    sub x13, x9, x5
+skip_12:
     # block 23
-    qwait 26
-    or x11, x2, x5
-    andi x29, x13, 1606
-    sltiu x3, x9, -1346
-    srli x2, x24, 8
-    sltu x4, x28, x22
-    srli x17, x18, 21
-    sub x29, x19, x16
+    qmeas 0x01, 1, 1
+    qcw 0x88, 0x20, 1
+    qpcw1 0x17, 0x01, 1, 8
+    qfbr x1, 0x01, 1
+    sw x1, 508(x0)
+    qwait 75
     # block 24
     qwait 30
-    lui x24, 0x9528a
-    sub x13, x17, x11
-    or x3, x2, x10
-    qcw 0x53, 0x20, 2
-    sltiu x9, x16, 1069
-    lhu x5, 568(x0)
-    qcw 0x67, 0x06, 2
-    qpcw0 0x2f, 0x3c, 1, 24
-    lw x7, 620(x0)
+    blt x22, x27, skip_13
+    slt x21, x9, x9
+    qpcw1 0x33, 0x02, 3, 24
+skip_13:
     # block 25
-    qwait 28
-    slti x28, x3, -628
-    sra x19, x12, x29
-    sra x29, x7, x20
-    lbu x22, 975(x0)
-    qwait 33
-    sw x2, 944(x0)
-    qwait 34
-    auipc x30, 0x9d92a
+    qwait 18
+    sltiu x24, x25, -594
+    fence
+    lui x28, 0x1b0a1
     # block 26
-    qmeas 0x14, 2, 0
-    qcw 0x92, 0x20, 1
-    qcw 0x94, 0x20, 1
-    qpcw1 0x66, 0x04, 2, 18
-    qpcw0 0x01, 0x01, 3, 18
-    qfbr x9, 0x14, 2
-    sw x9, 492(x0)
-    qwait 75
-    # block 27
     qwait 30
-    qpcw1 0x2c, 0x08, 0, 31
-    li x11, 0xdca0020
-    qwaitr x11
-    addi x13, x23, -1521
-    qwait 6
-    auipc x2, 0xb182f
-    qpcw0 0x2d, 0x00, 2, 22
-    lb x4, 911(x0)
-    srl x17, x16, x29
-    qwait 35
+    bltu x16, x17, skip_14
+    qcw 0x17, 0x03, 2
+    qcw 0x4d, 0x2c, 1
+    qpcw0 0x72, 0x02, 1, 12
+skip_14:
+    # block 27
+    qwait 20
+    jal x10, jump_15
+    qcw 0x4c, 0x0c, 3
+jump_15:
+    auipc x11, 0
+    jalr x0, 12(x11)
+    or x11, x24, x24
     # block 28
     qwait 30
-    sh x1, 616(x0)
-    lw x2, 784(x0)
-    sub x25, x29, x27
-    sll x23, x8, x14
-    add x18, x21, x20
-    sltiu x5, x31, 244
-    xor x16, x7, x16
-    sll x6, x20, x25
-    addi x15, x18, 622
+    beq x5, x11, skip_16
+    lbu x16, 798(x0)
+    sub x24, x13, x27
+    lh x17, 560(x0)
+skip_16:
     # block 29
-    qwait 30
-    bgeu x25, x26, skip_13
-    qcw 0x2c, 0x1e, 0
-    sltu x7, x17, x19
-skip_13:
-    # block 30
-    qmeas 0x09, 0, 2
-    qcw 0x80, 0x20, 1
-    qcw 0x83, 0x20, 1
-    qpcw0 0x54, 0x01, 2, 3
-    qpcw1 0x24, 0x01, 0, 0
-    qfbr x12, 0x09, 0
-    sw x12, 292(x0)
-    qwait 75
-    # block 31
-    qwait 18
-    qcw 0x18, 0x04, 1
-    sub x17, x29, x11
-    qpcw1 0x6b, 0x00, 3, 31
-    # block 32
-    qwait 20
-    addi x2, x20, -614
-    qwait 5
-    andi x18, x18, -1799
-    and x5, x5, x3
-    # block 33
-    qwait 30
-    qpcw0 0x67, 0x08, 3, 3
-    qpcw0 0x19, 0x04, 3, 24
-    lbu x30, 794(x0)
-    qcw 0x23, 0x02, 0
-    srai x18, x9, 22
-    lh x4, 756(x0)
-    add x6, x4, x25
-    sw x9, 864(x0)
-    auipc x25, 0xd4726
-    # block 34
-    qmeas 0x28, 1, 2
-    qcw 0x8b, 0x20, 1
+    qmeas 0x20, 1, 2
     qcw 0x8d, 0x20, 1
-    qpcw0 0x7c, 0x10, 2, 11
-    qpcw0 0x7a, 0x10, 1, 11
-    qpcw1 0x3a, 0x02, 0, 13
-    qfbr x8, 0x28, 1
-    sw x8, 424(x0)
+    qpcw1 0x2a, 0x08, 0, 13
+    qpcw0 0x22, 0x04, 0, 13
+    qfbr x6, 0x20, 1
+    sw x6, 464(x0)
     qwait 75
-    # block 35
-    qwait 22
-    srli x15, x24, 31
-    xori x30, x7, 1219
-    slti x30, x9, -821
-    sub x26, x1, x21
-    sh x30, 806(x0)
-    # block 36
+    # block 30
     qwait 26
-    lb x13, 987(x0)
-    lh x1, 912(x0)
-    sll x14, x30, x6
-    qcw 0x3c, 0x08, 3
-    lh x8, 590(x0)
-    qcw 0x03, 0x2e, 1
-    qwait 36
+    sub x18, x22, x9
+    sub x19, x17, x21
+    lh x17, 688(x0)
+    sh x23, 1010(x0)
+    sb x28, 1017(x0)
+    sh x18, 886(x0)
+    sh x27, 586(x0)
+    # block 31
+    qwait 20
+    jal x14, jump_17
+    qpcw0 0x75, 0x04, 2, 1
+jump_17:
+    auipc x31, 0
+    jalr x0, 12(x31)
+    or x23, x21, x1
+    # block 32
+    qwait 22
+    auipc x11, 0xd2a7d
+    srai x31, x17, 19
+    or x15, x19, x5
+    lw x14, 520(x0)
+    sltiu x12, x14, -1898
+    # block 33
+    qwait 20
+    jal x28, jump_18
+    qcw 0x25, 0x40, 2
+jump_18:
+    auipc x14, 0
+    jalr x0, 12(x14)
+    xor x6, x27, x9
+    # block 34
+    qwait 20
+    jal x26, jump_19
+    sw x24, 804(x0)
+    sra x11, x25, x30
+jump_19:
+    auipc x7, 0
+    jalr x0, 12(x7)
+    andi x16, x31, 1434
+    # block 35
+    qwait 20
+    li x14, 0xdf80004
+    qwaitr x14
+    sub x31, x21, x30
+    addi x27, x22, 125
+    add x26, x26, x23
+    # block 36
+    li x21, 2
+    qwait 126
+loop_20:
+    srl x22, x17, x16
+    srai x4, x5, 12
+    or x24, x29, x30
+    slti x29, x26, 713
+    sw x30, 864(x0)
+    lb x10, 962(x0)
+    lh x9, 792(x0)
+    srl x5, x9, x7
+    addi x21, x21, -1
+    bne x21, x0, loop_20
     # block 37
-    qwait 24
-    srli x16, x27, 9
-    qcw 0x59, 0x25, 2
-    qpcw0 0x6d, 0x19, 1, 13
-    sub x7, x3, x21
-    qpcw0 0x3d, 0x09, 0, 20
-    qpcw1 0x16, 0x08, 2, 23
+    qwait 30
+    beq x18, x27, skip_21
+    sh x9, 824(x0)
+    sltiu x20, x16, -605
+skip_21:
     # block 38
-    qwait 24
-    qpcw0 0x28, 0x22, 2, 11
-    qcw 0x62, 0x00, 1
-    sltiu x27, x23, -2019
-    srai x25, x19, 30
-    or x2, x21, x6
-    srai x31, x9, 26
+    qwait 30
+    bgeu x29, x19, skip_22
+    sll x11, x17, x23
+    srai x29, x7, 31
+    sltu x29, x5, x23
+    qpcw0 0x6c, 0x0e, 2, 13
+skip_22:
     # block 39
-    qmeas 0x04, 0, 3
-    qcw 0x82, 0x20, 1
-    qpcw1 0x56, 0x02, 1, 2
-    qfbr x4, 0x04, 0
-    sw x4, 292(x0)
-    qwait 75
+    li x10, 4
+    qwait 138
+loop_23:
+    sltu x21, x28, x11
+    sltiu x1, x4, -906
+    qwait 2
+    qwait 9
+    srai x13, x3, 30
+    slti x13, x10, 431
+    slt x17, x4, x6
+    qcw 0x11, 0x46, 2
+    andi x18, x18, -1799
+    addi x10, x10, -1
+    bne x10, x0, loop_23
     # block 40
-    li x28, 3
-    qwait 66
-loop_14:
-    or x17, x7, x28
-    and x8, x12, x22
-    fence
-    addi x28, x28, -1
-    bne x28, x0, loop_14
+    qwait 30
+    bgeu x5, x5, skip_24
+    sb x27, 1007(x0)
+skip_24:
     # block 41
-    li x11, 2
-    qwait 66
-loop_15:
-    sb x16, 804(x0)
-    qpcw1 0x64, 0x00, 2, 13
-    auipc x18, 0x8ec0
-    addi x11, x11, -1
-    bne x11, x0, loop_15
+    qwait 20
+    jal x11, jump_25
+    sh x13, 962(x0)
+    qpcw1 0x61, 0x11, 1, 7
+jump_25:
+    auipc x1, 0
+    jalr x0, 12(x1)
+    srli x20, x22, 23
     # block 42
-    qmeas 0x14, 2, 2
-    qcw 0x92, 0x20, 1
-    qcw 0x94, 0x20, 1
-    qpcw0 0x1d, 0x10, 0, 20
-    qpcw1 0x56, 0x01, 2, 18
-    qfbr x25, 0x14, 2
-    sw x25, 272(x0)
+    qmeas 0x02, 1, 0
+    qcw 0x89, 0x20, 1
+    qpcw0 0x23, 0x01, 2, 9
+    qpcw1 0x79, 0x10, 1, 9
+    qpcw1 0x28, 0x01, 0, 9
+    qfbr x25, 0x02, 1
+    sw x25, 276(x0)
     qwait 75
     # block 43
-    qwait 30
-    beq x16, x29, skip_16
-    sw x30, 512(x0)
-skip_16:
+    qwait 22
+    addi x9, x22, 1514
+    sra x25, x27, x11
+    sw x2, 656(x0)
+    sra x17, x6, x18
+    lb x16, 534(x0)
     # block 44
-    qwait 22
-    li x20, 0x2680018
-    qwaitr x20
-    srli x8, x27, 25
-    andi x20, x3, -653
-    lbu x5, 597(x0)
-    qpcw1 0x13, 0x07, 1, 22
+    qwait 20
+    jal x21, jump_26
+    qcw 0x6e, 0x09, 1
+jump_26:
+    auipc x15, 0
+    jalr x0, 12(x15)
+    sltu x4, x19, x16
     # block 45
-    qwait 22
-    sh x26, 884(x0)
-    sll x11, x14, x24
-    sw x6, 944(x0)
-    fence
-    li x30, 0xe100017
-    qwaitr x30
+    qwait 20
+    jal x1, jump_27
+    slli x21, x3, 29
+    lw x5, 668(x0)
+jump_27:
+    auipc x17, 0
+    jalr x0, 12(x17)
+    srli x31, x9, 25
     # block 46
-    qwait 28
-    lui x2, 0x4b2f
-    slli x17, x27, 12
-    xor x16, x17, x12
-    slti x7, x20, 384
-    fence
-    addi x12, x1, -1190
-    xori x20, x31, 766
-    xori x7, x23, 1864
+    qwait 20
+    jal x24, jump_28
+    slt x1, x18, x26
+jump_28:
+    auipc x14, 0
+    jalr x0, 12(x14)
+    lui x22, 0x26f0f
     # block 47
-    qwait 30
-    bltu x29, x28, skip_17
-    or x9, x22, x27
-    qpcw1 0x5b, 0x0c, 3, 11
-    qcw 0x41, 0x34, 1
-    lw x1, 896(x0)
-skip_17:
+    li x31, 2
+    qwait 114
+loop_29:
+    addi x14, x8, -490
+    slti x21, x18, 1213
+    sw x13, 560(x0)
+    li x20, 0xa2f2a
+    li x5, 0x72d92
+    qcwr x20, x5, 3
+    fence
+    lbu x26, 910(x0)
+    qpcw1 0x24, 0x02, 2, 11
+    addi x31, x31, -1
+    bne x31, x0, loop_29
     # block 48
-    qwait 22
-    srai x28, x2, 5
-    qpcw1 0x2e, 0x0a, 0, 22
-    qcw 0x0a, 0x00, 1
-    xori x8, x23, -327
-    sltiu x10, x24, -2037
+    qwait 24
+    qcw 0x3d, 0x4f, 3
+    addi x13, x23, -1416
+    qpcw1 0x61, 0x09, 1, 8
+    qpcw0 0x35, 0x5c, 2, 24
+    qpcw1 0x1a, 0x18, 1, 7
+    srl x7, x17, x17
     # block 49
+    qwait 28
+    qwait 35
+    or x21, x6, x22
+    srai x31, x9, 26
+    qcw 0x3e, 0x0c, 2
+    qpcw1 0x32, 0x21, 2, 9
+    sltiu x25, x25, -1624
+    srli x6, x29, 30
+    qpcw1 0x44, 0x00, 3, 12
+    # block 50
+    qwait 18
+    auipc x16, 0xa2768
+    lhu x3, 796(x0)
+    lw x13, 936(x0)
+    # block 51
+    qwait 30
+    addi x2, x19, -1222
+    sh x21, 546(x0)
+    or x29, x21, x3
+    slti x26, x18, 614
+    sub x19, x5, x19
+    srli x14, x27, 16
+    slt x3, x25, x21
+    sh x19, 802(x0)
+    sw x29, 684(x0)
+    # block 52
+    qwait 22
+    sltu x18, x24, x21
+    or x24, x16, x2
+    slli x7, x27, 20
+    sra x17, x5, x2
+    lb x11, 541(x0)
+    # block 53
+    qmeas 0x40, 2, 1
+    qcw 0x96, 0x20, 1
+    qpcw0 0x1f, 0x10, 2, 22
+    qfbr x15, 0x40, 2
+    sw x15, 356(x0)
+    qwait 75
+    # block 54
+    li x31, 3
+    qwait 90
+loop_30:
+    fence
+    add x30, x21, x1
+    fence
+    qcw 0x71, 0x2a, 1
+    qcw 0x79, 0x58, 3
+    addi x31, x31, -1
+    bne x31, x0, loop_30
+    # block 55
+    qmeas 0x40, 0, 2
+    qcw 0x86, 0x20, 1
+    qpcw1 0x7a, 0x02, 3, 6
+    qfbr x20, 0x40, 0
+    sw x20, 496(x0)
+    qwait 75
+    # block 56
+    qwait 22
+    xori x19, x25, 74
+    li x13, 0xdfe25
+    li x28, 0xde20
+    qcwr x13, x28, 2
+    sltu x26, x30, x1
+    lw x1, 896(x0)
+    qcw 0x20, 0x04, 0
+    # block 57
+    li x31, 3
+    qwait 90
+loop_31:
+    auipc x23, 0x9ae34
+    sub x17, x15, x26
+    sb x20, 555(x0)
+    slt x23, x13, x13
+    sltiu x10, x24, -2037
+    addi x31, x31, -1
+    bne x31, x0, loop_31
+    # block 58
     li x10, 3
     qwait 126
-loop_18:
+loop_32:
     xor x12, x14, x18
     lw x19, 624(x0)
     slli x22, x9, 19
     lb x28, 737(x0)
     sltiu x30, x9, -160
-    qpcw0 0x6c, 0x2e, 1, 31
-    li x29, 0x5d840
-    li x8, 0x35f3c
-    qcwr x29, x8, 2
+    qpcw0 0x05, 0x2e, 3, 6
+    qpcw0 0x3b, 0x3e, 2, 7
     li x7, 0x5a62f
     li x8, 0x4dd94
     qcwr x7, x8, 0
     addi x10, x10, -1
-    bne x10, x0, loop_18
-    # block 50
+    bne x10, x0, loop_32
+    # block 59
     qwait 18
     sra x24, x5, x3
     add x10, x31, x12
     sll x26, x8, x22
-    # block 51
-    qwait 20
-    qpcw1 0x08, 0x01, 1, 31
-    sh x25, 976(x0)
-    lhu x28, 902(x0)
-    sra x30, x8, x27
-    # block 52
-    qwait 20
-    jal x20, jump_19
-    qpcw1 0x74, 0x02, 3, 18
-jump_19:
-    auipc x11, 0
-    jalr x0, 12(x11)
-    xor x16, x17, x1
-    # block 53
-    qwait 20
-    li x12, 0xafa0015
-    qwaitr x12
-    qcw 0x11, 0x33, 2
-    slti x2, x2, 868
-    or x30, x28, x12
-    # block 54
-    qwait 30
-    blt x11, x21, skip_20
-    qcw 0x53, 0x10, 2
-skip_20:
-    # block 55
-    qwait 30
-    blt x25, x2, skip_21
-    lb x4, 712(x0)
-    fence
-skip_21:
-    # block 56
-    qwait 26
-    sb x10, 589(x0)
-    ori x29, x18, 1491
-    sw x6, 996(x0)
-    sltu x14, x26, x3
-    qpcw1 0x36, 0x17, 1, 2
-    add x11, x6, x19
-    qwait 39
-    # block 57
-    qwait 30
-    sltiu x14, x28, -1533
-    fence
-    slt x6, x30, x11
-    qpcw1 0x1d, 0x11, 0, 19
-    sh x19, 1018(x0)
-    qcw 0x65, 0x07, 1
-    fence
-    qcw 0x7b, 0x1a, 3
-    auipc x26, 0xcb9bb
-    # block 58
-    qwait 26
-    srai x15, x6, 23
-    qpcw0 0x31, 0x20, 2, 3
-    srli x31, x12, 11
-    ori x19, x8, -1562
-    sub x7, x13, x15
-    li x15, 0x13e80021
-    qwaitr x15
-    qpcw1 0x1e, 0x38, 2, 19
-    # block 59
-    li x24, 2
-    qwait 114
-loop_22:
-    slli x15, x12, 3
-    sra x18, x13, x5
-    addi x17, x28, -460
-    lbu x10, 911(x0)
-    lh x6, 790(x0)
-    sb x30, 578(x0)
-    sub x11, x15, x11
-    addi x24, x24, -1
-    bne x24, x0, loop_22
     sw x1, 4(x0)
     sw x2, 8(x0)
     sw x3, 12(x0)

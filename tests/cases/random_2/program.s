@@ -35,500 +35,535 @@
     qwait 30
     bltu x30, x15, skip_1
     lw x30, 988(x0)
-    qcw 0x5c, 0x18, 1
+    qcw 0x2e, 0x58, 2
     fence
 skip_1:
     # block 1
-    li x29, 3
-    qwait 78
-loop_2:
-    auipc x25, 0xb9492
-    fence
-    fence
-    srai x23, x24, 15
-    addi x29, x29, -1
-    bne x29, x0, loop_2
+    qmeas 0x24, 2, 3
+    qcw 0x92, 0x20, 1
+    qcw 0x95, 0x20, 1
+    qpcw0 0x7d, 0x40, 2, 21
+    qpcw1 0x74, 0x10, 3, 21
+    qpcw1 0x7c, 0x10, 1, 21
+    qfbr x31, 0x24, 2
+    sw x31, 420(x0)
+    qwait 75
     # block 2
-    qmeas 0x88, 2, 3
-    qcw 0x93, 0x20, 1
-    qcw 0x97, 0x20, 1
-    qpcw0 0x44, 0x04, 3, 19
-    qpcw1 0x4f, 0x04, 1, 23
-    qpcw1 0x13, 0x10, 2, 23
-    qfbr x24, 0x88, 2
-    sw x24, 260(x0)
-    qwait 75
-    # block 3
     qwait 20
+    jal x6, jump_2
+    sh x10, 928(x0)
+    ori x12, x30, -1431
+jump_2:
+    auipc x26, 0
+    jalr x0, 12(x26)
+    slli x24, x1, 6
+    # block 3
+    qwait 28
+    qpcw0 0x6c, 0x18, 0, 18
+    qcw 0x2f, 0x6a, 1
+    slt x19, x2, x26
+    li x25, 0x4e943
+    li x13, 0x790a8
+    qcwr x25, x13, 1
     fence
-    slti x2, x9, -1178
-    sh x27, 762(x0)
-    slli x14, x29, 3
+    qpcw1 0x24, 0x02, 2, 24
+    qwait 33
+    lb x8, 764(x0)
     # block 4
-    qmeas 0x02, 0, 0
-    qcw 0x81, 0x20, 1
-    qpcw1 0x41, 0x01, 1, 1
-    qfbr x27, 0x02, 0
-    sw x27, 336(x0)
-    qwait 75
-    # block 5
-    li x23, 2
-    qwait 114
+    li x9, 2
+    qwait 66
 loop_3:
-    qwait 2
-    qpcw0 0x17, 0x26, 1, 23
-    qpcw1 0x42, 0x00, 2, 23
-    addi x31, x5, 24
-    qcw 0x71, 0x01, 1
-    li x2, 0xd1426
-    li x13, 0x29021
-    qcwr x2, x13, 1
-    qpcw1 0x74, 0x1f, 3, 23
-    addi x23, x23, -1
-    bne x23, x0, loop_3
-    # block 6
-    qwait 30
-    fence
+    srai x23, x12, 27
+    srli x5, x2, 10
+    addi x8, x4, -560
+    addi x9, x9, -1
+    bne x9, x0, loop_3
+    # block 5
+    li x7, 2
+    qwait 66
+loop_4:
+    slt x21, x13, x7
     and x17, x1, x19
-    qcw 0x5d, 0x06, 0
-    qwait 4
-    ori x7, x29, -1444
-    li x25, 0xca423
-    li x12, 0x1f294
-    qcwr x25, x12, 3
-    li x24, 0x129a0020
-    qwaitr x24
-    qcw 0x4b, 0x02, 3
-    qcw 0x12, 0x10, 0
+    sub x17, x19, x6
+    addi x7, x7, -1
+    bne x7, x0, loop_4
+    # block 6
+    li x12, 2
+    qwait 102
+loop_5:
+    lw x10, 892(x0)
+    slti x4, x4, -1920
+    sw x15, 1008(x0)
+    addi x3, x1, 1006
+    slti x8, x25, -1100
+    xor x15, x5, x25
+    addi x12, x12, -1
+    bne x12, x0, loop_5
     # block 7
-    qmeas 0x42, 0, 1
-    qcw 0x81, 0x20, 1
-    qcw 0x86, 0x20, 1
-    qpcw1 0x70, 0x02, 1, 6
-    qpcw0 0x6c, 0x01, 0, 6
-    qfbr x11, 0x42, 0
-    sw x11, 380(x0)
+    qmeas 0x02, 1, 2
+    qcw 0x89, 0x20, 1
+    qpcw0 0x06, 0x02, 3, 9
+    qpcw1 0x4a, 0x40, 2, 9
+    qpcw1 0x44, 0x02, 3, 9
+    qfbr x17, 0x02, 1
+    sw x17, 500(x0)
     qwait 75
     # block 8
-    li x6, 2
-    qwait 90
-loop_4:
-    and x12, x26, x25
-    ori x24, x1, 1091
-    sw x16, 564(x0)
-    qcw 0x39, 0x00, 0
-    add x27, x22, x13
-    addi x6, x6, -1
-    bne x6, x0, loop_4
+    li x26, 3
+    qwait 126
+loop_6:
+    sb x16, 672(x0)
+    addi x23, x22, -1262
+    srl x18, x5, x26
+    lb x10, 643(x0)
+    xori x29, x22, -635
+    srl x18, x31, x25
+    slti x23, x17, -758
+    ori x13, x28, -863
+    addi x26, x26, -1
+    bne x26, x0, loop_6
     # block 9
-    qwait 26
-    slli x21, x6, 1
-    slt x19, x20, x13
-    sw x9, 716(x0)
-    ori x7, x16, -919
-    qpcw0 0x00, 0x04, 2, 23
-    sw x15, 852(x0)
-    qpcw0 0x41, 0x0b, 3, 31
+    qmeas 0x0c, 0, 2
+    qcw 0x82, 0x20, 1
+    qcw 0x83, 0x20, 1
+    qpcw1 0x78, 0x40, 2, 3
+    qpcw0 0x39, 0x40, 1, 3
+    qfbr x13, 0x0c, 0
+    sw x13, 448(x0)
+    qwait 75
     # block 10
-    qwait 24
-    qcw 0x71, 0x03, 3
-    qpcw1 0x4d, 0x22, 2, 19
-    or x27, x30, x3
-    sll x17, x28, x28
-    lw x8, 552(x0)
-    lhu x2, 796(x0)
+    qwait 28
+    sw x21, 988(x0)
+    and x13, x31, x7
+    lui x29, 0x8c7f6
+    ori x7, x16, -919
+    ori x16, x9, -627
+    xor x31, x25, x3
+    addi x27, x22, 1925
+    lbu x29, 785(x0)
     # block 11
-    qwait 18
-    srli x28, x12, 22
-    sltiu x6, x16, 1729
-    lbu x30, 733(x0)
+    qwait 30
+    beq x20, x25, skip_7
+    qpcw1 0x76, 0x60, 3, 24
+    qcw 0x22, 0x26, 3
+    sltiu x30, x10, 516
+skip_7:
     # block 12
-    qwait 20
-    qcw 0x66, 0x21, 3
+    qwait 28
+    sw x17, 912(x0)
+    sw x13, 724(x0)
+    srai x5, x26, 5
+    qcw 0x36, 0x16, 2
+    li x11, 0x32f45
+    li x6, 0x3ce0a
+    qcwr x11, x6, 1
+    srli x28, x12, 8
+    sw x13, 896(x0)
     lw x24, 840(x0)
-    qpcw1 0x5e, 0x00, 0, 19
-    sra x29, x12, x15
     # block 13
-    qwait 20
-    qcw 0x02, 0x0e, 3
-    or x27, x20, x13
-    qpcw1 0x24, 0x39, 2, 23
-    qcw 0x24, 0x03, 0
+    qmeas 0x06, 2, 3
+    qcw 0x91, 0x20, 1
+    qcw 0x92, 0x20, 1
+    qpcw1 0x7a, 0x04, 0, 18
+    qfbr x29, 0x06, 2
+    sw x29, 348(x0)
+    qwait 75
     # block 14
-    qwait 18
-    srai x5, x11, 7
-    qpcw1 0x17, 0x00, 2, 24
-    fence
+    qwait 24
+    li x18, 0xf0163
+    li x10, 0x26880
+    qcwr x18, x10, 1
+    qcw 0x3f, 0x50, 1
+    sltiu x2, x11, -1543
+    sb x15, 952(x0)
+    sw x11, 628(x0)
+    addi x31, x13, 1165
     # block 15
-    qwait 20
-    jal x6, jump_5
-    qcw 0x13, 0x08, 1
-    qcw 0x56, 0x1a, 0
-jump_5:
-    auipc x27, 0
-    jalr x0, 12(x27)
-    xori x2, x28, -70
+    li x20, 3
+    qwait 102
+loop_8:
+    sra x17, x18, x22
+    fence
+    sh x17, 906(x0)
+    slli x15, x19, 11
+    sltu x26, x23, x1
+    srl x6, x1, x5
+    addi x20, x20, -1
+    bne x20, x0, loop_8
     # block 16
-    qwait 20
+    li x11, 4
+    qwait 66
+loop_9:
+    sb x5, 1005(x0)
     add x17, x18, x2
-    qwait 16
-    qcw 0x1a, 0x03, 1
-    sb x13, 689(x0)
+    qwait 7
+    addi x11, x11, -1
+    bne x11, x0, loop_9
     # block 17
-    qwait 22
-    sltu x13, x11, x26
-    lbu x10, 790(x0)
-    andi x9, x8, -921
-    slti x1, x20, -309
-    qpcw1 0x24, 0x20, 1, 24
+    qmeas 0x40, 0, 3
+    qcw 0x86, 0x20, 1
+    qpcw0 0x26, 0x10, 1, 6
+    qpcw0 0x4c, 0x08, 2, 6
+    qpcw1 0x21, 0x02, 3, 6
+    qfbr x11, 0x40, 0
+    sw x11, 408(x0)
+    qwait 75
     # block 18
     qwait 20
-    fence
-    qpcw1 0x28, 0x04, 1, 19
+    jal x4, jump_10
+    qpcw1 0x36, 0x2a, 1, 9
+    sltiu x21, x1, 1844
+jump_10:
+    auipc x18, 0
+    jalr x0, 12(x18)
+    slt x25, x28, x27
+    # block 19
+    qwait 20
+    jal x11, jump_11
+    lui x5, 0x2f3f9
+jump_11:
+    auipc x22, 0
+    jalr x0, 12(x22)
+    slli x15, x21, 10
+    # block 20
+    qwait 20
+    jal x27, jump_12
     lb x29, 934(x0)
     addi x15, x10, 182
-    # block 19
-    qwait 18
-    and x18, x24, x13
-    lui x7, 0x5774a
-    sh x13, 866(x0)
-    # block 20
-    qmeas 0x80, 2, 1
-    qcw 0x97, 0x20, 1
-    qpcw0 0x2b, 0x04, 2, 23
-    qpcw0 0x4e, 0x02, 1, 23
-    qfbr x18, 0x80, 2
-    sw x18, 408(x0)
-    qwait 75
+jump_12:
+    auipc x31, 0
+    jalr x0, 12(x31)
+    auipc x7, 0xc8e8f
     # block 21
     qwait 30
-    sh x11, 570(x0)
-    srli x22, x11, 4
-    srai x1, x10, 8
-    qcw 0x3c, 0x30, 3
-    qcw 0x68, 0x04, 3
-    qcw 0x64, 0x05, 3
-    qwait 25
-    xor x17, x9, x4
-    addi x26, x16, 1721
+    bne x14, x25, skip_13
+    srli x15, x28, 24
+    sra x7, x19, x16
+skip_13:
     # block 22
-    li x9, 2
-    qwait 78
-loop_6:
-    qpcw0 0x22, 0x1f, 0, 23
-    qpcw1 0x1b, 0x23, 2, 24
-    qwait 1
-    qwait 16
-    addi x9, x9, -1
-    bne x9, x0, loop_6
+    qwait 24
+    sb x12, 686(x0)
+    srai x8, x25, 8
+    sltu x7, x18, x27
+    qpcw0 0x6b, 0x05, 0, 24
+    qpcw0 0x7e, 0x43, 0, 24
+    qcw 0x3c, 0x04, 3
     # block 23
-    li x20, 2
-    qwait 78
-loop_7:
-    lw x10, 696(x0)
-    qwait 15
-    or x23, x13, x3
-    lh x17, 564(x0)
-    addi x20, x20, -1
-    bne x20, x0, loop_7
-    # block 24
     qwait 30
-    bge x14, x30, skip_8
-    li x16, 0x82e0027
-    qwaitr x16
-    sh x5, 702(x0)
-skip_8:
+    beq x9, x22, skip_14
+    qpcw0 0x0e, 0x40, 1, 31
+    andi x1, x2, 1479
+skip_14:
+    # block 24
+    qmeas 0x20, 1, 3
+    qcw 0x8d, 0x20, 1
+    qpcw1 0x38, 0x40, 2, 13
+    qpcw1 0x0a, 0x01, 1, 13
+    qpcw1 0x3d, 0x02, 0, 13
+    qfbr x20, 0x20, 1
+    sw x20, 328(x0)
+    qwait 75
     # block 25
     qwait 30
-    bgeu x9, x15, skip_9
-    xor x9, x25, x8
-    lbu x14, 540(x0)
-    qpcw0 0x76, 0x10, 2, 31
-    sltiu x15, x10, 1391
-skip_9:
+    beq x21, x18, skip_15
+    sltu x23, x5, x2
+skip_15:
     # block 26
-    qwait 28
-    lbu x14, 631(x0)
-    andi x15, x3, 1151
-    auipc x23, 0xb295b
-    qcw 0x50, 0x22, 2
-    sltu x21, x23, x26
-    slti x13, x19, 1677
-    li x13, 0x7887a
-    li x20, 0x71d00
-    qcwr x13, x20, 0
-    lw x10, 540(x0)
+    qwait 30
+    bge x2, x31, skip_16
+    lb x4, 880(x0)
+    sltu x26, x31, x31
+    lhu x1, 664(x0)
+skip_16:
     # block 27
-    qmeas 0x01, 2, 3
-    qcw 0x90, 0x20, 1
-    qpcw0 0x39, 0x08, 2, 16
-    qpcw1 0x64, 0x04, 3, 16
-    qfbr x15, 0x01, 2
-    sw x15, 396(x0)
-    qwait 75
+    qwait 24
+    sw x28, 560(x0)
+    xori x17, x20, 1463
+    slli x6, x20, 22
+    slt x29, x28, x2
+    auipc x8, 0x38c2a
+    lh x18, 750(x0)
     # block 28
-    qwait 20
-    sll x28, x12, x26
-    lhu x7, 742(x0)
+    qwait 18
     slt x28, x9, x19
-    xor x13, x25, x16
+    qpcw1 0x70, 0x08, 1, 18
+    qpcw1 0x71, 0x05, 2, 21
     # block 29
-    qwait 30
-    bne x24, x23, skip_10
-    lh x23, 726(x0)
-    qpcw0 0x1d, 0x28, 2, 16
-skip_10:
+    qwait 24
+    qcw 0x42, 0x10, 3
+    or x23, x15, x12
+    sw x18, 764(x0)
+    sh x14, 882(x0)
+    qpcw1 0x63, 0x01, 0, 21
+    lh x8, 662(x0)
     # block 30
-    qwait 30
-    bge x4, x3, skip_11
-    qpcw0 0x4a, 0x18, 0, 16
-    slti x3, x14, -522
-    andi x7, x28, 718
-    xor x8, x28, x20
-skip_11:
+    li x6, 3
+    qwait 126
+loop_17:
+    sltiu x14, x9, 1269
+    qpcw1 0x5c, 0x6a, 1, 17
+    sub x27, x30, x11
+    xori x20, x30, -1275
+    add x10, x16, x5
+    qcw 0x2a, 0x24, 2
+    qpcw0 0x5f, 0x30, 2, 6
+    ori x20, x8, 1789
+    addi x6, x6, -1
+    bne x6, x0, loop_17
     # block 31
     qwait 30
-    bgeu x21, x4, skip_12
-    qwait 9
-    fence
-skip_12:
+    qcw 0x7c, 0x02, 1
+    srai x5, x30, 13
+    li x19, 0xf1f09
+    li x12, 0x61626
+    qcwr x19, x12, 2
+    qwait 34
+    or x30, x1, x18
+    qcw 0x3a, 0x19, 1
+    sh x28, 622(x0)
+    qpcw1 0x59, 0x15, 1, 6
+    add x18, x25, x1
     # block 32
-    li x10, 4
-    qwait 78
-loop_13:
-    sb x28, 587(x0)
-    xor x24, x16, x14
-    sll x3, x29, x21
+    qwait 20
+    srai x25, x2, 31
     fence
-    addi x10, x10, -1
-    bne x10, x0, loop_13
+    andi x10, x10, -816
+    fence
     # block 33
     qwait 30
-    li x30, 0xeb4000f
-    qwaitr x30
-    lh x7, 958(x0)
-    xori x27, x11, 776
+    li x26, 0x5c40016
+    qwaitr x26
+    lh x21, 932(x0)
+    srli x11, x14, 22
     lb x5, 555(x0)
     slt x14, x25, x25
     addi x23, x29, -596
-    qwait 7
-    li x2, 0x55a3a
-    li x5, 0x217a7
-    qcwr x2, x5, 3
-    lh x5, 912(x0)
+    qwait 21
+    qcw 0x2a, 0x48, 1
+    fence
     # block 34
-    qwait 28
-    add x1, x4, x14
-    slli x7, x14, 24
-    lh x28, 786(x0)
-    sltu x8, x31, x17
-    srl x16, x28, x27
-    lh x10, 942(x0)
-    sh x18, 840(x0)
-    and x30, x14, x29
+    qwait 30
+    sb x25, 819(x0)
+    sub x14, x1, x23
+    sb x26, 709(x0)
+    lh x9, 690(x0)
+    lhu x31, 750(x0)
+    srli x10, x19, 30
+    sh x6, 914(x0)
+    or x26, x19, x15
+    addi x18, x3, 44
     # block 35
-    qmeas 0x12, 2, 0
-    qcw 0x91, 0x20, 1
-    qcw 0x94, 0x20, 1
-    qpcw1 0x20, 0x02, 1, 17
-    qpcw0 0x4e, 0x02, 3, 20
-    qpcw0 0x5f, 0x10, 1, 17
-    qfbr x8, 0x12, 2
-    sw x8, 276(x0)
-    qwait 75
+    qwait 26
+    or x27, x28, x17
+    sltiu x6, x31, -1179
+    lui x14, 0xc7a57
+    sb x27, 827(x0)
+    srai x3, x24, 11
+    slli x2, x14, 25
+    slt x6, x24, x13
     # block 36
-    qmeas 0x0a, 1, 1
-    qcw 0x89, 0x20, 1
-    qcw 0x8b, 0x20, 1
-    qpcw1 0x47, 0x10, 2, 9
-    qpcw1 0x0d, 0x01, 0, 9
-    qpcw1 0x4a, 0x02, 0, 11
-    qfbr x15, 0x0a, 1
-    sw x15, 424(x0)
-    qwait 75
+    qwait 20
+    jal x19, jump_18
+    sll x9, x20, x9
+jump_18:
+    auipc x1, 0
+    jalr x0, 12(x1)
+    andi x31, x13, -1630
     # block 37
-    qwait 18
-    qcw 0x2e, 0x2a, 1
-    qpcw0 0x10, 0x15, 3, 23
+    qwait 24
+    qcw 0x43, 0x31, 3
+    slli x2, x24, 26
+    sll x23, x22, x16
+    lui x3, 0xd6a5f
+    sw x1, 668(x0)
     qcw 0x1a, 0x00, 2
     # block 38
     qwait 20
-    jal x7, jump_14
+    jal x7, jump_19
     srai x25, x27, 1
-jump_14:
+jump_19:
     auipc x5, 0
     jalr x0, 12(x5)
     and x9, x4, x1
     # block 39
     qwait 22
     sw x14, 700(x0)
-    qcw 0x0c, 0x21, 1
-    qpcw0 0x48, 0x0a, 1, 17
-    sb x4, 767(x0)
-    qpcw1 0x4a, 0x0d, 2, 23
+    qcw 0x37, 0x21, 1
+    sb x6, 512(x0)
+    fence
+    addi x10, x11, -367
     # block 40
-    qwait 18
-    lbu x20, 655(x0)
-    and x30, x20, x14
-    slti x4, x31, -141
-    # block 41
-    qwait 28
-    addi x20, x5, -808
-    xori x17, x21, -403
-    and x14, x5, x8
-    slli x30, x1, 0
-    or x26, x15, x30
-    sb x1, 545(x0)
-    srl x19, x30, x19
-    lui x25, 0x588a0
-    # block 42
     qwait 30
-    lb x17, 797(x0)
-    lb x25, 698(x0)
-    add x20, x3, x6
-    lbu x1, 990(x0)
-    andi x27, x29, 668
-    sub x23, x9, x26
-    qcw 0x60, 0x10, 2
-    qwait 3
-    andi x22, x31, -90
+    bne x4, x12, skip_20
+    sub x13, x10, x1
+    qwait 33
+    ori x12, x10, 1411
+    fence
+skip_20:
+    # block 41
+    qmeas 0x08, 0, 0
+    qcw 0x83, 0x20, 1
+    qpcw0 0x7a, 0x10, 0, 3
+    qpcw0 0x7a, 0x08, 2, 3
+    qfbr x17, 0x08, 0
+    sw x17, 324(x0)
+    qwait 75
+    # block 42
+    qmeas 0x24, 0, 1
+    qcw 0x82, 0x20, 1
+    qcw 0x85, 0x20, 1
+    qpcw1 0x00, 0x08, 0, 5
+    qpcw0 0x4b, 0x01, 0, 2
+    qpcw0 0x34, 0x10, 1, 5
+    qfbr x27, 0x24, 0
+    sw x27, 292(x0)
+    qwait 75
     # block 43
-    qwait 20
-    jal x18, jump_15
-    lbu x4, 787(x0)
-jump_15:
-    auipc x15, 0
-    jalr x0, 12(x15)
-    srl x24, x31, x29
+    qwait 18
+    qcw 0x39, 0x68, 1
+    qpcw0 0x2d, 0x04, 0, 31
+    lbu x1, 990(x0)
     # block 44
     qwait 30
-    srai x25, x6, 15
-    lw x13, 640(x0)
-    lb x23, 651(x0)
-    sltu x7, x2, x27
-    srai x6, x16, 5
-    lui x20, 0xd5ea1
-    add x7, x25, x9
-    lh x29, 1004(x0)
-    addi x31, x25, -1733
+    beq x27, x29, skip_21
+    sb x29, 758(x0)
+    slli x28, x4, 5
+skip_21:
     # block 45
+    qmeas 0x06, 1, 3
+    qcw 0x89, 0x20, 1
+    qcw 0x8a, 0x20, 1
+    qpcw1 0x71, 0x02, 0, 9
+    qfbr x16, 0x06, 1
+    sw x16, 456(x0)
+    qwait 75
+    # block 46
+    li x23, 2
+    qwait 90
+loop_22:
+    andi x22, x31, -90
+    sw x26, 568(x0)
+    xori x13, x9, 312
+    qwait 18
+    add x29, x14, x19
+    addi x23, x23, -1
+    bne x23, x0, loop_22
+    # block 47
+    li x23, 4
+    qwait 78
+loop_23:
+    sw x18, 772(x0)
+    sh x22, 868(x0)
+    qcw 0x37, 0x7c, 1
+    slli x24, x16, 2
+    addi x23, x23, -1
+    bne x23, x0, loop_23
+    # block 48
     qwait 30
     xori x17, x7, -1241
     slti x22, x6, 405
     or x18, x28, x4
     qcw 0x11, 0x00, 1
     xor x30, x31, x11
-    qpcw1 0x0c, 0x0d, 1, 24
-    qcw 0x77, 0x0a, 2
-    add x18, x1, x20
-    xori x30, x4, 1400
-    # block 46
-    qwait 30
-    bltu x9, x14, skip_16
-    li x30, 0xad84b
-    qcwr x30, x30, 1
-skip_16:
-    # block 47
-    qwait 22
-    sll x31, x22, x27
-    qcw 0x6e, 0x04, 3
-    sb x4, 665(x0)
-    qcw 0x05, 0x00, 3
-    srai x12, x21, 12
-    # block 48
-    qwait 30
-    beq x6, x27, skip_17
-    srl x31, x2, x22
-    sb x26, 953(x0)
-    sltiu x13, x9, -557
-skip_17:
+    qpcw1 0x6a, 0x0d, 0, 3
+    qpcw0 0x54, 0x25, 1, 18
+    sub x20, x24, x19
+    and x20, x15, x28
     # block 49
-    qwait 20
-    jal x7, jump_18
-    qcw 0x1a, 0x23, 1
-jump_18:
-    auipc x8, 0
-    jalr x0, 12(x8)
-    sll x4, x13, x10
+    qwait 30
+    sb x6, 529(x0)
+    sub x7, x31, x27
+    lw x2, 856(x0)
+    qpcw1 0x4b, 0x09, 2, 21
+    xori x18, x15, -1362
+    qwait 31
+    qcw 0x06, 0x28, 2
+    qwait 18
+    qcw 0x63, 0x37, 2
     # block 50
-    qwait 24
+    qwait 30
+    beq x4, x8, skip_24
+    srl x5, x9, x7
     fence
     slt x14, x11, x3
     sra x18, x21, x27
-    slti x27, x20, 1449
-    sltiu x27, x16, -339
-    srli x27, x13, 16
+skip_24:
     # block 51
-    qwait 22
-    lui x21, 0x301ff
-    lh x10, 862(x0)
-    sb x4, 589(x0)
-    slti x11, x17, -500
-    sra x16, x25, x16
+    qmeas 0x40, 1, 1
+    qcw 0x8e, 0x20, 1
+    qpcw1 0x35, 0x40, 3, 14
+    qpcw1 0x40, 0x01, 2, 14
+    qpcw1 0x0c, 0x02, 0, 14
+    qfbr x4, 0x40, 1
+    sw x4, 348(x0)
+    qwait 75
     # block 52
-    qwait 30
-    bltu x11, x10, skip_19
-    srl x14, x26, x17
-    qwait 24
-skip_19:
+    qwait 20
+    srai x8, x21, 4
+    sll x15, x11, x17
+    sh x25, 1008(x0)
+    sltiu x25, x17, -822
     # block 53
-    li x27, 4
-    qwait 126
-loop_20:
-    or x19, x14, x11
-    sltu x5, x25, x22
-    lui x21, 0xf860a
-    andi x1, x3, 766
-    srl x19, x25, x10
-    ori x21, x1, 1763
-    lbu x29, 683(x0)
-    slti x15, x7, -1408
-    addi x27, x27, -1
-    bne x27, x0, loop_20
+    qmeas 0x06, 1, 2
+    qcw 0x89, 0x20, 1
+    qcw 0x8a, 0x20, 1
+    qpcw1 0x6b, 0x04, 0, 9
+    qpcw0 0x6e, 0x04, 2, 9
+    qfbr x18, 0x06, 1
+    sw x18, 364(x0)
+    qwait 75
     # block 54
-    qwait 18
-    li x5, 0x29812
-    li x28, 0x5db82
-    qcwr x5, x28, 1
-    sh x12, 998(x0)
-    lbu x18, 795(x0)
+    qwait 20
+    jal x5, jump_25
+    lui x21, 0xf860a
+    qpcw0 0x52, 0x1a, 3, 5
+jump_25:
+    auipc x22, 0
+    jalr x0, 12(x22)
+    addi x25, x15, 1069
     # block 55
-    qwait 30
-    beq x17, x18, skip_21
-    qcw 0x6f, 0x12, 0
-    sltiu x5, x31, -1195
-skip_21:
+    li x29, 2
+    qwait 78
+loop_26:
+    qcw 0x6b, 0x25, 1
+    slt x16, x21, x21
+    qpcw0 0x46, 0x05, 3, 17
+    qpcw1 0x00, 0x4a, 2, 13
+    addi x29, x29, -1
+    bne x29, x0, loop_26
     # block 56
-    qwait 26
-    srl x12, x2, x23
+    qwait 22
+    auipc x4, 0xbec70
+    sub x16, x30, x13
+    andi x23, x2, -631
     fence
-    lb x16, 600(x0)
-    slti x26, x23, -7
     xor x27, x22, x20
-    ori x25, x24, 1706
-    or x23, x24, x5
     # block 57
     qwait 30
-    bgeu x7, x21, skip_22
-    li x20, 0x5f769
-    li x5, 0x4c931
-    qcwr x20, x5, 3
-    sb x7, 726(x0)
-skip_22:
+    bgeu x25, x24, skip_27
+    or x23, x24, x5
+    slt x24, x7, x21
+    li x25, 0x9922f
+    li x18, 0x241b1
+    qcwr x25, x18, 1
+    qcw 0x55, 0x03, 1
+skip_27:
     # block 58
-    li x11, 2
-    qwait 66
-loop_23:
-    ori x29, x25, -828
-    sll x23, x10, x8
-    auipc x8, 0x1956b
-    addi x11, x11, -1
-    bne x11, x0, loop_23
+    qwait 26
+    slt x18, x8, x24
+    lb x10, 926(x0)
+    ori x2, x6, -93
+    srl x26, x20, x1
+    sub x20, x23, x16
+    srai x31, x20, 14
+    ori x26, x31, 1536
     # block 59
-    qwait 30
-    blt x23, x16, skip_24
-    qpcw0 0x78, 0x2b, 2, 6
-skip_24:
+    qmeas 0x10, 1, 2
+    qcw 0x8c, 0x20, 1
+    qpcw1 0x1e, 0x01, 2, 12
+    qfbr x2, 0x10, 1
+    sw x2, 412(x0)
+    qwait 75
     sw x1, 4(x0)
     sw x2, 8(x0)
     sw x3, 12(x0)

@@ -28,5 +28,5 @@
     qwait 10000
     qwait 10000
     qwait 10000
-    qcw 0x33, 0x04, 1
+    qcw 0x33, 0x44, 1
     ebreak
