@@ -40,7 +40,24 @@ set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set top_y [expr {[ord::dbu_to_microns [$core yMax]] - 8.0}]
 set keepout [[lindex [$block getBlockages] 0] getBBox]
 set trunk_x [expr {[ord::dbu_to_microns [$keepout xMin]] - $eco_corridor - 20.0}]
-puts [format "clock tree: clk enters at x %.1f um, the trunk runs down x %.1f um to the centre %.1f %.1f um" $pin_x $trunk_x $centre_x $centre_y]
+
+# Move the split off the macros
+# With four queue rows the die centre falls on queue 5, so the split and the
+# trunk's last leg move north to the head channel above it.
+set moved 1
+while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[ord::dbu_to_microns [$box xMin]] - 12 <= $centre_x && $centre_x <= [ord::dbu_to_microns [$box xMax]] + 2
+            && [ord::dbu_to_microns [$box yMin]] - 2 <= $centre_y && $centre_y <= [ord::dbu_to_microns [$box yMax]] + 2} {
+            set centre_y [expr {[ord::dbu_to_microns [$box yMax]] + 10.0}]
+            set moved 1
+        }
+    }
+}
+puts [format "clock tree: clk enters at x %.1f um, the trunk runs down x %.1f um to the split at %.1f %.1f um" $pin_x $trunk_x $centre_x $centre_y]
 
 # Take every sink off the port net
 # SRAM clock pins go to their own branch, registers and clock gates to the

@@ -32,14 +32,15 @@ puts [format "floorplan: cells %.0f um2 (x%.2f after scan and repair), macros %.
 # by 3.78 um rows) at least the margin inside the die, so the die steps by six
 # sites in width and by whole rows in height.
 #
-# The netlist of 366,342 um2 of cells and 927,293 um2 of macros gives a die
-# of 2111.04 x 1409.94 um with a 422.21 um keep-out, against the 2160 x 1440
-# um first estimate. The macro places below follow from the die: IMEM 0 at
-# y 1194.48 to 1385.82, IMEM 1 at y 910.98 to 1102.32 (a 92.16 um channel),
-# queue columns at x 640.32 and 1377.60 with rows at y 22.68, 241.92 and
-# 461.16 (82.27 um head channels). The queue block tops out at y 678.13 and
-# IMEM at x 804.64, clear of the ECO corridor, which begins at x 1648.83 and
-# y 947.73. These figures move a little with each synthesis.
+# The netlist of 390,141 um2 of cells and 1,023,560 um2 of macros (seven
+# queues) gives a die of 2203.20 x 1470.42 um with a 440.65 um keep-out,
+# against 2160 x 1440 um first estimated for six queues. The macro places
+# below follow from the die: IMEM 0 at y 1254.96 to 1446.30, IMEM 1 at
+# y 971.46 to 1162.80 (a 92.16 um channel), queue columns at x 732.48 and
+# 1469.76 with rows at y 22.68, 241.92, 461.16 and 680.40 (82.27 um head
+# channels). The queue block tops out at y 897.37 and IMEM at x 804.64, clear
+# of the ECO corridor, which begins at x 1722.55 and y 989.77. These figures
+# move a little with each synthesis.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $place_site]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
@@ -99,23 +100,40 @@ set dmem [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 lassign [macro_size RM_IHPSG13_1P_256x32_c2_bm_bist] dmem_width dmem_height
 place_macro -macro_name $dmem -location [list $core_left $core_bottom] -orientation MX -exact
 
-# Queues in two columns from the south-east corner, queue n in row (n-1)/2
-# and column (n-1)%2, each with its head channel above its pins.
+# Queues in two columns from the south-east corner
+# Each queue stands MX in a slot (row from the south, column from the west)
+# with its head channel above its pins. Queues 5 and 6 take the top row
+# nearest the keep-out. With seven queues, queue 7 takes the east slot of the
+# third row, so that its channel opens straight onto its pins, and the west
+# slot beside it is left to standard cells in the middle of the die, next to
+# the classical pipe and the feedback.
 lassign [macro_size RM_IHPSG13_2P_256x32_c2_bm_bist] queue_width queue_height
+set queues [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+set queue_count [llength $queues]
+if {$queue_count == 7} {
+    set queue_slots {{0 0} {0 1} {1 0} {1 1} {3 0} {3 1} {2 1}}
+} elseif {$queue_count == 6} {
+    set queue_slots {{0 0} {0 1} {1 0} {1 1} {2 0} {2 1}}
+} else {
+    error "floorplan: $queue_count queue SRAMs, the floorplan takes 6 or 7"
+}
 set queue_right_x [snap_x [expr {$core_right - $queue_east_margin - $queue_width}]]
 set queue_left_x [snap_x [expr {$queue_right_x - $queue_column_gap - $queue_width}]]
+set queue_row_pitch [expr {$row_height * ceil(($queue_height + $head_channel) / $row_height - 1e-6)}]
+set top_row 0
 set index 0
-set y $core_bottom
-foreach queue [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist] {
-    set x [expr {$index % 2 ? $queue_right_x : $queue_left_x}]
+foreach queue $queues slot $queue_slots {
+    lassign $slot row column
+    set x [expr {$column ? $queue_right_x : $queue_left_x}]
+    set y [expr {$core_bottom + $row * $queue_row_pitch}]
     place_macro -macro_name $queue -location [list $x $y] -orientation MX -exact
     set channel_low($index) [expr {$y + $queue_height}]
+    set queue_row($index) $row
+    set queue_column($index) $column
+    set top_row [expr {max($top_row, $row)}]
     incr index
-    if {$index % 2 == 0} {
-        set y [expr {$core_bottom + $row_height * ceil(($y + $queue_height + $head_channel - $core_bottom) / $row_height - 1e-6)}]
-    }
 }
-set queue_top [expr {$channel_low([expr {$index - 1}]) + $head_channel}]
+set queue_top [expr {$core_bottom + $top_row * $queue_row_pitch + $queue_height + $head_channel}]
 
 # Fix the macros
 foreach inst [$block getInsts] {
@@ -169,19 +187,19 @@ set meas_ports [ports_matching {meas_result[*] meas_valid[*]}]
 set_io_pin_constraint -pin_names $meas_ports -region [edge_range bottom [expr {$core_left + $dmem_width + 10}] [expr {$queue_left_x - 10}]]
 
 # Codeword ports on the east edge
-# Ports 1 to 4 face the head channels of their queues, two to a channel.
-# The last two rows' ports go to the top of the edge below the keep-out.
-set queue_count $index
+# Each port faces the head channel of its queue, the west column's port in
+# the lower half and the east column's in the upper half. The ports of the
+# top row go to the top of the edge below the keep-out, port 6 uppermost.
 for {set port 1} {$port <= $queue_count} {incr port} {
     set lane [expr {$port - 1}]
     set patterns {}
     for {set bit 0} {$bit < 8} {incr bit} { lappend patterns "cw_codeword\[[expr {8 * $lane + $bit}]\]" }
     set names [ports_matching [lappend patterns "cw_trigger\[$lane\]"]]
-    if {$port <= 4} {
-        set low [expr {$channel_low($lane) + ($lane % 2 ? 0.5 : 0.0) * $head_channel + 2}]
+    if {$queue_row($lane) < $top_row} {
+        set low [expr {$channel_low($lane) + 0.5 * $queue_column($lane) * $head_channel + 2}]
         set high [expr {$low + 0.5 * $head_channel - 4}]
     } else {
-        set high [expr {$keepout_y - 5 - ($queue_count - $port) * 45}]
+        set high [expr {$keepout_y - 5 - (1 - $queue_column($lane)) * 45}]
         set low [expr {$high - 40}]
     }
     set_io_pin_constraint -pin_names $names -region [edge_range right $low $high]

@@ -251,6 +251,7 @@ def main():
                  f"macros: {len(imems)} instruction, {len(dmems)} data and {len(queues)} queue SRAMs")
     row_height = 3.78
     boxes = {name: macro_box(components[name], sizes) for name in imems + dmems + queues}
+    queue_height = sizes[QUEUE][1] if QUEUE in sizes else 0.0
     if len(imems) == 2:
         top, lower = boxes[imems[0]], boxes[imems[1]]
         check.expect(components[imems[0]]["orient"] == "N" and abs(top[0] - core[0]) < 0.01 and core[3] - top[3] < row_height,
@@ -263,25 +264,43 @@ def main():
         check.expect(components[dmems[0]]["orient"] == "FS" and abs(box[0] - core[0]) < 0.01 and abs(box[1] - core[1]) < 0.01,
                      f"DMEM ({dmems[0]}) is MX in the south-west corner")
     head_channel = float(settings["head_channel"])
+    columns = sorted({round(boxes[name][0], 2) for name in queues})
+    rows = []
+    for name in sorted(queues, key=lambda name: boxes[name][1]):
+        if not rows or boxes[name][1] - rows[-1][0] > queue_height / 2:
+            rows.append([boxes[name][1], []])
+        rows[-1][1].append(name)
+    row_of = {name: number for number, (y, names) in enumerate(rows) for name in names}
     channels = {}
     for index, name in enumerate(queues):
         box = boxes[name]
-        column, row = index % 2, index // 2
         above = [boxes[other] for other in queues if boxes[other][1] > box[1] + 1 and overlaps(
             [box[0], box[3], box[2], box[3] + head_channel], boxes[other])]
         check.expect(components[name]["orient"] == "FS" and not above,
-                     f"queue {index + 1} ({name}) is MX in column {column + 1}, row {row + 1}, with its {head_channel:g} um head channel free")
+                     f"queue {index + 1} ({name}) is MX in column {columns.index(round(box[0], 2)) + 1}, row {row_of[name] + 1}, "
+                     f"with its {head_channel:g} um head channel free")
+        eastward = [other for other in boxes if other != name and overlaps(
+            [box[0] + 0.01, box[3] + 0.01, core[2], box[3] + head_channel - 0.01], boxes[other])]
+        check.expect(not eastward, f"the head channel of queue {index + 1} opens to the east edge "
+                     f"({', '.join(eastward) or 'no macro in the way'})")
         channels[index] = (box[3], box[3] + head_channel)
+    for number, (y, names) in enumerate(rows):
+        check.expect(max(boxes[name][1] for name in names) - min(boxes[name][1] for name in names) < 0.01,
+                     f"the head channels of row {number + 1} line up ({len(names)} of them)")
     if len(queues) >= 6:
-        top_row = max(boxes[name][1] for name in queues)
-        check.expect(all(abs(boxes[queues[index]][1] - top_row) < 0.01 for index in (4, 5)), "queues 5 and 6 are in the top row")
+        top_row = rows[-1][1]
+        check.expect(sorted(top_row) == sorted([queues[4], queues[5]]),
+                     f"queues 5 and 6 alone are in the top row ({', '.join(top_row)})")
         check.expect(boxes[queues[5]][0] > boxes[queues[4]][0], "queue 6 is the one nearest the keep-out")
         east = max(boxes[name][2] for name in queues)
-        check.expect(core[2] - east < 20, f"the queue block reaches to {core[2] - east:.2f} um of the east core edge")
+        check.expect(0 <= core[2] - east < 20, f"the queue block reaches to {core[2] - east:.2f} um of the east core edge")
     corridor = float(settings["eco_corridor"])
     band = [keepout[0] - corridor, keepout[1] - corridor, keepout[2], keepout[3]]
     crowding = [name for name, box in boxes.items() if overlaps(box, band)]
     check.expect(not crowding, f"no macro within the {corridor:g} um ECO corridor beside the keep-out ({', '.join(crowding) or 'none'})")
+    outside = [name for name, box in boxes.items() if box[0] < core[0] - 0.01 or box[1] < core[1] - 0.01
+               or box[2] > core[2] + 0.01 or box[3] > core[3] + 0.01]
+    check.expect(not outside, f"every macro lies inside the core ({', '.join(outside) or 'none outside'})")
     clashes = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
     check.expect(not clashes, "no macros overlap")
 
@@ -306,12 +325,16 @@ def main():
     near = [name for name in groups["north"] if pins[name]["place"] and not
             (keepout[0] - PIN_REACH_FROM_KEEPOUT <= pins[name]["place"][0] <= keepout[0])]
     check.expect(not near, f"clk and rst_n enter within {PIN_REACH_FROM_KEEPOUT:g} um west of the keep-out")
+    triggers = [name for name in pins if name.startswith("cw_trigger[")]
+    codewords = [name for name in pins if name.startswith("cw_codeword[")]
+    check.expect(len(triggers) == len(queues) and len(codewords) == 8 * len(queues),
+                 f"{len(triggers)} codeword ports ({len(codewords)} codeword and {len(triggers)} trigger pins) for {len(queues)} queues")
     if len(queues) >= 6:
         for port in range(1, len(queues) + 1):
             lane = port - 1
             names = [f"cw_codeword[{8 * lane + bit}]" for bit in range(8)] + [f"cw_trigger[{lane}]"]
             ys = [pins[name]["place"][1] for name in names if name in pins and pins[name]["place"]]
-            if port <= 4:
+            if port not in (5, 6):
                 low, high = channels[lane]
                 check.expect(len(ys) == 9 and all(low <= y <= high for y in ys),
                              f"codeword port {port} faces the head channel of queue {port} (y {low:.1f} to {high:.1f})")

@@ -146,7 +146,7 @@ def main():
     source.add_argument("--netlist", help="gate-level netlist to simulate")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--simulator", required=True, help="command with {files} and {top} in it")
-    parser.add_argument("--queues", type=int, default=6)
+    parser.add_argument("--queues", type=int, default=7)
     parser.add_argument("--no-core-reset", action="store_true", help="leave rst_n released throughout")
     arguments = parser.parse_args()
     os.makedirs(arguments.folder, exist_ok=True)
