@@ -17,6 +17,7 @@ place 1     detailed placement   -1.242      --        --         --        --  
 place 2     detailed placement   +1.24       0.00      -0.283     --        --         457,339      ``placement_fabric_reset.rst``
 route 1     GDS, whole sign-off  +1.415      0.00      +0.111     0         0          487,466      ``route_1.rst``
 route 2     GDS, whole sign-off  +1.397      0.00      +0.063     0         0          487,665      ``route_2.rst``
+route 3     GDS, whole sign-off  +1.137      0.00      +0.048     0         0          525,853      ``route_3.rst``
 ==========  ===================  ==========  ========  =========  ========  =========  ===========  ================================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -25,4 +26,7 @@ sign-off's, with the main and the extra rules. Route 1 also missed in scan
 shift (hold -0.039 ns and a recovery of -14.743 ns) and ended in SIGNOFF
 FAIL. Route 2 ended in SIGNOFF OPEN with only the three recovery items of
 the pending file failing (-14.832 ns at the slow corner), and its figures
-are recorded in ``signoff.csv``.
+are recorded in ``signoff.csv``. Route 3 is the first run with seven
+queues. Its hold figure is that of scan shift, and its sign-off failed only
+on the pending rows that no longer applied and on the record of route 2's
+figures.
