@@ -10,35 +10,35 @@ address-phase decode described under `Host port`_.
 Ports
 -----
 
-================================ ===== ===== =============================================================
-port                             dir   clock meaning
-================================ ===== ===== =============================================================
-``clk``                          in          core clock, 115 MHz (8.695 ns), from the chip PLL
-``rst_n``                        in          core reset, active low, asynchronous assertion
-``hclk``                         in          fabric clock, 50 MHz (20 ns), asynchronous to ``clk``
-``hresetn``                      in    hclk  fabric reset, active low, release synchronous to ``hclk``
-``hsel``                         in    hclk  AHB-Lite slave select
-``haddr[31:0]``                  in    hclk  address
-``htrans[1:0]``                  in    hclk  transfer type
-``hwrite``                       in    hclk  direction
-``hsize[2:0]``                   in    hclk  transfer size; only 2 (word) is accepted
-``hburst[2:0]``                  in    hclk  not used
-``hprot[3:0]``                   in    hclk  not used
-``hmastlock``                    in    hclk  not used
-``hready``                       in    hclk  bus ready
-``hwdata[31:0]``                 in    hclk  write data
-``hrdata[31:0]``                 out   hclk  read data
-``hreadyout``                    out   hclk  slave ready
-``hresp``                        out   hclk  0 OKAY, 1 ERROR
-``meas_result[23:0]``            in    clk   result of qubit k, valid with ``meas_valid[k]``
-``meas_valid[23:0]``             in    clk   one cycle high for each result
-``cw_codeword[8*NUM_QUEUES-1:0]`` out  clk   codeword of port n on bits [8n-1:8n-8]
-``cw_trigger[NUM_QUEUES-1:0]``   out   clk   one cycle high for each codeword played on port n
-``scan_en``                      in          scan shift enable; 0 in functional use
-``scan_mode``                    in          scan mode, bypasses the reset synchronizers; 0 in use
-``scan_in[7:0]``                 in          scan chain inputs
-``scan_out[7:0]``                out         scan chain outputs; no functional data
-================================ ===== ===== =============================================================
+================================= === ===== =========================================================
+port                              dir clock meaning
+================================= === ===== =========================================================
+``clk``                           in        core clock, 115 MHz (8.695 ns), from the chip PLL
+``rst_n``                         in        core reset, active low, asynchronous assertion
+``hclk``                          in        fabric clock, 50 MHz (20 ns), asynchronous to ``clk``
+``hresetn``                       in  hclk  fabric reset, active low, release synchronous to ``hclk``
+``hsel``                          in  hclk  AHB-Lite slave select
+``haddr[31:0]``                   in  hclk  address
+``htrans[1:0]``                   in  hclk  transfer type
+``hwrite``                        in  hclk  direction
+``hsize[2:0]``                    in  hclk  transfer size; only 2 (word) is accepted
+``hburst[2:0]``                   in  hclk  not used
+``hprot[3:0]``                    in  hclk  not used
+``hmastlock``                     in  hclk  not used
+``hready``                        in  hclk  bus ready
+``hwdata[31:0]``                  in  hclk  write data
+``hrdata[31:0]``                  out hclk  read data
+``hreadyout``                     out hclk  slave ready
+``hresp``                         out hclk  0 OKAY, 1 ERROR
+``meas_result[23:0]``             in  clk   result of qubit k, valid with ``meas_valid[k]``
+``meas_valid[23:0]``              in  clk   one cycle high for each result
+``cw_codeword[8*NUM_QUEUES-1:0]`` out clk   codeword of port n on bits [8n-1:8n-8]
+``cw_trigger[NUM_QUEUES-1:0]``    out clk   one cycle high for each codeword played on port n
+``scan_en``                       in        scan shift enable; 0 in functional use
+``scan_mode``                     in        scan mode, bypasses the reset synchronizers; 0 in use
+``scan_in[7:0]``                  in        scan chain inputs
+``scan_out[7:0]``                 out       scan chain outputs; no functional data
+================================= === ===== =========================================================
 
 Port timing
 ~~~~~~~~~~~
@@ -46,16 +46,67 @@ Port timing
 Budgets count from the mean clock arrival at the registers, in the functional
 mode at the slow corner.
 
-================================ ====================== ======================
-ports                            base revision          ECO revision
-================================ ====================== ======================
-``meas_*`` input delay           3.48 ns                4.35 ns
-``cw_*`` output delay            3.91 ns                4.78 ns
-AHB inputs and outputs           9 ns                   9 ns
-every port in scan shift         20 ns at 40 ns period  20 ns at 40 ns period
-================================ ====================== ======================
+======================== ===================== =====================
+ports                    base revision         ECO revision
+======================== ===================== =====================
+``meas_*`` input delay   3.48 ns               4.35 ns
+``cw_*`` output delay    3.91 ns               4.78 ns
+AHB inputs and outputs   9 ns                  9 ns
+every port in scan shift 20 ns at 40 ns period 20 ns at 40 ns period
+======================== ===================== =====================
 
 Drivers are taken as ``sg13g2_buf_4`` and loads as 20 fF.
+
+Host port
+---------
+
+The host port is an AHB-Lite slave. It accepts 32-bit transfers only
+(``hsize`` = 2, ``haddr[1:0]`` = 0). ``hburst``, ``hprot`` and
+``hmastlock`` are not used: every transfer is taken as single. An IDLE or BUSY
+transfer, or one with ``hsel`` low, gets a zero-wait OKAY. A transfer into the
+unit gets wait states until the core has done it, then OKAY (a register
+access takes 5 to 7 ``hclk`` cycles, a memory access 7 or 8). Address, size
+and alignment errors are answered with ERROR at once, and an IMEM access while
+running with ERROR after the wait states. ``hrdata`` keeps the last read
+data.
+
+Memory map
+~~~~~~~~~~
+
+========================= ====== ========================================
+address                   region access
+========================= ====== ========================================
+0x0000_0000 - 0x0000_1FFF IMEM   read and write when the unit is not
+                                 running; ERROR while it runs
+0x0000_4000 - 0x0000_43FF DMEM   read and write at any time; the core has
+                                 priority, the host takes a free cycle
+0x0000_8000 - 0x0000_803F CSR    registers below
+anything else                    ERROR
+========================= ====== ========================================
+
+Registers
+~~~~~~~~~
+
+====== ============ ====== =================================================
+offset name         access fields
+====== ============ ====== =================================================
+0x00   ``CTRL``     W      bit 0 ``START``, bit 1 ``HALT``, bit 2 ``ABORT``;
+                           reads 0. With several bits, ``ABORT`` wins, then
+                           ``HALT``.
+0x04   ``STATUS``   R      bit 0 running, bit 1 draining, bit 2 idle
+0x08   ``START_PC`` RW     bits [12:2]; other bits read 0. Reset 0
+0x0C   ``STICKY``   R/W1C  bit 0 ``LATE``, bit 1 ``PRED_PENDING``,
+                           bit 2 ``ILLEGAL``
+0x10   ``LATE``     R      late entries dropped since start (16 bits)
+0x14   ``PENDED``   R      entries dropped on a set predicate flag (16 bits)
+0x18   ``TIMELINE`` R      timeline
+0x1C   ``RESULTS``  R      result bits [23:0]
+0x20   ``PENDING``  R      pending flags [23:0]
+0x24   ``HALT_PC``  R      PC of the first instruction not issued
+others              R/W    read 0, writes ignored
+====== ============ ====== =================================================
+
+The counts stop at 65,535.
 
 Where requests meet
 -------------------
@@ -63,42 +114,42 @@ Where requests meet
 Wherever two requests can meet on one address or resource, the outcome is as
 below.
 
-======================================================= ==========================================================
-case                                                    outcome
-======================================================= ==========================================================
-``qmeas`` leaves EX as a result for one of its qubits    the result bit takes the result, pending and predicate
-is written                                              flags are set (the measure wins)
-result for a qubit that is not pending                  the result bit is updated, the flags stay clear
-result in the cycle the timeline reaches a measure's    the result wins: the flags are clear and the stamp is
-stored stamp                                            dropped
-both slots of a pair write one register                 the younger instruction's value remains
-classical and ``qfbr`` results for one register in      as above, by program order
+===================================================== ===========================================================
+case                                                  outcome
+===================================================== ===========================================================
+``qmeas`` leaves EX as a result for one of its qubits the result bit takes the result, pending and predicate
+is written                                            flags are set (the measure wins)
+result for a qubit that is not pending                the result bit is updated, the flags stay clear
+result in the cycle the timeline reaches a measure's  the result wins: the flags are clear and the stamp is
+stored stamp                                          dropped
+both slots of a pair write one register               the younger instruction's value remains
+classical and ``qfbr`` results for one register in    as above, by program order
 flight
-host and core on the data memory                        the core goes first, the host takes the next free cycle;
-                                                        the order between a host access and a program's access
-                                                        to one word is free unless the program waits for the host
-queue write and read of one SRAM address                never in one cycle; an entry written in cycle w can be read
-                                                        from cycle w+1
-a codeword for a queue with fewer than 4 free entries   quantum issue stalls until the queue has room; nothing is
-                                                        lost
-two entries with one stamp in one queue                 the first plays, the second is late and is dropped and
-                                                        counted
-late entry                                              dropped and counted (``LATE``); never blocks its queue
-due entry whose predicate flag is still set             dropped and counted (``PRED_PENDING``)
-``STICKY`` write-1-to-clear in the cycle a new event    the flag stays set
+host and core on the data memory                      the core goes first, the host takes the next free cycle;
+                                                      the order between a host access and a program's access
+                                                      to one word is free unless the program waits for the host
+queue write and read of one SRAM address              never in one cycle; an entry written in cycle w can be read
+                                                      from cycle w+1
+a codeword for a queue with fewer than 4 free entries quantum issue stalls until the queue has room; nothing is
+                                                      lost
+two entries with one stamp in one queue               the first plays, the second is late and is dropped and
+                                                      counted
+late entry                                            dropped and counted (``LATE``); never blocks its queue
+due entry whose predicate flag is still set           dropped and counted (``PRED_PENDING``)
+``STICKY`` write-1-to-clear in the cycle a new event  the flag stays set
 sets the flag
-count at 65,535                                         stays at 65,535
-``START`` while running or draining                     ignored
-``HALT`` while draining or idle                         ignored
-``ABORT`` while idle                                    no effect on state
-``CTRL`` with several bits set                          ``ABORT`` wins, then ``HALT``, then ``START``
-``START_PC`` written while running                      used at the next ``START``
-host IMEM access while running                          ERROR, no effect
-host IMEM access while draining or idle                 done
-core reset during a host transfer into the core         the transfer ends with ERROR
-fabric reset during a host transfer                     the core finishes the access once from its own copy
-first transfer after ``rst_n`` rises                    ERROR until the release has crossed to ``hclk`` (two
-                                                        ``clk`` edges, then two ``hclk`` edges), then done
-first transfer after ``hresetn`` rises                  accepted, including one whose address phase ends at the
-                                                        first ``hclk`` edge
-======================================================= ==========================================================
+count at 65,535                                       stays at 65,535
+``START`` while running or draining                   ignored
+``HALT`` while draining or idle                       ignored
+``ABORT`` while idle                                  no effect on state
+``CTRL`` with several bits set                        ``ABORT`` wins, then ``HALT``, then ``START``
+``START_PC`` written while running                    used at the next ``START``
+host IMEM access while running                        ERROR, no effect
+host IMEM access while draining or idle               done
+core reset during a host transfer into the core       the transfer ends with ERROR
+fabric reset during a host transfer                   the core finishes the access once from its own copy
+first transfer after ``rst_n`` rises                  ERROR until the release has crossed to ``hclk`` (two
+                                                      ``clk`` edges, then two ``hclk`` edges), then done
+first transfer after ``hresetn`` rises                accepted, including one whose address phase ends at the
+                                                      first ``hclk`` edge
+===================================================== ===========================================================

@@ -13,7 +13,7 @@ into a register, and queued codewords can be predicated on them.
 The unit is one flat block in IHP SG13G2. The core clock ``clk`` runs at
 115 MHz (8.695 ns). The AHB-Lite host port runs on the fabric clock ``hclk``
 at 50 MHz, asynchronous to ``clk``. The block is delivered in a base revision
-and an I/O ECO revision (see `ECO revision`_).
+and an I/O ECO revision.
 
 The dual-issue instruction buffer follows the approach of S. I. Aryashev,
 M. E. Barskikh and K. S. Bychkov, *Methods of increasing the performance of a
@@ -23,14 +23,16 @@ classical and one quantum slot.
 Parameters
 ----------
 
-============== ======= ===================================================
-name           value   meaning
-============== ======= ===================================================
-``NUM_QUEUES`` 6       timing queues and codeword ports; 6 or 7 only
-============== ======= ===================================================
+============== ===== =============================================
+name           value meaning
+============== ===== =============================================
+``NUM_QUEUES`` 7     timing queues and codeword ports; 6 or 7 only
+============== ===== =============================================
 
-Everything below is written for ``NUM_QUEUES`` = 6. With 7, queue 7 exists and
-bit 6 of a queue mask selects it.
+The unit is built with seven queues, the most that the plan allows, because
+the planned size is about 31,000 cells and six queues gave about 20,000 at
+the first synthesis against about 21,450 with seven. Bit 6 of a queue mask
+selects queue 7. With six queues, bit 6 is ignored.
 
 Programming model
 -----------------
@@ -38,17 +40,17 @@ Programming model
 State
 ~~~~~
 
-=================== ========= ====================================================
-state               width     notes
-=================== ========= ====================================================
-``x1`` to ``x31``   32 bits   integer registers, ``x0`` reads 0
-PC                  32 bits   bits [12:2] address the instruction memory
-timeline            32 bits   counts every cycle while the unit is active
-timing point (TP)   32 bits   the stamp of the next codeword, moved by the program
-result bits         24 bits   last measurement result of each qubit
-pending flags       24 bits   set by a measure, cleared by its result (interlock)
-predicate flags     24 bits   set at a measure's stamp, cleared by its result
-=================== ========= ====================================================
+================= ======= ====================================================
+state             width   notes
+================= ======= ====================================================
+``x1`` to ``x31`` 32 bits integer registers, ``x0`` reads 0
+PC                32 bits bits [12:2] address the instruction memory
+timeline          32 bits counts every cycle while the unit is active
+timing point (TP) 32 bits the stamp of the next codeword, moved by the program
+result bits       24 bits last measurement result of each qubit
+pending flags     24 bits set by a measure, cleared by its result (interlock)
+predicate flags   24 bits set at a measure's stamp, cleared by its result
+================= ======= ====================================================
 
 Memories
 ~~~~~~~~
@@ -86,42 +88,42 @@ Quantum instructions use the custom-0 opcode (``inst[6:0]`` = ``0001011``).
 ``funct3`` (``inst[14:12]``) selects the operation. Fields that a format does
 not use must be 0, and are ignored.
 
-=========== ======= =========================== ===========================================
-mnemonic    funct3  fields                      effect
-=========== ======= =========================== ===========================================
-``qwait``   000     interval = ``inst[31:15]``  TP = TP + interval
-``qcw``     001     cw, mask, pre               TP = TP + pre, then one entry with stamp TP
-                                                into each queue that mask selects
-``qpcw1``   010     cw, mask, pre, qubit        as ``qcw``, played only if result bit
-                                                ``qubit`` is 1 at the stamp
-``qpcw0``   011     cw, mask, pre, qubit        as ``qcw``, played only if result bit
-                                                ``qubit`` is 0 at the stamp
-``qmeas``   100     qmask, group, pre           TP = TP + pre, then the named qubits are
-                                                measured with stamp TP
-``qfbr``    101     qmask, group, rd            rd = named result bits (see below)
-``qwaitr``  110     rs1                         TP = TP + rs1[16:0]
-``qcwr``    111     rs1, rs2, pre2              TP = TP + pre2, then one unconditional entry
-                                                with codeword rs1[7:0] and stamp TP into each
-                                                queue that rs2[6:0] selects
-=========== ======= =========================== ===========================================
+========== ====== ========================== =============================================
+mnemonic   funct3 fields                     effect
+========== ====== ========================== =============================================
+``qwait``  000    interval = ``inst[31:15]`` TP = TP + interval
+``qcw``    001    cw, mask, pre              TP = TP + pre, then one entry with stamp TP
+                                             into each queue that mask selects
+``qpcw1``  010    cw, mask, pre, qubit       as ``qcw``, played only if result bit
+                                             ``qubit`` is 1 at the stamp
+``qpcw0``  011    cw, mask, pre, qubit       as ``qcw``, played only if result bit
+                                             ``qubit`` is 0 at the stamp
+``qmeas``  100    qmask, group, pre          TP = TP + pre, then the named qubits are
+                                             measured with stamp TP
+``qfbr``   101    qmask, group, rd           rd = named result bits (see below)
+``qwaitr`` 110    rs1                        TP = TP + rs1[16:0]
+``qcwr``   111    rs1, rs2, pre2             TP = TP + pre2, then one unconditional entry
+                                             with codeword rs1[7:0] and stamp TP into each
+                                             queue that rs2[6:0] selects
+========== ====== ========================== =============================================
 
-=========== =============== ===============================================
-field       bits            meaning
-=========== =============== ===============================================
-interval    ``inst[31:15]`` 0 to 131,071 cycles
-cw          ``inst[31:24]`` codeword sent to the DAC interface
-mask        ``inst[23:17]`` bit n-1 selects queue n; bits above NUM_QUEUES
-                            are ignored
-pre         ``inst[16:15]`` pre-interval, 0 to 3 cycles
-qubit       ``inst[11:7]``  qubit 0 to 23; 24 to 31 make the entry
-                            unconditional
-qmask       ``inst[31:24]`` bit i names qubit 8 x group + i
-group       ``inst[18:17]`` 0 to 2; group 3 names no qubit
-rd          ``inst[11:7]``  destination register of ``qfbr``
-rs1         ``inst[19:15]`` source register of ``qwaitr`` and ``qcwr``
-rs2         ``inst[24:20]`` source register of ``qcwr``
-pre2        ``inst[26:25]`` pre-interval of ``qcwr``, 0 to 3 cycles
-=========== =============== ===============================================
+======== =============== ==============================================
+field    bits            meaning
+======== =============== ==============================================
+interval ``inst[31:15]`` 0 to 131,071 cycles
+cw       ``inst[31:24]`` codeword sent to the DAC interface
+mask     ``inst[23:17]`` bit n-1 selects queue n; bits above NUM_QUEUES
+                         are ignored
+pre      ``inst[16:15]`` pre-interval, 0 to 3 cycles
+qubit    ``inst[11:7]``  qubit 0 to 23; 24 to 31 make the entry
+                         unconditional
+qmask    ``inst[31:24]`` bit i names qubit 8 x group + i
+group    ``inst[18:17]`` 0 to 2; group 3 names no qubit
+rd       ``inst[11:7]``  destination register of ``qfbr``
+rs1      ``inst[19:15]`` source register of ``qwaitr`` and ``qcwr``
+rs2      ``inst[24:20]`` source register of ``qcwr``
+pre2     ``inst[26:25]`` pre-interval of ``qcwr``, 0 to 3 cycles
+======== =============== ==============================================
 
 ``qwaitr`` and ``qcwr`` let a program compute an interval, a codeword or a
 queue mask at run time. They read their registers in RD through the quantum
@@ -240,14 +242,14 @@ leaves EX. Four head entries are needed so that a burst of one codeword a
 cycle, at the least lead of 4 cycles, plays at one a cycle while later
 entries come back from the SRAM, which takes four cycles.
 
-========== =========== ===============================================
-field      bits        meaning
-========== =========== ===============================================
-stamp      [31:14]     low 18 bits of the stamp
-codeword   [13:6]      codeword
-polarity   [5]         1: play if the result bit is 1; 0: if it is 0
-qubit      [4:0]       qubit 0 to 23; 24 to 31: unconditional
-========== =========== ===============================================
+======== ======= =============================================
+field    bits    meaning
+======== ======= =============================================
+stamp    [31:14] low 18 bits of the stamp
+codeword [13:6]  codeword
+polarity [5]     1: play if the result bit is 1; 0: if it is 0
+qubit    [4:0]   qubit 0 to 23; 24 to 31: unconditional
+======== ======= =============================================
 
 ``qcw`` writes polarity 1 and qubit 31. Each queue accepts one entry and
 plays one codeword a cycle. Drops in several queues in one cycle all count. Two entries for one queue with the same stamp
@@ -259,16 +261,16 @@ Queue heads
 
 In each cycle the head entry of each queue is judged against the timeline:
 
-=================================== ==========================================
-head entry                          outcome
-=================================== ==========================================
-future                              waits
-late                                dropped, ``LATE`` set, late count + 1
-due, unconditional                  played
-due, predicate flag of qubit set    dropped, ``PRED_PENDING`` set, count + 1
-due, predicate holds                played
-due, predicate fails                dropped silently
-=================================== ==========================================
+================================ ========================================
+head entry                       outcome
+================================ ========================================
+future                           waits
+late                             dropped, ``LATE`` set, late count + 1
+due, unconditional               played
+due, predicate flag of qubit set dropped, ``PRED_PENDING`` set, count + 1
+due, predicate holds             played
+due, predicate fails             dropped silently
+================================ ========================================
 
 A played codeword appears on ``cw_codeword`` with ``cw_trigger`` high for
 exactly one cycle, in the cycle after the one whose timeline equals the
@@ -322,13 +324,13 @@ Run control
 
 The unit is in one of three states, shown in ``STATUS``.
 
-========== ================================================================
-state      meaning
-========== ================================================================
-idle       after reset, after draining and after an abort; timeline stopped
-running    fetching and issuing from PC
-draining   issue has stopped, the timeline counts, queues play their entries
-========== ================================================================
+======== =================================================================
+state    meaning
+======== =================================================================
+idle     after reset, after draining and after an abort; timeline stopped
+running  fetching and issuing from PC
+draining issue has stopped, the timeline counts, queues play their entries
+======== =================================================================
 
 * ``START`` (in idle only; ignored otherwise) clears the timeline, TP, the
   queues, the pending, predicate and stored-stamp state, the counts and the
@@ -359,53 +361,9 @@ new program starts with empty queues and no pending qubit.
 Host port
 ---------
 
-The host port is an AHB-Lite slave. It accepts 32-bit transfers only
-(``hsize`` = 2, ``haddr[1:0]`` = 0). ``hburst``, ``hprot`` and
-``hmastlock`` are not used: every transfer is taken as single. An IDLE or BUSY
-transfer, or one with ``hsel`` low, gets a zero-wait OKAY. A transfer into the
-unit gets wait states until the core has done it, then OKAY (a register
-access takes 5 to 7 ``hclk`` cycles, a memory access 7 or 8). Address, size
-and alignment errors are answered with ERROR at once, and an IMEM access while
-running with ERROR after the wait states. ``hrdata`` keeps the last read
-data.
-
-Memory map
-~~~~~~~~~~
-
-========================= ======== =========================================
-address                   region   access
-========================= ======== =========================================
-0x0000_0000 - 0x0000_1FFF IMEM     read and write when the unit is not
-                                   running; ERROR while it runs
-0x0000_4000 - 0x0000_43FF DMEM     read and write at any time; the core has
-                                   priority, the host takes a free cycle
-0x0000_8000 - 0x0000_803F CSR      registers below
-anything else                      ERROR
-========================= ======== =========================================
-
-Registers
-~~~~~~~~~
-
-====== ============ ====== ===================================================
-offset name         access fields
-====== ============ ====== ===================================================
-0x00   ``CTRL``     W      bit 0 ``START``, bit 1 ``HALT``, bit 2 ``ABORT``;
-                           reads 0. With several bits, ``ABORT`` wins, then
-                           ``HALT``.
-0x04   ``STATUS``   R      bit 0 running, bit 1 draining, bit 2 idle
-0x08   ``START_PC`` RW     bits [12:2]; other bits read 0. Reset 0
-0x0C   ``STICKY``   R/W1C  bit 0 ``LATE``, bit 1 ``PRED_PENDING``,
-                           bit 2 ``ILLEGAL``
-0x10   ``LATE``     R      late entries dropped since start (16 bits)
-0x14   ``PENDED``   R      entries dropped on a set predicate flag (16 bits)
-0x18   ``TIMELINE`` R      timeline
-0x1C   ``RESULTS``  R      result bits [23:0]
-0x20   ``PENDING``  R      pending flags [23:0]
-0x24   ``HALT_PC``  R      PC of the first instruction not issued
-others              R/W    read 0, writes ignored
-====== ============ ====== ===================================================
-
-The counts stop at 65,535.
+The host loads programs, controls the unit and reads its results through the
+AHB-Lite slave port. Its memory map, registers and transfer timing are given
+in *Interface of the quantum instruction unit*.
 
 Resets
 ------
@@ -464,59 +422,70 @@ data.
 Physical plan
 -------------
 
-The block is placed and routed flat. The numbers below are derived from the
-plan's first estimate (0.53 mm\ :sup:`2` of cells after repair and
-0.93 mm\ :sup:`2` of macros with six queues), and the floorplan script takes
-them from the synthesized netlist.
+The block is placed and routed flat. The floorplan script sizes the die and
+places the macros from the synthesized netlist, so the figures below move a
+little with each synthesis. They are those of the seven-queue netlist
+(21,449 cells, 390,141 um\ :sup:`2` of cells and 1,023,560 um\ :sup:`2` of
+macros).
 
 Outline
 ~~~~~~~
 
-Standard cells and macros fill 52% of the core less the PLL keep-out:
-(0.53 + 0.93) / 0.52 = 2.81 mm\ :sup:`2`. A 3:2 die of width W with a 20 um
-core margin and a keep-out of (W/5)\ :sup:`2` gives
-(W - 40)(2W/3 - 40) - W\ :sup:`2`/25 = 2.81 mm\ :sup:`2`, so W = 2,160 um and
-the die is 2,160 x 1,440 um. The keep-out is a 432 um square in the
-north-east corner, blocked for placement, routing and the grid.
+Standard cells and macros fill 52% of the core less the PLL keep-out. Scan
+flops and repair add about a quarter to the synthesized cell area, so the
+usable core must hold (390,141 x 1.25 + 1,023,560) / 0.52 = 2.906
+mm\ :sup:`2`. A 3:2 die of width W with a 20 um core margin and a keep-out of
+(W/5)\ :sup:`2` gives (W - 40)(2W/3 - 40) - (W/5 - 20)\ :sup:`2` = 2.906
+mm\ :sup:`2`, so W = 2,203.20 um on the site grid and the die is 2,203.20 x
+1,470.42 um. The keep-out is a 440.65 um square in the north-east corner,
+blocked for placement, routing and the grid. The routed block fills 53.3%
+of the core less the keep-out.
 
-=============== ======= ============================================== =====================
-macro           count   use                                            size (um)
-=============== ======= ============================================== =====================
-512 x 64        2       instructions, one 64-bit half of a line each   784.5 x 191.3
-256 x 32        1       data memory                                    416.6 x 118.8
-256 x 32 2-port 6       timing queues                                  702.8 x 137.0
-=============== ======= ============================================== =====================
+=============== ===== ============================================ =============
+macro           count use                                          size (um)
+=============== ===== ============================================ =============
+512 x 64        2     instructions, one 64-bit half of a line each 784.5 x 191.3
+256 x 32        1     data memory                                  416.6 x 118.8
+256 x 32 2-port 7     timing queues                                702.8 x 137.0
+=============== ===== ============================================ =============
 
 Floorplan
 ~~~~~~~~~
 
 The floorplan follows the data flow. Instructions enter at the north-west,
-issue and the timestamp unit sit north-centre, and codewords leave through
-the queues in the south-east to the east edge.
+issue and the timestamp unit sit between the instruction memories and the
+queues, and codewords leave through the queues in the south-east to the east
+edge.
 
-=========================== ================================================================
-object                      place (um, die origin at the south-west corner)
-=========================== ================================================================
-IMEM 0                      north-west corner, R0, pins facing south, x 20 to 804.5,
-                            y 1228.5 to 1419.84
-IMEM 1                      below it, MX, pins facing north, y 947 to 1138.3; the line buffer
-                            sits in the 90 um channel between the two
-DMEM                        south-west corner, MX, pins facing north, x 20 to 436.6
-queues                      two columns of three in the south-east, x 690 to 1392.8 and
-                            1427 to 2129.8, each MX with an 80 um head channel above its pins;
-                            the channels line up across both columns and open to the east edge
-queues 5 and 6              top row, nearest the keep-out
-issue, timestamp, control   north-centre, between the line buffer's east end and the queues
-classical pipe              west-centre, between DMEM and IMEM 1
-feedback                    south edge between DMEM and the queues, by the measurement pins
-=========================== ================================================================
+========================== =================================================================
+object                     place (um, die origin at the south-west corner)
+========================== =================================================================
+IMEM 0                     north-west corner, R0, pins facing south, x 20.16 to 804.64,
+                           y 1254.96 to 1446.30
+IMEM 1                     below it, MX, pins facing north, y 971.46 to 1162.80; the line
+                           buffer sits in the 92.16 um channel between the two
+DMEM                       south-west corner, MX, pins facing north
+queues                     two columns, x 732.48 and 1469.76, each queue MX with an 82.27 um
+                           head channel above its pins; the channels line up across both
+                           columns and open to the east edge
+queue rows, from the south queues 1 and 2 (y 22.68), 3 and 4 (y 241.92), an empty west slot
+                           and queue 7 (y 461.16), queues 5 and 6 (y 680.40)
+classical pipe, feedback   west-centre and south, with the empty queue slot in the middle
+========================== =================================================================
+
+Two columns of three cannot hold seven queues, and a third column does not
+fit beside the instruction memories, so the queue block has four rows. Queue
+7 takes the east slot of the third row, so that its channel opens straight
+onto port 7, and the west slot is left to standard cells. Queues 5 and 6 stay
+in the top row, nearest the keep-out. The block tops out at y 897.37, 92 um
+below the ECO corridor.
 
 The AHB and scan pins are on the west edge, the measurement pins on the south
-edge and the codeword pins on the east edge. Codeword pins 1 to 4 face their
-head channels. Pins 5 and 6 sit at the top of the east edge, just below the
-keep-out, and their output registers are placed south-west of the keep-out
-corner, about as far from these pins as from the north-edge sites that the
-ECO revision uses. A corridor about 40 um wide along the keep-out's south
+edge and the codeword pins on the east edge. Codeword pins 1 to 4 and 7 face
+their head channels. Pins 5 and 6 sit at the top of the east edge, just below
+the keep-out, and their output registers are placed south-west of the
+keep-out corner, about as far from these pins as from the north-edge sites
+that the ECO revision uses. A corridor 40 um wide along the keep-out's south
 and west sides stays free of macros for that route.
 
 Timing budgets
@@ -524,17 +493,17 @@ Timing budgets
 
 All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV.
 
-=================================== ==============================================================
-path                                budget
-=================================== ==============================================================
-clock period                        8.695 ns, 8.435 ns after 0.26 ns setup uncertainty
-512 x 64 read into the line buffer  6.7 ns x 1.05 = 7.04 ns, leaving 1.4 ns for setup and wire;
-                                    the SRAM clock about 0.5 ns early adds 0.5 ns
-256 x 32 read into a register       5.4 ns x 1.05 = 5.67 ns, leaving 2.8 ns
-AHB address decode to hreadyout     20 ns - 9 ns input delay - 0.26 ns = 10.74 ns
-measurement input register          8.435 ns - 3.48 ns = 4.96 ns (4.09 ns after the ECO)
-codeword output register to pin     8.435 ns - 3.91 ns = 4.53 ns (3.66 ns after the ECO)
-=================================== ==============================================================
+================================== ===========================================================
+path                               budget
+================================== ===========================================================
+clock period                       8.695 ns, 8.435 ns after 0.26 ns setup uncertainty
+512 x 64 read into the line buffer 6.7 ns x 1.05 = 7.04 ns, leaving 1.4 ns for setup and wire;
+                                   the SRAM clock about 0.5 ns early adds 0.5 ns
+256 x 32 read into a register      5.4 ns x 1.05 = 5.67 ns, leaving 2.8 ns
+AHB address decode to hreadyout    20 ns - 9 ns input delay - 0.26 ns = 10.74 ns
+measurement input register         8.435 ns - 3.48 ns = 4.96 ns (4.09 ns after the ECO)
+codeword output register to pin    8.435 ns - 3.91 ns = 4.53 ns (3.66 ns after the ECO)
+================================== ===========================================================
 
 Because every SRAM output goes straight into a register beside its pins, and
 every port has its own register, no budget above crosses more than one
@@ -543,8 +512,10 @@ placement region.
 Clocking
 ~~~~~~~~
 
-``clk`` enters on the north edge beside the keep-out. A trunk takes it to the
-die centre, where the tree is built. The SRAM clock pins hang on a branch
+``clk`` enters on the north edge beside the keep-out. A trunk of six large
+buffers runs down the west side of the ECO corridor and along the head
+channel of queue 5 to a split just north of the die centre, which falls on
+queue 5. There the tree divides into a register root and an SRAM root. The SRAM clock pins hang on a branch
 whose insertion delay is about 0.5 ns below the registers', which helps the
 SRAM read paths and the SRAM input hold together. Address and data hold into
 the SRAMs (0.3 to 1.4 ns at the slow corner, up to 0.64 ns at the fast one)

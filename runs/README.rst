@@ -9,16 +9,16 @@ where a sign-off was run). Overflow is that of the global route after repair
 and counts only gcell edges without a free track. Area is the standard cell
 area without fill.
 
-==========  ===================  ==========  ========  =========  ========  =========  ===========  ================================
-Run         Stage reached        WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC count  Area (um2)   Record
-==========  ===================  ==========  ========  =========  ========  =========  ===========  ================================
-synth 1     synthesis            --          --        --         --        --         --           18,810 cells, 4,417 registers
-place 1     detailed placement   -1.242      --        --         --        --         --           ``placement_fabric_reset.rst``
-place 2     detailed placement   +1.24       0.00      -0.283     --        --         457,339      ``placement_fabric_reset.rst``
-route 1     GDS, whole sign-off  +1.415      0.00      +0.111     0         0          487,466      ``route_1.rst``
-route 2     GDS, whole sign-off  +1.397      0.00      +0.063     0         0          487,665      ``route_2.rst``
-route 3     GDS, whole sign-off  +1.137      0.00      +0.048     0         0          525,853      ``route_3.rst``
-==========  ===================  ==========  ========  =========  ========  =========  ===========  ================================
+======= =================== ======== ======== ========= ======== ========= ========== ==============================
+Run     Stage reached       WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Area (um2) Record
+======= =================== ======== ======== ========= ======== ========= ========== ==============================
+synth 1 synthesis           --       --       --        --       --        --         18,810 cells, 4,417 registers
+place 1 detailed placement  -1.242   --       --        --       --        --         ``placement_fabric_reset.rst``
+place 2 detailed placement  +1.24    0.00     -0.283    --       --        457,339    ``placement_fabric_reset.rst``
+route 1 GDS, whole sign-off +1.415   0.00     +0.111    0        0         487,466    ``route_1.rst``
+route 2 GDS, whole sign-off +1.397   0.00     +0.063    0        0         487,665    ``route_2.rst``
+route 3 GDS, whole sign-off +1.137   0.00     +0.048    0        0         525,853    ``route_3.rst``
+======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
 clocks, and is repaired in the clock tree stage. The DRC counts are
