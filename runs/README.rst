@@ -18,6 +18,7 @@ place 2 detailed placement  +1.24    0.00     -0.283    --       --        457,3
 route 1 GDS, whole sign-off +1.415   0.00     +0.111    0        0         487,466    ``route_1.rst``
 route 2 GDS, whole sign-off +1.397   0.00     +0.063    0        0         487,665    ``route_2.rst``
 route 3 GDS, whole sign-off +1.137   0.00     +0.048    0        0         525,853    ``route_3.rst``
+route 4 GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,853    ``signoff_pass.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -30,3 +31,9 @@ are recorded in ``signoff.csv``. Route 3 is the first run with seven
 queues. Its hold figure is that of scan shift, and its sign-off failed only
 on the pending rows that no longer applied and on the record of route 2's
 figures.
+
+Between route 2 and route 3, the six-queue layout was signed off once more
+after the shift constraints had bounded ``hresetn`` as the tester's reset
+(SIGNOFF PASS, ``excerpts/signoff_six_queues.txt``). Route 4 is the seven-queue
+base rebuilt from synthesis on the merged tree and is the run of record in
+``signoff.csv`` (``excerpts/signoff_base.txt``).
