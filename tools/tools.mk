@@ -25,3 +25,5 @@ EQUIV := eqcheck
 EQUIV_JOB := tools/eqcheck_job.py
 write_equivalence_job = python3 $(EQUIV_JOB) --design $(1) --netlist $(2) --stages $(3) --folder $(4) --threads $(THREADS) --libs $(5)
 run_equivalence = (cd $$(realpath $(1)) && $(EQUIV) --config job.yaml)
+EQUIV_ECO_JOB := tools/eqcheck_eco_job.py
+write_eco_equivalence_job = python3 $(EQUIV_ECO_JOB) --base $(1) --eco $(2) --folder $(3) --threads $(THREADS) --libs $(4)
