@@ -174,6 +174,7 @@ signoff: gds
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 		$(MAKE) --no-print-directory clock-report check-final || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
+		$(MAKE) --no-print-directory signoff-eco || status=1; \
 		exit $$status
 
 # Timing reports and design checks in both modes
@@ -296,3 +297,71 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# I/O ECO revision
+# The ECO is a script on the frozen base database. Its start layout and its
+# reference netlist are copies of the base's final DEF and netlist, against
+# which sign-off compares the ECO.
+ECO_BUILD ?= build/eco
+ECO_SIGNOFF_CONFIG ?= signoff/qiu_eco.toml
+ECO_FUNC_SDC := eco/constraints/qiu_eco_func.sdc
+ECO_SDC_FILES := $(ECO_FUNC_SDC) eco/constraints/qiu_eco_shift.sdc $(SDC_FILES)
+ECO_MOVED_PINS := cw_codeword\[(3[2-9]|4[0-7])\]|cw_trigger\[[45]\]
+ECO_CHECK = python3 eco/check_eco.py --base $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/final.def --moved-pins '$(ECO_MOVED_PINS)'
+
+.PHONY: eco-layout eco-check eco-check-bad eco-equiv eco-clock-report signoff-eco
+
+# ECO layout
+$(ECO_BUILD)/sums/layout: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef eco/eco.tcl eco/settings.tcl $(PNR_HOOKS) $(SETTINGS) $(ECO_SDC_FILES) FORCE
+	$(inputs_sum)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/sums/layout
+	cp $(BUILD)/final.def $(ECO_BUILD)/start.def
+	cp $(BUILD)/final.v $(ECO_BUILD)/base.v
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(ECO_FUNC_SDC) OUT=$(ECO_BUILD)/final \
+		$(call run_pnr_threads,eco/eco.tcl,$(ROUTE_THREADS)) > $(ECO_BUILD)/final.log 2>&1 || (tail -30 $(ECO_BUILD)/final.log; exit 1)
+	@grep '^eco:' $(ECO_BUILD)/final.log
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/start.def $(ECO_BUILD)/base.v: $(ECO_BUILD)/final.odb
+
+# ECO GDS merge
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py flow/settings.tcl
+	klayout -zz -r flow/stream_gds.py -rd input_def=$(ECO_BUILD)/final.def -rd output_gds=$@ -rd settings=flow/settings.tcl \
+		> $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+	@grep '^stream:' $(ECO_BUILD)/gds.log
+eco-layout: $(ECO_BUILD)/final.gds
+
+# The flow's last stage is also named eco, so that target now builds the ECO
+# revision after the base's final database.
+eco: eco-layout
+
+# Clock tree, pins and change count against the base
+eco-check: $(ECO_BUILD)/final.def
+	$(ECO_CHECK) --limit $(shell sed -n 's/^set eco_change_limit //p' eco/settings.tcl)
+
+# Show that the check fails on a moved clock buffer and on a limit of 0
+eco-check-bad: $(ECO_BUILD)/final.def
+	@for option in "--shift-clock-cell 0.48" "--limit 0"; do \
+		if $(ECO_CHECK) $$option > $(ECO_BUILD)/check_bad.log 2>&1; then \
+			cat $(ECO_BUILD)/check_bad.log; echo "eco-check-bad: $$option passed"; exit 1; fi; \
+		grep 'FAIL' $(ECO_BUILD)/check_bad.log; \
+	done
+	@echo "eco-check-bad: both bad cases failed, as they must"
+
+# Equivalence of the ECO netlist with the base netlist
+eco-equiv: $(ECO_BUILD)/final.v
+	@mkdir -p $(ECO_BUILD)/equiv
+	$(call write_eco_equivalence_job,$(BUILD)/final.v,$(ECO_BUILD)/final.v,$(ECO_BUILD)/equiv,$(SLOW_LIBS))
+	$(call run_equivalence,$(ECO_BUILD)/equiv) > $(ECO_BUILD)/equiv/run.log 2>&1 || (tail -20 $(ECO_BUILD)/equiv/run.log; exit 1)
+	@tail -1 $(ECO_BUILD)/equiv/run.log
+
+# Clock figures of the ECO layout
+eco-clock-report: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef
+	IN=$(ECO_BUILD)/final.odb SPEF=$(ECO_BUILD)/final.spef SDC=$(ECO_FUNC_SDC) OUT=$(ECO_BUILD)/clock_report \
+		$(call run_pnr,scripts/clock_report.tcl) > $(ECO_BUILD)/clock_report.log 2>&1; status=$$?; \
+		grep '^clock report:' $(ECO_BUILD)/clock_report.log; exit $$status
+
+# Sign-off of the ECO layout and its own checks
+signoff-eco: eco-layout
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/qiu_eco || status=1; \
+		$(MAKE) --no-print-directory eco-check eco-check-bad eco-equiv eco-clock-report || status=1; \
+		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
+		exit $$status
