@@ -19,6 +19,7 @@ route 1 GDS, whole sign-off +1.415   0.00     +0.111    0        0         487,4
 route 2 GDS, whole sign-off +1.397   0.00     +0.063    0        0         487,665    ``route_2.rst``
 route 3 GDS, whole sign-off +1.137   0.00     +0.048    0        0         525,853    ``route_3.rst``
 route 4 GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,853    ``signoff_pass.rst``
+eco 1   ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,853    ``eco_1.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
