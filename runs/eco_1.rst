@@ -78,3 +78,23 @@ one site and a limit of 0::
 ``make eco-equiv`` proved the ECO netlist equal to the base's final
 netlist, register by register with scan left free. A copy of the ECO
 netlist with one NAND gate changed to a NOR was found not equivalent.
+
+Sign-off
+--------
+
+The second whole sign-off passed, and its figures were recorded in
+``signoff.csv``::
+
+    PASS  frozen       9 of 9 items passed, 143 s
+    PASS  drc          3 of 3 items passed, 1588 s
+    SIGNOFF PASS qiu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Sign-off read setup slack +1.102 ns and hold slack +0.048 ns, against
++1.104 ns and +0.048 ns for the base. The scan shift simulation (8 chains,
+4,762 flops) and the four-state reset check passed on the ECO netlist.
+
+Not checked: the density rules of the DRC deck, the inside of the SRAMs in
+DRC and LVS, and the static drop with chip-level feed points, as for the
+base. The output buffers named under ``except`` follow the base build's
+numbering, so a rebuilt base with other names fails ``frozen`` until the
+list is renewed.
