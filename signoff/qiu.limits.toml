@@ -83,3 +83,11 @@ max = 4
 [[goal]]
 figure = "bench_min_queue_rate"
 min = 1.0
+
+# Outline at 52% utilization of the core less the PLL keep-out, 3:2, frozen at
+# 2203.20 x 1470.42 um. The band spans 55% to 52% utilization with the
+# standard cells counted as routed.
+[[goal]]
+figure = "die_area_um2"
+min = 3140000
+max = 3320000
