@@ -19,7 +19,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan scan grid place stitch detail clock shift route eco gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
+.PHONY: synth floorplan scan grid place stitch detail clock shift route repair gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
 
 # Stage sums
 # A stage runs again only when the content of one of its inputs changes: its
@@ -122,14 +122,14 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 route: $(BUILD)/routed.odb
 
 # Repair on extracted wires, final database, netlist and parasitics
-$(BUILD)/sums/eco: $(BUILD)/routed.odb flow/eco.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/sums/repair: $(BUILD)/routed.odb flow/repair.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_sum)
-$(BUILD)/final.odb: $(BUILD)/sums/eco
+$(BUILD)/final.odb: $(BUILD)/sums/repair
 	IN=$(BUILD)/routed.odb SDC=$(FUNC_SDC) OUT=$(BUILD)/final \
-		$(call run_pnr_threads,flow/eco.tcl,$(ROUTE_THREADS)) > $(BUILD)/final.log 2>&1 || (tail -30 $(BUILD)/final.log; exit 1)
-	@grep '^eco:' $(BUILD)/final.log
+		$(call run_pnr_threads,flow/repair.tcl,$(ROUTE_THREADS)) > $(BUILD)/final.log 2>&1 || (tail -30 $(BUILD)/final.log; exit 1)
+	@grep '^repair:' $(BUILD)/final.log
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
-eco: $(BUILD)/final.odb
+repair: $(BUILD)/final.odb
 
 # GDS merge
 $(BUILD)/sums/gds: $(BUILD)/final.def flow/stream_gds.py flow/settings.tcl FORCE
@@ -309,7 +309,7 @@ ECO_SDC_FILES := $(ECO_FUNC_SDC) eco/constraints/qiu_eco_shift.sdc $(SDC_FILES)
 ECO_MOVED_PINS := cw_codeword\[(3[2-9]|4[0-7])\]|cw_trigger\[[45]\]
 ECO_CHECK = python3 eco/check_eco.py --base $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/final.def --moved-pins '$(ECO_MOVED_PINS)'
 
-.PHONY: eco-layout eco-check eco-check-bad eco-equiv eco-clock-report signoff-eco
+.PHONY: eco eco-layout eco-check eco-check-bad eco-equiv eco-clock-report signoff-eco
 
 # ECO layout
 $(ECO_BUILD)/sums/layout: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef eco/eco.tcl eco/settings.tcl $(PNR_HOOKS) $(SETTINGS) $(ECO_SDC_FILES) FORCE
@@ -329,8 +329,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py flow/settings.
 	@grep '^stream:' $(ECO_BUILD)/gds.log
 eco-layout: $(ECO_BUILD)/final.gds
 
-# The flow's last stage is also named eco, so that target now builds the ECO
-# revision after the base's final database.
+# Build the ECO revision
 eco: eco-layout
 
 # Clock tree, pins and change count against the base

@@ -95,4 +95,4 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # Repair on extracted wires
 # Sign-off's own extraction read hold about 5 ps worse than this flow's, so
 # the routed layout is repaired again below this hold slack.
-set eco_hold_floor 0.05
+set repair_hold_floor 0.05

@@ -22,9 +22,9 @@ proc report_routed {label} {
     foreach corner $corner_names {
         set setup [worst_slack -max -corner $corner]
         set hold [worst_slack -min -corner $corner]
-        puts [format "eco: %s, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $label $corner \
+        puts [format "repair: %s, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $label $corner \
             $setup [total_negative_slack -max -corner $corner] $hold]
-        if {$setup < 0 || $hold < $::eco_hold_floor} { incr failing }
+        if {$setup < 0 || $hold < $::repair_hold_floor} { incr failing }
     }
     report_check_types -violators -max_slew -max_capacitance -max_fanout > $out.limits.rpt
     set limits 0
@@ -35,7 +35,7 @@ proc report_routed {label} {
         if {$limit == 0} { incr unmeetable } else { incr limits }
     }
     close $file
-    puts "eco: $label, $limits slew, capacitance and fanout violations, $unmeetable more against limits of 0"
+    puts "repair: $label, $limits slew, capacitance and fanout violations, $unmeetable more against limits of 0"
     expr {$failing + $limits}
 }
 # The timer takes the extraction through a SPEF file, as sign-off does.
@@ -48,7 +48,7 @@ set failing [report_routed "routed"]
 # Extraction drops the router's patches from the database in memory, so the
 # routed files are taken as they stand.
 if {!$failing} {
-    puts "eco: nothing to repair, the routed layout is final"
+    puts "repair: nothing to repair, the routed layout is final"
     file copy -force $::env(IN) $out.odb
     file copy -force [file rootname $::env(IN)].def $out.def
     file mtime $out.odb [clock seconds]
@@ -97,12 +97,12 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
 }
-puts "eco: $unrouted nets unrouted for new, moved, resized or removed cells"
+puts "repair: $unrouted nets unrouted for new, moved, resized or removed cells"
 global_route -end_incremental
 
 # Route the changes and fill again
 detailed_route -output_drc $out.drc.rpt -droute_end_iter 64
-puts "eco: [detailed_route_num_drvs] router violations after repair"
+puts "repair: [detailed_route_num_drvs] router violations after repair"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
