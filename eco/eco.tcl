@@ -27,7 +27,7 @@ foreach corner $corner_names {
 set before {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} continue
+    if {[string match sg13g2_fill_* $master]} continue
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -64,8 +64,9 @@ foreach name [dict keys $clock_cells] { [$block findInst $name] setDoNotTouch 1 
 foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 1 }
 puts "eco: [dict size $clock_cells] clock cells and [dict size $clock_nets] clock nets kept"
 
-# Remove fillers
-remove_fillers
+# Remove fill cells
+# Decap stays, since it was routed around and counts as placed cells.
+remove_fill_cells
 global_route -start_incremental
 
 # Move the pins to the north edge

@@ -37,3 +37,15 @@ proc read_stage {odb sdc} {
     read_sdc $sdc
     source $platform_dir/setRC.tcl
 }
+
+# Remove fill cells only
+# remove_fillers also takes out decap, which must stay where it was routed.
+proc remove_fill_cells {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    return $removed
+}

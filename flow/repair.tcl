@@ -59,7 +59,7 @@ if {!$failing} {
 
 # Note every cell before the repair
 set block [ord::get_db_block]
-remove_fillers
+remove_fill_cells
 set before {}
 foreach inst [$block getInsts] {
     set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]} }]
@@ -71,7 +71,15 @@ global_route -start_incremental
 repair_design
 if {[worst_slack -max] < 0} { repair_timing -setup -skip_last_gasp }
 repair_timing -hold -hold_margin $hold_margin
+# Legalize with decap held in place
+set decaps {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend decaps $inst
+}
 detailed_placement
+foreach inst $decaps { $inst setPlacementStatus PLACED }
 
 # Unroute the nets of new, moved, resized and removed cells
 set touched {}

@@ -40,6 +40,29 @@ foreach corner $corner_names {
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 puts "route: [check_antennas -report_file $out.antenna_global.rpt] antenna violations on global routes"
 
+# Insert decap
+# The cells go in ahead of detailed routing, so that the router works around
+# them. Decap placed after routing breaks rule M1.b next to routed Metal1.
+analyze_power_grid -net VDD
+insert_decap -target_cap $decap_target -cells $decap_cells -net VDD
+
+# Keep decap out of the ECO's landing rows
+# An I/O ECO puts port buffers into the top rows west of the corridor along
+# the keep-out, so the decap there is taken out again.
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set landing_east [expr {[$keepout xMin] - [ord::microns_to_dbu $eco_corridor]}]
+set landing_west [expr {$landing_east - [ord::microns_to_dbu $eco_landing_width]}]
+set landing_south [expr {[[$block getCoreArea] yMax] - $eco_landing_rows * $row_height}]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $landing_west && [$box xMin] < [$keepout xMin] && [$box yMax] > $landing_south} { odb::dbInst_destroy $inst }
+}
+global_connect
+set decap_count [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_decap_*]]
+puts "route: $decap_count decap cells inserted"
+
 # Route in detail
 detailed_route -output_drc $out.drc.rpt -droute_end_iter 64
 set markers [detailed_route_num_drvs]

@@ -88,8 +88,20 @@ set hold_margin 0.1
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
-# Decap cells break rule M1.b next to routed Metal1, so only fill cells go in.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Decap
+# The capacitances are the kit's cells at the typical corner, from an AC
+# analysis of their netlists at 100 MHz. The target is ten times the
+# capacitance that switches in a cycle at the workload's power (14 mW at 1.2 V
+# and 115 MHz, 85 pF), which keeps a cycle's droop near 8% where no grid
+# current reaches the cells in time.
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target 850.0
+# Decap stays out of the top rows west of the corridor, from the corridor to
+# this far west, where an I/O ECO places the buffers of moved north pins.
+set eco_landing_width 120.0
+set eco_landing_rows 5
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Repair on extracted wires
