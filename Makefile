@@ -7,6 +7,8 @@ ROUTE_THREADS ?= 8
 DESIGN ?= design.json
 BUILD ?= build/flow
 SIGNOFF_CONFIG ?= signoff/qiu.toml
+# Sign-off options of make signoff, for example --release or --record
+SIGNOFF_FLAGS ?=
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 FUNC_SDC := constraints/qiu_func.sdc
 SHIFT_SDC := constraints/qiu_shift.sdc
@@ -171,7 +173,7 @@ picture-final: $(BUILD)/final.def
 
 # Sign-off of the routed block and the block's own checks
 signoff: gds
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory clock-report check-final || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -360,7 +362,7 @@ eco-clock-report: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef
 
 # Sign-off of the ECO layout and its own checks
 signoff-eco: eco-layout
-	status=0; signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/qiu_eco || status=1; \
+	status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/qiu_eco || status=1; \
 		$(MAKE) --no-print-directory eco-check eco-check-bad eco-equiv eco-clock-report || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
 		exit $$status
