@@ -1,0 +1,460 @@
+Integration of the quantum instruction unit
+===========================================
+
+``qiu`` comes to the chip as one flat hard block in IHP SG13G2, a rectangle
+of 2203.20 x 1470.42 um. The chip's PLL sits in a keep-out square in its
+north-east corner, and the core clock ``clk`` (115 MHz) from that PLL enters
+on the north edge beside it. The AHB-Lite slave port and its fabric clock
+``hclk`` (50 MHz, asynchronous to ``clk``) are on the west edge, the
+measurement inputs on the south edge and the codeword outputs on the east
+edge. The block routes its signals on Metal1 to Metal5, its supply pins are
+vertical TopMetal1 straps, and TopMetal2 is left to you.
+
+The block is delivered in two revisions with the same logic, the same clock
+tree and the same top module name. You use one or the other. The base
+revision (``qiu``) fits the current top-level floorplan. The ECO revision
+(``qiu_eco``) fits the revised floorplan, which moves codeword ports 5 and 6
+to the north edge west of the keep-out and tightens the measurement and
+codeword budgets. *Interface of the quantum instruction unit* gives what the
+ports do, and *I/O ECO revision* how the second revision was made.
+
+Hand-off views
+--------------
+
+You build and check the views of both revisions from a checkout:
+
+========================= =====================================================
+Target                    Result
+========================= =====================================================
+``make views``            the views below for both revisions
+``make check-views``      checks that LEF, Liberty, netlist and DEF carry the
+                          same pins on the edges and layers given under
+                          `Pins`_, and that the Liberty models fit the port
+                          budgets of their revision
+``make check-views-bad``  the same check on a bad view, which must fail
+``make signoff``          sign-off of both revisions, which also builds and
+                          checks the views
+========================= =====================================================
+
+The views of a revision REV (``qiu`` or ``qiu_eco``) are written to
+``build/views/REV/``:
+
+================= ===============================================================
+File              Content
+================= ===============================================================
+``qiu.gds``       merged layout, with the kit's cell and SRAM layouts
+``qiu.lef``       abstract: size, signal pins, TopMetal1 supply pins,
+                  obstructions on Metal1 to Metal5, PLL keep-out
+``qiu_slow.lib``  timing model of the functional mode, slow corner
+``qiu_fast.lib``  timing model of the functional mode, fast corner
+``qiu.v``         final netlist
+``qiu_pg.v``      final netlist with supply connections
+``qiu_slow.spef`` parasitics, slow corner, maximum RC
+``qiu_fast.spef`` parasitics, fast corner, minimum RC
+``qiu_func.sdc``  standalone constraints of the functional mode
+``qiu_shift.sdc`` standalone constraints of scan shift
+================= ===============================================================
+
+Each Liberty model is written in a session that has only its corner
+loaded, because a session with both corners gives the fast model the slow
+clock-to-output times. The models cover the functional mode. Scan shift is
+described by ``qiu_shift.sdc`` and the budgets under `Port budgets`_.
+
+====== ============= ============= =======
+Corner Cells         SRAMs         RC
+====== ============= ============= =======
+slow   1.08 V, 125 C 1.08 V, 125 C maximum
+fast   1.32 V, -40 C 1.32 V, -55 C minimum
+====== ============= ============= =======
+
+The kit's SRAM views are characterized at -55 C for the fast corner, and the
+block is timed with them at that corner.
+
+Pins
+----
+
+Every signal pin is a rectangle at the die edge, 0.20 x 0.72 um on Metal2 on
+the north and south edges and 0.72 x 0.20 um on Metal3 on the east and west
+edges, with its centre 0.36 um inside the edge. The tables below are taken
+from the final DEF of each revision. Place gives the pin centres in um from
+the south-west corner of the die, as x on the north and south edges and as y
+on the east and west edges.
+
+``hburst``, ``hprot``, ``hmastlock`` and ``htrans[0]`` have no load inside
+the block, because the host port does not read them. The pin placer
+therefore spread them over the whole AHB range.
+
+Pins of the base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ===== ====== ======================
+Pins                       Edge  Layer  Place
+========================== ===== ====== ======================
+``rst_n``                  north Metal2 x 1732.80
+``clk``                    north Metal2 x 1733.76
+``cw_codeword[7:0]``       east  Metal3 y 184.80 to 190.68
+``cw_trigger[0]``          east  Metal3 y 191.52
+``cw_codeword[15:8]``      east  Metal3 y 210.84 to 216.72
+``cw_trigger[1]``          east  Metal3 y 217.56
+``cw_codeword[23:16]``     east  Metal3 y 401.52 to 407.40
+``cw_trigger[2]``          east  Metal3 y 408.24
+``cw_codeword[31:24]``     east  Metal3 y 432.60 to 438.48
+``cw_trigger[3]``          east  Metal3 y 439.32
+``cw_codeword[55:48]``     east  Metal3 y 645.96 to 651.84
+``cw_trigger[6]``          east  Metal3 y 652.68
+``cw_codeword[39:32]``     east  Metal3 y 939.96 to 945.84
+``cw_trigger[4]``          east  Metal3 y 946.68
+``cw_codeword[47:40]``     east  Metal3 y 985.32 to 991.20
+``cw_trigger[5]``          east  Metal3 y 992.04
+``meas_result[23:0]``      south Metal2 x 664.32 to 721.92
+``meas_valid[23:0]``       south Metal2 x 670.08 to 717.12
+``scan_in[7:0]``           west  Metal3 y 162.12 to 369.60
+``scan_en``                west  Metal3 y 283.08
+``scan_out[7:0]``          west  Metal3 y 359.52 to 368.76
+``scan_mode``              west  Metal3 y 370.44
+``htrans[1:0]``            west  Metal3 y 390.60 to 804.72
+``hprot[3:0]``             west  Metal3 y 391.44 to 945.00
+``hwdata[31:0]``           west  Metal3 y 737.52 to 784.56
+``haddr[31:0]``            west  Metal3 y 763.56 to 834.12
+``hrdata[31:0]``           west  Metal3 y 774.48 to 842.52
+``hresetn``                west  Metal3 y 792.96
+``hclk``                   west  Metal3 y 794.64
+``hready``                 west  Metal3 y 803.04
+``hsel``                   west  Metal3 y 805.56
+``hwrite``                 west  Metal3 y 807.24
+``hreadyout``              west  Metal3 y 808.08
+``hresp``                  west  Metal3 y 808.92
+``hsize[2:0]``             west  Metal3 y 815.64 to 819.84
+``hmastlock``              west  Metal3 y 945.84
+``hburst[2:0]``            west  Metal3 y 946.68 to 948.36
+========================== ===== ====== ======================
+
+Pins of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only codeword ports 5 and 6 differ from the base. Their eighteen pins are on
+the north edge in lane and bit order from west to east, with port 6
+nearest the keep-out.
+
+========================== ===== ====== ======================
+Pins                       Edge  Layer  Place
+========================== ===== ====== ======================
+``cw_codeword[39:32]``     north Metal2 x 1701.12 to 1707.84
+``cw_trigger[4]``          north Metal2 x 1708.80
+``cw_codeword[47:40]``     north Metal2 x 1709.76 to 1716.48
+``cw_trigger[5]``          north Metal2 x 1717.44
+``rst_n``                  north Metal2 x 1732.80
+``clk``                    north Metal2 x 1733.76
+``cw_codeword[7:0]``       east  Metal3 y 184.80 to 190.68
+``cw_trigger[0]``          east  Metal3 y 191.52
+``cw_codeword[15:8]``      east  Metal3 y 210.84 to 216.72
+``cw_trigger[1]``          east  Metal3 y 217.56
+``cw_codeword[23:16]``     east  Metal3 y 401.52 to 407.40
+``cw_trigger[2]``          east  Metal3 y 408.24
+``cw_codeword[31:24]``     east  Metal3 y 432.60 to 438.48
+``cw_trigger[3]``          east  Metal3 y 439.32
+``cw_codeword[55:48]``     east  Metal3 y 645.96 to 651.84
+``cw_trigger[6]``          east  Metal3 y 652.68
+``meas_result[23:0]``      south Metal2 x 664.32 to 721.92
+``meas_valid[23:0]``       south Metal2 x 670.08 to 717.12
+``scan_in[7:0]``           west  Metal3 y 162.12 to 369.60
+``scan_en``                west  Metal3 y 283.08
+``scan_out[7:0]``          west  Metal3 y 359.52 to 368.76
+``scan_mode``              west  Metal3 y 370.44
+``htrans[1:0]``            west  Metal3 y 390.60 to 804.72
+``hprot[3:0]``             west  Metal3 y 391.44 to 945.00
+``hwdata[31:0]``           west  Metal3 y 737.52 to 784.56
+``haddr[31:0]``            west  Metal3 y 763.56 to 834.12
+``hrdata[31:0]``           west  Metal3 y 774.48 to 842.52
+``hresetn``                west  Metal3 y 792.96
+``hclk``                   west  Metal3 y 794.64
+``hready``                 west  Metal3 y 803.04
+``hsel``                   west  Metal3 y 805.56
+``hwrite``                 west  Metal3 y 807.24
+``hreadyout``              west  Metal3 y 808.08
+``hresp``                  west  Metal3 y 808.92
+``hsize[2:0]``             west  Metal3 y 815.64 to 819.84
+``hmastlock``              west  Metal3 y 945.84
+``hburst[2:0]``            west  Metal3 y 946.68 to 948.36
+========================== ===== ====== ======================
+
+PLL keep-out and ECO corridor
+-----------------------------
+
+The keep-out is the square from (1762.55, 1029.77) um to the die's
+north-east corner at (2203.20, 1470.42) um, 440.65 um on a side. The block
+has nothing in it. It holds no cell and no row, no wire on any layer from
+Metal1 to TopMetal2, and the block's grid stops 5 um short of it. The square
+is for the PLL and your wiring to it. Because it lies inside the block's
+rectangular outline, your floorplan must let the PLL overlap the block
+there.
+
+The ECO corridor is a band 40 um wide along the keep-out's west and south
+sides. Its west leg runs from x 1722.55 to 1762.55 um, from y 989.77 um up
+to the north edge, and its south leg from y 989.77 to 1029.77 um, from
+x 1722.55 um to the east edge. It lies inside the block and is kept free of
+macros, so that the ECO revision can route codeword ports 5 and 6 from their
+output registers south-west of the keep-out to the north edge. The block's
+standard cells and signal wires may use it, and ``clk`` and ``rst_n`` enter
+at its top. Nothing of yours goes there.
+
+Clocks
+------
+
+===== ============ ====== ============ ========================
+Clock Edge         Layer  Place (um)   Period
+===== ============ ====== ============ ========================
+clk   north        Metal2 x 1733.76    8.695 ns, 40 ns in shift
+hclk  west         Metal3 y 794.64     20 ns, 40 ns in shift
+===== ============ ====== ============ ========================
+
+``clk`` enters 28.8 um west of the keep-out. A trunk of buffers takes it
+down the west side of the ECO corridor to a split north of the die centre,
+where the register tree and the SRAM branch begin. ``hclk`` reaches only the
+AHB half of the host bridge. The block crosses between the two clocks
+itself.
+
+The figures below are from the clock report of the routed layout, with
+extracted parasitics and the functional constraints. The base figures come
+from route 4 and the ECO figures from eco 1 in the run table (*Runs*). The
+ECO left the tree as it was.
+
+======== ===== ====== =================================== =========
+Revision Clock Corner Insertion delay, min / mean / max   Skew
+======== ===== ====== =================================== =========
+base     clk   slow   2.068 / 2.148 / 2.217 ns            0.149 ns
+base     clk   fast   0.916 / 0.958 / 0.996 ns            0.080 ns
+base     hclk  slow   0.769 / 0.774 / 0.778 ns            0.009 ns
+base     hclk  fast   0.325 / 0.333 / 0.335 ns            0.010 ns
+ECO      clk   slow   2.071 / 2.151 / 2.220 ns            0.149 ns
+ECO      clk   fast   0.917 / 0.960 / 0.997 ns            0.080 ns
+ECO      hclk  slow   0.769 / 0.774 / 0.778 ns            0.009 ns
+ECO      hclk  fast   0.325 / 0.333 / 0.335 ns            0.010 ns
+======== ===== ====== =================================== =========
+
+The registers at the measurement and codeword ports are clocked within
+0.080 ns of the ``clk`` mean at the slow corner and within 0.036 ns at the
+fast one. The AHB port registers are within 0.004 ns and 0.007 ns of the
+``hclk`` mean. The port budgets count from the mean insertion delay.
+Balance the registers that face the block's ports to it, not to the ``clk``
+pin.
+
+The 17 SRAM clock pins (``A_CLK`` of each SRAM and ``B_CLK`` of the seven
+two-port queue SRAMs) hang on a separate branch that is set to lead the
+registers' mean by 0.5 ns at the slow corner, which helps both the SRAM read
+paths and the hold of the SRAM inputs. In route 4 the SRAM clocks arrive at
+1.570 to 1.672 ns at the slow corner, a lead of 0.535 ns, and at 0.700 to
+0.756 ns at the fast corner, a lead of 0.239 ns. Eco 1 has the same leads.
+The lead stays inside the block and needs nothing from you.
+
+Resets
+------
+
+=========== ========= ============ ============================ ============================
+Pin         Domain    Assertion    Release                      Inside the block
+=========== ========= ============ ============================ ============================
+``rst_n``   core      asynchronous at any time                  two-flop synchronizer on
+                                                                ``clk``
+``hresetn`` AHB       asynchronous on an ``hclk`` edge, within  taken directly
+                                   the AHB input budget
+=========== ========= ============ ============================ ============================
+
+Both resets are active low. Hold ``rst_n`` low until the PLL has locked,
+because its release passes through two ``clk`` flops and the core leaves
+reset on the second ``clk`` edge after ``rst_n`` rises. Release ``hresetn`` on an ``hclk`` edge, as AHB-Lite
+requires, and within 9 ns of the mean ``hclk`` arrival, because the AHB
+front end takes it directly and times it like the other AHB inputs.
+
+The two resets need no order. Each domain sees the other's reset through a
+synchronizer, and *Timed-issue quantum instruction unit*, section Resets,
+states what a reset of either domain alone does, also in mid-traffic. Note
+what the host sees at start-up. While the core is in reset, and until its
+release has crossed to ``hclk`` (two ``clk`` edges, then two ``hclk`` edges,
+after ``rst_n`` rises), every transfer into the unit ends with an ERROR
+response, and transfers with no target get a zero-wait OKAY. A boot master
+must therefore wait that long after releasing ``rst_n``, or retry on ERROR.
+After ``hresetn`` rises, the first transfer is accepted, and its request to
+the core waits two ``hclk`` edges.
+
+``scan_mode`` must be 0 in functional use. With ``scan_mode`` at 1, both
+reset synchronizers are bypassed, ``rst_n`` and ``hresetn`` reach the flops'
+reset pins directly, and ``hresetn`` also resets the core half of the host
+bridge.
+
+Scan
+----
+
+The block has full scan with eight chains, stitched by location after
+placement. Chains 0 to 6 hold ``clk`` flops and chain 7 ``hclk`` flops, so
+no chain crosses a clock domain and none needs a lockup latch. The lengths
+are those of the stitch in route 4. The ECO revision has the same chains.
+
+===== ======== ===== ================ =================
+Chain Clock    Flops Input            Output
+===== ======== ===== ================ =================
+0     ``clk``  667   ``scan_in[0]``   ``scan_out[0]``
+1     ``clk``  667   ``scan_in[1]``   ``scan_out[1]``
+2     ``clk``  667   ``scan_in[2]``   ``scan_out[2]``
+3     ``clk``  668   ``scan_in[3]``   ``scan_out[3]``
+4     ``clk``  667   ``scan_in[4]``   ``scan_out[4]``
+5     ``clk``  667   ``scan_in[5]``   ``scan_out[5]``
+6     ``clk``  668   ``scan_in[6]``   ``scan_out[6]``
+7     ``hclk`` 91    ``scan_in[7]``   ``scan_out[7]``
+===== ======== ===== ================ =================
+
+The chains hold 4,762 flops in all. ``scan_en`` is the shift enable and the
+test enable of all clock gates, and ``scan_mode`` bypasses the reset
+synchronizers. In functional use both must be 0, and ``scan_out`` shows the
+last flop of each chain, which carries no functional data.
+
+For scan shift, the tester must:
+
+* set ``scan_mode`` and ``scan_en`` to 1
+* hold ``rst_n`` and ``hresetn`` high, because with ``scan_mode`` at 1 they
+  clear the flops directly
+* run ``clk`` and ``hclk`` at 25 MHz (40 ns), for 668 cycles a load, of
+  which chain 7 uses the last 91
+* drive ``scan_in`` and sample ``scan_out`` within the shift budget of 20 ns
+  each way, counted from the mean clock arrival
+
+The constraints of each mode hold ``scan_en`` and ``scan_mode`` constant,
+and their changes are not timed. Change them while the clocks are stopped.
+Sign-off timed shift on both revisions at both corners, and a shift
+simulation through each chain passed on the final netlists of route 4 and
+eco 1.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Metal1 rails 0.44 um wide run
+along each row and reach the TopMetal1 straps through via stacks. Over the
+SRAMs only, horizontal Metal5 straps 2 um wide on a 20 um pitch join the
+SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) to the
+TopMetal1 straps. Metal5 belongs to the block and is obstructed in the LEF.
+
+Supply pins
+~~~~~~~~~~~
+
+The vertical TopMetal1 straps are the supply pins. They are 5 um wide and
+run north-south. ``VDD`` and ``VSS`` alternate at 37.8 um, and each net
+repeats on a 75.6 um pitch. The straps under the keep-out stop south of it. The figures
+are taken from the final DEF and are the same in both revisions.
+
+==== ====== ======================== ========================
+Net  Straps Centres, x (um)          Extent, y (um)
+==== ====== ======================== ========================
+VDD  22     95.76 to 1683.36         22.46 to 1448.37
+VDD  6      1758.96 to 2136.96       22.46 to 1023.13
+VSS  23     57.96 to 1721.16         22.05 to 1447.96
+VSS  6      1796.76 to 2174.76       22.46 to 1023.13
+VSS  3      1444.84                  22.05 to 166.95, 233.73
+                                     to 386.19, 672.21 to
+                                     824.67
+==== ====== ======================== ========================
+
+The three short ``VSS`` pieces at x 1444.84 um lie over the gap between the
+two queue columns and belong to the ``VSS`` pin as well.
+
+TopMetal2 belongs to the chip, and the block has no shape on it. Run your
+TopMetal2 straps east-west across the block and join them to the TopMetal1
+straps with TopVia2 where they cross. The block is fed only through the
+TopMetal1 straps.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification's limit is 3% of the supply on each rail for the chip as a
+whole. The drop of your grid, from the pads to the TopMetal1 straps, and the
+drop inside the block add, and the two levels share the 3%.
+
+The block's figure assumes that each TopMetal1 strap is fed at both of its
+ends, at its south end (y 22.46 um) and at its north end (about y 1448 um,
+or y 1023.13 um for the twelve straps below the keep-out). With that feed,
+the static drop inside the block is ``IR_FIGURE`` on the worse rail. Your
+grid must feed each strap at both ends or better, and must itself drop no
+more than 3% less the block's figure between the pads and the strap ends.
+
+Sign-off's power check put the block at 14.03 mW on the testbench's workload
+at the typical corner (route 4).
+
+Port budgets
+------------
+
+The budgets are the specification's. Each counts from the mean clock arrival
+at the block's registers, not from the clock pin. Minimum delays are 0 ns in
+both modes.
+
+==================================== ====== =========== =========== ==========
+Ports                                Clock  Base (ns)   ECO (ns)    Direction
+==================================== ====== =========== =========== ==========
+``meas_result``, ``meas_valid``      clk    3.48        4.35        input
+``cw_codeword``, ``cw_trigger``      clk    3.91        4.78        output
+AHB inputs, ``hresetn`` included     hclk   9.0         9.0         input
+AHB outputs                          hclk   9.0         9.0         output
+all ports in scan shift              both   20.0        20.0        both
+==================================== ====== =========== =========== ==========
+
+In both modes the setup uncertainty is 0.26 ns and the hold uncertainty
+0.05 ns, cell and net delays are derated by 5% early and late, each input
+is driven by an ``sg13g2_buf_4`` and each output loaded with 20 fF.
+``rst_n``, and ``hresetn`` in scan shift, are bounded to 8 ns from the pin
+with no clock.
+
+The standalone SDC turns each budget into a number on the clock at the
+block's port, which takes in the block's mean insertion delay. An input
+delay at the port is the budget plus the mean, and an output delay the
+budget less the mean. Maximum delays take the slow corner's mean and minimum
+delays the fast corner's, because setup binds at the slow corner and hold at
+the fast one. The shift budgets are converted in the same way. In the
+functional mode this gives:
+
+======================== =========== ============ ===========
+Delay at the port        Base (ns)   ECO (ns)     Clock
+======================== =========== ============ ===========
+``meas_*`` input, max    5.628       6.501        clk
+``meas_*`` input, min    0.958       0.960        clk
+``cw_*`` output, max     1.762       2.629        clk
+``cw_*`` output, min     -0.958      -0.960       clk
+AHB input, max           9.774       9.774        hclk
+AHB input, min           0.333       0.333        hclk
+AHB output, max          8.226       8.226        hclk
+AHB output, min          -0.333      -0.333       hclk
+======================== =========== ============ ===========
+
+A Liberty model fits its revision when the ``meas_*`` setup time plus the
+input delay at the port, and the ``cw_*`` clock-to-output time plus the
+output delay at the port, each stay within the period less the setup
+uncertainty (8.435 ns). That allows at most 2.807 ns of setup and 6.673 ns
+of clock-to-output in the base revision, and 1.934 ns and 5.806 ns in the
+ECO revision.
+
+What was not checked
+--------------------
+
+Both revisions passed a whole sign-off (route 4 and eco 1). These things
+were not checked, or were checked only in part:
+
+* DRC did not run the density rules, and the GDS holds no metal or active
+  fill. Your fill must cover the block.
+* DRC and LVS took the SRAMs as black boxes. Their inside rests on the kit's
+  layouts.
+* The timing of the SRAMs rests on their Liberty views. The flow's view of
+  the 512 x 64 SRAM gives its data outputs a capacitance limit that no wire
+  meets. The flow buffers all 128 outputs, and its report still shows the
+  limit broken, which sign-off does not judge.
+* Hold margin is thin. The worst hold slack in sign-off is +0.048 ns at the
+  fast corner in both revisions. No flat timing of the chip with the block's
+  netlist and parasitics was run.
+* The static drop was not analysed with your grid and pads. The block's
+  figure rests on the feed given under `Static IR drop`_.
+* Sign-off checked antennas inside the block only. A wire of yours that ends
+  on a block input must be checked at the chip against the gate behind that
+  pin.
+* Only scan shift is timed, and only a shift simulation through each chain
+  was run. No capture mode was timed, and no test patterns or fault coverage
+  come with the block.
+
+Decoupling
+~~~~~~~~~~
+
+``DECAP_TEXT``
