@@ -21,7 +21,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan scan grid place stitch detail clock shift route repair gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
+.PHONY: decap-capacitance synth floorplan scan grid place stitch detail clock shift route repair gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
 
 # Stage sums
 # A stage runs again only when the content of one of its inputs changes: its
@@ -166,6 +166,10 @@ check-final-bad: $(BUILD)/final.def
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/final_bad.def --settings flow/settings.tcl --routed > $(BUILD)/final_bad.log; then \
 		echo "check-final-bad: the bad case passed"; exit 1; \
 	else grep FAIL $(BUILD)/final_bad.log; echo "check-final-bad: the bad case failed, as it must"; fi
+
+# Capacitance of the decap cells
+decap-capacitance:
+	python3 scripts/decap_capacitance.py --folder $(SCRIPTS_BUILD)/decap
 
 # Picture of the routed block
 picture-final: $(BUILD)/final.def

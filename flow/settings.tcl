@@ -92,7 +92,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Decap
 # The capacitances are the kit's cells at the typical corner, from an AC
-# analysis of their netlists at 100 MHz. The target is ten times the
+# analysis of their netlists at 100 MHz (make decap-capacitance). The target is ten times the
 # capacitance that switches in a cycle at the workload's power (14 mW at 1.2 V
 # and 115 MHz, 85 pF), which keeps a cycle's droop near 8% where no grid
 # current reaches the cells in time.
