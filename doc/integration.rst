@@ -367,15 +367,33 @@ The specification's limit is 3% of the supply on each rail for the chip as a
 whole. The drop of your grid, from the pads to the TopMetal1 straps, and the
 drop inside the block add, and the two levels share the 3%.
 
-The block's figure assumes that each TopMetal1 strap is fed at both of its
-ends, at its south end (y 22.46 um) and at its north end (about y 1448 um,
-or y 1023.13 um for the twelve straps below the keep-out). With that feed,
-the static drop inside the block is ``IR_FIGURE`` on the worse rail. Your
-grid must feed each strap at both ends or better, and must itself drop no
-more than 3% less the block's figure between the pads and the strap ends.
+The block's figure assumes that each TopMetal1 strap is fed only at its
+ends on the block's edges: at its south end (y 22.46 um) and at its north
+end (about y 1448 um). The twelve straps that stop at the keep-out, at
+y 1023.13 um, are fed at their south end only, and so is the short ``VSS``
+piece at the south edge. With that feed, the static drop inside the block is
+0.091% (1.09 mV) on ``VDD`` and 0.075% (0.91 mV) on ``VSS`` at the
+workload's 14.05 mW (route 5). Your grid must feed each strap at least
+that well, for example by a TopMetal2 ring or straps along the block's north
+and south edges, or by TopMetal2 straps that cross the block, and must
+itself drop no more than 3% less the block's figure between the pads and
+the straps.
 
 Sign-off's power check put the block at 14.03 mW on the testbench's workload
 at the typical corner (route 4).
+
+Decoupling
+~~~~~~~~~~
+
+The block holds 22,698 ``sg13g2_decap_8`` and 2,002 ``sg13g2_decap_4``
+cells, about 842 pF between ``VDD`` and ``VSS`` at the typical corner. That
+is ten times the capacitance that switches in a cycle at the workload's
+power (14 mW at 1.2 V and 115 MHz gives 85 pF). The cells went into the
+free row space before detailed routing, so the router worked around them.
+The capacitances come from an AC analysis of the kit's cell netlists at
+100 MHz and 1.2 V. No dynamic drop analysis was run, so the decap is sized
+by that rule alone, and your grid's own decap and the package are not
+counted.
 
 Port budgets
 ------------
@@ -450,11 +468,8 @@ were not checked, or were checked only in part:
 * Sign-off checked antennas inside the block only. A wire of yours that ends
   on a block input must be checked at the chip against the gate behind that
   pin.
+* No dynamic drop analysis was run. The decap under `Decoupling`_ is sized
+  by a rule.
 * Only scan shift is timed, and only a shift simulation through each chain
   was run. No capture mode was timed, and no test patterns or fault coverage
   come with the block.
-
-Decoupling
-~~~~~~~~~~
-
-``DECAP_TEXT``

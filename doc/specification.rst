@@ -533,5 +533,12 @@ Power grid
 The grid has Metal1 rails, horizontal Metal5 straps that also cross the
 SRAMs' Metal4 supply pins, and vertical TopMetal1 straps, which are the
 block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1
-to Metal5. The static drop on each rail stays under 3% of the supply, which
-is the block's share of the chip's drop budget.
+to Metal5. The limit of 3% static drop on each rail holds for the chip's
+grid and the block together, since their drops add. The block's part is
+taken with each TopMetal1 strap fed only at its ends, which any chip grid
+can match, so that nearly all of the 3% is left to the chip.
+
+Decap cells go into the free row space before detailed routing, about ten
+times the capacitance that switches in a cycle at the workload's power.
+They stay out of the top rows west of the ECO corridor, where an I/O ECO
+places the buffers of moved north pins.
