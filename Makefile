@@ -364,3 +364,56 @@ signoff-eco: eco-layout
 		$(MAKE) --no-print-directory eco-check eco-check-bad eco-equiv eco-clock-report || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
 		exit $$status
+
+# Hand-off views
+# Each revision gets its GDS, abstract, netlists, parasitics, timing models
+# and SDC under build/views. The timing models are written one corner a
+# session from an SDC without drivers, and the SDC views count their port
+# delays from the clock ports with the mean clock arrival that those sessions
+# measure.
+VIEWS ?= build/views
+VIEW_NAMES := qiu.gds qiu.lef qiu.v qiu_pg.v qiu_slow.spef qiu_fast.spef qiu_slow.lib qiu_fast.lib qiu_func.sdc qiu_shift.sdc
+
+.PHONY: views
+
+# Views of one revision: name, layout folder, functional and shift SDC, SDC files
+define view_rules
+$(VIEWS)/$(1)/qiu.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/qiu.lef: $(2)/final.odb flow/view_abstract.tcl $(SETTINGS)
+	@mkdir -p $$(@D)
+	IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_abstract.tcl) > $$(@D)/abstract.log 2>&1 || (tail -20 $$(@D)/abstract.log; exit 1)
+	@grep '^views:' $$(@D)/abstract.log
+$(VIEWS)/$(1)/qiu.v $(VIEWS)/$(1)/qiu_pg.v: $(VIEWS)/$(1)/qiu.lef
+
+$(VIEWS)/$(1)/qiu_slow.spef: $(2)/final.odb flow/view_parasitics.tcl $(SETTINGS)
+	@mkdir -p $$(@D)
+	IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_parasitics.tcl) > $$(@D)/parasitics.log 2>&1 || (tail -20 $$(@D)/parasitics.log; exit 1)
+	@grep '^views: wrote' $$(@D)/parasitics.log
+$(VIEWS)/$(1)/qiu_fast.spef: $(VIEWS)/$(1)/qiu_slow.spef
+
+$(VIEWS)/$(1)/model_func.sdc: $(3) $(5) scripts/write_view_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/write_view_sdc.py --sdc $(3) --mode functional --model --output $$@
+
+$(VIEWS)/$(1)/qiu_slow.lib $(VIEWS)/$(1)/qiu_fast.lib: $(VIEWS)/$(1)/qiu_%.lib: $(VIEWS)/$(1)/qiu_%.spef $(VIEWS)/$(1)/model_func.sdc $(2)/final.odb flow/view_model.tcl $(SETTINGS)
+	CORNER=$$* IN=$(2)/final.odb SDC=$(VIEWS)/$(1)/model_func.sdc OUT=$$(@D) \
+		$(call run_pnr,flow/view_model.tcl) > $$(@D)/model_$$*.log 2>&1 || (tail -20 $$(@D)/model_$$*.log; exit 1)
+	@grep '^views:' $$(@D)/model_$$*.log
+$(VIEWS)/$(1)/arrival_slow.json: $(VIEWS)/$(1)/qiu_slow.lib
+$(VIEWS)/$(1)/arrival_fast.json: $(VIEWS)/$(1)/qiu_fast.lib
+
+$(VIEWS)/$(1)/qiu_func.sdc: $(3) $(5) $(VIEWS)/$(1)/arrival_slow.json $(VIEWS)/$(1)/arrival_fast.json scripts/write_view_sdc.py
+	python3 scripts/write_view_sdc.py --sdc $(3) --mode functional --output $$@ \
+		--slow-arrival $(VIEWS)/$(1)/arrival_slow.json --fast-arrival $(VIEWS)/$(1)/arrival_fast.json
+$(VIEWS)/$(1)/qiu_shift.sdc: $(4) $(5) $(VIEWS)/$(1)/arrival_slow.json $(VIEWS)/$(1)/arrival_fast.json scripts/write_view_sdc.py
+	python3 scripts/write_view_sdc.py --sdc $(4) --mode shift --output $$@ \
+		--slow-arrival $(VIEWS)/$(1)/arrival_slow.json --fast-arrival $(VIEWS)/$(1)/arrival_fast.json
+endef
+$(eval $(call view_rules,qiu,$(BUILD),$(FUNC_SDC),$(SHIFT_SDC),$(SDC_FILES)))
+$(eval $(call view_rules,qiu_eco,$(ECO_BUILD),$(ECO_FUNC_SDC),eco/constraints/qiu_eco_shift.sdc,$(ECO_SDC_FILES)))
+
+views: $(addprefix $(VIEWS)/qiu/,$(VIEW_NAMES)) $(addprefix $(VIEWS)/qiu_eco/,$(VIEW_NAMES))
+
