@@ -374,7 +374,7 @@ signoff-eco: eco-layout
 VIEWS ?= build/views
 VIEW_NAMES := qiu.gds qiu.lef qiu.v qiu_pg.v qiu_slow.spef qiu_fast.spef qiu_slow.lib qiu_fast.lib qiu_func.sdc qiu_shift.sdc
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 
 # Views of one revision: name, layout folder, functional and shift SDC, SDC files
 define view_rules
@@ -417,3 +417,31 @@ $(eval $(call view_rules,qiu_eco,$(ECO_BUILD),$(ECO_FUNC_SDC),eco/constraints/qi
 
 views: $(addprefix $(VIEWS)/qiu/,$(VIEW_NAMES)) $(addprefix $(VIEWS)/qiu_eco/,$(VIEW_NAMES))
 
+# Pins, directions, edges, layers and port budgets across the views
+CHECK_VIEWS = python3 scripts/check_views.py --integration doc/integration.rst
+CHECK_BASE_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu --def $(BUILD)/final.def --signoff $(SIGNOFF_CONFIG) --pins "Pins of the base revision"
+CHECK_ECO_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_eco --def $(ECO_BUILD)/final.def --signoff $(ECO_SIGNOFF_CONFIG) --pins "Pins of the ECO revision"
+
+check-views: views
+	status=0; $(CHECK_BASE_VIEWS) || status=1; $(CHECK_ECO_VIEWS) || status=1; exit $$status
+
+# Show that the check fails on a pin moved to another edge and on a setup
+# pushed over the input budget
+check-views-bad: views
+	@mkdir -p $(VIEWS)/bad
+	@sed -E '/^  PIN cw_codeword\[0\]$$/,/^  END cw_codeword\[0\]$$/s/RECT +[0-9.]+ ([0-9.]+) [0-9.]+ ([0-9.]+) ;/RECT 0 \1 0.72 \2 ;/' \
+		$(VIEWS)/qiu/qiu.lef > $(VIEWS)/bad/qiu.lef
+	@if $(CHECK_BASE_VIEWS) --lef $(VIEWS)/bad/qiu.lef > $(VIEWS)/bad/lef.log 2>&1; then \
+		cat $(VIEWS)/bad/lef.log; echo "check-views-bad: cw_codeword[0] on the west edge passed"; exit 1; fi
+	@grep FAIL $(VIEWS)/bad/lef.log
+	@grep -q 'FAIL every LEF pin is on the edge and layer.*cw_codeword\[0\] (west Metal3)' $(VIEWS)/bad/lef.log || \
+		{ echo "check-views-bad: the moved pin failed, but not on its edge"; exit 1; }
+	@awk '/pin\("meas_result\[0\]"\)/ { pin = 1 } pin && /setup_rising/ { setup = 1 } setup && /values\(/ { values = 1 } \
+		values { gsub(/-?[0-9]+\.[0-9]+/, "4.0") } values && /\);/ { pin = setup = values = 0 } { print }' \
+		$(VIEWS)/qiu/qiu_slow.lib > $(VIEWS)/bad/qiu_slow.lib
+	@if $(CHECK_BASE_VIEWS) --liberty $(VIEWS)/bad/qiu_slow.lib > $(VIEWS)/bad/liberty.log 2>&1; then \
+		cat $(VIEWS)/bad/liberty.log; echo "check-views-bad: a 4 ns setup on meas_result[0] passed"; exit 1; fi
+	@grep FAIL $(VIEWS)/bad/liberty.log
+	@grep -q 'FAIL meas_\* input: .*meas_result\[0\]' $(VIEWS)/bad/liberty.log || \
+		{ echo "check-views-bad: the pushed setup failed, but not on the input budget"; exit 1; }
+	@echo "check-views-bad: the moved pin and the pushed setup both failed, as they must"
