@@ -175,6 +175,7 @@ signoff: gds
 		$(MAKE) --no-print-directory clock-report check-final || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
+		$(MAKE) --no-print-directory views check-views || status=1; \
 		exit $$status
 
 # Timing reports and design checks in both modes
