@@ -9,6 +9,8 @@ import sys
 import tomllib
 from fnmatch import fnmatch
 
+VIEW_FILES = ["qiu.gds", "qiu.lef", "qiu_slow.lib", "qiu_fast.lib", "qiu.v", "qiu_pg.v", "qiu_slow.spef", "qiu_fast.spef",
+              "qiu_func.sdc", "qiu_shift.sdc"]
 EDGES = ("north", "south", "east", "west")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
@@ -383,6 +385,10 @@ def main():
     args = parser.parse_args()
     check = Check()
     views = args.views
+
+    # Find every view
+    absent = [name for name in VIEW_FILES if not os.path.exists(os.path.join(views, name)) or not os.path.getsize(os.path.join(views, name))]
+    check.expect(not absent, f"{views} holds all {len(VIEW_FILES)} views ({listed(absent)} missing or empty)")
 
     # Read every view
     lef = read_lef(args.lef or os.path.join(views, "qiu.lef"))
