@@ -181,6 +181,7 @@ signoff: gds
 		$(MAKE) --no-print-directory clock-report check-final || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
+		$(MAKE) --no-print-directory views check-views || status=1; \
 		exit $$status
 
 # Timing reports and design checks in both modes
@@ -370,3 +371,84 @@ signoff-eco: eco-layout
 		$(MAKE) --no-print-directory eco-check eco-check-bad eco-equiv eco-clock-report || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
 		exit $$status
+
+# Hand-off views
+# Each revision gets its GDS, abstract, netlists, parasitics, timing models
+# and SDC under build/views. The timing models are written one corner a
+# session from an SDC without drivers, and the SDC views count their port
+# delays from the clock ports with the mean clock arrival that those sessions
+# measure.
+VIEWS ?= build/views
+VIEW_NAMES := qiu.gds qiu.lef qiu.v qiu_pg.v qiu_slow.spef qiu_fast.spef qiu_slow.lib qiu_fast.lib qiu_func.sdc qiu_shift.sdc
+
+.PHONY: views check-views check-views-bad
+
+# Views of one revision: name, layout folder, functional and shift SDC, SDC files
+define view_rules
+$(VIEWS)/$(1)/qiu.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/qiu.lef: $(2)/final.odb flow/view_abstract.tcl $(SETTINGS)
+	@mkdir -p $$(@D)
+	IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_abstract.tcl) > $$(@D)/abstract.log 2>&1 || (tail -20 $$(@D)/abstract.log; exit 1)
+	@grep '^views:' $$(@D)/abstract.log
+$(VIEWS)/$(1)/qiu.v $(VIEWS)/$(1)/qiu_pg.v: $(VIEWS)/$(1)/qiu.lef
+
+$(VIEWS)/$(1)/qiu_slow.spef: $(2)/final.odb flow/view_parasitics.tcl $(SETTINGS)
+	@mkdir -p $$(@D)
+	IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_parasitics.tcl) > $$(@D)/parasitics.log 2>&1 || (tail -20 $$(@D)/parasitics.log; exit 1)
+	@grep '^views: wrote' $$(@D)/parasitics.log
+$(VIEWS)/$(1)/qiu_fast.spef: $(VIEWS)/$(1)/qiu_slow.spef
+
+$(VIEWS)/$(1)/model_func.sdc: $(3) $(5) scripts/write_view_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/write_view_sdc.py --sdc $(3) --mode functional --model --output $$@
+
+$(VIEWS)/$(1)/qiu_slow.lib $(VIEWS)/$(1)/qiu_fast.lib: $(VIEWS)/$(1)/qiu_%.lib: $(VIEWS)/$(1)/qiu_%.spef $(VIEWS)/$(1)/model_func.sdc $(2)/final.odb flow/view_model.tcl $(SETTINGS)
+	CORNER=$$* IN=$(2)/final.odb SDC=$(VIEWS)/$(1)/model_func.sdc OUT=$$(@D) \
+		$(call run_pnr,flow/view_model.tcl) > $$(@D)/model_$$*.log 2>&1 || (tail -20 $$(@D)/model_$$*.log; exit 1)
+	@grep '^views:' $$(@D)/model_$$*.log
+$(VIEWS)/$(1)/arrival_slow.json: $(VIEWS)/$(1)/qiu_slow.lib
+$(VIEWS)/$(1)/arrival_fast.json: $(VIEWS)/$(1)/qiu_fast.lib
+
+$(VIEWS)/$(1)/qiu_func.sdc: $(3) $(5) $(VIEWS)/$(1)/arrival_slow.json $(VIEWS)/$(1)/arrival_fast.json scripts/write_view_sdc.py
+	python3 scripts/write_view_sdc.py --sdc $(3) --mode functional --output $$@ \
+		--slow-arrival $(VIEWS)/$(1)/arrival_slow.json --fast-arrival $(VIEWS)/$(1)/arrival_fast.json
+$(VIEWS)/$(1)/qiu_shift.sdc: $(4) $(5) $(VIEWS)/$(1)/arrival_slow.json $(VIEWS)/$(1)/arrival_fast.json scripts/write_view_sdc.py
+	python3 scripts/write_view_sdc.py --sdc $(4) --mode shift --output $$@ \
+		--slow-arrival $(VIEWS)/$(1)/arrival_slow.json --fast-arrival $(VIEWS)/$(1)/arrival_fast.json
+endef
+$(eval $(call view_rules,qiu,$(BUILD),$(FUNC_SDC),$(SHIFT_SDC),$(SDC_FILES)))
+$(eval $(call view_rules,qiu_eco,$(ECO_BUILD),$(ECO_FUNC_SDC),eco/constraints/qiu_eco_shift.sdc,$(ECO_SDC_FILES)))
+
+views: $(addprefix $(VIEWS)/qiu/,$(VIEW_NAMES)) $(addprefix $(VIEWS)/qiu_eco/,$(VIEW_NAMES))
+
+# Pins, directions, edges, layers and port budgets across the views
+CHECK_VIEWS = python3 scripts/check_views.py --integration doc/integration.rst
+CHECK_BASE_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu --def $(BUILD)/final.def --signoff $(SIGNOFF_CONFIG) --pins "Pins of the base revision"
+CHECK_ECO_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_eco --def $(ECO_BUILD)/final.def --signoff $(ECO_SIGNOFF_CONFIG) --pins "Pins of the ECO revision"
+
+check-views: views
+	status=0; $(CHECK_BASE_VIEWS) || status=1; $(CHECK_ECO_VIEWS) || status=1; exit $$status
+
+# Show that the check fails on a pin moved to another edge and on a setup
+# pushed over the input budget
+check-views-bad: views
+	@mkdir -p $(VIEWS)/bad
+	@sed -E '/^  PIN cw_codeword\[0\]$$/,/^  END cw_codeword\[0\]$$/s/RECT +[0-9.]+ ([0-9.]+) [0-9.]+ ([0-9.]+) ;/RECT 0 \1 0.72 \2 ;/' \
+		$(VIEWS)/qiu/qiu.lef > $(VIEWS)/bad/qiu.lef
+	@if $(CHECK_BASE_VIEWS) --lef $(VIEWS)/bad/qiu.lef > $(VIEWS)/bad/lef.log 2>&1; then \
+		cat $(VIEWS)/bad/lef.log; echo "check-views-bad: cw_codeword[0] on the west edge passed"; exit 1; fi
+	@grep FAIL $(VIEWS)/bad/lef.log
+	@grep -q 'FAIL every LEF pin is on the edge and layer.*cw_codeword\[0\] (west Metal3)' $(VIEWS)/bad/lef.log || \
+		{ echo "check-views-bad: the moved pin failed, but not on its edge"; exit 1; }
+	@awk '/pin\("meas_result\[0\]"\)/ { pin = 1 } pin && /setup_rising/ { setup = 1 } setup && /values\(/ { values = 1 } \
+		values { gsub(/-?[0-9]+\.[0-9]+/, "4.0") } values && /\);/ { pin = setup = values = 0 } { print }' \
+		$(VIEWS)/qiu/qiu_slow.lib > $(VIEWS)/bad/qiu_slow.lib
+	@if $(CHECK_BASE_VIEWS) --liberty $(VIEWS)/bad/qiu_slow.lib > $(VIEWS)/bad/liberty.log 2>&1; then \
+		cat $(VIEWS)/bad/liberty.log; echo "check-views-bad: a 4 ns setup on meas_result[0] passed"; exit 1; fi
+	@grep FAIL $(VIEWS)/bad/liberty.log
+	@grep -q 'FAIL meas_\* input: .*meas_result\[0\]' $(VIEWS)/bad/liberty.log || \
+		{ echo "check-views-bad: the pushed setup failed, but not on the input budget"; exit 1; }
+	@echo "check-views-bad: the moved pin and the pushed setup both failed, as they must"
