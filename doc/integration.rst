@@ -47,8 +47,8 @@ File              Content
                   obstructions on Metal1 to Metal5, PLL keep-out
 ``qiu_slow.lib``  timing model of the functional mode, slow corner
 ``qiu_fast.lib``  timing model of the functional mode, fast corner
-``qiu.v``         final netlist
-``qiu_pg.v``      final netlist with supply connections
+``qiu.v``         final netlist, without fill and decap cells
+``qiu_pg.v``      final netlist with supply connections and decap cells
 ``qiu_slow.spef`` parasitics, slow corner, maximum RC
 ``qiu_fast.spef`` parasitics, fast corner, minimum RC
 ``qiu_func.sdc``  standalone constraints of the functional mode
@@ -69,6 +69,13 @@ fast   1.32 V, -40 C 1.32 V, -55 C minimum
 
 The kit's SRAM views are characterized at -55 C for the fast corner, and the
 block is timed with them at that corner.
+
+Both SPEF views come from one extraction with the kit's rules and the
+technology LEF's via resistances. The slow view scales the capacitance by
+1.12 and the fast view by 0.88, through the file's capacitance unit, with
+resistance unchanged, as sign-off's corners do on this kit. The LEF gives
+the block's footprint as OVERLAP shapes that leave out the keep-out, so that
+your PLL can be placed there.
 
 Pins
 ----
@@ -216,14 +223,15 @@ itself.
 
 The figures below are from the clock report of the routed layout, with
 extracted parasitics and the functional constraints. The base figures come
-from route 4 and the ECO figures from eco 1 in the run table (*Runs*). The
-ECO left the tree as it was.
+from route 5 and the ECO figures from eco 2 in the run table (*Runs*). The
+ECO left the tree as it was. They count from the input of the ``sg13g2_buf_4``
+that the block's constraints put in front of each clock pin.
 
 ======== ===== ====== =================================== =========
 Revision Clock Corner Insertion delay, min / mean / max   Skew
 ======== ===== ====== =================================== =========
-base     clk   slow   2.068 / 2.148 / 2.217 ns            0.149 ns
-base     clk   fast   0.916 / 0.958 / 0.996 ns            0.080 ns
+base     clk   slow   2.069 / 2.149 / 2.218 ns            0.149 ns
+base     clk   fast   0.916 / 0.959 / 0.996 ns            0.080 ns
 base     hclk  slow   0.769 / 0.774 / 0.778 ns            0.009 ns
 base     hclk  fast   0.325 / 0.333 / 0.335 ns            0.010 ns
 ECO      clk   slow   2.071 / 2.151 / 2.220 ns            0.149 ns
@@ -242,9 +250,9 @@ pin.
 The 17 SRAM clock pins (``A_CLK`` of each SRAM and ``B_CLK`` of the seven
 two-port queue SRAMs) hang on a separate branch that is set to lead the
 registers' mean by 0.5 ns at the slow corner, which helps both the SRAM read
-paths and the hold of the SRAM inputs. In route 4 the SRAM clocks arrive at
-1.570 to 1.672 ns at the slow corner, a lead of 0.535 ns, and at 0.700 to
-0.756 ns at the fast corner, a lead of 0.239 ns. Eco 1 has the same leads.
+paths and the hold of the SRAM inputs. In route 5 the SRAM clocks arrive at
+1.571 to 1.673 ns at the slow corner, a lead of 0.535 ns, and at 0.700 to
+0.756 ns at the fast corner, a lead of 0.239 ns. Eco 2 has the same leads.
 The lead stays inside the block and needs nothing from you.
 
 Resets
@@ -287,7 +295,7 @@ Scan
 The block has full scan with eight chains, stitched by location after
 placement. Chains 0 to 6 hold ``clk`` flops and chain 7 ``hclk`` flops, so
 no chain crosses a clock domain and none needs a lockup latch. The lengths
-are those of the stitch in route 4. The ECO revision has the same chains.
+are those of the stitch in route 5. The ECO revision has the same chains.
 
 ===== ======== ===== ================ =================
 Chain Clock    Flops Input            Output
@@ -320,8 +328,8 @@ For scan shift, the tester must:
 The constraints of each mode hold ``scan_en`` and ``scan_mode`` constant,
 and their changes are not timed. Change them while the clocks are stopped.
 Sign-off timed shift on both revisions at both corners, and a shift
-simulation through each chain passed on the final netlists of route 4 and
-eco 1.
+simulation through each chain passed on the final netlists of route 5 and
+eco 2.
 
 Power
 -----
@@ -379,8 +387,8 @@ and south edges, or by TopMetal2 straps that cross the block, and must
 itself drop no more than 3% less the block's figure between the pads and
 the straps.
 
-Sign-off's power check put the block at 14.03 mW on the testbench's workload
-at the typical corner (route 4).
+Sign-off's power check put the block at 14.05 mW on the testbench's workload
+at the typical corner (route 5).
 
 Decoupling
 ~~~~~~~~~~
@@ -419,37 +427,54 @@ is driven by an ``sg13g2_buf_4`` and each output loaded with 20 fF.
 with no clock.
 
 The standalone SDC turns each budget into a number on the clock at the
-block's port, which takes in the block's mean insertion delay. An input
-delay at the port is the budget plus the mean, and an output delay the
-budget less the mean. Maximum delays take the slow corner's mean and minimum
-delays the fast corner's, because setup binds at the slow corner and hold at
-the fast one. The shift budgets are converted in the same way. In the
+block's port, which takes in the block's mean insertion delay L. An input
+delay at the port is the budget plus L, and an output delay the budget less
+L. Maximum delays take L at the slow corner and minimum delays L at the fast
+corner, because setup binds at the slow corner and hold at the fast one. At
+the other corner the numbers are off by the difference between the two
+values of L, which makes inputs pessimistic and outputs optimistic there.
+The shift budgets are converted in the same way.
+
+``make views`` measures L on the routed layout with the views' own
+extraction and with no driver on the clock pins, because your tree drives
+them. It is therefore not the mean of the clock table above: 2.236 ns and
+1.007 ns for ``clk``, 0.698 ns and 0.307 ns for ``hclk``, at the slow and the
+fast corner (route 5). Each SDC view gives its values in its header. In the
 functional mode this gives:
 
 ======================== =========== ============ ===========
 Delay at the port        Base (ns)   ECO (ns)     Clock
 ======================== =========== ============ ===========
-``meas_*`` input, max    5.628       6.501        clk
-``meas_*`` input, min    0.958       0.960        clk
-``cw_*`` output, max     1.762       2.629        clk
-``cw_*`` output, min     -0.958      -0.960       clk
-AHB input, max           9.774       9.774        hclk
-AHB input, min           0.333       0.333        hclk
-AHB output, max          8.226       8.226        hclk
-AHB output, min          -0.333      -0.333       hclk
+``meas_*`` input, max    5.716       6.590        clk
+``meas_*`` input, min    1.007       1.008        clk
+``cw_*`` output, max     1.674       2.540        clk
+``cw_*`` output, min     -1.007      -1.008       clk
+AHB input, max           9.698       9.698        hclk
+AHB input, min           0.307       0.307        hclk
+AHB output, max          8.302       8.302        hclk
+AHB output, min          -0.307      -0.307       hclk
 ======================== =========== ============ ===========
 
 A Liberty model fits its revision when the ``meas_*`` setup time plus the
 input delay at the port, and the ``cw_*`` clock-to-output time plus the
 output delay at the port, each stay within the period less the setup
-uncertainty (8.435 ns). That allows at most 2.807 ns of setup and 6.673 ns
-of clock-to-output in the base revision, and 1.934 ns and 5.806 ns in the
-ECO revision.
+uncertainty (8.435 ns). That allows at most 2.719 ns of setup and 6.761 ns
+of clock-to-output in the base revision, and 1.845 ns and 5.895 ns in the
+ECO revision. ``make check-views`` read these figures from the slow models
+of route 5 and eco 2. The clock-to-output times include the 5% late derate,
+which the model writer leaves out of those arcs.
+
+======== ============= ========= ======================= =========
+Revision largest setup margin    largest clock-to-output margin
+======== ============= ========= ======================= =========
+base     -0.639 ns     3.357 ns  4.608 ns                2.154 ns
+ECO      -0.642 ns     2.487 ns  4.611 ns                1.283 ns
+======== ============= ========= ======================= =========
 
 What was not checked
 --------------------
 
-Both revisions passed a whole sign-off (route 4 and eco 1). These things
+Both revisions passed a whole sign-off (route 5 and eco 2). These things
 were not checked, or were checked only in part:
 
 * DRC did not run the density rules, and the GDS holds no metal or active

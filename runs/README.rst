@@ -20,6 +20,8 @@ route 2 GDS, whole sign-off +1.397   0.00     +0.063    0        0         487,6
 route 3 GDS, whole sign-off +1.137   0.00     +0.048    0        0         525,853    ``route_3.rst``
 route 4 GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,853    ``signoff_pass.rst``
 eco 1   ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,853    ``eco_1.rst``
+route 5 GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,848    ``route_5.rst``
+eco 2   ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,848    ``route_5.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -37,4 +39,6 @@ Between route 2 and route 3, the six-queue layout was signed off once more
 after the shift constraints had bounded ``hresetn`` as the tester's reset
 (SIGNOFF PASS, ``excerpts/signoff_six_queues.txt``). Route 4 is the seven-queue
 base rebuilt from synthesis on the merged tree and is the run of record in
-``signoff.csv`` (``excerpts/signoff_base.txt``).
+``signoff.csv`` (``excerpts/signoff_base.txt``). Route 5 adds decap before
+detailed routing and feeds the static drop analysis at the strap ends, and
+eco 2 is the ECO on it. Both replace route 4 and eco 1 in ``signoff.csv``.
