@@ -451,4 +451,10 @@ check-views-bad: views
 	@grep FAIL $(VIEWS)/bad/liberty.log
 	@grep -q 'FAIL meas_\* input: .*meas_result\[0\]' $(VIEWS)/bad/liberty.log || \
 		{ echo "check-views-bad: the pushed setup failed, but not on the input budget"; exit 1; }
-	@echo "check-views-bad: the moved pin and the pushed setup both failed, as they must"
+	@sed '0,/^set_input_delay/s//source \/opt\/signoff\/sdc.tcl\nset_input_delay/' $(VIEWS)/qiu/qiu_func.sdc > $(VIEWS)/bad/qiu_func.sdc
+	@if $(CHECK_BASE_VIEWS) --sdc $(VIEWS)/bad/qiu_func.sdc > $(VIEWS)/bad/sdc.log 2>&1; then \
+		cat $(VIEWS)/bad/sdc.log; echo "check-views-bad: an SDC that sources a file passed"; exit 1; fi
+	@grep FAIL $(VIEWS)/bad/sdc.log
+	@grep -q 'FAIL the func SDC stands alone (1 sourced' $(VIEWS)/bad/sdc.log || \
+		{ echo "check-views-bad: the sourcing SDC failed, but not as a sourced file"; exit 1; }
+	@echo "check-views-bad: the moved pin, the pushed setup and the sourced file all failed, as they must"

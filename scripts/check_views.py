@@ -470,6 +470,17 @@ def main():
                 wrong.append(f"{name} ({', '.join(' '.join(item) for item in sorted(found))})")
         check.expect(not wrong, f"every {view} pin is on the edge and layer that '{args.pins}' gives ({listed(wrong)} are not)")
 
+    # Check that the SDC views stand alone
+    for mode, path in (("func", args.sdc or os.path.join(views, "qiu_func.sdc")), ("shift", os.path.join(views, "qiu_shift.sdc"))):
+        text = opened(path).read()
+        sourced = re.findall(r"^\s*source\b.*$", text, re.M)
+        variables = re.findall(r"^[^#\n]*\$.*$", text, re.M)
+        delays = re.findall(r"^\s*set_(?:input|output)_delay\b(.*)$", text, re.M)
+        bare = [line for line in delays if not re.fullmatch(r" -clock \w+ -m(?:in|ax) -?[0-9.]+ \[get_ports \{[^}]*\}\]", line)]
+        check.expect(not sourced and not variables and delays and not bare,
+                     f"the {mode} SDC stands alone ({len(sourced)} sourced files, {len(variables)} lines with variables, "
+                     f"{len(delays)} port delays, {len(bare)} of them not a number on a clock)")
+
     # Check the slow model against the port budgets
     #
     # The model counts its arcs from the clock at the clk port, the budgets
