@@ -88,8 +88,9 @@ How the script works
 
 The script reads the base database with both corners, the ECO constraints
 and the base parasitics. It marks every clock buffer, clock gate and clock
-net as not to be touched, removes the fillers, moves the pins and their
-output buffers, and times the design on placement estimates, because the
+net as not to be touched, removes the fill cells but keeps the base's
+decap, moves the pins and their output buffers into the top rows that the
+base kept free of decap, and times the design on placement estimates, because the
 moved nets have lost their routes. Limit repair is held to the nets that
 the ECO touched, since the buffering rules would otherwise rebuild nets
 elsewhere that sign-off had passed. Setup and hold are repaired only where
