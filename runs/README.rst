@@ -22,6 +22,7 @@ route 4 GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,8
 eco 1   ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,853    ``eco_1.rst``
 route 5 GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,848    ``route_5.rst``
 eco 2   ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,848    ``route_5.rst``
+rel 1.0 both, release mode   +1.104   0.00     +0.048    0        0         525,848    ``release_1_0.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -42,3 +43,6 @@ base rebuilt from synthesis on the merged tree and is the run of record in
 ``signoff.csv`` (``excerpts/signoff_base.txt``). Route 5 adds decap before
 detailed routing and feeds the static drop analysis at the strap ends, and
 eco 2 is the ECO on it. Both replace route 4 and eco 1 in ``signoff.csv``.
+Release 1.0 (rel 1.0) rebuilt both from a clean clone and signed them off in
+release mode against that record. Its setup figure is the base's, and the
+ECO's was +1.102 ns.

@@ -1,0 +1,54 @@
+Release 1.0
+===========
+
+Release 1.0 was built from a clean clone of commit ``bca151b`` with an empty
+``build/``, by::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=4 ROUTE_THREADS=8
+
+The one command rebuilt the base from synthesis to GDS, signed it off in
+release mode, ran the project's own checks on the final netlist, built the
+ECO revision on the new base database, signed it off in release mode with
+its own checks, and built and checked the hand-off views of both
+revisions. It took 25 minutes on 15 cores and ended with exit status 0.
+The record was compared with ``runs/signoff.csv``, which route 5 and eco 2
+had written, and not rewritten. Every recorded figure came out as recorded.
+
+================================ ============================ ============================
+Step                             base                         ECO
+================================ ============================ ============================
+sign-off, release mode           SIGNOFF PASS, 30 checks      SIGNOFF PASS, 31 checks
+``record``                       18 of 18 items               18 of 18 items
+setup slack                      +1.104 ns                    +1.102 ns
+hold slack                       +0.048 ns                    +0.048 ns
+static drop, VDD                 0.091% (1.09 mV)             0.091% (1.09 mV)
+power on the workload            14.05 mW                     14.05 mW
+clock report                     every figure within limit    every figure within limit
+routed floorplan check           0 failed                     not run on the ECO
+scan shift, 8 chains             4,762 flops shifted          4,762 flops shifted
+four-state reset check           RTL and netlist pass         RTL and netlist pass
+ECO clock tree and change count  --                           PASS, 18 moved of 800
+``make eco-check-bad``           --                           both bad cases failed
+ECO netlist against base netlist --                           equivalent
+hand-off views, ``check-views``  every view agrees            every view agrees
+================================ ============================ ============================
+
+The verdicts, the record's items and the DRC and drop items are in
+``excerpts/release_1_0_base.txt`` and ``excerpts/release_1_0_eco.txt``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS qiu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS qiu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The layout picture in the README is ``make picture-final`` of this run.
+
+Not run or not checked
+----------------------
+
+In release mode sign-off skips the kit's extra DRC rules on a block of over
+10,000 cells. They ran in the whole runs of route 5 and eco 2 with the same
+layouts and found no marker. The density rules were not run in any run, and
+DRC and LVS took the SRAMs as black boxes. ``make signoff`` does not run the
+``*-bad`` demonstrations other than ``eco-check-bad``. The commits after
+``bca151b`` change only documents and this record.
