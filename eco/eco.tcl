@@ -65,8 +65,15 @@ foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 1 }
 puts "eco: [dict size $clock_cells] clock cells and [dict size $clock_nets] clock nets kept"
 
 # Remove fill cells
-# Decap stays, since it was routed around and counts as placed cells.
+# Decap stays, since it was routed around and counts as placed cells. It is
+# locked, so that repair cannot shift it beside a new buffer.
 remove_fill_cells
+set decaps {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend decaps $inst
+}
 global_route -start_incremental
 
 # Move the pins to the north edge
@@ -139,7 +146,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [concat $locked $decaps] { $inst setPlacementStatus PLACED }
 
 # Count the changes
 set added 0

@@ -66,18 +66,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
 }
 
-# Repair on extracted wires
-global_route -start_incremental
-repair_design
-if {[worst_slack -max] < 0} { repair_timing -setup -skip_last_gasp }
-repair_timing -hold -hold_margin $hold_margin
-# Legalize with decap held in place
+# Hold decap in place
+# Repair and legalization would otherwise shift decap beside new buffers, and
+# decap that moves after routing breaks rule M1.b.
 set decaps {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend decaps $inst
 }
+
+# Repair on extracted wires
+global_route -start_incremental
+repair_design
+if {[worst_slack -max] < 0} { repair_timing -setup -skip_last_gasp }
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst $decaps { $inst setPlacementStatus PLACED }
 

@@ -78,3 +78,17 @@ A whole ``signoff run signoff/qiu_eco.toml --record`` gave SIGNOFF PASS with
 with the decap cells in place, and the drop is the base's (0.091% on
 ``VDD``, 0.075% on ``VSS``). Setup slack is +1.102 ns, hold +0.048 ns and
 power 14.05 mW.
+
+Repair with decap
+-----------------
+
+Route 5 needed no repair on extracted wires, so that path of the repair
+stage did not run. A probe ran it on route 5's routed database with the
+repair threshold raised to 0.2 ns of hold, which made it insert hold
+buffers. Five decap cells near the new buffers moved, although decap was
+locked ahead of the final legalization, because the repair commands place
+their buffers with moves of their own. Decap that moves after routing can
+break rule M1.b. The repair stage and the ECO script now lock decap before
+any repair. The same probe then left all 24,700 decap cells in place, with
+no router violation and fast hold at +0.105 ns. Route 5 and eco 2 rebuilt
+with the change gave the same DEFs, byte for byte.
