@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 was built from a clean clone of commit ``bca151b`` with an empty
+Release 1.0 was built from a clean clone of commit ``d8a4edb`` with an empty
 ``build/``, by::
 
     make signoff SIGNOFF_FLAGS=--release THREADS=4 ROUTE_THREADS=8
@@ -13,6 +13,10 @@ its own checks, and built and checked the hand-off views of both
 revisions. It took 25 minutes on 15 cores and ended with exit status 0.
 The record was compared with ``runs/signoff.csv``, which route 5 and eco 2
 had written, and not rewritten. Every recorded figure came out as recorded.
+A first release run at ``bca151b`` had passed in the same way. The repair
+stage and the ECO script were then changed to lock decap before any repair
+(``route_5.rst``), which does not change these layouts, and the run was
+repeated at ``d8a4edb``.
 
 ================================ ============================ ============================
 Step                             base                         ECO
@@ -51,4 +55,4 @@ In release mode sign-off skips the kit's extra DRC rules on a block of over
 layouts and found no marker. The density rules were not run in any run, and
 DRC and LVS took the SRAMs as black boxes. ``make signoff`` does not run the
 ``*-bad`` demonstrations other than ``eco-check-bad``. The commits after
-``bca151b`` change only documents and this record.
+``d8a4edb`` change only documents and this record.
