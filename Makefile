@@ -175,13 +175,16 @@ decap-capacitance:
 picture-final: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_final.tcl
 
-# Sign-off of the routed block and the block's own checks
+# Sign-off of both revisions and every check of the project's own
+# The checks of the placed design and the demonstrations on bad inputs run
+# here too, so that one release run shows them all.
 signoff: gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) --no-print-directory clock-report check-final || status=1; \
-		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
+		$(MAKE) --no-print-directory ci-model ci-flow || status=1; \
+		$(MAKE) --no-print-directory clock-report clock-report-bad check-final check-final-bad || status=1; \
+		$(MAKE) --no-print-directory scan-shift scan-shift-bad xcheck xcheck-bad NETLIST=$(BUILD)/final.v || status=1; \
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
-		$(MAKE) --no-print-directory views check-views || status=1; \
+		$(MAKE) --no-print-directory views check-views check-views-bad || status=1; \
 		exit $$status
 
 # Timing reports and design checks in both modes
