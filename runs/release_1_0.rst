@@ -1,22 +1,25 @@
 Release 1.0
 ===========
 
-Release 1.0 was built from a clean clone of commit ``d8a4edb`` with an empty
+Release 1.0 was built from a clean clone of commit ``3bb4fdc`` with an empty
 ``build/``, by::
 
     make signoff SIGNOFF_FLAGS=--release THREADS=4 ROUTE_THREADS=8
 
 The one command rebuilt the base from synthesis to GDS, signed it off in
-release mode, ran the project's own checks on the final netlist, built the
-ECO revision on the new base database, signed it off in release mode with
-its own checks, and built and checked the hand-off views of both
-revisions. It took 25 minutes on 15 cores and ended with exit status 0.
-The record was compared with ``runs/signoff.csv``, which route 5 and eco 2
-had written, and not rewritten. Every recorded figure came out as recorded.
-A first release run at ``bca151b`` had passed in the same way. The repair
-stage and the ECO script were then changed to lock decap before any repair
-(``route_5.rst``), which does not change these layouts, and the run was
-repeated at ``d8a4edb``.
+release mode, ran every check of the project's own on the placed and the
+final design together with its bad case, built the ECO revision on the new
+base database, signed it off in release mode with its own checks, and built
+and checked the hand-off views of both revisions. It took 23 minutes on 15
+cores and ended with exit status 0. The record was compared with
+``runs/signoff.csv``, which route 5 and eco 2 had written, and not
+rewritten. Every recorded figure came out as recorded.
+
+Two earlier release runs, at ``bca151b`` and ``d8a4edb``, had passed in the
+same way with the same figures. Between them decap was locked before any
+repair (``route_5.rst``), which does not change these layouts, and
+``make signoff`` then took in the checks of the placed design and the bad
+cases, which it had left out.
 
 ================================ ============================ ============================
 Step                             base                         ECO
@@ -31,6 +34,12 @@ clock report                     every figure within limit    every figure withi
 routed floorplan check           0 failed                     not run on the ECO
 scan shift, 8 chains             4,762 flops shifted          4,762 flops shifted
 four-state reset check           RTL and netlist pass         RTL and netlist pass
+model unit tests                 75 passed                    --
+placed design                    reports, equivalence, early  --
+                                 sign-off, floorplan check
+bad cases                        floorplan, clock report,     ``eco-check-bad``, and the
+                                 routed floorplan, scan       views' bad LEF, Liberty
+                                 shift, four-state: all fail  and SDC: all fail
 ECO clock tree and change count  --                           PASS, 18 moved of 800
 ``make eco-check-bad``           --                           both bad cases failed
 ECO netlist against base netlist --                           equivalent
@@ -53,6 +62,7 @@ Not run or not checked
 In release mode sign-off skips the kit's extra DRC rules on a block of over
 10,000 cells. They ran in the whole runs of route 5 and eco 2 with the same
 layouts and found no marker. The density rules were not run in any run, and
-DRC and LVS took the SRAMs as black boxes. ``make signoff`` does not run the
-``*-bad`` demonstrations other than ``eco-check-bad``. The commits after
-``d8a4edb`` change only documents and this record.
+DRC and LVS took the SRAMs as black boxes. The early sign-off of the
+placed design ends in SIGNOFF PARTIAL by its nature, with its four checks
+passed. The commits after ``3bb4fdc`` change only documents and this
+record.
