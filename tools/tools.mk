@@ -27,3 +27,6 @@ write_equivalence_job = python3 $(EQUIV_JOB) --design $(1) --netlist $(2) --stag
 run_equivalence = (cd $$(realpath $(1)) && $(EQUIV) --config job.yaml)
 EQUIV_ECO_JOB := tools/eqcheck_eco_job.py
 write_eco_equivalence_job = python3 $(EQUIV_ECO_JOB) --base $(1) --eco $(2) --folder $(3) --threads $(THREADS) --libs $(4)
+
+# Commands of this folder that a whole run needs
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(SIM) $(EQUIV)
