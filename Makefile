@@ -10,10 +10,13 @@ SIGNOFF_CONFIG ?= signoff/qiu.toml
 # Sign-off options of make signoff, for example --release or --record
 SIGNOFF_FLAGS ?=
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
-FUNC_SDC := constraints/qiu_func.sdc
-SHIFT_SDC := constraints/qiu_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/qiu_common.sdc constraints/qiu_crossings.sdc
-SETTINGS := flow/settings.tcl flow/load.tcl
+# A grade names its own settings and constraints; the base grade's are these.
+SETTINGS_FILE ?= flow/settings.tcl
+export FLOW_SETTINGS = $(SETTINGS_FILE)
+FUNC_SDC ?= constraints/qiu_func.sdc
+SHIFT_SDC ?= constraints/qiu_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/qiu_func_body.sdc constraints/qiu_shift_body.sdc constraints/qiu_common.sdc constraints/qiu_crossings.sdc
+SETTINGS := $(sort $(SETTINGS_FILE) flow/settings.tcl) flow/load.tcl
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -124,12 +127,17 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 route: $(BUILD)/routed.odb
 
 # Repair on extracted wires, final database, netlist and parasitics
-$(BUILD)/sums/repair: $(BUILD)/routed.odb flow/repair.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
+# A grade's settings may also ask for hold repair in scan shift on the
+# repaired layout; otherwise that step leaves it as it is.
+$(BUILD)/sums/repair: $(BUILD)/routed.odb flow/repair.tcl flow/repair_shift.tcl flow/routed_eco.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_sum)
 $(BUILD)/final.odb: $(BUILD)/sums/repair
 	IN=$(BUILD)/routed.odb SDC=$(FUNC_SDC) OUT=$(BUILD)/final \
 		$(call run_pnr_threads,flow/repair.tcl,$(ROUTE_THREADS)) > $(BUILD)/final.log 2>&1 || (tail -30 $(BUILD)/final.log; exit 1)
 	@grep '^repair:' $(BUILD)/final.log
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(SHIFT_SDC) OUT=$(BUILD)/final \
+		$(call run_pnr_threads,flow/repair_shift.tcl,$(ROUTE_THREADS)) > $(BUILD)/final_shift.log 2>&1 || (tail -30 $(BUILD)/final_shift.log; exit 1)
+	@grep '^repair shift:' $(BUILD)/final_shift.log
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 repair: $(BUILD)/final.odb
 
@@ -158,12 +166,12 @@ clock-report-bad: $(BUILD)/final.odb $(BUILD)/final.spef
 
 # Floorplan, utilization and routing layers of the routed block
 check-final: $(BUILD)/final.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings flow/settings.tcl --chains $(BUILD)/stitch.chains --routed
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --routed
 
 # Show that the routed check fails on a signal wire moved to TopMetal2
 check-final-bad: $(BUILD)/final.def
 	@sed '0,/ROUTED Metal2 /s//ROUTED TopMetal2 /' $(BUILD)/final.def > $(BUILD)/final_bad.def
-	@if python3 scripts/check_floorplan.py --def $(BUILD)/final_bad.def --settings flow/settings.tcl --routed > $(BUILD)/final_bad.log; then \
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/final_bad.def --settings $(SETTINGS_FILE) --routed > $(BUILD)/final_bad.log; then \
 		echo "check-final-bad: the bad case passed"; exit 1; \
 	else grep FAIL $(BUILD)/final_bad.log; echo "check-final-bad: the bad case failed, as it must"; fi
 
@@ -178,21 +186,51 @@ picture-final: $(BUILD)/final.def
 # Sign-off of both revisions and every check of the project's own
 # The checks of the placed design and the demonstrations on bad inputs run
 # here too, so that one release run shows them all.
-signoff: gds
+signoff: check-prerequisites
+	$(MAKE) --no-print-directory gds
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) --no-print-directory ci-model ci-flow || status=1; \
+		$(MAKE) --no-print-directory check-prerequisites-bad ci-model ci-flow || status=1; \
 		$(MAKE) --no-print-directory clock-report clock-report-bad check-final check-final-bad || status=1; \
 		$(MAKE) --no-print-directory scan-shift scan-shift-bad xcheck xcheck-bad NETLIST=$(BUILD)/final.v || status=1; \
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
+		$(MAKE) --no-print-directory signoff-140 || status=1; \
 		$(MAKE) --no-print-directory views check-views check-views-bad || status=1; \
 		exit $$status
 
+# Prerequisites of a whole run
+# Every command and Python module that the README names is looked for before
+# anything runs, and one line names what is missing.
+PREREQUISITE_COMMANDS ?= signoff $(TOOL_COMMANDS) openroad klayout verilator ngspice tclsh python3 git
+PREREQUISITE_MODULES ?= pytest
+.PHONY: check-prerequisites check-prerequisites-bad
+check-prerequisites:
+	@missing=""; \
+	for command in $(PREREQUISITE_COMMANDS); do command -v $$command > /dev/null 2>&1 || missing="$$missing $$command"; done; \
+	for module in $(PREREQUISITE_MODULES); do python3 -c "import $$module" > /dev/null 2>&1 || missing="$$missing python3 module $$module,"; done; \
+	[ -d "$(PDK_ROOT)/ihp-sg13g2" ] || missing="$$missing the kit under PDK_ROOT,"; \
+	[ -d "$(FLOW_HOME)/platforms/ihp-sg13g2" ] || missing="$$missing the flow platform under FLOW_HOME,"; \
+	if [ -n "$$missing" ]; then echo "check-prerequisites: FAIL missing$${missing%,}"; exit 1; fi; \
+	echo "check-prerequisites: every command, module and kit folder is here"
+
+# Show that the check stops on a missing command and a missing module
+check-prerequisites-bad:
+	@mkdir -p $(SCRIPTS_BUILD)
+	@if $(MAKE) --no-print-directory check-prerequisites PREREQUISITE_COMMANDS="make no-such-command" \
+		PREREQUISITE_MODULES="no_such_module" > $(SCRIPTS_BUILD)/prerequisites_bad.log 2>&1; then \
+		cat $(SCRIPTS_BUILD)/prerequisites_bad.log; echo "check-prerequisites-bad: the missing command passed"; exit 1; fi
+	@cat $(SCRIPTS_BUILD)/prerequisites_bad.log
+	@grep -q "FAIL missing no-such-command python3 module no_such_module$$" $(SCRIPTS_BUILD)/prerequisites_bad.log || \
+		{ echo "check-prerequisites-bad: the check failed, but did not name both"; exit 1; }
+	@echo "check-prerequisites-bad: the missing command and module were named, as they must be"
+
 # Timing reports and design checks in both modes
+REPORT_SDC_func = $(FUNC_SDC)
+REPORT_SDC_shift = $(SHIFT_SDC)
 $(BUILD)/sums/report-func $(BUILD)/sums/report-shift: $(BUILD)/placed.odb flow/report.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_sum)
 $(BUILD)/reports/func.done $(BUILD)/reports/shift.done: $(BUILD)/reports/%.done: $(BUILD)/sums/report-%
 	@mkdir -p $(@D)
-	IN=$(BUILD)/placed.odb SDC=constraints/qiu_$*.sdc OUT=$(BUILD)/reports/$* \
+	IN=$(BUILD)/placed.odb SDC=$(REPORT_SDC_$*) OUT=$(BUILD)/reports/$* \
 		$(call run_pnr,flow/report.tcl) > $(BUILD)/reports/$*.log 2>&1 || (grep '^report:' $(BUILD)/reports/$*.log; tail -5 $(BUILD)/reports/$*.log; exit 1)
 	@grep '^report:' $(BUILD)/reports/$*.log
 	@$(pnr_unmatched) $(BUILD)/reports/$*.log > $(BUILD)/reports/$*.unmatched; \
@@ -224,13 +262,24 @@ equiv: $(BUILD)/equiv/pass
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
 
+# Setup paths by launching and capturing unit at the slow corner
+# PATH_STAGE names a saved database: placed, clock, shift, routed or final.
+PATH_STAGE ?= placed
+.PHONY: path-groups
+path-groups: $(BUILD)/$(PATH_STAGE).odb scripts/path_groups.tcl
+	@mkdir -p $(BUILD)/paths
+	IN=$(BUILD)/$(PATH_STAGE).odb SDC=$(FUNC_SDC) OUT=$(BUILD)/paths/$(PATH_STAGE) \
+		SPEF=$(if $(filter final,$(PATH_STAGE)),$(BUILD)/final.spef) \
+		$(call run_pnr,scripts/path_groups.tcl) > $(BUILD)/paths/$(PATH_STAGE).log 2>&1 || (tail -20 $(BUILD)/paths/$(PATH_STAGE).log; exit 1)
+	@grep -A26 '^path groups:' $(BUILD)/paths/$(PATH_STAGE).log
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings flow/settings.tcl --chains $(BUILD)/stitch.chains
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains
 
 # Show that the floorplan check fails on a bad placement
 check-floorplan-bad:
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --settings flow/settings.tcl; then \
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --settings $(SETTINGS_FILE); then \
 		echo "check-floorplan-bad: the bad case passed"; exit 1; \
 	else echo "check-floorplan-bad: the bad case failed, as it must"; fi
 
@@ -373,6 +422,29 @@ signoff-eco: eco-layout
 	status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/qiu_eco || status=1; \
 		$(MAKE) --no-print-directory eco-check eco-check-bad eco-equiv eco-clock-report || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
+		exit $$status
+
+# 140 MHz grade
+# The grade is the base's RTL, outline, pins and macro places at a core period
+# of 7.142 ns. It has its own settings, constraints, design file and build
+# folder, so that the base's databases stay as they are.
+GRADE_140_BUILD ?= build/flow_140
+GRADE_140_SIGNOFF_CONFIG := signoff/qiu_140.toml
+GRADE_140 := BUILD=$(GRADE_140_BUILD) DESIGN=design_140.json SETTINGS_FILE=flow/settings_140.tcl \
+	FUNC_SDC=constraints/qiu_140_func.sdc SHIFT_SDC=constraints/qiu_140_shift.sdc \
+	SIGNOFF_CONFIG=$(GRADE_140_SIGNOFF_CONFIG) SCRIPTS_BUILD=$(GRADE_140_BUILD)/scripts
+
+.PHONY: grade-140 signoff-140
+
+# Build the grade to its GDS
+grade-140:
+	$(MAKE) --no-print-directory gds $(GRADE_140)
+
+# Sign-off of the grade and the project's own checks on its layout
+signoff-140: grade-140
+	status=0; signoff run $(GRADE_140_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/qiu_140 || status=1; \
+		$(MAKE) --no-print-directory $(GRADE_140) check-floorplan clock-report clock-report-bad check-final check-final-bad || status=1; \
+		$(MAKE) --no-print-directory $(GRADE_140) scan-shift scan-shift-bad xcheck xcheck-bad NETLIST=$(GRADE_140_BUILD)/final.v || status=1; \
 		exit $$status
 
 # Hand-off views

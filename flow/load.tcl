@@ -1,6 +1,11 @@
 # Libraries and design loading
 
-source flow/settings.tcl
+# A grade's settings file reads the base's and changes what it needs.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 # Find a macro view
 # The platform's copy of a view is taken before the kit's, as sign-off does.

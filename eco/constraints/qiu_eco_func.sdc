@@ -2,6 +2,8 @@
 
 set clk_period 8.695
 set hclk_period 20.0
+# Crossings and the asynchronous reset are bounded under one core period
+set crossing_bound 8.0
 set base_constraints [file join [file dirname [info script]] .. .. constraints]
 source [file join $base_constraints qiu_common.sdc]
 
