@@ -46,10 +46,12 @@ $(BUILD)/synth/qiu.v: $(BUILD)/sums/synth
 synth: $(BUILD)/synth/qiu.v
 
 # Floorplan
-$(BUILD)/sums/floorplan: $(BUILD)/synth/qiu.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+# A grade that takes the base's pins names the base's floorplan DEF as PIN_PLACES.
+PIN_PLACES ?=
+$(BUILD)/sums/floorplan: $(BUILD)/synth/qiu.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC) $(PIN_PLACES) FORCE
 	$(inputs_sum)
 $(BUILD)/floorplan.odb: $(BUILD)/sums/floorplan
-	NETLIST=$(BUILD)/synth/qiu.v SDC=$(FUNC_SDC) OUT=$(BUILD)/floorplan \
+	NETLIST=$(BUILD)/synth/qiu.v SDC=$(FUNC_SDC) OUT=$(BUILD)/floorplan PIN_PLACES=$(PIN_PLACES) \
 		$(call run_pnr,flow/floorplan.tcl) > $(BUILD)/floorplan.log 2>&1 || (tail -30 $(BUILD)/floorplan.log; exit 1)
 	@grep '^floorplan:' $(BUILD)/floorplan.log
 floorplan: $(BUILD)/floorplan.odb
@@ -430,15 +432,22 @@ signoff-eco: eco-layout
 # folder, so that the base's databases stay as they are.
 GRADE_140_BUILD ?= build/flow_140
 GRADE_140_SIGNOFF_CONFIG := signoff/qiu_140.toml
+# The grade's pins are put where the base's floorplan has them.
 GRADE_140 := BUILD=$(GRADE_140_BUILD) DESIGN=design_140.json SETTINGS_FILE=flow/settings_140.tcl \
 	FUNC_SDC=constraints/qiu_140_func.sdc SHIFT_SDC=constraints/qiu_140_shift.sdc \
-	SIGNOFF_CONFIG=$(GRADE_140_SIGNOFF_CONFIG) SCRIPTS_BUILD=$(GRADE_140_BUILD)/scripts
+	SIGNOFF_CONFIG=$(GRADE_140_SIGNOFF_CONFIG) SCRIPTS_BUILD=$(GRADE_140_BUILD)/scripts \
+	PIN_PLACES=$(BUILD)/floorplan.def
 
 .PHONY: grade-140 signoff-140
 
-# Build the grade to its GDS
+# Build the grade to its GDS, after the base's floorplan
 grade-140:
+	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory gds $(GRADE_140)
+
+# Any target of the flow on the grade, for example make grade-140-path-groups
+grade-140-%:
+	$(MAKE) --no-print-directory $* $(GRADE_140)
 
 # Sign-off of the grade and the project's own checks on its layout
 signoff-140: grade-140
@@ -496,16 +505,21 @@ $(VIEWS)/$(1)/qiu_shift.sdc: $(4) $(5) $(VIEWS)/$(1)/arrival_slow.json $(VIEWS)/
 endef
 $(eval $(call view_rules,qiu,$(BUILD),$(FUNC_SDC),$(SHIFT_SDC),$(SDC_FILES)))
 $(eval $(call view_rules,qiu_eco,$(ECO_BUILD),$(ECO_FUNC_SDC),eco/constraints/qiu_eco_shift.sdc,$(ECO_SDC_FILES)))
+GRADE_140_SDC_FILES := constraints/qiu_140_func.sdc constraints/qiu_140_shift.sdc $(SDC_FILES)
+$(eval $(call view_rules,qiu_140,$(GRADE_140_BUILD),constraints/qiu_140_func.sdc,constraints/qiu_140_shift.sdc,$(GRADE_140_SDC_FILES)))
 
-views: $(addprefix $(VIEWS)/qiu/,$(VIEW_NAMES)) $(addprefix $(VIEWS)/qiu_eco/,$(VIEW_NAMES))
+views: $(addprefix $(VIEWS)/qiu/,$(VIEW_NAMES)) $(addprefix $(VIEWS)/qiu_eco/,$(VIEW_NAMES)) $(addprefix $(VIEWS)/qiu_140/,$(VIEW_NAMES))
 
 # Pins, directions, edges, layers and port budgets across the views
 CHECK_VIEWS = python3 scripts/check_views.py --integration doc/integration.rst
 CHECK_BASE_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu --def $(BUILD)/final.def --signoff $(SIGNOFF_CONFIG) --pins "Pins of the base revision"
 CHECK_ECO_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_eco --def $(ECO_BUILD)/final.def --signoff $(ECO_SIGNOFF_CONFIG) --pins "Pins of the ECO revision"
+# The grade's pins are the base's, and its LEF must equal the base's in size and pins.
+CHECK_GRADE_140_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_140 --def $(GRADE_140_BUILD)/final.def --signoff $(GRADE_140_SIGNOFF_CONFIG) \
+	--pins "Pins of the base revision" --same-pins-as $(VIEWS)/qiu/qiu.lef
 
 check-views: views
-	status=0; $(CHECK_BASE_VIEWS) || status=1; $(CHECK_ECO_VIEWS) || status=1; exit $$status
+	status=0; $(CHECK_BASE_VIEWS) || status=1; $(CHECK_ECO_VIEWS) || status=1; $(CHECK_GRADE_140_VIEWS) || status=1; exit $$status
 
 # Show that the check fails on a pin moved to another edge and on a setup
 # pushed over the input budget
@@ -532,4 +546,11 @@ check-views-bad: views
 	@grep FAIL $(VIEWS)/bad/sdc.log
 	@grep -q 'FAIL the func SDC stands alone (1 sourced' $(VIEWS)/bad/sdc.log || \
 		{ echo "check-views-bad: the sourcing SDC failed, but not as a sourced file"; exit 1; }
-	@echo "check-views-bad: the moved pin, the pushed setup and the sourced file all failed, as they must"
+	@awk '/^  PIN hsel$$/ { pin = 1 } pin && /^ *RECT / && !moved { $$3 += 0.42; $$5 += 0.42; $$0 = "      " $$0; moved = 1 } \
+		/^  END hsel$$/ { pin = 0 } { print }' $(VIEWS)/qiu/qiu.lef > $(VIEWS)/bad/base_pins.lef
+	@if $(CHECK_GRADE_140_VIEWS) --same-pins-as $(VIEWS)/bad/base_pins.lef > $(VIEWS)/bad/same_pins.log 2>&1; then \
+		cat $(VIEWS)/bad/same_pins.log; echo "check-views-bad: a base LEF with another hsel shape passed"; exit 1; fi
+	@grep FAIL $(VIEWS)/bad/same_pins.log
+	@grep -q "FAIL the LEF's size and every pin's .* hsel differ" $(VIEWS)/bad/same_pins.log || \
+		{ echo "check-views-bad: the other hsel shape failed, but not as a pin that differs"; exit 1; }
+	@echo "check-views-bad: the moved pin, the pushed setup, the sourced file and the other hsel shape all failed, as they must"

@@ -46,12 +46,18 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+
+# Step to the die width
+# A grade that must take the base's place on the chip gives the base's die
+# width as die_width, and the die then steps to that width whatever its
+# netlist, by the same steps, so that every figure below comes out as the
+# base's to the last digit.
 set width [expr {6 * $site_width * ceil(600.0 / (6 * $site_width))}]
 while {1} {
     set height [expr {$row_height * ceil($width / $aspect_ratio / $row_height)}]
     set keepout [expr {ceil($width * $keepout_share * 100) / 100.0}]
     set usable [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - ($keepout - $margin_x) * ($keepout - $margin_y)}]
-    if {$usable >= $need} break
+    if {[info exists die_width] ? $width >= $die_width - 0.01 : $usable >= $need} break
     set width [expr {$width + 6 * $site_width}]
 }
 puts [format "floorplan: die %.2f x %.2f um, keep-out %.2f um square, usable core %.0f um2" $width $height $keepout $usable]
@@ -210,7 +216,39 @@ for {set port 1} {$port <= $queue_count} {incr port} {
 set_io_pin_constraint -pin_names [ports_matching {clk rst_n}] -region [edge_range top [expr {$keepout_x - 30}] [expr {$keepout_x - 5}]]
 
 # Place the pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# The pin placer spreads pins inside their ranges by the netlist's wiring. A
+# grade that must take the base's place on the chip sets pins_from_base, and
+# its pins are then put where the base's floorplan DEF (PIN_PLACES) has them.
+if {[info exists pins_from_base]} {
+    if {![info exists ::env(PIN_PLACES)] || ![file exists $::env(PIN_PLACES)]} {
+        error "floorplan: the settings take the pins from the base, but PIN_PLACES names no DEF"
+    }
+    set text [read [set file [open $::env(PIN_PLACES)]]]
+    close $file
+    regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> base_width base_height
+    if {$base_width != [[$block getDieArea] xMax] || $base_height != [[$block getDieArea] yMax]} {
+        error "floorplan: the base's die differs from this one"
+    }
+    regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section
+    set placed 0
+    foreach entry [split $section ";"] {
+        set entry [regsub -all {\s+} $entry " "]
+        if {![regexp {^ ?- (\S+) \+ NET .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ PLACED \( (-?\d+) (-?\d+) \) N ?$} \
+                $entry -> name layer x0 y0 x1 y1 x y]} {
+            if {[string trim $entry] ne ""} { error "floorplan: cannot read the base's pin entry '[string range [string trim $entry] 0 80]'" }
+            continue
+        }
+        set name [string map {\\ ""} $name]
+        if {[$block findBTerm $name] eq "NULL"} { error "floorplan: the base's pin $name is not a port here" }
+        place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]] -placed_status
+        incr placed
+    }
+    if {$placed != [llength [$block getBTerms]]} { error "floorplan: $placed pins from the base for [llength [$block getBTerms]] ports" }
+    puts "floorplan: $placed pins placed where the base has them ($::env(PIN_PLACES))"
+} else {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 # Save the floorplan
 puts [format "floorplan: IMEM at y %.2f and %.2f, queues from x %.2f, queue block top %.2f" $imem0_y $imem1_y $queue_left_x $queue_top]

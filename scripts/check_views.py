@@ -382,6 +382,7 @@ def main():
     parser.add_argument("--lef", help="an abstract other than the folder's qiu.lef")
     parser.add_argument("--liberty", help="a slow model other than the folder's qiu_slow.lib")
     parser.add_argument("--sdc", help="a functional SDC other than the folder's qiu_func.sdc")
+    parser.add_argument("--same-pins-as", help="another revision's or grade's LEF, whose size and pins this LEF must equal")
     args = parser.parse_args()
     check = Check()
     views = args.views
@@ -439,6 +440,17 @@ def main():
     check.expect(not differ, f"every LEF pin has the DEF's layer and shapes ({listed(differ)} differ)")
     check.expect(lef["size"] == (design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]),
                  f"the LEF's size {lef['size'][0]:g} x {lef['size'][1]:g} um is the DEF's die")
+
+    # Compare size and pins with another LEF
+    if args.same_pins_as:
+        other = read_lef(args.same_pins_as)
+        differ = sorted(set(lef["pins"]) ^ set(other["pins"]))
+        differ += [name for name, pin in lef["pins"].items() if name in other["pins"]
+                   and (pin["direction"], pin["use"], sorted(pin["shapes"])) !=
+                   (other["pins"][name]["direction"], other["pins"][name]["use"], sorted(other["pins"][name]["shapes"]))]
+        check.expect(lef["size"] == other["size"] and not differ,
+                     f"the LEF's size and every pin's direction, use, layer and shapes equal {args.same_pins_as} "
+                     f"({len(lef['pins'])} pins against {len(other['pins'])}, {listed(differ)} differ)")
 
     # Check that the keep-out is left to the chip
     keepout = design["keepout"]
