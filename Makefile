@@ -137,7 +137,7 @@ $(BUILD)/final.odb: $(BUILD)/sums/repair
 	IN=$(BUILD)/routed.odb SDC=$(FUNC_SDC) OUT=$(BUILD)/final \
 		$(call run_pnr_threads,flow/repair.tcl,$(ROUTE_THREADS)) > $(BUILD)/final.log 2>&1 || (tail -30 $(BUILD)/final.log; exit 1)
 	@grep '^repair:' $(BUILD)/final.log
-	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(SHIFT_SDC) OUT=$(BUILD)/final \
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(SHIFT_SDC) FUNC_SDC=$(FUNC_SDC) OUT=$(BUILD)/final \
 		$(call run_pnr_threads,flow/repair_shift.tcl,$(ROUTE_THREADS)) > $(BUILD)/final_shift.log 2>&1 || (tail -30 $(BUILD)/final_shift.log; exit 1)
 	@grep '^repair shift:' $(BUILD)/final_shift.log
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb

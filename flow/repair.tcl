@@ -24,7 +24,7 @@ proc report_routed {label} {
         set hold [worst_slack -min -corner $corner]
         puts [format "repair: %s, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $label $corner \
             $setup [total_negative_slack -max -corner $corner] $hold]
-        if {$setup < 0 || $hold < $::repair_hold_floor} { incr failing }
+        if {$setup < $::setup_floor || $hold < $::repair_hold_floor} { incr failing }
     }
     report_check_types -violators -max_slew -max_capacitance -max_fanout > $out.limits.rpt
     set limits 0
@@ -38,10 +38,14 @@ proc report_routed {label} {
     puts "repair: $label, $limits slew, capacitance and fanout violations, $unmeetable more against limits of 0"
     expr {$failing + $limits}
 }
+
+# Setup slack to keep
+# A grade's settings may ask the routed layout for more than 0.
+set setup_floor [expr {[info exists repair_setup_floor] ? $repair_setup_floor : 0.0}]
+
 # The timer takes the extraction through a SPEF file, as sign-off does.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out.spef
-read_spef $out.spef
+source flow/routed_eco.tcl
+extract_routed $out
 set failing [report_routed "routed"]
 
 # Keep the routed layout if nothing fails
@@ -58,10 +62,9 @@ if {!$failing} {
 }
 
 # Repair on extracted wires
-source flow/routed_eco.tcl
 begin_routed_repair
 repair_design
-if {[worst_slack -max] < 0} { repair_timing -setup -skip_last_gasp }
+if {[worst_slack -max] < $setup_floor} { repair_timing -setup -skip_last_gasp -setup_margin $setup_floor }
 repair_timing -hold -hold_margin $hold_margin
 end_routed_repair $out repair
 report_routed "repaired"

@@ -21,7 +21,8 @@ set_dont_use $place_dont_use_cells
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
 
 # Read the extraction of the repaired layout
-read_spef $::env(SPEF)
+source flow/routed_eco.tcl
+read_routed_spef $::env(SPEF)
 proc report_shift {label} {
     global corner_names
     set worst 1e9
@@ -38,10 +39,20 @@ if {[report_shift "routed"] >= $repair_shift_hold_floor} {
 }
 
 # Repair hold in scan shift on extracted wires
-source flow/routed_eco.tcl
 begin_routed_repair
 repair_timing -hold -hold_margin $repair_shift_hold_margin
 end_routed_repair $out "repair shift"
 if {[report_shift "repaired"] < $repair_shift_hold_floor} {
     puts "repair shift: WARNING shift hold stays under [format %.3f $repair_shift_hold_floor] ns"
+}
+
+# Report the functional mode after the repair
+# Constraints read into a mode of their own replace those of the first mode.
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $corner_names {
+        puts [format "repair shift: functional mode after the repair, %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
 }

@@ -73,7 +73,53 @@ proc end_routed_repair {out prefix} {
     write_db $out.odb
     write_def $out.def
     write_verilog -remove_cells [get_lib_cells {sg13g2_fill_* sg13g2_decap_*}] $out.v
+    extract_routed $out
+}
+
+# Extract a routed layout and time it
+# The extraction is written at nominal as OUT.spef. A grade's settings may
+# give signoff_corner_extraction, a list of corners and capacitance factors;
+# the layout is then extracted with the technology LEF's via resistance and
+# timed at each corner on the nominal extraction with its capacitance scaled,
+# as sign-off does on this kit (maximum RC at the slow corner, minimum at the
+# fast one). Otherwise every corner reads the nominal file.
+proc extract_routed {out} {
+    global extraction_rules tech_lef
+    if {[info exists ::signoff_corner_extraction]} {
+        set file [open $tech_lef]
+        set layer ""
+        set type ""
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} { set type "" }
+            regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
+            if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+                [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            }
+        }
+        close $file
+    }
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $out.spef
-    read_spef $out.spef
+    read_routed_spef $out.spef
+}
+
+# Read a nominal extraction, scaled to each corner where the settings ask
+proc read_routed_spef {spef} {
+    if {![info exists ::signoff_corner_extraction]} {
+        read_spef $spef
+        return
+    }
+    set file [open $spef]
+    set nominal [read $file]
+    close $file
+    foreach {corner factor} $::signoff_corner_extraction {
+        if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $factor PF" scaled] != 1} {
+            error "the extraction $spef has no capacitance unit of 1 PF"
+        }
+        set file [open [file rootname $spef].$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner [file rootname $spef].$corner.spef
+        puts "extraction: $corner corner reads $spef with capacitance times $factor"
+    }
 }

@@ -41,3 +41,14 @@ set repair_hold_floor 0.1
 # checked again in scan shift on its extraction, and repaired below 0.12 ns.
 set repair_shift_hold_floor 0.12
 set repair_shift_hold_margin 0.18
+
+# Repair on extracted wires
+# Sign-off times the slow corner with 1.12 times the nominal capacitance and
+# the fast corner with 0.88 times, and extracts with the technology LEF's via
+# resistance. The flow's nominal extraction read the longest queue 6 path
+# (head index into the codeword register, long wires) +0.316 ns where sign-off
+# read +0.064 ns (grade run 6). The grade's routed layout is timed as sign-off
+# times it, and repaired for setup below 0.1 ns.
+set signoff_corner_extraction {slow 1.12 fast 0.88}
+set repair_setup_floor 0.1
+

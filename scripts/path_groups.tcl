@@ -3,7 +3,8 @@
 # prints the worst setup slack of each group of paths, a group being the unit
 # that launches and the unit that captures. A unit is the first level of an
 # instance's name (u_exec, g_queue[2], u_imem0) or "port". Wires come from
-# SPEF when one is given, else from the placement or the global routes.
+# SPEF when one is given, read as the repair stage reads it, else from the
+# placement.
 # Clocks are propagated once the database holds a clock tree.
 
 source flow/load.tcl
@@ -22,8 +23,9 @@ if {$has_tree} {
 }
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    set wires "extracted"
+    source flow/routed_eco.tcl
+    read_routed_spef $::env(SPEF)
+    set wires [expr {[info exists signoff_corner_extraction] ? "extracted, corners scaled as sign-off scales them" : "extracted"}]
 } else {
     estimate_parasitics -placement
     set wires "placement estimate"
