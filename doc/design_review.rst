@@ -103,3 +103,27 @@ The fix of R2-2 changes the reset scheme of the plan for the fabric side. It
 was checked against the same cases as the rest of the plan: the first transfer
 after the release, a reset in mid-transfer (R2-4, DR-7) and the core's view of
 the fabric reset, which still goes through a synchronizer.
+
+Review of release 1.0
+---------------------
+
+A review of release 1.0 rebuilt it from a clean clone with an empty build
+folder and read its records. Its findings went into the work on the 140 MHz
+grade.
+
+==== ======== ================================================== =============================================== =========================
+id   severity finding                                            fix                                             covered by
+==== ======== ================================================== =============================================== =========================
+L-1  medium   ``make signoff`` learned of a missing prerequisite ``make signoff`` first looks for every command, ``make check-prerequisites``,
+              (pytest) only when the step that needed it ran,    Python module and kit folder that the README    ``make check-prerequisites-bad``
+              35 minutes in, and ended with status 2.            names, and stops with one line naming what is   (in ``make signoff``)
+                                                                 missing.
+L-2  low      The worst path of release 1.0 is a ripple-carry    *Specification*, Grades, says which carry       grade runs 0 and 1
+              chain, and no document said which adder structure  network each grade's sums get and why, with the (``runs/grade_140.rst``)
+              each grade gets.                                   path's cells in both.
+L-3  low      The base's hold margin is thin (+0.048 ns, scan    Reported by mode and corner beside the grade's, ``runs/grade_140.rst``,
+              shift, ``scan_in[1]`` into the register file, fast with the worst path of each. The grade repairs  Hold by mode and corner
+              corner).                                           hold to 0.15 ns and scan shift again on its
+                                                                 routed layout; the base stays as released.
+==== ======== ================================================== =============================================== =========================
+

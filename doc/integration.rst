@@ -16,7 +16,9 @@ revision (``qiu``) fits the current top-level floorplan. The ECO revision
 (``qiu_eco``) fits the revised floorplan, which moves codeword ports 5 and 6
 to the north edge west of the keep-out and tightens the measurement and
 codeword budgets. *Interface of the quantum instruction unit* gives what the
-ports do, and *I/O ECO revision* how the second revision was made.
+ports do, and *I/O ECO revision* how the second revision was made. The base
+revision also comes as a 140 MHz grade with the same footprint and pins
+(`140 MHz grade`_).
 
 Hand-off views
 --------------
@@ -26,17 +28,19 @@ You build and check the views of both revisions from a checkout:
 ========================= =====================================================
 Target                    Result
 ========================= =====================================================
-``make views``            the views below for both revisions
+``make views``            the views below for both revisions and the
+                          140 MHz grade
 ``make check-views``      checks that LEF, Liberty, netlist and DEF carry the
                           same pins on the edges and layers given under
                           `Pins`_, and that the Liberty models fit the port
                           budgets of their revision
 ``make check-views-bad``  the same check on a bad view, which must fail
-``make signoff``          sign-off of both revisions, which also builds and
-                          checks the views
+``make signoff``          sign-off of both revisions and the grade, which
+                          also builds and checks the views
 ========================= =====================================================
 
-The views of a revision REV (``qiu`` or ``qiu_eco``) are written to
+The views of a revision REV (``qiu``, ``qiu_eco``, or ``qiu_140`` for the
+grade under `140 MHz grade`_) are written to
 ``build/views/REV/``:
 
 ================= ===============================================================
@@ -424,7 +428,7 @@ In both modes the setup uncertainty is 0.26 ns and the hold uncertainty
 0.05 ns, cell and net delays are derated by 5% early and late, each input
 is driven by an ``sg13g2_buf_4`` and each output loaded with 20 fF.
 ``rst_n``, and ``hresetn`` in scan shift, are bounded to 8 ns from the pin
-with no clock.
+with no clock (7 ns in the 140 MHz grade).
 
 The standalone SDC turns each budget into a number on the clock at the
 block's port, which takes in the block's mean insertion delay L. An input
@@ -471,11 +475,64 @@ base     -0.639 ns     3.357 ns  4.608 ns                2.154 ns
 ECO      -0.642 ns     2.487 ns  4.611 ns                1.283 ns
 ======== ============= ========= ======================= =========
 
+140 MHz grade
+-------------
+
+The base revision also comes as a 140 MHz grade, ``qiu_140``: the same RTL
+and top module, with ``clk`` at 7.142 ns in place of 8.695 ns. It keeps the
+base's outline, keep-out, every pin under `Pins of the base revision`_, the
+TopMetal1 supply straps and their feed, the SRAM places and the port budgets
+in nanoseconds, so it takes the base's place on the chip. ``make
+check-views`` checks that the grade's LEF has the base's size and every pin
+of the base's LEF with the same direction, layer and shapes. There is no ECO
+revision of the grade: the I/O ECO is made on the 115 MHz base only.
+
+``make views`` writes the grade's views to ``build/views/qiu_140/``, with
+the same files as the other revisions. Take all of them from there: the LEF
+equals the base's, but the GDS, netlists, parasitics, timing models and SDC
+are the grade's own, since its cells, clock tree and repairs differ.
+
+What differs from the base revision:
+
+============================== ============================ ============================
+Figure                         base                         140 MHz grade
+============================== ============================ ============================
+``clk`` period                 8.695 ns                     7.142 ns
+crossing and ``rst_n`` bound   8.0 ns                       7.0 ns
+``clk`` insertion, slow        2.069 / 2.149 / 2.218 ns     2.388 / 2.507 / 2.569 ns
+``clk`` insertion, fast        0.916 / 0.959 / 0.996 ns     1.176 / 1.215 / 1.259 ns
+``clk`` skew, slow / fast      0.149 / 0.080 ns             0.181 / 0.083 ns
+port registers from the mean,  0.080 ns                     0.114 ns
+slow
+SRAM clock lead, slow / fast   0.535 / 0.239 ns             1.007 / 0.487 ns
+L of the SDC views, ``clk``,   2.236 / 1.007 ns             2.522 / 1.152 ns
+slow / fast
+``meas_*`` input at the port,  5.716 / 1.007 ns             6.002 / 1.152 ns
+max / min
+``cw_*`` output at the port,   1.674 / -1.007 ns            1.388 / -1.152 ns
+max / min
+slow model's setup margin      3.357 ns                     1.068 ns
+slow model's clock-to-output   2.154 ns                     0.969 ns
+margin
+worst setup, sign-off          +1.104 ns                    +0.285 ns
+worst hold, sign-off           +0.048 ns                    +0.173 ns
+============================== ============================ ============================
+
+The insertion figures are the clock report's, min / mean / max, on route 5
+and on grade run 7 (*Runs*). The grade's register tree runs later because its
+SRAM branch leads by about 0.95 ns in place of 0.5 ns, for the SRAM read
+paths at the shorter period; the SRAM clock pins themselves arrive at
+1.475 to 1.603 ns at the slow corner. ``hclk`` is as in the base. Balance the
+registers that face the grade's ports to its own mean, and take its SDC
+views, whose port delays count from it. The margins of the slow model are
+against the grade's period less the setup uncertainty, 6.882 ns.
+
 What was not checked
 --------------------
 
-Both revisions passed a whole sign-off (route 5 and eco 2). These things
-were not checked, or were checked only in part:
+Both revisions passed a whole sign-off (route 5 and eco 2), and so did the
+140 MHz grade (grade run 7). These things were not checked, or were checked
+only in part:
 
 * DRC did not run the density rules, and the GDS holds no metal or active
   fill. Your fill must cover the block.
@@ -485,9 +542,9 @@ were not checked, or were checked only in part:
   the 512 x 64 SRAM gives its data outputs a capacitance limit that no wire
   meets. The flow buffers all 128 outputs, and its report still shows the
   limit broken, which sign-off does not judge.
-* Hold margin is thin. The worst hold slack in sign-off is +0.048 ns at the
-  fast corner in both revisions. No flat timing of the chip with the block's
-  netlist and parasitics was run.
+* Hold margin is thin in the base and ECO revisions. Their worst hold slack
+  in sign-off is +0.048 ns at the fast corner; the grade's is +0.173 ns. No
+  flat timing of the chip with the block's netlist and parasitics was run.
 * The static drop was not analysed with your grid and pads. The block's
   figure rests on the feed given under `Static IR drop`_.
 * Sign-off checked antennas inside the block only. A wire of yours that ends

@@ -527,6 +527,52 @@ register file's write enables, the line buffer, the pipeline stage enables,
 the queue heads and the bridge's holding registers. The measurement input
 and codeword output registers have no clock gate.
 
+Grades
+~~~~~~
+
+The block comes in two grades of the same RTL. The base grade runs ``clk``
+at 115 MHz (8.695 ns). The 140 MHz grade (``qiu_140``) runs it at 7.142 ns
+and bounds the clock crossings and the asynchronous reset at 7.0 ns instead
+of 8.0 ns; everything else of this specification holds for it unchanged:
+outline, keep-out, pins, supply straps and their feed, SRAM places, the port
+budgets in nanoseconds (3.48 ns on measurement inputs, 3.91 ns on codeword
+outputs, 9 ns on AHB-Lite, 20 ns in scan shift at 25 MHz), every latency in
+cycles and every throughput. Its LEF is the base's, so either grade takes the
+same place on the chip. The I/O ECO revision is made on the base grade only.
+
+Synthesis times each grade against its own period, and the carry network of
+each sum follows from the time left to it: a small, ripple-like network where
+there is time, a wide, parallel-prefix network where there is none. The
+synthesis report lists each operator with its form (``small`` or ``for
+speed``):
+
+===================================== ===================== =====================
+sums                                  base grade            140 MHz grade
+===================================== ===================== =====================
+two words of 30 to 32 bits (ALU,      1 wide, 5 small       6 wide
+addresses, branch target, lead), 6
+two words of 18 bits, one a queue, 7  7 small               7 wide
+three words of 9 bits, one a queue, 7 7 small               7 wide
+a word and a constant, and the rest   small                 small
+===================================== ===================== =====================
+
+In the base grade the longest path runs from the instruction register
+through the ALU's ripple-like carry into the fixed-function result, 42 cells
+with +1.136 ns at the slow corner, so wider networks would buy nothing but
+area. At 7.142 ns such chains would be short, so the grade's synthesis
+builds twenty sums with wide networks for 0.3% more synthesized cell area, and the same
+path has 28 cells and +0.63 ns (both figures from the routed layouts with
+extracted wires, base route 5 and grade run 6).
+
+In the 140 MHz grade the instruction SRAMs' read into the line buffer binds:
+6.76 ns from the SRAM clock to the data at the slow corner, with the
+derate, against the 7.142 ns period. The SRAM clock pins there lead the
+registers by about 0.95 ns in place of 0.5 ns, which the paths into the
+SRAMs can spare. Hold is repaired to 0.15 ns in both modes, scan shift is
+repaired again on the extracted routed layout, and the routed layout is
+timed and repaired as sign-off times it, with 1.12 times the nominal
+capacitance at the slow corner and 0.88 times at the fast one.
+
 Power grid
 ~~~~~~~~~~
 

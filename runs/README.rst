@@ -23,6 +23,14 @@ eco 1   ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,8
 route 5 GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,848    ``route_5.rst``
 eco 2   ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,848    ``route_5.rst``
 rel 1.0 both, release mode   +1.104   0.00     +0.048    0        0         525,848    ``release_1_0.rst``
+g140 0  timing of route 5   -0.417   --       --        --       --        525,848    ``grade_140.rst``
+g140 1  GDS, partial        +0.030   0.00     +0.040    0        --        --         ``grade_140.rst``
+g140 2  GDS, partial        +0.284   0.00     +0.049    0        --        --         ``grade_140.rst``
+g140 3  GDS, partial        +0.320   0.00     +0.055    0        --        --         ``grade_140.rst``
+g140 4  GDS, partial        +0.249   0.00     +0.157    0        --        --         ``grade_140.rst``
+g140 5  GDS, partial        +0.140   0.00     +0.157    0        --        --         ``grade_140.rst``
+g140 6  GDS, stopped in DRC +0.064   0.00     +0.155    0        --        --         ``grade_140.rst``
+g140 7  GDS, whole sign-off +0.285   0.00     +0.173    0        0         552,133    ``grade_140.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -46,3 +54,12 @@ eco 2 is the ECO on it. Both replace route 4 and eco 1 in ``signoff.csv``.
 Release 1.0 (rel 1.0) rebuilt both from a clean clone and signed them off in
 release mode against that record. Its setup figure is the base's, and the
 ECO's was +1.102 ns.
+
+The g140 rows are the 140 MHz grade, timed at 7.142 ns. Grade run 0 is the
+base's routed layout (route 5) timed at the grade's period with the flow's
+extraction, to find the paths to mend. Runs 1 to 6 were signed off on
+slack, electrical and clock checks only (run 6 in a whole run that was
+stopped in DRC once its setup figure was read), and their hold figure is the
+worst of both modes. Runs 1 to 4 had a die one site column wider than the
+base's. Grade run 7 is the grade's run of record in ``signoff.csv``.
+
