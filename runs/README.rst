@@ -31,6 +31,7 @@ g140 4  GDS, partial        +0.249   0.00     +0.157    0        --        --   
 g140 5  GDS, partial        +0.140   0.00     +0.157    0        --        --         ``grade_140.rst``
 g140 6  GDS, stopped in DRC +0.064   0.00     +0.155    0        --        --         ``grade_140.rst``
 g140 7  GDS, whole sign-off +0.285   0.00     +0.173    0        0         552,133    ``grade_140.rst``
+rel 1.1 all, release mode    +1.104   0.00     +0.048    0        0         525,848    ``release_1_1.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -61,5 +62,8 @@ extraction, to find the paths to mend. Runs 1 to 6 were signed off on
 slack, electrical and clock checks only (run 6 in a whole run that was
 stopped in DRC once its setup figure was read), and their hold figure is the
 worst of both modes. Runs 1 to 4 had a die one site column wider than the
-base's. Grade run 7 is the grade's run of record in ``signoff.csv``.
+base's. Grade run 7 is the grade's run of record in ``signoff.csv``. Release 1.1
+(rel 1.1) rebuilt the base, the ECO and the grade from a clean clone and
+signed all three off in release mode against that record; its row gives the
+base's figures, and the grade's came out as in grade run 7.
 
