@@ -129,8 +129,7 @@ $(BUILD)/routed.odb: $(BUILD)/sums/route
 route: $(BUILD)/routed.odb
 
 # Repair on extracted wires, final database, netlist and parasitics
-# A grade's settings may also ask for hold repair in scan shift on the
-# repaired layout; otherwise that step leaves it as it is.
+# Hold in scan shift is then checked and repaired on the repaired layout.
 $(BUILD)/sums/repair: $(BUILD)/routed.odb flow/repair.tcl flow/repair_shift.tcl flow/routed_eco.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_sum)
 $(BUILD)/final.odb: $(BUILD)/sums/repair

@@ -8,6 +8,9 @@ set out $::env(OUT)
 set_dont_use $place_dont_use_cells
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
 
+# Give the SRAM clock pins their planned lead
+model_sram_clock_lead
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

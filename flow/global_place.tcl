@@ -8,6 +8,9 @@ set out $::env(OUT)
 set_dont_use $place_dont_use_cells
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
 
+# Give the SRAM clock pins their planned lead
+model_sram_clock_lead
+
 # Place for timing and routing at both corners
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -54,3 +54,12 @@ proc remove_fill_cells {} {
     }
     return $removed
 }
+
+# Model the SRAM clock lead before the tree
+# Placement times ideal clocks, where the SRAM read paths would lose the lead
+# that the tree gives the SRAM clock pins. The pins get it as a negative
+# latency until the tree is built.
+proc model_sram_clock_lead {} {
+    global sram_clock_lead
+    set_clock_latency [expr {-$sram_clock_lead}] [get_pins {*/A_CLK */B_CLK}]
+}

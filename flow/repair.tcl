@@ -40,7 +40,6 @@ proc report_routed {label} {
 }
 
 # Setup slack to keep
-# A grade's settings may ask the routed layout for more than 0.
 set setup_floor [expr {[info exists repair_setup_floor] ? $repair_setup_floor : 0.0}]
 
 # The timer takes the extraction through a SPEF file, as sign-off does.

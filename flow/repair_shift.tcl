@@ -1,7 +1,6 @@
 # Scan shift hold repair of the routed qiu
-# Runs on the repaired layout with its extracted parasitics, in scan shift.
-# Only a grade whose settings give repair_shift_hold_floor asks for it; other
-# layouts are left as they are.
+# Runs on the repaired layout with its extracted parasitics, in scan shift,
+# where the settings give repair_shift_hold_floor.
 
 source flow/load.tcl
 if {![info exists repair_shift_hold_floor]} {

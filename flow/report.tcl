@@ -4,6 +4,9 @@ source flow/load.tcl
 read_stage $::env(IN) $::env(SDC)
 set out $::env(OUT)
 
+# Give the SRAM clock pins their planned lead
+model_sram_clock_lead
+
 # Estimate placement wires
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
 estimate_parasitics -placement

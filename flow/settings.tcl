@@ -80,7 +80,14 @@ set clock_max_skew 0.15
 set sram_clock_lead 0.5
 set sram_clock_lead_tolerance 0.08
 set clock_delay_cell sg13g2_buf_2
-set hold_margin 0.1
+
+# Hold repair
+# Sign-off reads port and scan input hold against a register near the mean
+# clock arrival. With a margin of 0.1 ns the base kept +0.048 ns (scan_in[1]
+# into the register file, scan shift, fast corner) and the 140 MHz grade
+# +0.049 ns, so the functional stages repair to 0.15 ns and the routed layout
+# again below 0.1 ns.
+set hold_margin 0.15
 
 # Routing
 # Global routing keeps back most of Metal2 and Metal3, where pins and rails
@@ -105,6 +112,19 @@ set eco_landing_rows 5
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Repair on extracted wires
-# Sign-off's own extraction read hold about 5 ps worse than this flow's, so
-# the routed layout is repaired again below this hold slack.
-set repair_hold_floor 0.05
+# Sign-off times the slow corner with 1.12 times the nominal capacitance and
+# the fast corner with 0.88 times, and extracts with the technology LEF's via
+# resistance. The nominal extraction read the longest queue 6 path of the
+# 140 MHz grade +0.316 ns where sign-off read +0.064 ns, so the routed layout
+# is timed as sign-off times it and repaired for setup below 0.1 ns and for
+# hold below 0.1 ns.
+set signoff_corner_extraction {slow 1.12 fast 0.88}
+set repair_setup_floor 0.1
+set repair_hold_floor 0.1
+# In scan shift the placement estimate gave the wire from the scan_in[0]
+# buffer to its first flop 0.139 ns at the fast corner, and extraction
+# 0.017 ns, so that stage's repair can be 0.12 ns short. The repaired layout
+# is checked again in scan shift on its extraction, and repaired below
+# 0.12 ns.
+set repair_shift_hold_floor 0.12
+set repair_shift_hold_margin 0.18

@@ -25,30 +25,3 @@ set pins_from_base 1
 # lose as much; the tightest, execute into the data SRAM's address, had
 # 1.88 ns with the 0.5 ns lead.
 set sram_clock_lead 0.95
-
-# Hold repair
-# Sign-off reads port and scan input hold against a register near the mean
-# clock arrival. With the base's margins it kept +0.063 ns in the functional
-# mode (meas_result[7] into the feedback unit) and +0.049 ns in scan shift
-# (scan_in[0] into queue 0), where the shift stage had repaired to +0.160 ns
-# (grade runs 2 and 3). The functional stages repair to 0.15 ns, and the
-# routed layout again below 0.1 ns.
-set hold_margin 0.15
-set repair_hold_floor 0.1
-# In scan shift the placement estimate gave the wire from the scan_in[0]
-# buffer to its first flop 0.139 ns at the fast corner, and extraction
-# 0.017 ns, so that stage's repair was 0.12 ns short. The repaired layout is
-# checked again in scan shift on its extraction, and repaired below 0.12 ns.
-set repair_shift_hold_floor 0.12
-set repair_shift_hold_margin 0.18
-
-# Repair on extracted wires
-# Sign-off times the slow corner with 1.12 times the nominal capacitance and
-# the fast corner with 0.88 times, and extracts with the technology LEF's via
-# resistance. The flow's nominal extraction read the longest queue 6 path
-# (head index into the codeword register, long wires) +0.316 ns where sign-off
-# read +0.064 ns (grade run 6). The grade's routed layout is timed as sign-off
-# times it, and repaired for setup below 0.1 ns.
-set signoff_corner_extraction {slow 1.12 fast 0.88}
-set repair_setup_floor 0.1
-

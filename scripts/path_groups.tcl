@@ -20,6 +20,8 @@ if {$has_tree} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+} else {
+    model_sram_clock_lead
 }
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -30,7 +32,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     estimate_parasitics -placement
     set wires "placement estimate"
 }
-puts [format "path groups: %s, %s, clocks %s, %s corner" $::env(IN) $wires [expr {$has_tree ? "propagated" : "ideal"}] $corner]
+puts [format "path groups: %s, %s, clocks %s, %s corner" $::env(IN) $wires [expr {$has_tree ? "propagated" : "ideal with the SRAM lead"}] $corner]
 
 # Unit of a pin or port
 proc unit_of {pin} {
