@@ -77,33 +77,26 @@ proc end_routed_repair {out prefix} {
 }
 
 # Extract a routed layout and time it
-# The extraction is written at nominal as OUT.spef. A grade's settings may
-# give signoff_corner_extraction, a list of corners and capacitance factors;
-# the layout is then extracted with the technology LEF's via resistance and
-# timed at each corner on the nominal extraction with its capacitance scaled,
-# as sign-off does on this kit (maximum RC at the slow corner, minimum at the
-# fast one). Otherwise every corner reads the nominal file.
+# The layout is extracted at nominal as OUT.spef by OpenROAD's extractor,
+# which sign-off runs, from a DEF of the layout in memory. The router's own
+# extraction read 2.9% more capacitance, mostly on short nets, and the
+# 140 MHz grade's worst path about 0.09 ns slower than sign-off did.
 proc extract_routed {out} {
-    global extraction_rules tech_lef
-    if {[info exists ::signoff_corner_extraction]} {
-        set file [open $tech_lef]
-        set layer ""
-        set type ""
-        while {[gets $file line] >= 0} {
-            if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} { set type "" }
-            regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
-            if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-                [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            }
-        }
-        close $file
-    }
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $out.spef
+    set def $out.extract.def
+    write_def $def
+    file delete -force $out.spef
+    set ::env(DEF) $def
+    set ::env(SPEF) $out.spef
+    puts "extraction: $def to $out.spef"
+    exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl >@ stdout 2>@ stderr
+    file delete $def
     read_routed_spef $out.spef
 }
 
 # Read a nominal extraction, scaled to each corner where the settings ask
+# signoff_corner_extraction lists corners and capacitance factors, as sign-off
+# times this kit (maximum RC at the slow corner, minimum at the fast one).
+# Without it every corner reads the nominal file.
 proc read_routed_spef {spef} {
     if {![info exists ::signoff_corner_extraction]} {
         read_spef $spef

@@ -117,7 +117,8 @@ Run 7: the routed layout timed as sign-off times it
     path then read -0.033 ns in the flow, the routed repair took the slow
     corner to +0.239 ns, and the shift repair after it left +0.188 ns (it
     moves neighbours when it legalizes its hold buffers). Sign-off read
-    +0.285 ns, so the flow now errs on the safe side by about 0.1 ns.
+    +0.285 ns, so the flow erred on the safe side by about 0.1 ns. The
+    router's own extraction was the cause (``grade_140_extraction.rst``).
 
 Worst paths of run 7 at the flow's final stage, after and before
 (``excerpts/grade_140_paths.txt``, written by ``scripts/path_groups.tcl``)::
