@@ -195,6 +195,7 @@ signoff: check-prerequisites
 		$(MAKE) --no-print-directory scan-shift scan-shift-bad xcheck xcheck-bad NETLIST=$(BUILD)/final.v || status=1; \
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
 		$(MAKE) --no-print-directory signoff-140 || status=1; \
+		$(MAKE) --no-print-directory signoff-metal || status=1; \
 		$(MAKE) --no-print-directory views check-views check-views-bad || status=1; \
 		exit $$status
 
@@ -372,7 +373,7 @@ ECO_CHECK = python3 eco/check_eco.py --base $(ECO_BUILD)/start.def --eco $(ECO_B
 .PHONY: eco eco-layout eco-check eco-check-bad eco-equiv eco-clock-report signoff-eco
 
 # ECO layout
-$(ECO_BUILD)/sums/layout: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef eco/eco.tcl eco/settings.tcl $(PNR_HOOKS) $(SETTINGS) $(ECO_SDC_FILES) FORCE
+$(ECO_BUILD)/sums/layout: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef eco/eco.tcl eco/settings.tcl flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS) $(ECO_SDC_FILES) FORCE
 	$(inputs_sum)
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/sums/layout
 	cp $(BUILD)/final.def $(ECO_BUILD)/start.def
@@ -424,6 +425,76 @@ signoff-eco: eco-layout
 		$(MAKE) --no-print-directory eco-check eco-check-bad eco-equiv eco-clock-report || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
 		exit $$status
+
+# Metal-only ECO revisions
+# One script takes the codeword port mask into spare cells on two start
+# databases: qiu_metal on the base's final layout, qiu_eco_metal on the I/O
+# ECO's. Each folder keeps a copy of its start DEF and parasitics, against
+# which sign-off holds the base layers.
+METAL_BUILD ?= build/metal
+ECO_METAL_BUILD ?= build/eco_metal
+METAL_SYNTH_BUILD ?= build/metal_synth
+METAL_DESIGN := design_metal.json
+METAL_INPUTS := eco/metal.tcl eco/metal_settings.tcl eco/cw_mask_gates.v flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS)
+METAL_CHECK_FINAL = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --routed
+
+.PHONY: metal metal-synth metal-equiv metal-clock-report signoff-metal
+
+# Resynthesis of the changed RTL, against which sign-off proves each layout
+metal-synth: metal-sources
+	$(MAKE) --no-print-directory synth BUILD=$(METAL_SYNTH_BUILD) DESIGN=$(METAL_DESIGN)
+
+# Layout of one metal revision: folder, start folder, functional SDC, SDC files
+define metal_rules
+$(1)/sums/layout: $(2)/final.odb $(2)/final.def $(2)/final.spef $(METAL_INPUTS) $(4) FORCE
+	$$(inputs_sum)
+$(1)/final.odb: $(1)/sums/layout
+	cp $(2)/final.def $(1)/start.def
+	cp $(2)/final.spef $(1)/start.spef
+	IN=$(2)/final.odb SPEF=$(1)/start.spef SDC=$(3) OUT=$(1)/final \
+		$(call run_pnr_threads,eco/metal.tcl,$(ROUTE_THREADS)) > $(1)/final.log 2>&1 || (grep '^metal:' $(1)/final.log | tail -30; exit 1)
+	@grep -E '^metal: ([0-9]+ (spares|cells|nets|router|antenna|slew)|final)' $(1)/final.log
+$(1)/final.def $(1)/final.v $(1)/final.spef $(1)/start.def: $(1)/final.odb
+
+$(1)/final.gds: $(1)/final.def flow/stream_gds.py flow/settings.tcl
+	klayout -zz -r flow/stream_gds.py -rd input_def=$(1)/final.def -rd output_gds=$$@ -rd settings=flow/settings.tcl \
+		> $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+	@grep '^stream:' $(1)/gds.log
+endef
+$(eval $(call metal_rules,$(METAL_BUILD),$(BUILD),$(FUNC_SDC),$(SDC_FILES)))
+$(eval $(call metal_rules,$(ECO_METAL_BUILD),$(ECO_BUILD),$(ECO_FUNC_SDC),$(ECO_SDC_FILES)))
+
+# Build both metal revisions
+metal: $(METAL_BUILD)/final.gds $(ECO_METAL_BUILD)/final.gds
+
+# Equivalence of the two metal revisions
+metal-equiv: $(METAL_BUILD)/final.v $(ECO_METAL_BUILD)/final.v
+	@mkdir -p $(ECO_METAL_BUILD)/equiv
+	$(call write_eco_equivalence_job,$(METAL_BUILD)/final.v,$(ECO_METAL_BUILD)/final.v,$(ECO_METAL_BUILD)/equiv,$(SLOW_LIBS))
+	$(call run_equivalence,$(ECO_METAL_BUILD)/equiv) > $(ECO_METAL_BUILD)/equiv/run.log 2>&1 || (tail -20 $(ECO_METAL_BUILD)/equiv/run.log; exit 1)
+	@tail -1 $(ECO_METAL_BUILD)/equiv/run.log
+
+# Clock figures of both metal layouts
+metal-clock-report: $(METAL_BUILD)/final.odb $(ECO_METAL_BUILD)/final.odb
+	status=0; \
+	for folder in $(METAL_BUILD) $(ECO_METAL_BUILD); do \
+		sdc=$(FUNC_SDC); [ $$folder = $(ECO_METAL_BUILD) ] && sdc=$(ECO_FUNC_SDC); \
+		IN=$$folder/final.odb SPEF=$$folder/final.spef SDC=$$sdc OUT=$$folder/clock_report \
+			$(call run_pnr,scripts/clock_report.tcl) > $$folder/clock_report.log 2>&1 || status=1; \
+		grep '^clock report:' $$folder/clock_report.log; \
+	done; exit $$status
+
+# Sign-off of both metal revisions and the project's own checks on them
+signoff-metal: metal metal-synth
+	status=0; \
+	signoff run signoff/qiu_metal.toml $(SIGNOFF_FLAGS) --out build/signoff/qiu_metal || status=1; \
+	signoff run signoff/qiu_eco_metal.toml $(SIGNOFF_FLAGS) --out build/signoff/qiu_eco_metal || status=1; \
+	$(MAKE) --no-print-directory metal-equiv metal-clock-report || status=1; \
+	$(METAL_CHECK_FINAL) --def $(METAL_BUILD)/final.def || status=1; \
+	$(METAL_CHECK_FINAL) --def $(ECO_METAL_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory scan-shift xcheck DESIGN=$(METAL_DESIGN) NETLIST=$(METAL_BUILD)/final.v SCRIPTS_BUILD=$(METAL_BUILD)/scripts || status=1; \
+	$(MAKE) --no-print-directory scan-shift xcheck DESIGN=$(METAL_DESIGN) NETLIST=$(ECO_METAL_BUILD)/final.v SCRIPTS_BUILD=$(ECO_METAL_BUILD)/scripts || status=1; \
+	exit $$status
 
 # 140 MHz grade
 # The grade is the base's RTL, outline, pins and macro places at a core period
@@ -478,7 +549,7 @@ $(VIEWS)/$(1)/qiu.lef: $(2)/final.odb flow/view_abstract.tcl $(SETTINGS)
 	@grep '^views:' $$(@D)/abstract.log
 $(VIEWS)/$(1)/qiu.v $(VIEWS)/$(1)/qiu_pg.v: $(VIEWS)/$(1)/qiu.lef
 
-$(VIEWS)/$(1)/qiu_slow.spef: $(2)/final.odb flow/view_parasitics.tcl $(SETTINGS)
+$(VIEWS)/$(1)/qiu_slow.spef: $(2)/final.odb flow/view_parasitics.tcl flow/extract.tcl $(SETTINGS)
 	@mkdir -p $$(@D)
 	IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_parasitics.tcl) > $$(@D)/parasitics.log 2>&1 || (tail -20 $$(@D)/parasitics.log; exit 1)
 	@grep '^views: wrote' $$(@D)/parasitics.log
@@ -507,7 +578,11 @@ $(eval $(call view_rules,qiu_eco,$(ECO_BUILD),$(ECO_FUNC_SDC),eco/constraints/qi
 GRADE_140_SDC_FILES := constraints/qiu_140_func.sdc constraints/qiu_140_shift.sdc $(SDC_FILES)
 $(eval $(call view_rules,qiu_140,$(GRADE_140_BUILD),constraints/qiu_140_func.sdc,constraints/qiu_140_shift.sdc,$(GRADE_140_SDC_FILES)))
 
-views: $(addprefix $(VIEWS)/qiu/,$(VIEW_NAMES)) $(addprefix $(VIEWS)/qiu_eco/,$(VIEW_NAMES)) $(addprefix $(VIEWS)/qiu_140/,$(VIEW_NAMES))
+$(eval $(call view_rules,qiu_metal,$(METAL_BUILD),$(FUNC_SDC),$(SHIFT_SDC),$(SDC_FILES)))
+$(eval $(call view_rules,qiu_eco_metal,$(ECO_METAL_BUILD),$(ECO_FUNC_SDC),eco/constraints/qiu_eco_shift.sdc,$(ECO_SDC_FILES)))
+
+VIEW_REVISIONS := qiu qiu_eco qiu_140 qiu_metal qiu_eco_metal
+views: $(foreach revision,$(VIEW_REVISIONS),$(addprefix $(VIEWS)/$(revision)/,$(VIEW_NAMES)))
 
 # Pins, directions, edges, layers and port budgets across the views
 CHECK_VIEWS = python3 scripts/check_views.py --integration doc/integration.rst
@@ -517,8 +592,15 @@ CHECK_ECO_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_eco --def $(ECO_BUILD)/fin
 CHECK_GRADE_140_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_140 --def $(GRADE_140_BUILD)/final.def --signoff $(GRADE_140_SIGNOFF_CONFIG) \
 	--pins "Pins of the base revision" --same-pins-as $(VIEWS)/qiu/qiu.lef
 
+# A metal revision's LEF must equal its start revision's in size and pins.
+CHECK_METAL_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_metal --def $(METAL_BUILD)/final.def --signoff signoff/qiu_metal.toml \
+	--pins "Pins of the base revision" --same-pins-as $(VIEWS)/qiu/qiu.lef
+CHECK_ECO_METAL_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_eco_metal --def $(ECO_METAL_BUILD)/final.def --signoff signoff/qiu_eco_metal.toml \
+	--pins "Pins of the ECO revision" --same-pins-as $(VIEWS)/qiu_eco/qiu.lef
+
 check-views: views
-	status=0; $(CHECK_BASE_VIEWS) || status=1; $(CHECK_ECO_VIEWS) || status=1; $(CHECK_GRADE_140_VIEWS) || status=1; exit $$status
+	status=0; $(CHECK_BASE_VIEWS) || status=1; $(CHECK_ECO_VIEWS) || status=1; $(CHECK_GRADE_140_VIEWS) || status=1; \
+		$(CHECK_METAL_VIEWS) || status=1; $(CHECK_ECO_METAL_VIEWS) || status=1; exit $$status
 
 # Show that the check fails on a pin moved to another edge and on a setup
 # pushed over the input budget

@@ -213,9 +213,8 @@ write_def $out.def
 write_verilog -remove_cells [get_lib_cells {sg13g2_fill_* sg13g2_decap_*}] $out.v
 
 # Report on extracted wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out.spef
-read_spef $out.spef
+source flow/routed_eco.tcl
+extract_routed $out
 foreach corner $corner_names {
     puts [format "eco: final, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]

@@ -85,10 +85,8 @@ proc extract_routed {out} {
     set def $out.extract.def
     write_def $def
     file delete -force $out.spef
-    set ::env(DEF) $def
-    set ::env(SPEF) $out.spef
     puts "extraction: $def to $out.spef"
-    exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl >@ stdout 2>@ stderr
+    exec env DEF=$def SPEF=$out.spef openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl >@ stdout 2>@ stderr
     file delete $def
     read_routed_spef $out.spef
 }

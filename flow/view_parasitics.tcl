@@ -4,25 +4,11 @@ source flow/load.tcl
 set out $::env(OUT)
 read_db $::env(IN)
 
-# Take via resistance from the technology LEF
-# The flow's wire estimates leave lower via values in the database, and
-# sign-off extracts with the LEF's.
-set file [open $tech_lef]
-set layer ""
-set type ""
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} { set type "" }
-    regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
-    if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        puts "views: $layer $ohms ohm a cut"
-    }
-}
-close $file
-
 # Extract at nominal
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $out/nominal.spef
+# OpenROAD's extractor reads the layout from a DEF, as sign-off does.
+write_def $out/nominal.def
+exec env DEF=$out/nominal.def SPEF=$out/nominal.spef openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl >@ stdout 2>@ stderr
+file delete $out/nominal.def
 set file [open $out/nominal.spef]
 set nominal [read $file]
 close $file

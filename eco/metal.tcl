@@ -1,0 +1,464 @@
+# Metal-only ECO of qiu
+
+source flow/load.tcl
+source eco/metal_settings.tcl
+set sdc $::env(SDC)
+set out $::env(OUT)
+read_stage $::env(IN) $sdc
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
+
+# Read the start parasitics
+source flow/routed_eco.tcl
+read_routed_spef $::env(SPEF)
+foreach corner $corner_names {
+    puts [format "metal: start, %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# Note every cell
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Read the gate-level change
+# One instance a statement, with named connections to nets, bits or 1'b0/1'b1.
+set file [open $metal_patch]
+set text [regsub -all {//[^\n]*} [read $file] ""]
+close $file
+set gates {}
+foreach statement [split $text ";"] {
+    set statement [string trim $statement]
+    if {![regexp {^(sg13g2_\w+)\s+(\w+)\s*\((.*)\)$} $statement -> master name body]} continue
+    set pins {}
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()\s]+)\s*\)} $body] { dict set pins $pin $net }
+    dict set gates $name [list $master $pins]
+}
+puts "metal: [dict size $gates] gates in $metal_patch"
+
+# Helpers on places and nets
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc find_instance {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "metal: no instance $name" }
+    return $inst
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+proc is_tie_net {net} {
+    set driver [net_driver $net]
+    expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
+
+# Trace a net back through buffers to its source
+# Clock and reset trees are buffers and inverters, so a flop's clock or
+# reset is named by the port or register output at the head of its tree.
+# An inverter pair keeps the polarity, a single inverter does not: the
+# source counts inverters, so that a clock pin behind one never matches.
+proc net_source_polarity {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [list "port [$bterm getName]" $inverted] } }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return [list "undriven [$net getName]" $inverted] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverted] }
+        if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "metal: no source found within 64 buffers"
+}
+
+# Resolve the ports of the change
+# Nets are read before any pin is taken over, so that a D pin's old net
+# stays the old one.
+set port_net {}
+set port_pin {}
+set flop_clock ""
+set flop_reset ""
+dict for {port entry} $metal_ports {
+    lassign $entry kind object pin
+    switch $kind {
+        clock { set flop_clock [list "port $object" 0] }
+        reset { set flop_reset [net_source_polarity [[[find_instance $object] findITerm $pin] getNet]] }
+        net {
+            set net [[[find_instance $object] findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "metal: $object/$pin has no net" }
+            dict set port_net $port $net
+        }
+        pin { dict set port_pin $port [[find_instance $object] findITerm $pin] }
+        default { error "metal: port $port has an unknown kind $kind" }
+    }
+}
+puts "metal: flops of the change take clock '[lindex $flop_clock 0]' and reset '[lindex $flop_reset 0]'"
+
+# Find the free spares
+# A gate is free while its inputs are tied and its outputs drive nothing,
+# a flop while its D is tied, and a diode while its pin is open.
+set free {}
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]]} continue
+    incr spare_count
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[string match sg13g2_tie* $master_name]} continue
+    set is_free 1
+    if {[$master isSequential]} {
+        set net [[$inst findITerm D] getNet]
+        if {$net eq "NULL" || ![is_tie_net $net]} { set is_free 0 }
+        if {$is_free} {
+            set clock [net_source_polarity [[$inst findITerm CLK] getNet]]
+            set reset [net_source_polarity [[$inst findITerm RESET_B] getNet]]
+            set master_name [list $master_name $clock $reset]
+        }
+    } else {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && ![is_tie_net $net]} { set is_free 0 }
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set is_free 0 }
+        }
+    }
+    if {$is_free} { dict lappend free $master_name [list $inst [centre $inst]] }
+}
+puts "metal: $spare_count spare cells, [llength [concat {*}[dict values $free]]] free"
+
+# Place of each port of the change
+proc pin_place {iterm} { centre [$iterm getInst] }
+set port_places {}
+dict for {port net} $port_net {
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} { dict set port_places $port [pin_place $driver] }
+}
+dict for {port iterm} $port_pin { dict set port_places $port [pin_place $iterm] }
+
+# Assign each gate to a free spare
+# Gates with ports of the change go first, to the free spare of their type
+# nearest the median place of those ports. The others follow, each to the
+# spare nearest the median place of its placed neighbours, so that a flop
+# between host logic and a far queue stays by the host. A flop must also
+# have the change's clock and reset.
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    if {$count % 2} { return [lindex $values [expr {$count / 2}]] }
+    expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
+}
+proc gate_key {master} {
+    if {[string match sg13g2_sdf* $master]} { return [list $master $::flop_clock $::flop_reset] }
+    return $master
+}
+set assigned {}
+set place_of {}
+set remaining [dict keys $gates]
+while {[llength $remaining]} {
+    set best ""
+    set best_rank {0 0}
+    foreach name $remaining {
+        lassign [dict get $gates $name] master pins
+        set ports {}
+        set neighbours {}
+        dict for {pin net} $pins {
+            if {$pin in {CLK RESET_B}} continue
+            if {[dict exists $port_places $net]} { lappend ports [dict get $port_places $net] }
+        }
+        foreach other [dict keys $assigned] {
+            lassign [dict get $gates $other] - other_pins
+            foreach net [dict values $pins] {
+                if {![dict exists $port_places $net] && $net in [dict values $other_pins]} { lappend neighbours [dict get $place_of $other] }
+            }
+        }
+        set rank [list [llength $ports] [llength $neighbours]]
+        if {[lindex $rank 0] > [lindex $best_rank 0] || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] > [lindex $best_rank 1])} {
+            set best $name
+            set best_rank $rank
+            set best_points [expr {[llength $ports] ? $ports : $neighbours}]
+        }
+    }
+    if {$best eq ""} { error "metal: gates [join $remaining {, }] reach no port of the change" }
+    set target [list [median [lmap point $best_points { lindex $point 0 }]] [median [lmap point $best_points { lindex $point 1 }]]]
+    set key [gate_key [lindex [dict get $gates $best] 0]]
+    if {![dict exists $free $key] || ![llength [dict get $free $key]]} { error "metal: no free spare of [lindex $key 0] for $best" }
+    set index -1
+    set nearest 1e12
+    set position 0
+    foreach candidate [dict get $free $key] {
+        set d [distance [lindex $candidate 1] $target]
+        if {$d < $nearest} { set nearest $d; set index $position }
+        incr position
+    }
+    set candidate [lindex [dict get $free $key] $index]
+    dict set free $key [lreplace [dict get $free $key] $index $index]
+    dict set assigned $best [lindex $candidate 0]
+    dict set place_of $best [lindex $candidate 1]
+    set remaining [lsearch -all -inline -not -exact $remaining $best]
+}
+
+# Build the nets and rewire
+# A spare flop's Q net already feeds the next flop of its scan chain, so
+# that net becomes the change's net and the chain stays whole.
+set changed {}
+proc mark {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::changed [$net getName] $net }
+}
+proc tie_net_near {inst value} {
+    global block
+    set want [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set place [centre $inst]
+    set best NULL
+    set nearest 1e12
+    foreach tie [$block getInsts] {
+        if {[[$tie getMaster] getName] ne $want || ![string match $::spare_pattern [$tie getName]]} continue
+        set d [distance [centre $tie] $place]
+        if {$d < $nearest} {
+            set nearest $d
+            foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set best [$iterm getNet] } }
+        }
+    }
+    if {$best eq "NULL"} { error "metal: no spare $want near [$inst getName]" }
+    return $best
+}
+global_route -start_incremental
+set new_sinks {}
+set net_of {}
+dict for {name inst} $assigned {
+    lassign [dict get $gates $name] master pins
+    if {[$inst getMaster] ne [$db findMaster $master]} { error "metal: $name is not a $master" }
+    dict for {pin net} $pins {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm isOutputSignal] && ![dict exists $port_net $net] && ![dict exists $port_pin $net]} {
+            set current [$iterm getNet]
+            if {[$inst getMaster] eq [$db findMaster $master] && [[$inst getMaster] isSequential] && $current ne "NULL"} {
+                dict set net_of $net $current
+            }
+        }
+    }
+}
+proc patch_net {name} {
+    global net_of port_net block
+    if {[dict exists $port_net $name]} { return [dict get $port_net $name] }
+    if {[dict exists $net_of $name]} { return [dict get $net_of $name] }
+    set net_name "eco_cw_mask_[string map {[ _ ] {}} $name]"
+    set net [odb::dbNet_create $block $net_name]
+    dict set net_of $name $net
+    return $net
+}
+dict for {name inst} $assigned {
+    lassign [dict get $gates $name] master pins
+    dict for {pin net_name} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "metal: $master has no pin $pin" }
+        set old [$iterm getNet]
+        # Keep a flop on the clock and reset it has
+        if {$pin in {CLK RESET_B}} continue
+        if {$net_name in {1'b0 1'b1}} {
+            set net [tie_net_near $inst [expr {$net_name eq "1'b1"}]]
+        } else {
+            set net [patch_net $net_name]
+        }
+        if {$old eq $net} continue
+        if {$old ne "NULL"} {
+            $iterm disconnect
+            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+                odb::dbNet_destroy $old
+            } else {
+                mark $old
+            }
+        }
+        $iterm connect $net
+        mark $net
+        if {[$iterm isInputSignal]} { lappend new_sinks $iterm }
+    }
+}
+
+# Take over the pins that the change drives
+dict for {port iterm} $port_pin {
+    set old [$iterm getNet]
+    mark $old
+    $iterm disconnect
+    set net [patch_net $port]
+    $iterm connect $net
+    mark $net
+    lappend new_sinks $iterm
+}
+
+# Cut long wires with spare repeaters
+# Each sink farther than the reach from its driver gets a chain of spare
+# buffers, each the free one that comes nearest the sink within the reach
+# of the last, so that the chain runs through the clusters on the way.
+set buffer_master ""
+foreach key [dict keys $free] {
+    if {[regexp {^sg13g2_buf_(\d+)$} $key -> size] && ($buffer_master eq "" || $size > [lindex [split $buffer_master _] end])} {
+        set buffer_master $key
+    }
+}
+set repeaters {}
+foreach sink $new_sinks {
+    set net [$sink getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { error "metal: [[$sink getInst] getName]/[[$sink getMTerm] getName] has no driver" }
+    set start [pin_place $driver]
+    set end [pin_place $sink]
+    if {[distance $start $end] <= $repeater_reach} continue
+    set chain {}
+    set here $start
+    while {[distance $here $end] > $repeater_reach} {
+        set index -1
+        set best_left [distance $here $end]
+        set position 0
+        foreach candidate [dict get $free $buffer_master] {
+            set place [lindex $candidate 1]
+            if {[distance $here $place] <= $repeater_reach && [distance $place $end] < $best_left} {
+                set best_left [distance $place $end]
+                set index $position
+            }
+            incr position
+        }
+        if {$index < 0} { error "metal: no spare $buffer_master within $repeater_reach um of [format {(%.0f, %.0f)} {*}$here] towards [[$sink getInst] getName]" }
+        set candidate [lindex [dict get $free $buffer_master] $index]
+        dict set free $buffer_master [lreplace [dict get $free $buffer_master] $index $index]
+        lappend chain [lindex $candidate 0]
+        set here [lindex $candidate 1]
+    }
+    set feed $net
+    set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    $sink disconnect
+    foreach buffer $chain {
+        set input [$buffer findITerm A]
+        mark [$input getNet]
+        $input disconnect
+        $input connect $feed
+        set output [$buffer findITerm X]
+        if {[$output getNet] ne "NULL"} {
+            set old [$output getNet]
+            $output disconnect
+            if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+        }
+        set feed [odb::dbNet_create $block "eco_cw_mask_repeat_[llength $repeaters]"]
+        $output connect $feed
+        mark $feed
+        lappend repeaters [list $buffer $sink_name]
+    }
+    $sink connect $feed
+    puts [format "metal: %d repeaters from %s to %s, %.0f um" [llength $chain] [[$driver getInst] getName] $sink_name [distance $start $end]]
+}
+
+# List every spare taken
+foreach name [lsort -dictionary [dict keys $assigned]] {
+    set inst [dict get $assigned $name]
+    set place [format "(%.2f, %.2f)" {*}[centre $inst]]
+    set line "metal: $name is [$inst getName] ([[$inst getMaster] getName]) at $place"
+    if {[[$inst getMaster] isSequential]} {
+        append line ", clock net [[[$inst findITerm CLK] getNet] getName] from [lindex [net_source_polarity [[$inst findITerm CLK] getNet]] 0]"
+        append line ", reset net [[[$inst findITerm RESET_B] getNet] getName] from [lindex [net_source_polarity [[$inst findITerm RESET_B] getNet]] 0]"
+    }
+    puts $line
+}
+foreach entry $repeaters {
+    lassign $entry inst sink
+    puts [format "metal: repeater %s (%s) at (%.2f, %.2f) towards %s" [$inst getName] [[$inst getMaster] getName] {*}[centre $inst] $sink]
+}
+
+# Unroute the changed nets and route them
+set unrouted 0
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+}
+puts "metal: [dict size $changed] nets changed, $unrouted of them unrouted"
+global_route -end_incremental
+detailed_route -output_drc $out.drc.rpt -droute_end_iter 64
+set violations [detailed_route_num_drvs]
+puts "metal: $violations router violations"
+
+# Check the change's targets
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { incr added; continue }
+    lassign [dict get $before $name] location orient master
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    dict unset before $name
+}
+set removed [dict size $before]
+set used [expr {[dict size $assigned] + [llength $repeaters]}]
+puts "metal: $used spares used ([dict size $assigned] gates, [llength $repeaters] repeaters), limit $metal_spare_limit"
+puts "metal: $added cells added, $removed removed, $moved moved, $resized resized"
+set failures {}
+if {$added || $removed || $moved || $resized} { lappend failures "cells added, removed, moved or resized" }
+if {$used > $metal_spare_limit} { lappend failures "$used spares over the limit of $metal_spare_limit" }
+if {[dict size $changed] > $metal_net_limit} { lappend failures "[dict size $changed] nets over the limit of $metal_net_limit" }
+if {$violations} { lappend failures "$violations router violations" }
+
+# Check antennas on the changed nets
+set antennas 0
+foreach name [dict keys $changed] {
+    if {[$block findNet $name] eq "NULL"} continue
+    incr antennas [check_antennas -net $name]
+}
+puts "metal: $antennas antenna violations on the changed nets"
+if {$antennas} { lappend failures "$antennas antenna violations" }
+
+# Time the change on extracted wires
+extract_routed $out.check
+foreach corner $corner_names {
+    puts [format "metal: final, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { lappend failures "$corner corner timing" }
+}
+
+# Check slew, capacitance and fanout on the changed nets
+set limit_failures 0
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $out.limits.rpt
+set file [open $out.limits.rpt]
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} continue
+    set inst_name [join [lrange [split $pin /] 0 end-1] /]
+    set pin_name [lindex [split $pin /] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
+        puts "metal: limit violated on changed net [$net getName]: $line"
+        incr limit_failures
+    }
+}
+close $file
+puts "metal: $limit_failures slew, capacitance and fanout violations on the changed nets"
+if {$limit_failures} { lappend failures "$limit_failures limit violations" }
+
+# Report the paths through the change
+report_checks -path_delay max -through [get_nets eco_cw_mask_*] -fields {slew cap} -digits 3 -group_path_count 3
+report_checks -path_delay min -through [get_nets eco_cw_mask_*] -digits 3 -group_path_count 3
+
+# Stop on a miss, or save
+if {[llength $failures]} {
+    puts "metal: FAIL [join $failures {, }]"
+    exit 1
+}
+write_db $out.odb
+write_def $out.def
+write_verilog -remove_cells [get_lib_cells {sg13g2_fill_* sg13g2_decap_*}] $out.v
+file rename -force $out.check.spef $out.spef
+puts "metal: the change is routed and saved"
