@@ -1018,6 +1018,54 @@ def case_illegal():
     return case
 
 
+# Drops inside a dense burst, for the port mask of the metal revisions
+def case_mask_burst():
+    case = Case("mask_burst", 100, [
+        "One codeword a cycle on queues 2, 3 and 4 for 500 cycles. Between stamps 250",
+        "and 420 queue 3 also drops a late entry, three entries on a pending predicate",
+        "and one whose predicate fails, and plays two predicated entries.",
+    ])
+    neighbours = [2, 4]
+    burst = [2, 3, 4]
+    case.qwait(80)
+
+    # Fill the queues
+    def fill(last):
+        while case.tp < last:
+            case.qcw((case.tp * 3) & 0x7F, burst, 1)
+
+    # Late entry: a second one with the same stamp, and no entry in the cycle it is dropped
+    fill(250)
+    case.qcw(0x7E, [3], 0)
+    case.qcw(0x7D, neighbours, 1)
+    fill(300)
+
+    # Measure qubit 4 at stamp 300 and read it out in the same cycle
+    case.results[4] = [1]
+    case.qmeas([4])
+    result = case.trigger(4, 0)
+    fill(309)
+
+    # Predicated entries on queue 3 beside plain ones on its neighbours
+    def predicated(polarity, codeword):
+        stamp = case.qpcw(polarity, codeword, [3], 4, 1)
+        case.qcw(codeword ^ 0x40, neighbours, 0)
+        return stamp
+
+    for codeword in (0x51, 0x52, 0x53):
+        predicated(1, codeword)
+    fill(result + 9)
+    predicated(1, 0x61)
+    predicated(0, 0x62)
+    predicated(1, 0x63)
+    fill(580)
+    case.emit("ebreak")
+    case.note("The late entry has stamp 250, the pended ones 310 to 312, and the result of qubit 4")
+    case.note("is at the port in cycle %d, so that the entries at %d and %d play and the one at %d fails."
+              % (result, result + 10, result + 12, result + 11))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "feedback": case_feedback,
@@ -1037,6 +1085,7 @@ CASES = {
     "play_loop": case_play_loop,
     "drain": case_drain,
     "illegal": case_illegal,
+    "mask_burst": case_mask_burst,
 }
 
 
