@@ -456,6 +456,49 @@ signoff-140: grade-140
 		$(MAKE) --no-print-directory $(GRADE_140) scan-shift scan-shift-bad xcheck xcheck-bad NETLIST=$(GRADE_140_BUILD)/final.v || status=1; \
 		exit $$status
 
+# Metal revisions
+# The codeword port mask is a patch to copies of the RTL and the model. rtl/
+# and model/ stay as released.
+METAL_BUILD ?= build/metal
+METAL_PATCHES := eco/mask/rtl.patch eco/mask/model.patch
+METAL_COPIES := rtl/qiu_host.sv rtl/qiu.sv rtl/qiu_queue.sv model/qiu_model.py model/qiu_asm.py model/test_model.py
+# The patches must apply exactly, with no fuzz and no offset.
+apply_metal_patches = for patch in $(METAL_PATCHES); do \
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1) -i $(CURDIR)/$$patch > $(1)/patch.log 2>&1 \
+		|| { cat $(1)/patch.log; echo "metal-sources: $$patch does not apply"; exit 1; }; \
+	! grep -q 'succeeded at' $(1)/patch.log || { cat $(1)/patch.log; echo "metal-sources: $$patch applies only with an offset"; exit 1; }; \
+	done
+
+.PHONY: metal-sources metal-sources-bad metal-model
+
+# Patched copies in build/metal, with the cases and generators beside the model
+$(METAL_BUILD)/sources.done: $(METAL_PATCHES) $(METAL_COPIES)
+	rm -rf $(METAL_BUILD)/rtl $(METAL_BUILD)/model $(METAL_BUILD)/tests $@
+	mkdir -p $(METAL_BUILD)
+	cp --parents $(METAL_COPIES) $(METAL_BUILD)
+	@$(call apply_metal_patches,$(METAL_BUILD))
+	ln -s $(CURDIR)/tests $(METAL_BUILD)/tests
+	@echo "metal-sources: $(words $(METAL_PATCHES)) patches applied in $(METAL_BUILD)"
+	@touch $@
+metal-sources: $(METAL_BUILD)/sources.done
+
+# Show that a patch fails on a source that differs from the released one
+metal-sources-bad:
+	@rm -rf $(METAL_BUILD)/bad
+	@mkdir -p $(METAL_BUILD)/bad
+	@cp --parents $(METAL_COPIES) $(METAL_BUILD)/bad
+	@sed -i 's/cw_trigger <= play && !queue_clear;/cw_trigger <= play;/' $(METAL_BUILD)/bad/rtl/qiu_queue.sv
+	@if ( $(call apply_metal_patches,$(METAL_BUILD)/bad) ) > $(METAL_BUILD)/bad.log 2>&1; then \
+		cat $(METAL_BUILD)/bad.log; echo "metal-sources-bad: the patches applied to a changed queue"; exit 1; fi
+	@cat $(METAL_BUILD)/bad.log
+	@grep -q 'eco/mask/rtl.patch does not apply' $(METAL_BUILD)/bad.log || \
+		{ echo "metal-sources-bad: the patches failed, but not on the RTL"; exit 1; }
+	@echo "metal-sources-bad: the RTL patch failed on a changed queue, as it must"
+
+# Unit tests of the patched model
+metal-model: $(METAL_BUILD)/sources.done
+	python3 -m pytest -q -p no:cacheprovider $(METAL_BUILD)/model/test_model.py
+
 # Hand-off views
 # Each revision gets its GDS, abstract, netlists, parasitics, timing models
 # and SDC under build/views. The timing models are written one corner a
