@@ -339,15 +339,19 @@ xcheck-bad: $(NETLIST)
 # Continuous integration
 # Each step runs even when an earlier one fails, so that one landing shows
 # every miss. The last line counts the steps.
-CI_STEPS := ci-model ci-function ci-flow scan-shift xcheck
+CI_STEPS := ci-model ci-function ci-metal ci-flow scan-shift xcheck
 
-.PHONY: ci ci-model ci-function
+.PHONY: ci ci-model ci-function ci-metal
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+
+# The metal revisions' patches, model and function
+ci-metal:
+	$(MAKE) --no-print-directory metal-sources-bad metal-model metal-function
 
 ci:
 	@passed=0; failed=0; \
@@ -457,11 +461,12 @@ signoff-140: grade-140
 		exit $$status
 
 # Metal revisions
-# The codeword port mask is a patch to copies of the RTL and the model. rtl/
-# and model/ stay as released.
+# The codeword port mask is a patch to copies of the RTL, the model and the
+# testbench. rtl/, model/ and tb/ stay as released.
 METAL_BUILD ?= build/metal
-METAL_PATCHES := eco/mask/rtl.patch eco/mask/model.patch
-METAL_COPIES := rtl/qiu_host.sv rtl/qiu.sv rtl/qiu_queue.sv model/qiu_model.py model/qiu_asm.py model/test_model.py
+METAL_SIGNOFF_CONFIG := signoff/qiu_metal.toml
+METAL_PATCHES := eco/mask/rtl.patch eco/mask/model.patch eco/mask/tb.patch
+METAL_COPIES := rtl/qiu_host.sv rtl/qiu.sv rtl/qiu_queue.sv model/qiu_model.py model/qiu_asm.py model/test_model.py tb/qiu_tb.sv
 # The patches must apply exactly, with no fuzz and no offset.
 apply_metal_patches = for patch in $(METAL_PATCHES); do \
 	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1) -i $(CURDIR)/$$patch > $(1)/patch.log 2>&1 \
@@ -469,11 +474,11 @@ apply_metal_patches = for patch in $(METAL_PATCHES); do \
 	! grep -q 'succeeded at' $(1)/patch.log || { cat $(1)/patch.log; echo "metal-sources: $$patch applies only with an offset"; exit 1; }; \
 	done
 
-.PHONY: metal-sources metal-sources-bad metal-model
+.PHONY: metal-sources metal-sources-bad metal-model metal-function
 
 # Patched copies in build/metal, with the cases and generators beside the model
 $(METAL_BUILD)/sources.done: $(METAL_PATCHES) $(METAL_COPIES)
-	rm -rf $(METAL_BUILD)/rtl $(METAL_BUILD)/model $(METAL_BUILD)/tests $@
+	rm -rf $(METAL_BUILD)/rtl $(METAL_BUILD)/model $(METAL_BUILD)/tb $(METAL_BUILD)/tests $@
 	mkdir -p $(METAL_BUILD)
 	cp --parents $(METAL_COPIES) $(METAL_BUILD)
 	@$(call apply_metal_patches,$(METAL_BUILD))
@@ -498,6 +503,10 @@ metal-sources-bad:
 # Unit tests of the patched model
 metal-model: $(METAL_BUILD)/sources.done
 	python3 -m pytest -q -p no:cacheprovider $(METAL_BUILD)/model/test_model.py
+
+# Testbench, coverage and mutants on the patched design
+metal-function: $(METAL_BUILD)/sources.done
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/metal_function
 
 # Hand-off views
 # Each revision gets its GDS, abstract, netlists, parasitics, timing models
