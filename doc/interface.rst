@@ -5,7 +5,9 @@ This page gives all that the unit shows at its ports and registers. The
 behaviour behind them is in *Timed-issue quantum instruction unit*
 (the specification). Every output port is driven by a register, and every
 input goes into a register with no logic in front of it, except the AHB
-address-phase decode described under `Host port`_.
+address-phase decode described under `Host port`_. The page holds for every
+revision of the block. The metal revisions ``qiu_metal`` and ``qiu_eco_metal``
+add one register, ``CW_MASK`` (see `Codeword port mask`_).
 
 Ports
 -----
@@ -55,7 +57,9 @@ AHB inputs and outputs   9 ns                  9 ns
 every port in scan shift 20 ns at 40 ns period 20 ns at 40 ns period
 ======================== ===================== =====================
 
-Drivers are taken as ``sg13g2_buf_4`` and loads as 20 fF.
+Drivers are taken as ``sg13g2_buf_4`` and loads as 20 fF. ``qiu_metal`` has
+the budgets of the base revision and ``qiu_eco_metal`` those of the ECO
+revision.
 
 Host port
 ---------
@@ -69,6 +73,16 @@ access takes 5 to 7 ``hclk`` cycles, a memory access 7 or 8). Address, size
 and alignment errors are answered with ERROR at once, and an IMEM access while
 running with ERROR after the wait states. ``hrdata`` keeps the last read
 data.
+
+The core does a register write at the fourth ``clk`` edge after the ``hclk``
+edge that raises the transfer's request to the core, and always before the
+OKAY. A write raises its request at the end of its first data-phase cycle
+when at least one idle ``hclk`` cycle separates it from the previous transfer
+into the unit, so that the acknowledge of that transfer has fallen. After
+``hresetn`` rises, no request is raised before the third ``hclk`` edge. These
+counts hold where each synchronizer takes a new level at its first edge, as
+in simulation. In silicon a synchronizer can take one edge more, and the
+write then comes one ``clk`` edge later.
 
 Memory map
 ~~~~~~~~~~
@@ -103,10 +117,40 @@ offset name         access fields
 0x1C   ``RESULTS``  R      result bits [23:0]
 0x20   ``PENDING``  R      pending flags [23:0]
 0x24   ``HALT_PC``  R      PC of the first instruction not issued
+0x28   ``CW_MASK``  RW     bit n-1 mutes codeword port n (bits [6:0] with
+                           seven queues); other bits read 0. Reset 0 by the
+                           core reset. Metal revisions only
 others              R/W    read 0, writes ignored
 ====== ============ ====== =================================================
 
 The counts stop at 65,535.
+
+Codeword port mask
+~~~~~~~~~~~~~~~~~~
+
+``CW_MASK`` exists in ``qiu_metal`` and ``qiu_eco_metal``. In ``qiu``,
+``qiu_eco`` and ``qiu_140`` offset 0x28 is unused: it reads 0 and ignores
+writes.
+
+With bit n-1 set, port n shows the following.
+
+======================= ======================================================
+signal or register      with the bit set
+======================= ======================================================
+``cw_trigger[n-1]``     low
+port n ``cw_codeword``  loaded with every codeword that plays, in the cycle its
+                        trigger would rise, as without the mask
+``LATE``, ``PENDED``,   as without the mask: the queue plays, drops and counts
+``STICKY``              its entries as before
+``TIMELINE``,           as without the mask
+``STATUS``
+======================= ======================================================
+
+A new value applies to the triggers registered from the first ``clk`` edge
+after the one at which the core does the write (see `Host port`_), and the
+trigger registered at that edge follows the old value. The core reset clears
+the register. A fabric reset alone, ``START``, ``HALT`` and ``ABORT`` leave it
+unchanged.
 
 Where requests meet
 -------------------
@@ -152,4 +196,17 @@ first transfer after ``rst_n`` rises                  ERROR until the release ha
                                                       ``clk`` edges, then two ``hclk`` edges), then done
 first transfer after ``hresetn`` rises                accepted, including one whose address phase ends at the
                                                       first ``hclk`` edge
+``CW_MASK`` written at the ``clk`` edge that          that trigger follows the old value, the next trigger the
+registers a trigger of a port whose bit changes       new one
+``CW_MASK`` written while the port's queue plays      the queue plays on; from the next ``clk`` edge the trigger
+                                                      follows the new value, and the codeword, drops, counts and
+                                                      timeline are as without the mask
+core reset in mid-traffic with ``CW_MASK`` set        ``CW_MASK`` is 0 from the reset on, so every port triggers
+                                                      when the unit runs again
+fabric reset alone in mid-traffic with ``CW_MASK``    ``CW_MASK`` keeps its value and the muted ports stay muted
+set
+``CW_MASK`` access in the first ``hclk`` cycle after  ERROR with no effect, as for every transfer, until the
+``rst_n`` rises                                       release has crossed; then the register reads 0
+``CW_MASK`` access whose address phase ends at the    done; a write's request is raised at the third ``hclk``
+first ``hclk`` edge after ``hresetn`` rises           edge, and the core does the write four ``clk`` edges later
 ===================================================== ===========================================================

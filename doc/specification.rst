@@ -13,7 +13,10 @@ into a register, and queued codewords can be predicated on them.
 The unit is one flat block in IHP SG13G2. The core clock ``clk`` runs at
 115 MHz (8.695 ns). The AHB-Lite host port runs on the fabric clock ``hclk``
 at 50 MHz, asynchronous to ``clk``. The block is delivered in a base revision
-and an I/O ECO revision.
+and an I/O ECO revision. Each of them also comes as a metal revision
+(``qiu_metal`` and ``qiu_eco_metal``), which adds the codeword port mask
+described under `Codeword port mask`_ and otherwise behaves as the revision
+it is made from.
 
 The dual-issue instruction buffer follows the approach of S. I. Aryashev,
 M. E. Barskikh and K. S. Bychkov, *Methods of increasing the performance of a
@@ -278,6 +281,34 @@ stamp. ``cw_codeword`` keeps the last played codeword between triggers. A
 dropped entry never blocks its queue: the next entry is judged in the next
 cycle.
 
+Codeword port mask
+~~~~~~~~~~~~~~~~~~
+
+The metal revisions add the register ``CW_MASK``, with which you can mute a
+codeword port without changing the program, for example while its DAC
+channel is calibrated. Bit n-1 mutes port n. A muted port holds its
+``cw_trigger`` low, and nothing else changes: its queue plays, drops and
+counts its entries as before, ``cw_codeword`` is loaded with every codeword
+that plays, and the timeline, the counts, the sticky flags and the end of
+draining are the same as without the mask.
+
+A new value applies to the triggers registered from the first ``clk`` edge
+after the one at which the core does the write. The trigger registered at
+that edge still follows the old value. So, if the write is done at the edge
+that ends the cycle whose timeline is w, an entry with stamp w follows the
+old value and an entry with stamp w+1 the new one. *Interface of the
+quantum instruction unit* gives the edge at which the core does a register
+write.
+
+The core reset clears ``CW_MASK``. A fabric reset alone, ``START``, ``HALT``
+and ``ABORT`` leave it as it is. Note that a muted port triggers nothing
+outside the unit. A readout that its codeword would start does not happen,
+so a qubit measured through it stays pending, and the unit cannot drain,
+until a result arrives.
+
+``qiu``, ``qiu_eco`` and ``qiu_140`` have no mask, and every codeword that
+plays raises its trigger.
+
 Feedback
 --------
 
@@ -334,8 +365,8 @@ draining issue has stopped, the timeline counts, queues play their entries
 
 * ``START`` (in idle only; ignored otherwise) clears the timeline, TP, the
   queues, the pending, predicate and stored-stamp state, the counts and the
-  sticky flags, loads PC from ``START_PC`` and enters running. Registers and
-  result bits keep their values.
+  sticky flags, loads PC from ``START_PC`` and enters running. Registers,
+  result bits and ``CW_MASK`` keep their values.
 * ``HALT``, ``ECALL``, ``EBREAK`` or an illegal instruction stop issue.
   Instructions that issued before it complete, younger ones are discarded. The
   unit drains: the timeline keeps counting until every queue is empty and no
@@ -378,9 +409,9 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 * The core state is reset: idle, timeline and TP 0, queues empty, all flags,
-  result bits, counts and sticky bits 0, ``START_PC`` 0, registers
-  ``x1`` to ``x31`` 0, ``cw_trigger`` and ``cw_codeword`` 0. Memory contents
-  are kept.
+  result bits, counts and sticky bits 0, ``START_PC`` and ``CW_MASK`` 0,
+  registers ``x1`` to ``x31`` 0, ``cw_trigger`` and ``cw_codeword`` 0.
+  Memory contents are kept.
 * The AHB side ends a transfer into the core that is in flight with an ERROR
   response, and answers every transfer into the core with ERROR while the core
   is in reset and until its release has crossed to ``hclk``: two ``clk``
@@ -396,10 +427,10 @@ Fabric reset alone
   transfer in progress. The address, data and direction holding registers
   have no reset: they load only when a transfer is accepted. Only word
   transfers reach the core, so no size is held.
-* The core keeps running. A core access that has started completes from the
-  core's own copy of address, data and direction, exactly once. Its read data
-  are discarded. The core then drops its acknowledge and takes the next
-  request as a new one.
+* The core keeps running, and ``CW_MASK`` keeps its value. A core access that
+  has started completes from the core's own copy of address, data and
+  direction, exactly once. Its read data are discarded. The core then drops
+  its acknowledge and takes the next request as a new one.
 * The first transfer after ``hresetn`` rises, including one whose address
   phase ends at the first ``hclk`` edge, is accepted normally. Its request to
   the core waits two ``hclk`` edges, then until the acknowledge of an access
