@@ -20,6 +20,10 @@ run_simulation = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 # Netlists run on the kit's functional cell and SRAM models without timing.
 simulate_models = $(call run_simulation,$(1),$(2),$(3)) --threads $(THREADS) -nospecify +define+FUNCTIONAL
 
+# Testbench runs from RTL in four states, with the kit's models as libraries
+run_bench = $(SIM) sim $(addprefix -v ,$(BENCH_MODELS)) -nospecify +define+FUNCTIONAL --timescale 1ns/1ps \
+	$(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_JOB := tools/eqcheck_job.py
