@@ -508,6 +508,26 @@ metal-model: $(METAL_BUILD)/sources.done
 metal-function: $(METAL_BUILD)/sources.done
 	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/metal_function
 
+# The patched testbench's runs in the simulator, one log each, for example
+# make metal-bench METAL_RUNS=mask
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+	$(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+METAL_DESIGN := design_metal.json
+METAL_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $(METAL_DESIGN))
+METAL_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(run.split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(METAL_DESIGN))
+.PHONY: metal-bench
+metal-bench: $(METAL_BUILD)/sources.done
+	@mkdir -p $(METAL_BUILD)/bench
+	@failed=0; for run in $(METAL_RUNS); do \
+		$(call run_bench,$(METAL_BENCH_FILES),qiu_tb,1,+test=$$run) > $(METAL_BUILD)/bench/$$run.log 2>&1; status=$$?; \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(METAL_BUILD)/bench/$$run.log | tail -1); \
+		echo "metal-bench: $$run $${result:-no result} (exit $$status)"; \
+		[ $$status -eq 0 ] && [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	echo "metal-bench: $$failed runs failed"; test $$failed -eq 0
+
 # Hand-off views
 # Each revision gets its GDS, abstract, netlists, parasitics, timing models
 # and SDC under build/views. The timing models are written one corner a
