@@ -430,15 +430,81 @@ signoff-eco: eco-layout
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
 		exit $$status
 
+# Metal revisions
+# The codeword port mask is a patch to copies of the RTL, the model and the
+# testbench. rtl/, model/ and tb/ stay as released.
+METAL_BUILD ?= build/metal
+METAL_DESIGN := design_metal.json
+METAL_SIGNOFF_CONFIG := signoff/qiu_metal.toml
+METAL_PATCHES := eco/mask/rtl.patch eco/mask/model.patch eco/mask/tb.patch
+METAL_COPIES := rtl/qiu_host.sv rtl/qiu.sv rtl/qiu_queue.sv model/qiu_model.py model/qiu_asm.py model/test_model.py tb/qiu_tb.sv
+# The patches must apply exactly, with no fuzz and no offset.
+apply_metal_patches = for patch in $(METAL_PATCHES); do \
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1) -i $(CURDIR)/$$patch > $(1)/patch.log 2>&1 \
+		|| { cat $(1)/patch.log; echo "metal-sources: $$patch does not apply"; exit 1; }; \
+	! grep -q 'succeeded at' $(1)/patch.log || { cat $(1)/patch.log; echo "metal-sources: $$patch applies only with an offset"; exit 1; }; \
+	done
+
+.PHONY: metal-sources metal-sources-bad metal-model metal-function
+
+# Patched copies in build/metal, with the cases and generators beside the model
+$(METAL_BUILD)/sources.done: $(METAL_PATCHES) $(METAL_COPIES)
+	rm -rf $(METAL_BUILD)/rtl $(METAL_BUILD)/model $(METAL_BUILD)/tb $(METAL_BUILD)/tests $@
+	mkdir -p $(METAL_BUILD)
+	cp --parents $(METAL_COPIES) $(METAL_BUILD)
+	@$(call apply_metal_patches,$(METAL_BUILD))
+	ln -s $(CURDIR)/tests $(METAL_BUILD)/tests
+	@echo "metal-sources: $(words $(METAL_PATCHES)) patches applied in $(METAL_BUILD)"
+	@touch $@
+metal-sources: $(METAL_BUILD)/sources.done
+
+# Show that a patch fails on a source that differs from the released one
+metal-sources-bad:
+	@rm -rf $(METAL_BUILD)/bad
+	@mkdir -p $(METAL_BUILD)/bad
+	@cp --parents $(METAL_COPIES) $(METAL_BUILD)/bad
+	@sed -i 's/cw_trigger <= play && !queue_clear;/cw_trigger <= play;/' $(METAL_BUILD)/bad/rtl/qiu_queue.sv
+	@if ( $(call apply_metal_patches,$(METAL_BUILD)/bad) ) > $(METAL_BUILD)/bad.log 2>&1; then \
+		cat $(METAL_BUILD)/bad.log; echo "metal-sources-bad: the patches applied to a changed queue"; exit 1; fi
+	@cat $(METAL_BUILD)/bad.log
+	@grep -q 'eco/mask/rtl.patch does not apply' $(METAL_BUILD)/bad.log || \
+		{ echo "metal-sources-bad: the patches failed, but not on the RTL"; exit 1; }
+	@echo "metal-sources-bad: the RTL patch failed on a changed queue, as it must"
+
+# Unit tests of the patched model
+metal-model: $(METAL_BUILD)/sources.done
+	python3 -m pytest -q -p no:cacheprovider $(METAL_BUILD)/model/test_model.py
+
+# Testbench, coverage and mutants on the patched design
+metal-function: $(METAL_BUILD)/sources.done
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/metal_function
+
+# The patched testbench's runs in the simulator, one log each, for example
+# make metal-bench METAL_RUNS=mask
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+	$(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+METAL_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $(METAL_DESIGN))
+METAL_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(run.split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(METAL_DESIGN))
+.PHONY: metal-bench
+metal-bench: $(METAL_BUILD)/sources.done
+	@mkdir -p $(METAL_BUILD)/bench
+	@failed=0; for run in $(METAL_RUNS); do \
+		$(call run_bench,$(METAL_BENCH_FILES),qiu_tb,1,+test=$$run) > $(METAL_BUILD)/bench/$$run.log 2>&1; status=$$?; \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(METAL_BUILD)/bench/$$run.log | tail -1); \
+		echo "metal-bench: $$run $${result:-no result} (exit $$status)"; \
+		[ $$status -eq 0 ] && [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	echo "metal-bench: $$failed runs failed"; test $$failed -eq 0
+
 # Metal-only ECO revisions
 # One script takes the codeword port mask into spare cells on two start
 # databases: qiu_metal on the base's final layout, qiu_eco_metal on the I/O
 # ECO's. Each folder keeps a copy of its start DEF and parasitics, against
 # which sign-off holds the base layers.
-METAL_BUILD ?= build/metal
 ECO_METAL_BUILD ?= build/eco_metal
 METAL_SYNTH_BUILD ?= build/metal_synth
-METAL_DESIGN := design_metal.json
 METAL_INPUTS := eco/metal.tcl eco/metal_settings.tcl eco/cw_mask_gates.v flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS)
 METAL_CHECK_FINAL = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --routed
 
@@ -529,74 +595,6 @@ signoff-140: grade-140
 		$(MAKE) --no-print-directory $(GRADE_140) check-floorplan clock-report clock-report-bad check-final check-final-bad || status=1; \
 		$(MAKE) --no-print-directory $(GRADE_140) scan-shift scan-shift-bad xcheck xcheck-bad NETLIST=$(GRADE_140_BUILD)/final.v || status=1; \
 		exit $$status
-
-# Metal revisions
-# The codeword port mask is a patch to copies of the RTL, the model and the
-# testbench. rtl/, model/ and tb/ stay as released.
-METAL_BUILD ?= build/metal
-METAL_SIGNOFF_CONFIG := signoff/qiu_metal.toml
-METAL_PATCHES := eco/mask/rtl.patch eco/mask/model.patch eco/mask/tb.patch
-METAL_COPIES := rtl/qiu_host.sv rtl/qiu.sv rtl/qiu_queue.sv model/qiu_model.py model/qiu_asm.py model/test_model.py tb/qiu_tb.sv
-# The patches must apply exactly, with no fuzz and no offset.
-apply_metal_patches = for patch in $(METAL_PATCHES); do \
-	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1) -i $(CURDIR)/$$patch > $(1)/patch.log 2>&1 \
-		|| { cat $(1)/patch.log; echo "metal-sources: $$patch does not apply"; exit 1; }; \
-	! grep -q 'succeeded at' $(1)/patch.log || { cat $(1)/patch.log; echo "metal-sources: $$patch applies only with an offset"; exit 1; }; \
-	done
-
-.PHONY: metal-sources metal-sources-bad metal-model metal-function
-
-# Patched copies in build/metal, with the cases and generators beside the model
-$(METAL_BUILD)/sources.done: $(METAL_PATCHES) $(METAL_COPIES)
-	rm -rf $(METAL_BUILD)/rtl $(METAL_BUILD)/model $(METAL_BUILD)/tb $(METAL_BUILD)/tests $@
-	mkdir -p $(METAL_BUILD)
-	cp --parents $(METAL_COPIES) $(METAL_BUILD)
-	@$(call apply_metal_patches,$(METAL_BUILD))
-	ln -s $(CURDIR)/tests $(METAL_BUILD)/tests
-	@echo "metal-sources: $(words $(METAL_PATCHES)) patches applied in $(METAL_BUILD)"
-	@touch $@
-metal-sources: $(METAL_BUILD)/sources.done
-
-# Show that a patch fails on a source that differs from the released one
-metal-sources-bad:
-	@rm -rf $(METAL_BUILD)/bad
-	@mkdir -p $(METAL_BUILD)/bad
-	@cp --parents $(METAL_COPIES) $(METAL_BUILD)/bad
-	@sed -i 's/cw_trigger <= play && !queue_clear;/cw_trigger <= play;/' $(METAL_BUILD)/bad/rtl/qiu_queue.sv
-	@if ( $(call apply_metal_patches,$(METAL_BUILD)/bad) ) > $(METAL_BUILD)/bad.log 2>&1; then \
-		cat $(METAL_BUILD)/bad.log; echo "metal-sources-bad: the patches applied to a changed queue"; exit 1; fi
-	@cat $(METAL_BUILD)/bad.log
-	@grep -q 'eco/mask/rtl.patch does not apply' $(METAL_BUILD)/bad.log || \
-		{ echo "metal-sources-bad: the patches failed, but not on the RTL"; exit 1; }
-	@echo "metal-sources-bad: the RTL patch failed on a changed queue, as it must"
-
-# Unit tests of the patched model
-metal-model: $(METAL_BUILD)/sources.done
-	python3 -m pytest -q -p no:cacheprovider $(METAL_BUILD)/model/test_model.py
-
-# Testbench, coverage and mutants on the patched design
-metal-function: $(METAL_BUILD)/sources.done
-	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/metal_function
-
-# The patched testbench's runs in the simulator, one log each, for example
-# make metal-bench METAL_RUNS=mask
-KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-BENCH_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
-	$(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
-METAL_DESIGN := design_metal.json
-METAL_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $(METAL_DESIGN))
-METAL_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(run.split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(METAL_DESIGN))
-.PHONY: metal-bench
-metal-bench: $(METAL_BUILD)/sources.done
-	@mkdir -p $(METAL_BUILD)/bench
-	@failed=0; for run in $(METAL_RUNS); do \
-		$(call run_bench,$(METAL_BENCH_FILES),qiu_tb,1,+test=$$run) > $(METAL_BUILD)/bench/$$run.log 2>&1; status=$$?; \
-		result=$$(grep -E '^BENCH (PASS|FAIL)' $(METAL_BUILD)/bench/$$run.log | tail -1); \
-		echo "metal-bench: $$run $${result:-no result} (exit $$status)"; \
-		[ $$status -eq 0 ] && [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
-	done; \
-	echo "metal-bench: $$failed runs failed"; test $$failed -eq 0
 
 # Hand-off views
 # Each revision gets its GDS, abstract, netlists, parasitics, timing models

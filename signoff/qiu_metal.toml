@@ -1,7 +1,15 @@
 # Sign-off of qiu, metal revision with the codeword port mask
 
 include = "signoff/qiu.limits.toml"
+name = "qiu_metal"
 design = "design_metal.json"
+
+# The reference netlist is the changed RTL resynthesized, and the start
+# layout is a copy of the base's final DEF.
+[files]
+synth = "build/metal_synth/synth/qiu.v"
+def = "build/metal/final.def"
+gds = "build/metal/final.gds"
 
 [[mode]]
 name = "func"
@@ -10,6 +18,12 @@ sdc = ["constraints/qiu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qiu_shift.sdc"]
+
+[frozen]
+start = "build/metal/start.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+reason = "the codeword port mask is made in metal only: spare cells placed with the base take the new logic, so every cell, fill cell, pin and clock tree cell stays where the base left it, and only wires and vias up to Metal5 change"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -95,3 +109,116 @@ reason = "state is reset to STATE_IDLE and only loaded with the five codes of st
 module = "qiu_host"
 text = ["default: begin"]
 reason = "state is reset to HOST_IDLE and only loaded with the six codes of host_state_t, so the other two codes never occur"
+
+# Static IR drop
+# Each TopMetal1 strap is fed at its ends on the north and south edges, and
+# the straps that stop at the keep-out at their south end only. The points
+# are printed by scripts/ir_sources.py from the routed DEF.
+[power]
+sources.VDD = [
+    ["TopMetal1", 95.76, 24.96],
+    ["TopMetal1", 95.76, 1445.46],
+    ["TopMetal1", 171.36, 24.96],
+    ["TopMetal1", 171.36, 1445.46],
+    ["TopMetal1", 246.96, 24.96],
+    ["TopMetal1", 246.96, 1445.46],
+    ["TopMetal1", 322.56, 24.96],
+    ["TopMetal1", 322.56, 1445.46],
+    ["TopMetal1", 398.16, 24.96],
+    ["TopMetal1", 398.16, 1445.46],
+    ["TopMetal1", 473.76, 24.96],
+    ["TopMetal1", 473.76, 1445.46],
+    ["TopMetal1", 549.36, 24.96],
+    ["TopMetal1", 549.36, 1445.46],
+    ["TopMetal1", 624.96, 24.96],
+    ["TopMetal1", 624.96, 1445.46],
+    ["TopMetal1", 700.56, 24.96],
+    ["TopMetal1", 700.56, 1445.46],
+    ["TopMetal1", 776.16, 24.96],
+    ["TopMetal1", 776.16, 1445.46],
+    ["TopMetal1", 851.76, 24.96],
+    ["TopMetal1", 851.76, 1445.87],
+    ["TopMetal1", 927.36, 24.96],
+    ["TopMetal1", 927.36, 1445.87],
+    ["TopMetal1", 1002.96, 24.96],
+    ["TopMetal1", 1002.96, 1445.87],
+    ["TopMetal1", 1078.56, 24.96],
+    ["TopMetal1", 1078.56, 1445.87],
+    ["TopMetal1", 1154.16, 24.96],
+    ["TopMetal1", 1154.16, 1445.87],
+    ["TopMetal1", 1229.76, 24.96],
+    ["TopMetal1", 1229.76, 1445.87],
+    ["TopMetal1", 1305.36, 24.96],
+    ["TopMetal1", 1305.36, 1445.87],
+    ["TopMetal1", 1380.96, 24.96],
+    ["TopMetal1", 1380.96, 1445.87],
+    ["TopMetal1", 1456.56, 24.96],
+    ["TopMetal1", 1456.56, 1445.87],
+    ["TopMetal1", 1532.16, 24.96],
+    ["TopMetal1", 1532.16, 1445.87],
+    ["TopMetal1", 1607.76, 24.96],
+    ["TopMetal1", 1607.76, 1445.87],
+    ["TopMetal1", 1683.36, 24.96],
+    ["TopMetal1", 1683.36, 1445.87],
+    ["TopMetal1", 1758.96, 24.96],
+    ["TopMetal1", 1834.56, 24.96],
+    ["TopMetal1", 1910.16, 24.96],
+    ["TopMetal1", 1985.76, 24.96],
+    ["TopMetal1", 2061.36, 24.96],
+    ["TopMetal1", 2136.96, 24.96],
+]
+sources.VSS = [
+    ["TopMetal1", 57.96, 24.96],
+    ["TopMetal1", 57.96, 1445.46],
+    ["TopMetal1", 133.56, 24.96],
+    ["TopMetal1", 133.56, 1445.46],
+    ["TopMetal1", 209.16, 24.96],
+    ["TopMetal1", 209.16, 1445.46],
+    ["TopMetal1", 284.76, 24.96],
+    ["TopMetal1", 284.76, 1445.46],
+    ["TopMetal1", 360.36, 24.96],
+    ["TopMetal1", 360.36, 1445.46],
+    ["TopMetal1", 435.96, 24.96],
+    ["TopMetal1", 435.96, 1445.46],
+    ["TopMetal1", 511.56, 24.55],
+    ["TopMetal1", 511.56, 1445.46],
+    ["TopMetal1", 587.16, 24.55],
+    ["TopMetal1", 587.16, 1445.46],
+    ["TopMetal1", 662.76, 24.55],
+    ["TopMetal1", 662.76, 1445.46],
+    ["TopMetal1", 738.36, 24.96],
+    ["TopMetal1", 738.36, 1445.46],
+    ["TopMetal1", 813.96, 24.96],
+    ["TopMetal1", 813.96, 1445.46],
+    ["TopMetal1", 889.56, 24.96],
+    ["TopMetal1", 889.56, 1445.46],
+    ["TopMetal1", 965.16, 24.96],
+    ["TopMetal1", 965.16, 1445.46],
+    ["TopMetal1", 1040.76, 24.96],
+    ["TopMetal1", 1040.76, 1445.46],
+    ["TopMetal1", 1116.36, 24.96],
+    ["TopMetal1", 1116.36, 1445.46],
+    ["TopMetal1", 1191.96, 24.96],
+    ["TopMetal1", 1191.96, 1445.46],
+    ["TopMetal1", 1267.56, 24.96],
+    ["TopMetal1", 1267.56, 1445.46],
+    ["TopMetal1", 1343.16, 24.96],
+    ["TopMetal1", 1343.16, 1445.46],
+    ["TopMetal1", 1418.76, 24.96],
+    ["TopMetal1", 1418.76, 1445.46],
+    ["TopMetal1", 1444.84, 24.55],
+    ["TopMetal1", 1494.36, 24.96],
+    ["TopMetal1", 1494.36, 1445.46],
+    ["TopMetal1", 1569.96, 24.96],
+    ["TopMetal1", 1569.96, 1445.46],
+    ["TopMetal1", 1645.56, 24.96],
+    ["TopMetal1", 1645.56, 1445.46],
+    ["TopMetal1", 1721.16, 24.96],
+    ["TopMetal1", 1721.16, 1445.46],
+    ["TopMetal1", 1796.76, 24.96],
+    ["TopMetal1", 1872.36, 24.96],
+    ["TopMetal1", 1947.96, 24.96],
+    ["TopMetal1", 2023.56, 24.96],
+    ["TopMetal1", 2099.16, 24.96],
+    ["TopMetal1", 2174.76, 24.96],
+]
