@@ -141,9 +141,12 @@ foreach queue $queues slot $queue_slots {
 }
 set queue_top [expr {$core_bottom + $top_row * $queue_row_pitch + $queue_height + $head_channel}]
 
-# Fix the macros
+# Fix the macros and give each its halo
+set halo [ord::microns_to_dbu $macro_halo]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+    if {![[$inst getMaster] isBlock]} continue
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
 # Block the PLL keep-out
@@ -169,7 +172,7 @@ foreach row [$block getRows] {
 }
 
 # Cut rows under the macros
-cut_rows -halo_width_x 2 -halo_width_y 2
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Find ports by name
 proc ports_matching {patterns} {

@@ -38,6 +38,9 @@ set head_channel 80.0
 set queue_column_gap 34.0
 set queue_east_margin 10.0
 set place_site CoreSite
+# Rows are cut this far around each macro, and the same halo is kept on the
+# macro in the database, so that later stages find it by query.
+set macro_halo 2.0
 
 # Pins
 set pin_layer_horizontal Metal3
