@@ -24,7 +24,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: decap-capacitance synth floorplan scan grid place stitch detail clock shift route repair gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
+.PHONY: decap-capacitance synth floorplan scan grid place spares stitch detail clock shift route repair gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
 
 # Stage sums
 # A stage runs again only when the content of one of its inputs changes: its
@@ -82,11 +82,21 @@ $(BUILD)/global.odb: $(BUILD)/sums/global
 	@grep -E '^(worst slack|tns)' $(BUILD)/global.log
 place: $(BUILD)/global.odb
 
+# Spare cells
+$(BUILD)/sums/spares: $(BUILD)/global.odb flow/spares.tcl $(SETTINGS) FORCE
+	$(inputs_sum)
+$(BUILD)/spares.odb: $(BUILD)/sums/spares
+	IN=$(BUILD)/global.odb OUT=$(BUILD)/spares \
+		$(call run_pnr,flow/spares.tcl) > $(BUILD)/spares.log 2>&1 || (tail -30 $(BUILD)/spares.log; exit 1)
+	@grep -E '^spares: [0-9]+ (clusters|cells)' $(BUILD)/spares.log
+$(BUILD)/spares.clusters: $(BUILD)/spares.odb
+spares: $(BUILD)/spares.odb
+
 # Scan stitch
-$(BUILD)/sums/stitch: $(BUILD)/global.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
+$(BUILD)/sums/stitch: $(BUILD)/spares.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
 	$(inputs_sum)
 $(BUILD)/stitch.odb: $(BUILD)/sums/stitch
-	IN=$(BUILD)/global.odb OUT=$(BUILD)/stitch \
+	IN=$(BUILD)/spares.odb OUT=$(BUILD)/stitch \
 		$(call run_pnr,flow/scan_stitch.tcl) > $(BUILD)/stitch.log 2>&1 || (tail -30 $(BUILD)/stitch.log; exit 1)
 	@grep '^scan stitch:' $(BUILD)/stitch.log
 stitch: $(BUILD)/stitch.odb
