@@ -24,7 +24,7 @@ SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: decap-capacitance synth floorplan scan grid place spares stitch detail clock shift route repair gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad picture ci-flow clean-flow FORCE
+.PHONY: decap-capacitance synth floorplan scan grid place spares stitch detail clock shift route repair gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad check-spares-bad picture ci-flow clean-flow FORCE
 
 # Stage sums
 # A stage runs again only when the content of one of its inputs changes: its
@@ -178,12 +178,14 @@ clock-report-bad: $(BUILD)/final.odb $(BUILD)/final.spef
 
 # Floorplan, utilization and routing layers of the routed block
 check-final: $(BUILD)/final.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --routed
+	python3 scripts/check_floorplan.py --def $(BUILD)/final.def --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains \
+		--spares $(BUILD)/spares.clusters --routed
 
 # Show that the routed check fails on a signal wire moved to TopMetal2
 check-final-bad: $(BUILD)/final.def
 	@sed '0,/ROUTED Metal2 /s//ROUTED TopMetal2 /' $(BUILD)/final.def > $(BUILD)/final_bad.def
-	@if python3 scripts/check_floorplan.py --def $(BUILD)/final_bad.def --settings $(SETTINGS_FILE) --routed > $(BUILD)/final_bad.log; then \
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/final_bad.def --settings $(SETTINGS_FILE) --spares $(BUILD)/spares.clusters \
+		--routed > $(BUILD)/final_bad.log; then \
 		echo "check-final-bad: the bad case passed"; exit 1; \
 	else grep FAIL $(BUILD)/final_bad.log; echo "check-final-bad: the bad case failed, as it must"; fi
 
@@ -287,7 +289,8 @@ path-groups: $(BUILD)/$(PATH_STAGE).odb scripts/path_groups.tcl
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains \
+		--spares $(BUILD)/spares.clusters
 
 # Show that the floorplan check fails on a bad placement
 check-floorplan-bad:
@@ -295,11 +298,27 @@ check-floorplan-bad:
 		echo "check-floorplan-bad: the bad case passed"; exit 1; \
 	else echo "check-floorplan-bad: the bad case failed, as it must"; fi
 
+# Show that the spare check fails on a missing cluster and on a spare flop
+# left out of the chains
+SPARES_BAD := tests/cases/spares_bad
+check-spares-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py --def $(SPARES_BAD)/placed.def --settings $(SETTINGS_FILE) \
+		--spares $(SPARES_BAD)/spares.clusters > $(BUILD)/spares_bad.log; then \
+		cat $(BUILD)/spares_bad.log; echo "check-spares-bad: the bad case passed"; exit 1; fi
+	@grep 'FAIL.*spare' $(BUILD)/spares_bad.log
+	@grep -q 'FAIL .* spare cells in the layout as listed .*missing: spare_01_' $(BUILD)/spares_bad.log && \
+		grep -q 'FAIL every point of the standard-cell area is within' $(BUILD)/spares_bad.log || \
+		{ echo "check-spares-bad: the missing cluster 01 was not found"; exit 1; }
+	@grep -q 'FAIL .*spare_00_hclk_flop1 on no chain' $(BUILD)/spares_bad.log || \
+		{ echo "check-spares-bad: spare_00_hclk_flop1 off the chains was not found"; exit 1; }
+	@echo "check-spares-bad: the missing cluster and the spare flop off the chains failed, as they must"
+
 # Picture of the placed design
 picture: $(BUILD)/placed.def
 	DEF=$(BUILD)/placed.def PNG=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-ci-flow: report equiv early check-floorplan check-floorplan-bad
+ci-flow: report equiv early check-floorplan check-floorplan-bad check-spares-bad
 
 clean-flow:
 	rm -rf $(BUILD)

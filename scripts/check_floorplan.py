@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -16,6 +17,14 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 IMEM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 DMEM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 QUEUE = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+# Legalization moves a spare a few microns among the placed cells; a cell
+# further than this from its cluster's point has left the cluster.
+SPARE_PLACE_TOLERANCE = 30.0
+# Clusters reach a little past the rule where a moved cluster could not cover
+# its whole grid square, and by the legalizer's moves.
+SPARE_REACH_TOLERANCE = 10.0
+SPARE_NAME = re.compile(r"spare_(\d+)_([a-z_]+?)(\d+)$")
+SPARE_CLOCKS = {"flop": "clk", "hclk_flop": "hclk"}
 
 
 SETTINGS_DUMP = r"""
@@ -79,7 +88,9 @@ def read_def(path):
         if found:
             name, master, x, y, orient = found.groups()
             place = (int(x) / scale, int(y) / scale) if x is not None else None
-            design["components"][unescape(name)] = {"master": master, "place": place, "orient": orient}
+            halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", entry)
+            design["components"][unescape(name)] = {"master": master, "place": place, "orient": orient,
+                                                    "halo": [int(value) / scale for value in halo.groups()] if halo else None}
     design["pins"] = {}
     for entry in section("PINS"):
         found = re.match(r"- (\S+) \+ NET (\S+)", entry)
@@ -113,7 +124,8 @@ def read_def(path):
     for entry in section("NETS"):
         found = re.match(r"- (\S+)(.*)", entry, re.S)
         if found:
-            pins = [(unescape(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", found.group(2))]
+            connections = re.split(r"\s\+\s", found.group(2), maxsplit=1)[0]
+            pins = [(unescape(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
             design["nets"][unescape(found.group(1))] = pins
     return design
 
@@ -161,12 +173,167 @@ def dictionary_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def read_spare_kit(settings):
+    """Kind, cell, count and input levels of one cluster, and the tie cells they need."""
+    kit = {}
+    for kind, master, count, levels in re.findall(r"(\S+)\s+(\S+)\s+(\d+)\s+\{([^}]*)\}", settings["spare_cells"]):
+        words = levels.split()
+        kit[kind] = {"master": master, "count": int(count), "levels": dict(zip(words[::2], map(int, words[1::2])))}
+    return kit
+
+
+def check_spares(check, path, settings, design, sizes, directions, placed):
+    """Spare clusters: kit, places, reach, keep-outs, ties and scan chains."""
+    components = design["components"]
+    if not check.expect(path and os.path.exists(path), f"the spare cluster list {path or '(none given)'} exists"):
+        return
+    clusters = {}
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            clusters[words[0]] = {"point": (float(words[1]), float(words[2])), "cells": words[3:]}
+    kit = read_spare_kit(settings)
+    fanout = int(settings["spare_tie_fanout"])
+    print(f"check_floorplan: {len(clusters)} spare clusters listed in {path}", flush=True)
+
+    # Kit of each cluster and the cells in the layout
+    def expected_cells(cells):
+        kinds = dict((kind, entry["count"]) for kind, entry in kit.items())
+        hclk = sum(1 for name in cells if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "hclk_flop")
+        if hclk:
+            kinds["hclk_flop"] = int(settings["spare_hclk_flops"])
+        levels = [level for kind, count in kinds.items() for number in range(count)
+                  for level in kit["flop" if kind == "hclk_flop" else kind]["levels"].values()]
+        kinds["tielo"] = -(-levels.count(0) // fanout)
+        kinds["tiehi"] = -(-levels.count(1) // fanout)
+        return kinds
+
+    master_of = {kind: entry["master"] for kind, entry in kit.items()}
+    master_of.update({"hclk_flop": kit["flop"]["master"], "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"})
+    wrong_kit, missing, other, counts, cluster_of = [], [], [], defaultdict(int), {}
+    hclk_clusters = 0
+    for cluster, entry in clusters.items():
+        kinds = expected_cells(entry["cells"])
+        hclk_clusters += "hclk_flop" in kinds
+        wanted = sorted(f"spare_{cluster}_{kind}{number}" for kind, count in kinds.items() for number in range(count))
+        if sorted(entry["cells"]) != wanted:
+            wrong_kit.append(cluster)
+        for name in entry["cells"]:
+            cluster_of[name] = cluster
+            kind = SPARE_NAME.match(name).group(2) if SPARE_NAME.match(name) else None
+            if name not in components:
+                missing.append(name)
+            elif components[name]["master"] != master_of.get(kind):
+                other.append(f"{name} ({components[name]['master']})")
+            else:
+                counts[kind] += 1
+    unlisted = [name for name in components if SPARE_NAME.match(name) and name not in cluster_of]
+    check.expect(not wrong_kit and hclk_clusters == int(settings["spare_hclk_clusters"]),
+                 f"every spare cluster holds the settings' kit, with hclk flops in {hclk_clusters} of them "
+                 f"({', '.join(wrong_kit[:5]) or 'no cluster differs'})")
+    summary = ", ".join(f"{kind} {counts[kind]}" for kind in sorted(counts))
+    check.expect(not missing and not other and not unlisted,
+                 f"{sum(counts.values())} spare cells in the layout as listed ({summary}; missing: {', '.join(missing[:3]) or 'none'}"
+                 f"{' and ' + str(len(missing) - 3) + ' more' if len(missing) > 3 else ''}; other cell: {', '.join(other[:3]) or 'none'}; "
+                 f"unlisted: {', '.join(unlisted[:3]) or 'none'})")
+
+    # Places
+    def centre(name):
+        component = components[name]
+        width, height = sizes[component["master"]]
+        return component["place"][0] + width / 2, component["place"][1] + height / 2
+
+    present = {name: centre(name) for name in cluster_of if name in components and components[name]["place"]}
+    far = max(((math.hypot(x - clusters[cluster_of[name]]["point"][0], y - clusters[cluster_of[name]]["point"][1]), name)
+               for name, (x, y) in present.items()), default=(0.0, "none"))
+    check.expect(far[0] <= SPARE_PLACE_TOLERANCE,
+                 f"every spare lies within {SPARE_PLACE_TOLERANCE:g} um of its cluster's point (furthest {far[1]}, {far[0]:.1f} um)")
+    blocked = [box for kind, box in design["blockages"] if kind == "PLACEMENT"] + [placed["keepout"]]
+    for component in components.values():
+        if component["master"] in sizes and component["halo"] is not None:
+            left, bottom, right, top = component["halo"]
+            box = macro_box(component, sizes)
+            blocked.append([box[0] - left, box[1] - bottom, box[2] + right, box[3] + top])
+    inside = [name for name in present if any(overlaps(macro_box(components[name], sizes), box) for box in blocked)]
+    check.expect(not inside, f"no spare in a macro's halo or the keep-out ({', '.join(inside[:3]) or 'none'})")
+
+    # Reach over the standard-cell area
+    # Every third row is sampled every 10 um, and each cluster stands at the
+    # middle of its cells.
+    points = defaultdict(list)
+    for name, place in present.items():
+        points[cluster_of[name]].append(place)
+    middles = [(sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places)) for places in points.values()]
+    row_boxes = placed["row_boxes"]
+    bottom = min((box[1] for box in row_boxes), default=0.0)
+    worst, where = 0.0, None
+    for box in row_boxes:
+        if round((box[1] - bottom) / 3.78) % 3:
+            continue
+        y = (box[1] + box[3]) / 2
+        x = box[0] + 5.0
+        while x < box[2]:
+            distance = min((max(abs(x - px), abs(y - py)) for px, py in middles), default=float("inf"))
+            if distance > worst:
+                worst, where = distance, (x, y)
+            x += 10.0
+    limit = float(settings["spare_reach"])
+    at = f" at {where[0]:.0f} {where[1]:.0f}" if where else ""
+    check.expect(worst <= limit + SPARE_REACH_TOLERANCE,
+                 f"every point of the standard-cell area is within {worst:.1f} um of a spare cluster along x and y{at} "
+                 f"(limit {limit:g} um and {SPARE_REACH_TOLERANCE:g} um tolerance)")
+
+    # Ties and open outputs
+    net_of, driver, loads = placed["net_of"], placed["driver"], placed["loads"]
+    loose = []
+    for name, cluster in cluster_of.items():
+        if name not in components:
+            continue
+        kind = SPARE_NAME.match(name).group(2)
+        master = components[name]["master"]
+        if kind in ("tielo", "tiehi"):
+            net = net_of.get((name, "L_LO" if kind == "tielo" else "L_HI"))
+            if net is None or not 0 < len(loads.get(net, [])) <= fanout:
+                loose.append(f"{name} drives {len(loads.get(net, []))} pins")
+            continue
+        for pin, level in kit["flop" if kind == "hclk_flop" else kind]["levels"].items():
+            source = driver.get(net_of.get((name, pin)), ("", ""))[0]
+            if not (source.startswith(f"spare_{cluster}_tie") and components.get(source, {}).get("master") == ("sg13g2_tiehi" if level else "sg13g2_tielo")):
+                loose.append(f"{name}/{pin} is not on its cluster's {'tiehi' if level else 'tielo'}")
+        if kind in SPARE_CLOCKS:
+            continue
+        for pin, direction in directions.get(master, {}).items():
+            if direction == "OUTPUT" and loads.get(net_of.get((name, pin))):
+                loose.append(f"{name}/{pin} drives a load")
+        if kind == "diode" and any((name, pin) in net_of for pin in directions.get(master, {})):
+            loose.append(f"{name} is connected")
+    check.expect(not loose, f"spare inputs rest on their cluster's ties, gate outputs and diodes are open ({'; '.join(loose[:3]) or 'all as placed'})")
+
+    # Scan chains
+    chain_of, clocks, clock_of = placed["chain_of"], placed["clocks"], placed["clock_of"]
+    stray = []
+    for name in cluster_of:
+        kind = SPARE_NAME.match(name).group(2) if SPARE_NAME.match(name) else None
+        if kind not in SPARE_CLOCKS or name not in components:
+            continue
+        own = SPARE_CLOCKS[kind]
+        if name not in chain_of:
+            stray.append(f"{name} on no chain")
+        elif clocks[chain_of[name]] != own or clock_of(net_of.get((name, "CLK"))) != own:
+            stray.append(f"{name} on chain {chain_of[name]}")
+    flops = sum(1 for name in present if SPARE_NAME.match(name).group(2) in SPARE_CLOCKS)
+    check.expect(not stray, f"each of the {flops} spare flops is on a chain of its own clock ({', '.join(stray[:3]) or 'all on theirs'})")
+    ending = [name for name in placed["ends"] if name in cluster_of]
+    check.expect(not ending, f"no chain ends on a spare ({', '.join(ending) or 'none does'})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", help="the stitch's chain list, compared with the chains found")
     parser.add_argument("--routed", action="store_true", help="also check the layers and places of signal wires")
+    parser.add_argument("--spares", help="the spare stage's cluster list")
     args = parser.parse_args()
     check = Check()
 
@@ -424,6 +591,7 @@ def main():
     clocks = settings["scan_chain_clocks"].split()
     count = int(settings["scan_chain_count"])
     seen, lengths, chain_clocks, ends = set(), [], [], []
+    chain_of = {}
     def scan_loads(net, inverted=False, depth=0):
         """Pins that take the net's value, also behind buffers and inverter pairs."""
         found = []
@@ -448,6 +616,7 @@ def main():
             if instance in seen:
                 break
             seen.add(instance)
+            chain_of[instance] = index
             chain.append(instance)
             net = net_of.get((instance, "Q"))
         reaches = net is not None and ("PIN", f"scan_out[{index}]") in scan_loads(net)
@@ -468,6 +637,12 @@ def main():
         listed = [line.split() for line in open(args.chains) if line.strip()]
         check.expect(len(listed) == count and all(int(row[2]) == lengths[int(row[0])] for row in listed),
                      f"the stitch's list {args.chains} agrees with the chains found")
+
+    # Spare cells
+    if "spare_pitch" in settings:
+        spare_design = {"row_boxes": row_boxes, "keepout": keepout, "net_of": net_of, "driver": driver, "loads": loads,
+                        "chain_of": chain_of, "ends": ends, "clocks": clocks, "clock_of": clock_of}
+        check_spares(check, args.spares, settings, design, sizes, directions, spare_design)
 
     print(f"check_floorplan: {check.failures} failed", flush=True)
     sys.exit(1 if check.failures else 0)

@@ -318,7 +318,8 @@ def main():
             failures.append(f"chain {index}: {len(flops)} flops in the netlist, {chain['length']} recorded")
         elif (flops[0], flops[-1]) != (chain["first"], chain["last"]):
             failures.append(f"chain {index}: ends are {flops[0]} and {flops[-1]}, not as recorded")
-        print(f"scan shift: chain {index} on {chain['clock']}, {len(flops)} flops traced, {inversions[index]} inversions")
+        spares = sum(1 for name in flops if name.startswith("spare_"))
+        print(f"scan shift: chain {index} on {chain['clock']}, {len(flops)} flops traced ({spares} spares), {inversions[index]} inversions")
 
     # Generate the bench
     longest = max(chain["length"] for chain in chains)
@@ -367,7 +368,8 @@ def main():
         print(f"scan shift: FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"scan shift: PASS, {len(chains)} chains shift {sum(chain['length'] for chain in chains)} flops")
+    spares = sum(1 for flops, _ in traced.values() for name in flops if name.startswith("spare_"))
+    print(f"scan shift: PASS, {len(chains)} chains shift {sum(chain['length'] for chain in chains)} flops, {spares} of them spares")
 
 
 if __name__ == "__main__":
