@@ -488,6 +488,102 @@ keep-out corner, about as far from these pins as from the north-edge sites
 that the ECO revision uses. A corridor 40 um wide along the keep-out's south
 and west sides stays free of macros for that route.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells so that a late functional change can be made
+in metal alone. They are placed in clusters after global placement and
+before the scan stitch (``make spares``), and every later stage keeps them.
+
+Every point of the standard-cell area lies within 150 um of a cluster,
+measured along x and along y, so a cluster serves the 300 um square around
+it. Measured in a straight line, 150 um would take a pitch of 212 um and
+about 70 clusters, more than the budget below can fill with a whole kit.
+The clusters stand on a square grid of 280 um pitch centred on the core, 8
+columns by 6 lines. A pitch of 300 um would just cover the core, and the
+20 um less leave room for the points that must move off a macro. A grid point
+on a macro, its 2 um halo or the keep-out is dropped where the standard
+cells of its grid square are within reach of other clusters, and otherwise
+moves to the nearest legal point from which it reaches them. A cluster's
+point keeps 10 um from the core edge, the halos and the keep-out. Of the 48
+points, 23 stay on the grid, 20 move (most of them off a queue into its head
+channel, by up to 140 um) and 5 are dropped, which leaves 43 clusters. The
+farthest point of the standard-cell area is 151 um from a cluster.
+
+The kit follows the change that a late fix usually needs: a register of up
+to 8 bits with a write enable (a flop and a 2:1 mux a bit), its address
+decode (a few NAND, NOR and inverters), a read-back term a bit (an AND-OR or
+OR-AND inverting gate into the read data) and repeaters on a net that
+crosses the block (one every 500 um, four across the die). The block keeps
+about 2% of the placed base's cells for such fixes. With one of each gate in
+every cluster, the 43 clusters hold five 8-bit registers with their decode,
+read-back and about ten crossing nets. Two flops and two muxes in every
+cluster would take 692 cells (2.6%), because the extra inputs need a third
+``tielo``.
+
+=========== ================== ============ ===================================
+kind        cell               per cluster  inputs
+=========== ================== ============ ===================================
+flop        sg13g2_sdfrbpq_1   1            D low
+mux         sg13g2_mux2_1      1            A0, A1 and S low
+nand        sg13g2_nand2_1     1            A and B high
+nor         sg13g2_nor2_1      1            A and B low
+inv         sg13g2_inv_1       1            A low
+xor         sg13g2_xor2_1      1            A and B low
+aoi         sg13g2_a21oi_1     1            A1 and A2 high, B1 low
+oai         sg13g2_o21ai_1     1            A1 and A2 low, B1 high
+buffer      sg13g2_buf_4       1            A low
+diode       sg13g2_antennanp   1            unconnected
+tielo       sg13g2_tielo       2            drives at most 8 inputs
+tiehi       sg13g2_tiehi       1            drives at most 8 inputs
+hclk_flop   sg13g2_sdfrbpq_1   2            D low, only in the two clusters
+                                            nearest the ``hclk`` pin
+=========== ================== ============ ===================================
+
+That is 563 cells, 2.1% of the 26,390 cells of the placed base, and
+7,822 um\ :sup:`2`, which raises the placed utilization from 52.2% to 52.5%.
+The flop is the one that the scan swap makes for nearly every register. The
+buffer is the smallest that drives 500 um of wire (0.087 pF at 0.173 fF/um,
+about 0.1 pF with its loads) at the slow corner with an output slew no
+worse than its input's, 0.17 ns for 0.2 ns in, so that repeaters 500 um
+apart can follow each other. ``sg13g2_buf_2`` gives 0.31 ns there.
+
+A spare is named ``spare_<cluster>_<kind><n>``, with the clusters numbered
+from the south-west in two digits (``spare_07_mux0``), and its tie nets
+``spare_<cluster>_low<n>`` and ``spare_<cluster>_high<n>``. The stage writes
+``spares.clusters`` beside its database, a line a cluster with its number,
+its planned point in um and its cells. The checks read it.
+
+Each input rests on a tie cell of its own cluster at the value that lets the
+gate's other inputs through, so that an ECO can take one input and leave the
+rest on their ties. A tie drives at most 8 inputs, the constraints' fanout
+limit. Outputs stay open, and the diodes are left for an ECO's antenna
+repair, since a metal-only change cannot add cells. Gates, ties and diodes
+are marked dont_touch in the database, so that repair, the clock tree and
+routing leave them as placed.
+
+The flops are not dont_touch, so that the tree builder takes them. A core
+spare has its clock pin on the ``clk`` port net, from which the register
+tree is built, and its reset on the core's synchronized reset, on the
+branch of the nearest core flop. An ``hclk`` spare takes ``hclk`` and
+``hresetn`` directly, as every other ``hclk`` flop does. Every spare flop
+has D tied low and its scan enable on ``scan_en``, and the stitch puts it
+into a chain of its own clock by location (``clk`` spares into chains 0 to
+6, ``hclk`` spares into chain 7). A spare never ends a chain, because its D
+comes from a tie. In functional use a spare flop holds 0 from reset on.
+
+``make check-floorplan`` and ``make check-final`` hold the layout to these
+rules. Every spare must lie within 30 um of its cluster's point, and the
+farthest point of the standard-cell area (every third row, sampled every
+10 um) within 160 um of the middle of a cluster's cells, along x and y,
+which allows 10 um for the clusters that moved and for legalization. The
+cells and their count by kind must be as listed and as the settings give
+them, no spare may lie in a halo or the keep-out, the inputs must rest on
+their cluster's ties with the outputs and diodes open, and each spare flop
+must be on a chain of its own clock. ``make check-spares-bad`` shows the
+check failing on a layout with a cluster missing and a spare flop left out
+of the chains.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
