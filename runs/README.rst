@@ -32,6 +32,7 @@ g140 5  GDS, partial        +0.140   0.00     +0.157    0        --        --   
 g140 6  GDS, stopped in DRC +0.064   0.00     +0.155    0        --        --         ``grade_140.rst``
 g140 7  GDS, whole sign-off +0.285   0.00     +0.173    0        0         552,133    ``grade_140.rst``
 rel 1.1 all, release mode    +1.104   0.00     +0.048    0        0         525,848    ``release_1_1.rst``
+spare 1 GDS, logic sign-off +1.162   0.00     +0.087    0        --        535,950    ``spares_1.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
