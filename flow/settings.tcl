@@ -64,11 +64,14 @@ set routing_layer_bottom Metal2
 set routing_layer_top Metal5
 
 # Spare cells
-# Clusters stand on a grid of this pitch over the core. A cluster serves the
-# points within spare_reach along x and along y, which a pitch of twice the
-# reach would just cover; 20 um less leaves room for the clusters that move
-# off a macro or the keep-out.
-set spare_pitch 280.0
+# Clusters stand on lines spare_line_pitch apart, with points spare_pitch
+# apart along a line and every other line shifted by half a pitch. With a
+# pitch of sqrt(3) times the reach and lines 1.5 times the reach apart, the
+# farthest point of each triangle of clusters lies exactly at the reach.
+# Clusters that move off a macro or the keep-out leave gaps, which added
+# clusters close.
+set spare_pitch 260.0
+set spare_line_pitch 225.0
 set spare_reach 150.0
 # A cluster's point keeps this far from the core edge, the macro halos and the
 # keep-out, so that its cells find rows around it.

@@ -42,15 +42,26 @@ proc legal {x y} {
 }
 
 # Lay the grid over the core
+# Every other line is shifted by half a pitch and holds one point more, kept
+# inside the core.
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $spare_pitch))}]
-set lines [expr {int(ceil(($core_y1 - $core_y0) / $spare_pitch))}]
+set lines [expr {int(ceil(($core_y1 - $core_y0) / $spare_line_pitch))}]
 set origin_x [expr {$core_x0 + ($core_x1 - $core_x0 - ($columns - 1) * $spare_pitch) / 2.0}]
-set origin_y [expr {$core_y0 + ($core_y1 - $core_y0 - ($lines - 1) * $spare_pitch) / 2.0}]
+set origin_y [expr {$core_y0 + ($core_y1 - $core_y0 - ($lines - 1) * $spare_line_pitch) / 2.0}]
+set grid {}
+for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {$origin_y + $line * $spare_line_pitch}]
+    set shift [expr {$line % 2 ? $spare_pitch / 2.0 : 0.0}]
+    for {set column 0} {$column < $columns + ($line % 2)} {incr column} {
+        set x [expr {min($core_x1, max($core_x0, $origin_x - $shift + $column * $spare_pitch))}]
+        lappend grid [list [llength $grid] $x $y]
+    }
+}
 
 # Sample the standard-cell area
-# Every third row is sampled every 10 um. Each sample belongs to the grid
-# square of its nearest grid point.
+# Every third row is sampled every 10 um. Each sample belongs to the cell
+# of its nearest grid point.
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set samples {}
 foreach row [$block getRows] {
@@ -58,19 +69,27 @@ foreach row [$block getRows] {
     if {int(round(($y0 - $core_y0) / $row_height)) % 3} continue
     set y [expr {($y0 + $y1) / 2.0}]
     for {set x [expr {$x0 + 5.0}]} {$x < $x1} {set x [expr {$x + 10.0}]} {
-        set column [expr {min($columns - 1, max(0, int(round(($x - $origin_x) / $spare_pitch))))}]
-        set line [expr {min($lines - 1, max(0, int(round(($y - $origin_y) / $spare_pitch))))}]
-        lappend square($column,$line) $x $y
+        set nearest 0
+        set nearest_distance 1e9
+        foreach point $grid {
+            lassign $point index px py
+            set distance [expr {hypot($x - $px, $y - $py)}]
+            if {$distance < $nearest_distance} {
+                set nearest $index
+                set nearest_distance $distance
+            }
+        }
+        lappend square($nearest) $x $y
         lappend samples $x $y
     }
 }
-puts "spares: grid of $columns x $lines points at a pitch of $spare_pitch um, [expr {[llength $samples] / 2}] samples of the standard-cell area"
+puts "spares: grid of [llength $grid] points in $lines lines, $spare_pitch um apart along a line and $spare_line_pitch um between lines, [expr {[llength $samples] / 2}] samples of the standard-cell area"
 
-# Measure reach along x and y
+# Measure reach in a straight line
 proc reach {x y points} {
     set best 1e9
     foreach {px py} $points {
-        set distance [expr {max(abs($x - $px), abs($y - $py))}]
+        set distance [expr {hypot($x - $px, $y - $py)}]
         if {$distance < $best} { set best $distance }
     }
     return $best
@@ -79,12 +98,9 @@ proc reach {x y points} {
 # Keep the grid points that are legal
 set clusters {}
 set pending {}
-for {set line 0} {$line < $lines} {incr line} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {$origin_x + $column * $spare_pitch}]
-        set y [expr {$origin_y + $line * $spare_pitch}]
-        if {[legal $x $y]} { lappend clusters $x $y } else { lappend pending [list $column $line $x $y] }
-    }
+foreach point $grid {
+    lassign $point index x y
+    if {[legal $x $y]} { lappend clusters $x $y } else { lappend pending $point }
 }
 set on_grid [expr {[llength $clusters] / 2}]
 
@@ -98,10 +114,10 @@ set moved 0
 set dropped 0
 set step 5.0
 foreach entry $pending {
-    lassign $entry column line grid_x grid_y
+    lassign $entry index grid_x grid_y
     set reaches {}
     set worst 0.0
-    set points [expr {[info exists square($column,$line)] ? $square($column,$line) : {}}]
+    set points [expr {[info exists square($index)] ? $square($index) : {}}]
     foreach {x y} $points {
         set distance [reach $x $y $clusters]
         lappend reaches $distance
@@ -133,7 +149,7 @@ foreach entry $pending {
             if {![legal $x $y]} continue
             set candidate_worst 0.0
             foreach {sx sy} $points reached $reaches {
-                set candidate_worst [expr {max($candidate_worst, min($reached, max(abs($sx - $x), abs($sy - $y))))}]
+                set candidate_worst [expr {max($candidate_worst, min($reached, hypot($sx - $x, $sy - $y)))}]
             }
             if {$candidate_worst < $best_worst} {
                 set best [list $x $y $distance]
@@ -148,16 +164,56 @@ foreach entry $pending {
     puts [format "spares: grid point %.1f %.1f moved %.1f um to %.1f %.1f, its square within %.1f um" $grid_x $grid_y $distance $x $y $best_worst]
 }
 
+# Add clusters where the standard-cell area is still out of reach
+# The sample farthest from every cluster gets a cluster at the legal point
+# within reach of it that brings the most samples within reach.
+set added 0
+while {1} {
+    set outside {}
+    set worst 0.0
+    foreach {x y} $samples {
+        set distance [reach $x $y $clusters]
+        if {$distance <= $spare_reach} continue
+        lappend outside $x $y
+        if {$distance > $worst} {
+            set worst $distance
+            set far [list $x $y]
+        }
+    }
+    if {![llength $outside]} break
+    lassign $far far_x far_y
+    set best {}
+    set best_count 0
+    for {set dx [expr {-$spare_reach}]} {$dx <= $spare_reach} {set dx [expr {$dx + $step}]} {
+        for {set dy [expr {-$spare_reach}]} {$dy <= $spare_reach} {set dy [expr {$dy + $step}]} {
+            if {hypot($dx, $dy) > $spare_reach - $step} continue
+            set x [expr {$far_x + $dx}]
+            set y [expr {$far_y + $dy}]
+            if {![legal $x $y]} continue
+            set count 0
+            foreach {sx sy} $outside { if {hypot($sx - $x, $sy - $y) <= $spare_reach} { incr count } }
+            if {$count > $best_count} {
+                set best [list $x $y]
+                set best_count $count
+            }
+        }
+    }
+    if {![llength $best]} { error [format "spares: no legal point within reach of %.1f %.1f" $far_x $far_y] }
+    lappend clusters {*}$best
+    incr added
+    puts [format "spares: cluster added at %.1f %.1f for %d samples out of reach" {*}$best $best_count]
+}
+
 # Measure the reach of the clusters
 set worst 0.0
 foreach {x y} $samples { set worst [expr {max($worst, [reach $x $y $clusters])}] }
 set cluster_count [expr {[llength $clusters] / 2}]
-puts [format "spares: %d clusters, %d on the grid, %d moved, %d dropped, every sample within %.1f um along x and y (rule %.1f um)" \
-    $cluster_count $on_grid $moved $dropped $worst $spare_reach]
+puts [format "spares: %d clusters, %d on the grid, %d moved, %d dropped, %d added, every sample within %.1f um (rule %.1f um)" \
+    $cluster_count $on_grid $moved $dropped $added $worst $spare_reach]
 
 # Number the clusters from the south-west
 set points {}
-foreach {x y} $clusters { lappend points [list $x $y [expr {int(round(($y - $origin_y) / $spare_pitch))}]] }
+foreach {x y} $clusters { lappend points [list $x $y [expr {int(round(($y - $origin_y) / $spare_line_pitch))}]] }
 set points [lsort -integer -index 2 [lsort -real -index 0 $points]]
 
 # Find the clusters nearest the hclk pin

@@ -273,14 +273,14 @@ def check_spares(check, path, settings, design, sizes, directions, placed):
         y = (box[1] + box[3]) / 2
         x = box[0] + 5.0
         while x < box[2]:
-            distance = min((max(abs(x - px), abs(y - py)) for px, py in middles), default=float("inf"))
+            distance = min((math.hypot(x - px, y - py) for px, py in middles), default=float("inf"))
             if distance > worst:
                 worst, where = distance, (x, y)
             x += 10.0
     limit = float(settings["spare_reach"])
     at = f" at {where[0]:.0f} {where[1]:.0f}" if where else ""
     check.expect(worst <= limit + SPARE_REACH_TOLERANCE,
-                 f"every point of the standard-cell area is within {worst:.1f} um of a spare cluster along x and y{at} "
+                 f"every point of the standard-cell area is within {worst:.1f} um of a spare cluster{at} "
                  f"(limit {limit:g} um and {SPARE_REACH_TOLERANCE:g} um tolerance)")
 
     # Ties and open outputs
