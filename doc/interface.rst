@@ -69,20 +69,38 @@ The host port is an AHB-Lite slave. It accepts 32-bit transfers only
 ``hmastlock`` are not used: every transfer is taken as single. An IDLE or BUSY
 transfer, or one with ``hsel`` low, gets a zero-wait OKAY. A transfer into the
 unit gets wait states until the core has done it, then OKAY (a register
-access takes 5 to 7 ``hclk`` cycles, a memory access 7 or 8). Address, size
-and alignment errors are answered with ERROR at once, and an IMEM access while
+access takes 5 to 7 ``hclk`` cycles, a memory access 7 or 8, and either takes
+longer when its request waits, as described below). Address, size and
+alignment errors are answered with ERROR at once, and an IMEM access while
 running with ERROR after the wait states. ``hrdata`` keeps the last read
 data.
 
-The core does a register write at the fourth ``clk`` edge after the ``hclk``
-edge that raises the transfer's request to the core, and always before the
-OKAY. A write raises its request at the end of its first data-phase cycle
-when at least one idle ``hclk`` cycle separates it from the previous transfer
-into the unit, so that the acknowledge of that transfer has fallen. After
-``hresetn`` rises, no request is raised before the third ``hclk`` edge. These
-counts hold where each synchronizer takes a new level at its first edge, as
-in simulation. In silicon a synchronizer can take one edge more, and the
-write then comes one ``clk`` edge later.
+Each transfer into the unit raises a request to the core at an ``hclk``
+edge. The core takes the request, copying its address, data and direction,
+at the third ``clk`` edge after that ``hclk`` edge, and does a register write
+at the fourth, always before the OKAY. A transfer answered with ERROR at once
+raises no request. The request is raised at the first ``hclk`` edge that
+meets all of these conditions:
+
+* it ends the address phase of a read or the first data-phase cycle of a
+  write, or comes later;
+* it is at least the third ``hclk`` edge after ``hresetn`` rises;
+* it is at least the third ``hclk`` edge after the ``clk`` edge at which the
+  core dropped the acknowledge of the previous transfer into the unit.
+
+The request of a transfer falls at the ``hclk`` edge that ends its wait
+states, after which ``hreadyout`` (or ``hresp``, for an ERROR) is high. The
+core drops its acknowledge at the third ``clk`` edge after that ``hclk``
+edge. A write that has at least one idle ``hclk`` cycle between it and the
+previous transfer into the unit therefore raises its request at the end of
+its first data-phase cycle. A write that follows it with no idle cycle raises
+its request one or two ``hclk`` edges later, depending on the phase of the
+two clocks.
+
+An edge of one clock at the same instant as an edge of the other does not see
+what that edge launches. These counts hold where each synchronizer takes a
+new level at its first edge, as in simulation. In silicon a synchronizer can
+take one edge more, and the write then comes one ``clk`` edge later.
 
 Memory map
 ~~~~~~~~~~
@@ -123,7 +141,8 @@ offset name         access fields
 others              R/W    read 0, writes ignored
 ====== ============ ====== =================================================
 
-The counts stop at 65,535.
+The counts stop at 65,535. Each register answers at its own offset only.
+Writes to a register marked R are ignored, and a read changes no register.
 
 Codeword port mask
 ~~~~~~~~~~~~~~~~~~
@@ -137,7 +156,7 @@ With bit n-1 set, port n shows the following.
 ======================= ======================================================
 signal or register      with the bit set
 ======================= ======================================================
-``cw_trigger[n-1]``     low
+``cw_trigger[n-1]``     low, for predicated and unconditional codewords alike
 port n ``cw_codeword``  loaded with every codeword that plays, in the cycle its
                         trigger would rise, as without the mask
 ``LATE``, ``PENDED``,   as without the mask: the queue plays, drops and counts
@@ -149,8 +168,9 @@ port n ``cw_codeword``  loaded with every codeword that plays, in the cycle its
 A new value applies to the triggers registered from the first ``clk`` edge
 after the one at which the core does the write (see `Host port`_), and the
 trigger registered at that edge follows the old value. The core reset clears
-the register. A fabric reset alone, ``START``, ``HALT`` and ``ABORT`` leave it
-unchanged.
+the register. A fabric reset alone, ``START``, ``HALT``, ``ABORT``, the end of
+a program and the end of draining leave it unchanged. With every bit set, the
+unit runs and drains as without the mask.
 
 Where requests meet
 -------------------
@@ -192,6 +212,9 @@ host IMEM access while running                        ERROR, no effect
 host IMEM access while draining or idle               done
 core reset during a host transfer into the core       the transfer ends with ERROR
 fabric reset during a host transfer                   the core finishes the access once from its own copy
+                                                      if it took the request before ``hresetn`` fell (third
+                                                      ``clk`` edge after the request edge); otherwise the
+                                                      access is never done
 first transfer after ``rst_n`` rises                  ERROR until the release has crossed to ``hclk`` (two
                                                       ``clk`` edges, then two ``hclk`` edges), then done
 first transfer after ``hresetn`` rises                accepted, including one whose address phase ends at the
@@ -209,4 +232,13 @@ set
 ``rst_n`` rises                                       release has crossed; then the register reads 0
 ``CW_MASK`` access whose address phase ends at the    done; a write's request is raised at the third ``hclk``
 first ``hclk`` edge after ``hresetn`` rises           edge, and the core does the write four ``clk`` edges later
+``CW_MASK`` write with no idle cycle after another    its request waits one or two ``hclk`` edges for the old
+transfer into the unit                                acknowledge to fall, and the core does the write four
+                                                      ``clk`` edges after the request
+``hresetn`` falls during a ``CW_MASK`` write before   the write is never done and ``CW_MASK`` keeps its old
+the core has taken it                                 value
+``hresetn`` falls during a ``CW_MASK`` write after    the write is done at the fourth ``clk`` edge after the
+the core has taken it                                 request edge, as without the reset
+``START``, ``HALT``, ``ABORT`` or the end of draining ``CW_MASK`` keeps its value
+with ``CW_MASK`` set
 ===================================================== ===========================================================

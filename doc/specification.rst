@@ -287,10 +287,11 @@ Codeword port mask
 The metal revisions add the register ``CW_MASK``, with which you can mute a
 codeword port without changing the program, for example while its DAC
 channel is calibrated. Bit n-1 mutes port n. A muted port holds its
-``cw_trigger`` low, and nothing else changes: its queue plays, drops and
-counts its entries as before, ``cw_codeword`` is loaded with every codeword
-that plays, and the timeline, the counts, the sticky flags and the end of
-draining are the same as without the mask.
+``cw_trigger`` low for every codeword that plays, predicated or not, and
+nothing else changes: its queue plays, drops and counts its entries as
+before, ``cw_codeword`` is loaded with every codeword that plays, and the
+timeline, the counts, the sticky flags and the end of draining are the same
+as without the mask. This holds with every port muted as well.
 
 A new value applies to the triggers registered from the first ``clk`` edge
 after the one at which the core does the write. The trigger registered at
@@ -300,9 +301,11 @@ old value and an entry with stamp w+1 the new one. *Interface of the
 quantum instruction unit* gives the edge at which the core does a register
 write.
 
-The core reset clears ``CW_MASK``. A fabric reset alone, ``START``, ``HALT``
-and ``ABORT`` leave it as it is. Note that a muted port triggers nothing
-outside the unit. A readout that its codeword would start does not happen,
+The core reset clears ``CW_MASK``. A fabric reset alone, ``START``, ``HALT``,
+``ABORT``, the end of a program (``ECALL``, ``EBREAK`` or an illegal
+instruction) and the end of draining leave it as it is. Apart from the core
+reset, only a host write to offset 0x28 changes it. Note that a muted port
+triggers nothing outside the unit. A readout that its codeword would start does not happen,
 so a qubit measured through it stays pending, and the unit cannot drain,
 until a result arrives.
 
@@ -378,7 +381,10 @@ draining issue has stopped, the timeline counts, queues play their entries
   enters idle. TP keeps its value until the next ``START``. A result that
   arrives later only updates its result bit.
 
-In the cycle of a ``START`` or an ``ABORT`` no entry plays or is counted.
+The cycle of a ``START`` or an ``ABORT`` is the one that follows the ``clk``
+edge at which the core does the ``CTRL`` write (see *Interface of the quantum
+instruction unit*). In that cycle no entry plays or is counted, and after a
+``START`` the timeline is 0 in the next cycle.
 Draining ends once issue has stopped, the pipeline is empty, every queue is
 empty and no qubit is pending, for 4 cycles in a row. A queue counts as empty
 from the cycle after its last trigger, and a qubit stops pending in cycle c+2
@@ -427,10 +433,11 @@ Fabric reset alone
   transfer in progress. The address, data and direction holding registers
   have no reset: they load only when a transfer is accepted. Only word
   transfers reach the core, so no size is held.
-* The core keeps running, and ``CW_MASK`` keeps its value. A core access that
-  has started completes from the core's own copy of address, data and
-  direction, exactly once. Its read data are discarded. The core then drops
-  its acknowledge and takes the next request as a new one.
+* The core keeps running, and ``CW_MASK`` keeps its value. A core access has
+  started once the core has taken its request, at the third ``clk`` edge after
+  the ``hclk`` edge that raised it. It completes from the core's own copy of
+  address, data and direction, exactly once. Its read data are discarded. The
+  core then drops its acknowledge and takes the next request as a new one.
 * The first transfer after ``hresetn`` rises, including one whose address
   phase ends at the first ``hclk`` edge, is accepted normally. Its request to
   the core waits two ``hclk`` edges, then until the acknowledge of an access
