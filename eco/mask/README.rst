@@ -18,10 +18,12 @@ patch             copies                       change
                   ``qiu_queue.sv``             core reset, its read-back, one bit to each queue,
                                                and ``cw_trigger <= play && !queue_clear && !mute``
 ``model.patch``   ``qiu_model.py``,            ``PortMask``, the mask at START and writes done
-                  ``test_model.py``            at the end of a cycle, muted plays, and their
-                                               unit tests
-``tb.patch``      ``qiu_tb.sv``                the ``mask`` run, the expected mask in the port
-                                               checker, and offset 0x28 in the ``ahb`` run
+                  ``test_model.py``            at the end of a cycle, muted plays, the mask at
+                                               idle, and their unit tests
+``tb.patch``      ``qiu_tb.sv``                the ``mask`` run, a monitor of the host port, the
+                                               time base from the START write, the expected
+                                               mask in the port checker, and offset 0x28 in the
+                                               ``ahb`` run
 ================= ============================ ================================================
 
 The copies of the other RTL files are not made, and ``design_metal.json``
@@ -54,14 +56,26 @@ The mask run
 ------------
 
 The bench copy adds the run ``+test=mask`` and keeps every other run as it
-was. Its port checker holds the expected ``CW_MASK`` and takes a new value
-from the edge that the interface gives: the write is done at the fourth
-``clk`` edge after the ``hclk`` edge that raises the request, and the trigger
-registered at the edge after that is the first with the new value. A trigger
-on a masked port fails the run. An entry due on a masked port must load its
-codeword with the trigger low and counts as played for the timeline. The
-``ahb`` run reads offset 0x28 as ``CW_MASK`` (all ones written read 0x7F)
-and checks the unused offsets from 0x2C.
+was. A monitor on the host port follows every transfer into the unit by the
+rules of the interface's Host port section. It finds the ``hclk`` edge that
+raises each request, which waits for the end of the address phase (read) or
+the first data-phase cycle (write), for the third edge after ``hresetn``
+rises and for the third ``hclk`` edge after the previous acknowledge fell.
+The core takes a ``CW_MASK`` write at the third ``clk`` edge after that edge
+and does it at the fourth, and a fabric reset drops each write that the core
+has not taken. The port checker holds the expected ``CW_MASK``, and the
+trigger registered at the fifth edge is the first with the new value. A
+trigger on a masked port fails the run. An entry due on a masked port must
+load its codeword with the trigger low and counts as played for the
+timeline. In a case that the host stops, a muted entry that leaves the
+codeword unchanged is taken as never issued.
+
+Every case started by the bench takes its time base from its START write
+(timeline 0 in the cycle that ends at the sixth ``clk`` edge after the
+request), not from its first trigger, so that a case with every port muted
+is checked as closely as one that plays. The ``ahb`` run reads offset 0x28 as
+``CW_MASK`` (all ones written read 0x7F) and checks the unused offsets from
+0x2C.
 
 ============================ ========================================================
 part                         what it checks
@@ -84,15 +98,40 @@ fabric reset                 port 3 muted, ``hresetn`` in mid-traffic, a read at
                              first edge after the release (OKAY, 4), then a second
                              fabric reset and a write of 0 at the first edge, which
                              must unmute port 3 at the edge the rule gives
+other offsets                a write to each other offset from 0x00 to 0x3C leaves
+                             ``CW_MASK`` 0x2B, a ``CW_MASK`` write leaves
+                             ``START_PC``, and each read of ``CW_MASK`` follows a
+                             write of other data, which the bridge still holds
+every port muted             ``codeword_burst`` with ``CW_MASK`` 0x7F from START:
+                             all 2,100 entries muted, none played, counts, sticky
+                             flags and ``HALT_PC`` at idle as in the case, 0x7F
+                             read after the end of draining
+back to back                 15 ``CW_MASK`` writes with no idle cycle behind a read
+                             or write of a register or the data memory, during
+                             ``codeword_burst``. Each flips every bit, and every
+                             port must have an entry on both sides of each change.
+                             Requests one and two edges late must both occur
+run control                  ports 1, 2 and 4 muted through ``host_loop``: START,
+                             HALT, draining to idle, START again and ABORT while
+                             running. The ports stay muted and ``CW_MASK`` reads
+                             0x0B after each
+predicated entries           ports 1, 5 and 7 muted through ``feedback``, whose 23
+                             entries on them are all predicated: every one muted,
+                             none played, counts as in the case
+fabric reset cut             a ``CW_MASK`` write with ``hresetn`` falling 1.5 ns
+                             after the 1st to 6th ``clk`` edge after its request
+                             edge. It must be dropped for the 1st and 2nd and done
+                             from the 3rd, by read-back and by the port checker
 ============================ ========================================================
 
-The run takes 0.8 s of the 20 s that all eleven runs take in Verilator, and
-all eleven pass in ``make metal-bench`` as well.
+The run takes 1.3 s of the 18 s that all eleven runs take in Verilator, and
+all eleven pass in ``make metal-bench`` as well, also with seeds 2 to 4 for
+the ``mask``, ``ahb`` and both reset runs.
 
 Results
 -------
 
-``make metal-function`` at the commit that added the mask run gave:
+``make metal-function`` with the runs above gave:
 
 ======================== ==================================================
 check                    result
@@ -104,14 +143,15 @@ coverage                 748 of 748 lines and 312 of 312 branches (the two
 mutants                  30 of 30 and 20 of 20 caught
 ======================== ==================================================
 
-No mutant of that draw lies in the mask logic. Two other draws
-(``--seed 2`` and ``--seed 3``) caught 24 of 30 and 18 and 19 of 20. The two
+No mutant of that draw lies in the mask logic. At the commit that added the
+mask run, two other draws (``--seed 2`` and ``--seed 3``) caught 24 of 30 and
+18 and 19 of 20. The two
 mutants that they put into the mask's offset decode were caught, and every
 survivor lies in the released logic: the released design with the released
 testbench leaves the same eight survivors with ``--seed 2``.
 
-The run was also tried on seven changed copies of the patched RTL, each of
-which it must fail:
+The run was also tried on seventeen changed copies of the patched RTL, each
+of which it must fail:
 
 ======================================================== =================================================
 change                                                   first error of the mask run
@@ -123,7 +163,24 @@ register reset by the fabric reset                       queue 3 played while it
 register not reset by the core reset                     CW_MASK 4 after the core reset
 late count stopped while muted                           LATE read 0 while port 3 is muted, expected 1
 bit n-1 wired to port NUM_QUEUES-n+1                     queue 1 played while its CW_MASK bit is set
+register cleared by START                                queue 3 played while its CW_MASK bit is set
+register cleared by HALT                                 queue 4 played while its CW_MASK bit is set
+register cleared by ABORT                                CW_MASK 0 after ABORT, expected 0x0B
+register cleared at the end of draining                  CW_MASK 0 after the end of draining, expected 0x7F
+register also written by a write to ``HALT_PC``          CW_MASK 0x54 after a write to offset 0x24
+register also written by a read of 0x28                  queue 3 played while its CW_MASK bit is set
+mute applied to unconditional entries only               queue 3 played while its CW_MASK bit is set
+request synchronizer not cleared by the fabric reset     CW_MASK 0x70 after a fabric reset 1 ``clk`` edge
+                                                         after the request, expected 0x0F
+register write dropped when the request falls first      CW_MASK 0x0F after a fabric reset 3 ``clk`` edges
+                                                         after the request, expected 0x70
+request one ``hclk`` edge late after waiting for the     queue 2 codeword changed without a trigger
+acknowledge
 ======================================================== =================================================
+
+The last three pass the mask run as it stood before the monitor, the back to
+back writes and the fabric reset cut were added. Each of the ten new copies
+also fails when only the parts from "other offsets" on are run.
 
 Not run yet
 -----------

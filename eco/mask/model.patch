@@ -1,6 +1,6 @@
 --- a/model/qiu_model.py
 +++ b/model/qiu_model.py
-@@ -190,9 +190,30 @@
+@@ -190,9 +190,31 @@
          self.exact = True
  
  
@@ -28,10 +28,11 @@
      def __init__(self):
          self.played = []
 +        self.muted = []
++        self.port_mask = 0
          self.dmem = []
          self.dmem_written = set()
          self.registers = []
-@@ -214,7 +235,7 @@
+@@ -214,7 +236,7 @@
  
  class Model:
      def __init__(self, words, dmem=None, delay=1, results=None, profile="nominal", start_pc=0,
@@ -40,7 +41,7 @@
          if delay < 1:
              raise ModelError("readout delay must be at least 1")
          self.imem = [decode(word) for word in words] + [decode(0)] * (IMEM_WORDS - len(words))
-@@ -258,6 +279,11 @@
+@@ -258,6 +280,11 @@
          self.last_judged = [None] * num_queues
          self.feedback_reads = []
  
@@ -52,7 +53,7 @@
          self.outcome = Outcome()
  
      # Event list, applied at the end of a cycle
-@@ -539,6 +565,12 @@
+@@ -539,6 +566,12 @@
                  self.leave_execute(payload, cycle)
          return applied
  
@@ -65,7 +66,7 @@
      # Queue heads, judged against the feedback file of the previous cycle
      def judge(self, queue_index, cycle):
          queue = self.queues[queue_index]
-@@ -588,6 +620,11 @@
+@@ -588,6 +621,11 @@
          if not play:
              entry.outcome = "dropped"
              return True
@@ -77,17 +78,22 @@
          entry.outcome = "played"
          outcome.played.append((queue_index + 1, cycle, entry.codeword))
          if queue_index + 1 == READOUT_QUEUE and entry.codeword & 0x80:
-@@ -680,6 +717,7 @@
+@@ -680,6 +718,12 @@
          outcome.result_bits = self.result_bits
          outcome.measured = dict(self.result_consumed)
          outcome.played.sort(key=lambda item: (item[1], item[0]))
 +        outcome.muted.sort(key=lambda item: (item[1], item[0]))
++
++        # Neither the end of the program nor the end of draining changes CW_MASK
++        while self.mask_writes:
++            self.port_mask.write(self.mask_writes.popleft()[1])
++        outcome.port_mask = self.port_mask.read()
          self.check_feedback_reads()
          return outcome
  
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -298,6 +298,94 @@
+@@ -298,6 +298,111 @@
          run("qwait 40\nqmeas 0x01, 0, 0\nebreak\n")
  
  
@@ -121,6 +127,23 @@
 +    assert masked.played == [item for item in plain.played if item[0] != 2]
 +    assert masked.muted == [item for item in plain.played if item[0] == 2]
 +    assert masked.idle_cycle == plain.idle_cycle
++
++
++def test_port_mask_mutes_every_port():
++    plain = run(burst_program())
++    masked = run(burst_program(), port_mask=0x7F)
++    assert masked.played == []
++    assert masked.muted == plain.played
++    assert (masked.late, masked.pended, masked.sticky) == (plain.late, plain.pended, plain.sticky)
++    assert masked.idle_cycle == plain.idle_cycle
++
++
++def test_port_mask_kept_to_idle():
++    assert run(burst_program(), port_mask=0x15).port_mask == 0x15
++    assert run(burst_program(), mask_writes=[(60, 0x02), (70, 0x2A)]).port_mask == 0x2A
++
++    # An illegal word ends the program as EBREAK does
++    assert run("qwait 40\nqcw 0x11, 0x01, 1\n.word 0x00000000\n", port_mask=0x01).port_mask == 0x01
 +
 +
 +def test_port_mask_write_boundary():

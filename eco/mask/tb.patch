@@ -8,31 +8,27 @@
  
    localparam logic [31:0] CTRL_START = 32'd1;
    localparam logic [31:0] CTRL_HALT = 32'd2;
-@@ -142,6 +143,31 @@
+@@ -142,6 +143,27 @@
    bit checks_on = 0;
    longint cycle = 0;
  
-+  // Count the clk edges up to each hclk edge. Read the count 1 ps late, so that a clk
-+  // edge at the same instant is counted, because it still samples the old request.
-+  longint hclk_cycle = 0;
-+
-+  always @(posedge hclk) begin
-+    #0.001;
-+    hclk_cycle = cycle;
-+  end
++  // Times of the last clk edges, by edge count
++  realtime clk_time [16];
 +
 +  // Expected CW_MASK: the triggers seen in a cycle were registered with port_mask
 +  localparam logic [31:0] PORT_BITS = (32'd1 << NUM_QUEUES) - 32'd1;
 +  logic [NUM_QUEUES-1:0] port_mask = '0;
++  longint mask_take_cycle [$];
 +  longint mask_change_cycle [$];
 +  logic [NUM_QUEUES-1:0] mask_change_value [$];
 +  logic [NUM_QUEUES-1:0] boundary_seen = '0;
 +  longint mask_applied = 0;
 +
-+  // A CW_MASK write is done at the fourth clk edge after the hclk edge that raises its
-+  // request. The trigger registered at the fifth edge is the first with the new value,
-+  // and the checker sees it at the sixth.
++  // The core takes a CW_MASK write at the third clk edge after the hclk edge that raises
++  // its request and does it at the fourth. The trigger registered at the fifth edge is the
++  // first with the new value, and the checker sees it at the sixth.
 +  function automatic void schedule_mask(longint request_cycle, logic [31:0] value);
++    mask_take_cycle.push_back(request_cycle + 3);
 +    mask_change_cycle.push_back(request_cycle + 6);
 +    mask_change_value.push_back(value[NUM_QUEUES-1:0]);
 +  endfunction
@@ -40,33 +36,7 @@
    // Bus interconnect: the unit owns hready while it holds the data phase
    logic unit_data_phase = 1'b0;
    logic other_ready = 1'b1;
-@@ -249,6 +275,7 @@
-     logic response_bit;
-     logic [31:0] read_data;
-     logic reset_high;
-+    bit mask_requested;
-     wait (bus_request);
-     if (bus_aligned) hclk_edge(ready, response_bit, read_data, reset_high);
-     hsel <= 1'b1;
-@@ -270,9 +297,17 @@
-       bus_idle();
-       hwdata <= bus_write ? bus_wdata : $urandom;
-       waits = 0;
-+      mask_requested = 0;
-       do begin
-         hclk_edge(ready, response_bit, read_data, reset_high);
-         waits++;
-+
-+        // A write raises its request at the end of its first data-phase cycle, but not
-+        // before the third edge after a fabric reset
-+        if (bus_write && bus_address == CW_MASK && !mask_requested && reset_high && !response_bit && edges_since_reset >= 3) begin
-+          mask_requested = 1;
-+          schedule_mask(hclk_cycle, bus_wdata);
-+        end
-         if (waits > 20000) begin
-           fail($sformatf("transfer to %h never completed", bus_address));
-           break;
-@@ -374,6 +409,8 @@
+@@ -374,6 +396,8 @@
    int played [NUM_QUEUES];
    longint first_play [NUM_QUEUES];
    longint last_play [NUM_QUEUES];
@@ -75,7 +45,7 @@
    longint last_stamp_played = -1;
    int mark_queue = -1;
    longint mark_stamp = 0;
-@@ -396,6 +433,8 @@
+@@ -396,6 +420,8 @@
        played[queue] = 0;
        first_play[queue] = -1;
        last_play[queue] = -1;
@@ -84,7 +54,7 @@
      end
      locked = 0;
      prefix_mode = 0;
-@@ -432,10 +471,45 @@
+@@ -432,10 +458,179 @@
      played[queue]++;
      if (first_play[queue] < 0) first_play[queue] = cycle;
      last_play[queue] = cycle;
@@ -101,11 +71,22 @@
 +  // A muted port loads the codeword of an entry that plays, with its trigger held low
 +  function automatic bit take_muted(int queue, logic [7:0] word);
 +    longint stamp;
++    logic [7:0] expected;
 +    if (!entry_due(queue)) return 0;
 +    stamp = expected_stamp[queue][expected_head[queue]];
-+    if (word !== expected_codeword[queue][expected_head[queue]])
-+      fail($sformatf("muted queue %0d stamp %0d loaded %h, expected %h", queue + 1, stamp, word, expected_codeword[queue][expected_head[queue]]));
++    expected = expected_codeword[queue][expected_head[queue]];
 +    expected_head[queue]++;
++
++    // A program stopped by the host may not have issued this entry, and only a new codeword
++    // shows that it played
++    if (prefix_mode && word === last_codeword[queue]) begin
++      if (word !== expected && stamp < cut_stamp) cut_stamp = stamp;
++      return 1;
++    end
++    if (prefix_mode && stamp > cut_stamp)
++      fail($sformatf("muted queue %0d loaded stamp %0d after the program was stopped before stamp %0d", queue + 1, stamp, cut_stamp));
++    if (word !== expected)
++      fail($sformatf("muted queue %0d stamp %0d loaded %h, expected %h", queue + 1, stamp, word, expected));
 +    muted[queue]++;
 +    last_taken[queue] = cycle;
 +    if (stamp > last_stamp_played) last_stamp_played = stamp;
@@ -122,21 +103,154 @@
 +        if (changed[queue] && last_taken[queue] == cycle - 1 && entry_due(queue)) boundary_seen[queue] = 1'b1;
 +      port_mask = mask_change_value[0];
 +      mask_applied = cycle;
++      void'(mask_take_cycle.pop_front());
 +      void'(mask_change_cycle.pop_front());
 +      void'(mask_change_value.pop_front());
 +    end
 +  endfunction
 +
++  // Follow each transfer into the unit at the port: the hclk edge that raises its request,
++  // and the acknowledge that holds back the next request until hclk has seen it fall
++  longint hclk_edges = 0;
++  longint ack_fall_cycle = 0;
++  int ack_edges = 3;
++  bit unit_phase = 0;
++  bit unit_phase_first = 0;
++  bit unit_write = 0;
++  bit unit_requested = 0;
++  logic [31:0] unit_address;
++  logic [31:0] unit_wdata;
++  longint unit_first_edge = 0;
++  longint request_wait = 0;
++  longint previous_count = 0;
++  bit start_pending = 0;
++  event request_raised;
++
++  function automatic void raise_request(longint count);
++    unit_requested = 1;
++    request_wait = hclk_edges - unit_first_edge;
++    if (unit_write && unit_address == CW_MASK) schedule_mask(count, unit_wdata);
++
++    // The core does the START at the fourth clk edge. The next cycle is the START's own,
++    // and the cycle with timeline 0 ends at the sixth edge.
++    if (unit_write && unit_address == CTRL && unit_wdata[2:0] == 3'b001 && start_pending) begin
++      start_pending = 0;
++      locked = 1;
++      timeline_zero = count + 6;
++    end
++  endfunction
++
++  always @(posedge hclk) begin
++    logic ready_now;
++    logic readyout_now;
++    logic response_now;
++    logic select_now;
++    logic [1:0] trans_now;
++    logic write_now;
++    logic [31:0] address_now;
++    logic [31:0] wdata_now;
++    logic reset_now;
++    realtime edge_time;
++    longint count;
++    bit launch;
++
++    // Sample the port at the edge, then count the clk edges up to it. Read the count 1 ps
++    // late, so that a clk edge at the same instant is counted, because it still samples
++    // the old request.
++    ready_now = hready;
++    readyout_now = hreadyout;
++    response_now = hresp;
++    select_now = hsel;
++    trans_now = htrans;
++    write_now = hwrite;
++    address_now = haddr;
++    wdata_now = hwdata;
++    reset_now = hresetn;
++    edge_time = $realtime;
++    #0.001;
++    count = cycle;
++    hclk_edges++;
++
++    if (reset_now !== 1'b1) unit_phase = 0;
++
++    // End of a data phase. ERROR in its first cycle means that no request was raised. Otherwise
++    // the request fell at the previous edge, and the core drops its acknowledge three clk edges later.
++    if (unit_phase && (readyout_now === 1'b1 || response_now === 1'b1)) begin
++      if (!(unit_phase_first && readyout_now === 1'b0)) begin
++        ack_fall_cycle = previous_count + 3;
++        ack_edges = 0;
++      end
++      unit_phase = 0;
++    end
++
++    // Count the edges that follow the fall of the acknowledge. The third can raise a request.
++    if (ack_edges < 3 && count >= ack_fall_cycle && clk_time[ack_fall_cycle % 16] < edge_time) ack_edges++;
++    launch = reset_now === 1'b1 && edges_since_reset >= 3 && ack_edges >= 3;
++
++    // A write raises its request at the end of its first data-phase cycle or later
++    if (unit_phase) begin
++      if (unit_phase_first) begin
++        unit_wdata = wdata_now;
++        unit_first_edge = hclk_edges;
++      end
++      if (!unit_requested && launch) begin
++        raise_request(count);
++        -> request_raised;
++      end
++      unit_phase_first = 0;
++    end
++
++    // Address phase. A read can raise its request at its end.
++    if (reset_now === 1'b1 && ready_now === 1'b1 && select_now === 1'b1 && trans_now[1] === 1'b1) begin
++      unit_phase = 1;
++      unit_phase_first = 1;
++      unit_write = write_now;
++      unit_address = address_now;
++      unit_requested = 0;
++      unit_first_edge = hclk_edges + 1;
++      if (!write_now && launch) begin
++        raise_request(count);
++        -> request_raised;
++      end
++    end
++    previous_count = count;
++  end
++
++  // A fabric reset drops each CW_MASK write that the core has not taken. An acknowledge that
++  // is up falls at the next clk edge, because the request is gone.
++  always @(negedge hresetn) begin
++    while (mask_take_cycle.size() > 0 && mask_take_cycle[$] > cycle) begin
++      void'(mask_take_cycle.pop_back());
++      void'(mask_change_cycle.pop_back());
++      void'(mask_change_value.pop_back());
++    end
++    if (unit_phase && unit_requested) begin
++      ack_fall_cycle = cycle + 1;
++      ack_edges = 0;
++    end
++    unit_phase = 0;
++  end
++
    function automatic void check_overdue();
      longint stamp;
      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-@@ -481,19 +555,33 @@
+@@ -475,25 +670,43 @@
+     logic [QUBITS-1:0] result_next_value;
+     logic [7:0] word;
+     cycle++;
++    clk_time[cycle % 16] = $realtime;
+     valid_next = '0;
+     result_next_value = QUBITS'($urandom);
+     if (!rst_n) begin
        if (checks_on && (cw_trigger !== '0 || cw_codeword !== '0))
          fail($sformatf("core reset: cw_trigger %b cw_codeword %h, expected 0", cw_trigger, cw_codeword));
        for (int queue = 0; queue < NUM_QUEUES; queue++) last_codeword[queue] = 8'd0;
 +      port_mask = '0;
++      mask_take_cycle.delete();
 +      mask_change_cycle.delete();
 +      mask_change_value.delete();
++      ack_edges = 3;
++      unit_phase = 0;
        pulse_cycle.delete();
        pulse_qubit.delete();
        pulse_value.delete();
@@ -165,7 +279,22 @@
          end else if (word !== last_codeword[queue]) begin
            fail($sformatf("queue %0d codeword changed from %h to %h without a trigger", queue + 1, last_codeword[queue], word));
            last_codeword[queue] = word;
-@@ -1144,7 +1232,11 @@
+@@ -721,8 +934,13 @@
+         write_word(START_PC, 32'd0);
+         arm_case(step_flag);
+         start_cycle = cycle;
++        start_pending = 1;
+         write_word(CTRL, CTRL_START);
+-        $display("[%0t] case %s started", $time, step_case);
++        if (start_pending) begin
++          fail($sformatf("%s: START write not seen at the port", step_case));
++          start_pending = 0;
++        end
++        $display("[%0t] case %s started, timeline 0 ends at clk edge %0d", $time, step_case, timeline_zero);
+       end
+ 
+       STEP_WAIT: begin
+@@ -1144,7 +1362,11 @@
      expect_word(TIMELINE, 32'd0, "TIMELINE after reset");
      expect_word(RESULTS, 32'd0, "RESULTS after reset");
      expect_word(PENDING, 32'd0, "PENDING after reset");
@@ -178,7 +307,7 @@
        write_word(CTRL + 32'(offset), 32'hFFFF_FFFF);
        expect_word(CTRL + 32'(offset), 32'd0, $sformatf("unused register %h", offset));
      end
-@@ -1317,6 +1409,143 @@
+@@ -1317,6 +1539,304 @@
      if (response != ERROR || response1 != OKAY || second !== 32'h0000_0248) fail("ERROR followed at once by a read");
    endtask
  
@@ -203,6 +332,158 @@
 +      fail($sformatf("%s: ports %b changed, but only %b had entries on both sides of the change", what, changed, boundary_seen));
 +    else
 +      $display("[%0t] %s: ports %b change from stamp %0d", $time, what, changed, mask_applied - timeline_zero - 1);
++  endtask
++
++  // Check that the muted ports played nothing, and took every entry of a whole case
++  function automatic void check_muted(input logic [NUM_QUEUES-1:0] ports, input bit whole, input string what);
++    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
++      if (!ports[queue]) continue;
++      if (played[queue] != 0 || muted[queue] == 0 || (whole && muted[queue] != expected_tail[queue]))
++        fail($sformatf("%s: queue %0d played %0d and muted %0d of %0d entries", what, queue + 1, played[queue], muted[queue], expected_tail[queue]));
++    end
++    $display("[%0t] %s: %0d codewords muted, %0d played", $time, what, muted.sum(), played.sum());
++  endfunction
++
++  // Writes to the other registers leave CW_MASK, and a read changes nothing
++  task automatic mask_decode();
++    $display("[%0t] CW_MASK against the other offsets", $time);
++    write_word(START_PC, 32'h0000_0124);
++    write_mask(32'h54, "CW_MASK beside START_PC");
++    expect_word(START_PC, 32'h0000_0124, "START_PC after a CW_MASK write");
++
++    // Each read below follows a write of other data, which the bridge still holds
++    write_mask(32'h2B, "CW_MASK before the other offsets");
++    for (int offset = 0; offset < 32'h40; offset += 4) begin
++      if (offset == 32'h28) continue;
++      write_word(CTRL + 32'(offset), offset == 0 ? 32'hFFFF_FF80 : 32'hFFFF_FFD4);
++      expect_word(CW_MASK, 32'h2B, $sformatf("CW_MASK after a write to offset %h", offset));
++    end
++    expect_word(CW_MASK, 32'h2B, "CW_MASK read a second time");
++    write_word(START_PC, 32'd0);
++  endtask
++
++  // Every port muted from START to the end of draining
++  task automatic mask_all_ports();
++    $display("[%0t] every port muted for a whole case", $time);
++    write_mask(32'h7F, "CW_MASK mutes every port");
++    load_case("codeword_burst", 0);
++    start_case(0);
++    wait_idle();
++    finish_case(1);
++    check_muted(7'h7F, 1, "codeword_burst with every port muted");
++    expect_word(CW_MASK, 32'h7F, "CW_MASK after the end of draining");
++  endtask
++
++  // CW_MASK writes right behind another transfer, during a burst on every port
++  task automatic mask_back_to_back();
++    logic [31:0] first;
++    logic [31:0] second;
++    logic [31:0] value;
++    int response;
++    int response1;
++    int kind;
++    logic [NUM_QUEUES-1:0] changed;
++    int waits [3];
++    $display("[%0t] CW_MASK writes right behind another transfer", $time);
++    value = 32'h2A;
++    waits = '{0, 0, 0};
++    for (int run = 0; run < 3; run++) begin
++      start_case(0);
++      wait_timeline(expected_stamp[0][0]);
++      for (int step = 0; step < 5; step++) begin
++        kind = (5 * run + step) % 4;
++        value = value ^ 32'h7F;
++        changed = port_mask ^ value[NUM_QUEUES-1:0];
++        boundary_seen = '0;
++        clk_cycles(step);
++        case (kind)
++          0: ahb_pair(0, STATUS, 32'd0, 1, CW_MASK, value, first, response, second, response1);
++          1: ahb_pair(1, START_PC, 32'd0, 1, CW_MASK, value, first, response, second, response1);
++          2: ahb_pair(0, CW_MASK, 32'd0, 1, CW_MASK, value, first, response, second, response1);
++          default: ahb_pair(1, DMEM_BASE + 32'd1020, 32'h0000_1020, 1, CW_MASK, value, first, response, second, response1);
++        endcase
++        if (response != OKAY || response1 != OKAY)
++          fail($sformatf("back-to-back transfers %0d ended with %0d and %0d", kind, response, response1));
++        if (kind == 2 && first !== (value ^ 32'h7F))
++          fail($sformatf("CW_MASK read %h right before a write, expected %h", first, value ^ 32'h7F));
++        if (port_mask !== value[NUM_QUEUES-1:0])
++          fail($sformatf("back-to-back CW_MASK write: the checker holds %b, expected %b", port_mask, value[NUM_QUEUES-1:0]));
++        if (boundary_seen !== changed)
++          fail($sformatf("back-to-back CW_MASK write: ports %b changed, but only %b had entries on both sides", changed, boundary_seen));
++        if (request_wait >= 0 && request_wait < 3) waits[request_wait]++;
++        $display("[%0t] CW_MASK write behind transfer %0d: request %0d hclk edges after the first data-phase edge, ports change from stamp %0d",
++                 $time, kind, request_wait, mask_applied - timeline_zero - 1);
++      end
++      wait_idle();
++      finish_case(1);
++    end
++    $display("[%0t] requests raised 0, 1 and 2 edges late: %0d, %0d, %0d", $time, waits[0], waits[1], waits[2]);
++    if (waits[1] == 0 || waits[2] == 0) fail("back-to-back CW_MASK writes did not meet both phases of the acknowledge");
++  endtask
++
++  // HALT, ABORT, START and the end of draining leave CW_MASK as it is
++  task automatic mask_run_control();
++    $display("[%0t] CW_MASK across START, HALT, draining and ABORT", $time);
++    load_case("host_loop", 0);
++    write_mask(32'h0B, "CW_MASK mutes ports 1, 2 and 4");
++    start_case(1);
++    clk_cycles(400);
++    write_word(CTRL, CTRL_HALT);
++    wait_idle();
++    finish_case(1);
++    check_muted(7'h0B, 0, "host_loop halted");
++    expect_word(CW_MASK, 32'h0B, "CW_MASK after HALT and draining");
++
++    start_case(1);
++    clk_cycles(400);
++    write_word(CTRL, CTRL_ABORT);
++    clk_cycles(4);
++    expect_on = 0;
++    check_muted(7'h0B, 0, "host_loop aborted");
++    expect_word(STATUS, STATUS_IDLE, "STATUS after ABORT");
++    expect_word(CW_MASK, 32'h0B, "CW_MASK after ABORT");
++  endtask
++
++  // Predicated entries are muted as unconditional ones are
++  task automatic mask_predicated();
++    $display("[%0t] ports 1, 5 and 7 muted across their predicated entries", $time);
++    write_mask(32'h51, "CW_MASK mutes ports 1, 5 and 7");
++    run_case("feedback");
++    check_muted(7'h51, 1, "feedback");
++    expect_word(CW_MASK, 32'h51, "CW_MASK after feedback");
++  endtask
++
++  // A fabric reset drops a CW_MASK write that the core has not taken, and lets a taken one finish
++  task automatic mask_fabric_cut();
++    logic [31:0] data;
++    logic [31:0] old_value;
++    logic [31:0] new_value;
++    logic [31:0] expected;
++    int response;
++    $display("[%0t] fabric reset across the core's take of a CW_MASK write", $time);
++    for (int edges = 1; edges <= 6; edges++) begin
++      old_value = edges % 2 ? 32'h0F : 32'h70;
++      new_value = old_value ^ 32'h7F;
++      write_mask(old_value, "CW_MASK before a cut write");
++      fork
++        ahb_access(1, 1, CW_MASK, new_value, 3'd2, data, response);
++        begin
++          @(request_raised);
++          clk_cycles(edges);
++          #1.5;
++          hresetn = 1'b0;
++        end
++      join
++      hclk_cycles(2);
++      @(posedge hclk);
++      #1;
++      hresetn = 1'b1;
++      expected = edges >= 3 ? new_value : old_value;
++      expect_word(CW_MASK, expected, $sformatf("CW_MASK after a fabric reset %0d clk edges after the request", edges));
++      $display("[%0t] fabric reset %0d clk edges after the request: CW_MASK %h", $time, edges, expected);
++      if (port_mask !== expected[NUM_QUEUES-1:0])
++        fail($sformatf("fabric reset %0d clk edges after the request: the checker holds %b, expected %b", edges, port_mask, expected[NUM_QUEUES-1:0]));
++    end
 +  endtask
 +
 +  task automatic run_mask();
@@ -231,7 +512,7 @@
 +    $display("[%0t] each port muted in turn during a burst", $time);
 +    load_case("codeword_burst", 0);
 +    start_case(0);
-+    wait (locked);
++    wait_timeline(expected_stamp[0][0]);
 +    for (int port = 0; port < NUM_QUEUES; port++)
 +      change_mask(32'd1 << port, $sformatf("CW_MASK moved to port %0d", port + 1));
 +    change_mask(32'd0, "CW_MASK cleared");
@@ -316,13 +597,22 @@
 +    finish_case(1);
 +    $display("[%0t] mask_burst: %0d codewords of queue 3 muted, %0d played", $time, muted[2], played[2]);
 +    if (muted[2] == 0 || played[2] == 0) fail("fabric reset run: queue 3 was not both muted and played");
++    expect_word(CW_MASK, 32'd0, "CW_MASK after the fabric resets");
++
++    mask_decode();
++    mask_all_ports();
++    mask_back_to_back();
++    mask_run_control();
++    mask_predicated();
++    mask_fabric_cut();
++    write_mask(32'd0, "CW_MASK cleared");
 +    expect_word(CW_MASK, 32'd0, "CW_MASK at the end");
 +  endtask
 +
    // Run selection
    task automatic run_test(input string name);
      case (name)
-@@ -1333,6 +1562,7 @@
+@@ -1333,6 +1853,7 @@
        "branch": run_listed("branch,upper_code");
        "queues": run_listed("queues,count_limit");
        "random": run_listed("random,random_2");
