@@ -160,9 +160,10 @@ signal or register      with the bit set
 port n ``cw_codeword``  loaded with every codeword that plays, in the cycle its
                         trigger would rise, as without the mask
 ``LATE``, ``PENDED``,   as without the mask: the queue plays, drops and counts
-``STICKY``              its entries as before
-``TIMELINE``,           as without the mask
-``STATUS``
+``STICKY``              its entries as before. A muted readout (below) is the
+                        exception
+``TIMELINE``,           as without the mask, except after a muted readout
+``STATUS``, ``PENDING``
 ======================= ======================================================
 
 A new value applies to the triggers registered from the first ``clk`` edge
@@ -170,7 +171,37 @@ after the one at which the core does the write (see `Host port`_), and the
 trigger registered at that edge follows the old value. The core reset clears
 the register. A fabric reset alone, ``START``, ``HALT``, ``ABORT``, the end of
 a program and the end of draining leave it unchanged. With every bit set, the
-unit runs and drains as without the mask.
+unit runs and drains as without the mask, as long as no program measures a
+qubit through a muted port.
+
+Muted readout
+~~~~~~~~~~~~~
+
+A port whose trigger starts a readout at the discriminator (port 6 in the
+testbench) must not be muted while a program measures through it. A readout
+codeword that plays on the muted port starts no readout, so its qubit stays
+pending until a result for it arrives at ``meas_valid``, ``ABORT`` or a core
+reset. Issue stalls at the next ``qmeas`` or ``qfbr`` that names the qubit,
+and an entry predicated on the qubit is dropped and counted in ``PENDED``.
+The specification (section Muted readout) gives the instructions that stall
+and those that go on. The registers show the following.
+
+============================================ ============ =========== ============
+state                                        ``STATUS``   ``PENDING`` ``TIMELINE``
+============================================ ============ =========== ============
+issue waits at a ``qmeas`` or ``qfbr`` of    running (1)  qubit set   counts
+the qubit
+the program ended before such an instruction draining (2) qubit set   counts
+after ``HALT``                               draining (2) qubit set   counts
+after the port's ``CW_MASK`` bit is cleared  unchanged    qubit set   counts
+after ``ABORT``                              idle (4)     0           stopped
+============================================ ============ =========== ============
+
+After ``HALT``, ``HALT_PC`` holds the address of the waiting instruction.
+After ``ABORT``, the next ``START`` runs the program as without the mask.
+For example, with ``CW_MASK`` 0x20, the program ``qwait 40; qmeas 0x08, 0,
+0; qcw 0x83, 0x20, 1; qfbr x5, 0x08, 0; ebreak`` waits at the ``qfbr``
+(0x0C) with ``PENDING`` 0x08. Unmasked, it reaches idle with ``x5`` = 8.
 
 Where requests meet
 -------------------
@@ -241,4 +272,11 @@ the core has taken it                                 value
 the core has taken it                                 request edge, as without the reset
 ``START``, ``HALT``, ``ABORT`` or the end of draining ``CW_MASK`` keeps its value
 with ``CW_MASK`` set
+readout codeword plays on a muted port while its      no readout starts and the qubit stays pending. Issue stalls
+qubit is pending                                      at the next ``qmeas`` or ``qfbr`` that names it, or the unit
+                                                      drains without end once the program has ended
+``HALT`` while a muted readout keeps a qubit pending  the unit drains and never reaches idle
+``CW_MASK`` bit cleared after a muted readout         no readout starts later, and the qubit stays pending
+``ABORT`` while a muted readout keeps a qubit pending the pending flags clear and the unit is idle. The next
+                                                      ``START`` runs as usual
 ===================================================== ===========================================================

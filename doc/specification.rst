@@ -291,7 +291,8 @@ channel is calibrated. Bit n-1 mutes port n. A muted port holds its
 nothing else changes: its queue plays, drops and counts its entries as
 before, ``cw_codeword`` is loaded with every codeword that plays, and the
 timeline, the counts, the sticky flags and the end of draining are the same
-as without the mask. This holds with every port muted as well.
+as without the mask. This holds with every port muted as well. The one
+exception is a readout that a muted port would start (see `Muted readout`_).
 
 A new value applies to the triggers registered from the first ``clk`` edge
 after the one at which the core does the write. The trigger registered at
@@ -304,13 +305,44 @@ write.
 The core reset clears ``CW_MASK``. A fabric reset alone, ``START``, ``HALT``,
 ``ABORT``, the end of a program (``ECALL``, ``EBREAK`` or an illegal
 instruction) and the end of draining leave it as it is. Apart from the core
-reset, only a host write to offset 0x28 changes it. Note that a muted port
-triggers nothing outside the unit. A readout that its codeword would start does not happen,
-so a qubit measured through it stays pending, and the unit cannot drain,
-until a result arrives.
+reset, only a host write to offset 0x28 changes it.
 
 ``qiu``, ``qiu_eco`` and ``qiu_140`` have no mask, and every codeword that
 plays raises its trigger.
+
+Muted readout
+^^^^^^^^^^^^^
+
+A muted port triggers nothing outside the unit. When its codeword would
+start a readout at the discriminator, no readout happens and no result
+comes back. In the testbench and the model, a codeword with bit 7 set on
+port 6 measures qubit ``codeword[4:0]``. A qubit measured through a muted
+readout therefore stays pending. Its pending flag is cleared only by a
+result for the qubit at ``meas_valid``, by ``ABORT`` or by a core reset, and
+until then the interlock treats the qubit as it treats any pending qubit.
+
+=============================================== ===================================================
+instruction after the muted readout             effect
+=============================================== ===================================================
+``qmeas`` or ``qfbr`` that names the qubit      issue stalls at it. Every older instruction issues
+                                                and no younger one, the unit stays running and the
+                                                timeline counts
+``qpcw0`` or ``qpcw1`` on the qubit             issues. Its entry finds the predicate flag set and
+                                                is dropped and counted as ``PRED_PENDING`` when its
+                                                stamp is 2 or more cycles after the measure's
+any other instruction                           issues as usual, including ``qmeas`` and ``qfbr``
+                                                that name other qubits only
+``ECALL``, ``EBREAK`` or an illegal word, with  the unit drains and never reaches idle
+no ``qmeas`` or ``qfbr`` of the qubit before it
+=============================================== ===================================================
+
+``HALT`` stops issue, and the unit then stays draining, because draining
+waits for the pending flag. Clearing the port's ``CW_MASK`` bit does not
+help, because the readout codeword has already played and does not play
+again. You must give ``ABORT`` or reset the core. ``ABORT`` clears the
+pending flags and enters idle, and the next ``START`` runs as usual. To
+avoid the stall, do not mute the readout port while a program that measures
+through it runs.
 
 Feedback
 --------
@@ -374,7 +406,9 @@ draining issue has stopped, the timeline counts, queues play their entries
   Instructions that issued before it complete, younger ones are discarded. The
   unit drains: the timeline keeps counting until every queue is empty and no
   qubit is pending, and then the unit is idle. ``HALT_PC`` holds the PC of the
-  first instruction that was not issued.
+  first instruction that was not issued. A qubit whose readout was muted
+  keeps the unit draining until ``ABORT`` or a core reset (see `Muted
+  readout`_).
 * ``ABORT`` (any state) stops issue at once, discards the instructions in RD
   and EX (those in MEM and WB complete, so the register state stays precise),
   empties the queues, clears pending, predicate and stored-stamp state and
@@ -387,10 +421,14 @@ instruction unit*). In that cycle no entry plays or is counted, and after a
 ``START`` the timeline is 0 in the next cycle.
 Draining ends once issue has stopped, the pipeline is empty, every queue is
 empty and no qubit is pending, for 4 cycles in a row. A queue counts as empty
-from the cycle after its last trigger, and a qubit stops pending in cycle c+2
-for a result at the port in cycle c. In idle, ``TIMELINE`` reads one past the
-last draining cycle: s + 6 when the drain ends on an entry with stamp s, and
-c + 6 when it ends on a result in cycle c.
+from the second cycle after the one in which its last entry is played or
+dropped. An entry with stamp s plays in the cycle whose timeline is s,
+whether its port is muted or not, so its queue counts as empty from cycle
+s+2, which on a port that is not muted is the cycle after its trigger. A
+qubit stops pending in cycle c+2 for a result at the port in cycle c. In
+idle, ``TIMELINE`` reads one past the last draining cycle: s + 6 when the
+drain ends on an entry with stamp s, and c + 6 when it ends on a result in
+cycle c.
 
 A queued codeword therefore plays even after the program has ended, and a
 new program starts with empty queues and no pending qubit.
