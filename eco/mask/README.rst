@@ -122,9 +122,17 @@ fabric reset cut             a ``CW_MASK`` write with ``hresetn`` falling 1.5 ns
                              after the 1st to 6th ``clk`` edge after its request
                              edge. It must be dropped for the 1st and 2nd and done
                              from the 3rd, by read-back and by the port checker
+muted readout                port 6 muted under ``qwait 40; qmeas 0x08, 0, 0;
+                             qcw 0x83, 0x20, 1; qfbr x5, 0x08, 0; sw x5, 64(x0);
+                             ebreak``. ``STATUS`` must read running with
+                             ``PENDING`` 0x08 and a counting timeline, draining
+                             after ``HALT`` (``HALT_PC`` 0x0C) and after port 6 is
+                             unmuted, and idle with ``PENDING`` 0 and a stopped
+                             timeline after ``ABORT``. A second ``START`` must then
+                             play the readout and store 8 at data word 16
 ============================ ========================================================
 
-The run takes 1.3 s of the 18 s that all eleven runs take in Verilator, and
+The run takes 1.4 s of the 21 s that all eleven runs take in Verilator, and
 all eleven pass in ``make metal-bench`` as well, also with seeds 2 to 4 for
 the ``mask``, ``ahb`` and both reset runs.
 
@@ -150,7 +158,7 @@ mutants that they put into the mask's offset decode were caught, and every
 survivor lies in the released logic: the released design with the released
 testbench leaves the same eight survivors with ``--seed 2``.
 
-The run was also tried on seventeen changed copies of the patched RTL, each
+The run was also tried on nineteen changed copies of the patched RTL, each
 of which it must fail:
 
 ======================================================== =================================================
@@ -176,11 +184,17 @@ register write dropped when the request falls first      CW_MASK 0x0F after a fa
                                                          after the request, expected 0x70
 request one ``hclk`` edge late after waiting for the     queue 2 codeword changed without a trigger
 acknowledge
+``ABORT`` does not clear the pending flags               PENDING after ABORT: read 00000008, expected 0
+draining ends with a qubit pending while any port is     STATUS after HALT with qubit 3 pending: read
+muted                                                    00000004, expected 00000002
 ======================================================== =================================================
 
-The last three pass the mask run as it stood before the monitor, the back to
-back writes and the fabric reset cut were added. Each of the ten new copies
-also fails when only the parts from "other offsets" on are run.
+The three copies of the request synchronizer, the dropped write and the late
+request pass the mask run as it stood before the monitor, the back to back
+writes and the fabric reset cut were added. Each of the ten new copies also
+fails when only the parts from "other offsets" on are run. The last two copies
+pass the mask run as it stood before the muted readout was added, and the
+``ahb`` run as well.
 
 Not run yet
 -----------

@@ -93,7 +93,7 @@
  
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -298,6 +298,111 @@
+@@ -298,6 +298,162 @@
          run("qwait 40\nqmeas 0x01, 0, 0\nebreak\n")
  
  
@@ -183,9 +183,60 @@
 +    outcome = run("qwait 40\nqcw 0x83, 0x20, 1\nebreak\n", results={3: [1]}, port_mask=0x20)
 +    assert outcome.muted == [(6, 41, 0x83)] and outcome.measured.get(3, 0) == 0
 +
-+    # The qubit of a muted readout stays pending, so the unit never drains
-+    with pytest.raises(qiu_model.ModelError):
-+        run("qwait 40\nqmeas 0x08, 0, 0\nqcw 0x83, 0x20, 1\nebreak\n", results={3: [1]}, port_mask=0x20)
++
++# A muted readout leaves its qubit pending
++MUTED_READOUT = "qwait 40\nqmeas 0x08, 0, 0\nqcw 0x83, 0x20, 1\n"
++
++
++def stuck(source):
++    model = qiu_model.Model(words(source), results={3: [1]}, port_mask=0x20)
++    with pytest.raises(qiu_model.ModelError, match="deadlock") as error:
++        model.run()
++    return model, str(error.value)
++
++
++def test_muted_readout_stalls_issue():
++    source = MUTED_READOUT + "qfbr x5, 0x08, 0\nebreak\n"
++    plain = run(source, results={3: [1]})
++    assert plain.played == [(6, 41, 0x83)]
++    assert (plain.idle_cycle, plain.registers[5], plain.halt_pc) == (52, 8, 0x10)
++
++    # Issue waits at the qfbr with the unit running
++    model, message = stuck(source)
++    assert message == "deadlock at cycle 42 (pending 0x000008, running True)"
++    assert model.outcome.muted == [(6, 41, 0x83)] and model.outcome.played == []
++    assert [pc for pc, _ in model.outcome.issued] == [0, 4, 8]
++    assert model.pc == 12 and model.registers[5] == 0
++
++
++@pytest.mark.parametrize("waiting", [
++    "qfbr x5, 0x08, 0",
++    "qmeas 0x08, 0, 0",
++    "qfbr x5, 0x0C, 0",
++    "qmeas 0x88, 0, 0",
++])
++def test_muted_readout_stalls_only_its_qubit(waiting):
++    # Everything ahead of the waiting instruction issues, and an entry predicated on qubit 3 pends
++    before = MUTED_READOUT + """
++        addi x6, x0, 1
++        qcw 0x11, 0x01, 1
++        qfbr x7, 0x10, 0
++        qfbr x8, 0x08, 1
++        qpcw1 0x12, 0x02, 1, 3
++    """
++    model, message = stuck(before + waiting + "\nebreak\n")
++    count = len(words(before))
++    assert message.endswith("(pending 0x000008, running True)")
++    assert [pc for pc, _ in model.outcome.issued] == [4 * index for index in range(count)]
++    assert model.pc == 4 * count
++    assert model.outcome.played == [(1, 42, 0x11)]
++    assert (model.outcome.pended, model.outcome.sticky) == (1, qiu_model.STICKY_PRED_PENDING)
++
++
++def test_muted_readout_at_the_end_never_drains():
++    model, message = stuck(MUTED_READOUT + "addi x6, x0, 1\nebreak\n")
++    assert message.endswith("(pending 0x000008, running False)")
++    assert model.halt_pc == 16 and model.registers[6] == 1
 +
 +
 +def test_mask_burst_case_with_port_3_muted():

@@ -307,7 +307,7 @@
        write_word(CTRL + 32'(offset), 32'hFFFF_FFFF);
        expect_word(CTRL + 32'(offset), 32'd0, $sformatf("unused register %h", offset));
      end
-@@ -1317,6 +1539,304 @@
+@@ -1317,6 +1539,380 @@
      if (response != ERROR || response1 != OKAY || second !== 32'h0000_0248) fail("ERROR followed at once by a read");
    endtask
  
@@ -486,6 +486,81 @@
 +    end
 +  endtask
 +
++  // A readout muted under its measure leaves qubit 3 pending, and only ABORT recovers
++  task automatic mask_readout_stall();
++    logic [31:0] program_text [6];
++    logic [31:0] first;
++    logic [31:0] second;
++    $display("[%0t] readout port muted under a measure of qubit 3", $time);
++
++    // Load qwait 40; qmeas 0x08, 0, 0; qcw 0x83, 0x20, 1; qfbr x5, 0x08, 0; sw x5, 64(x0); ebreak
++    program_text = '{32'h0014_000B, 32'h0800_400B, 32'h8340_900B, 32'h0800_528B, 32'h0450_2023, 32'h0010_0073};
++    for (int index = 0; index < 6; index++) write_word(32'(index * 4), program_text[index]);
++
++    // Expect the readout at stamp 41, its result 1 and the stored word
++    step_case = "readout_stall";
++    check_index = '{16};
++    check_value = '{32'd8};
++    case_queue = '{READOUT_QUEUE - 1};
++    case_stamp = '{41};
++    case_codeword = '{8'h83};
++    for (int qubit = 0; qubit < QUBITS; qubit++) case_results[qubit] = "";
++    case_results[3] = "1";
++    case_delay = 1;
++    case_cycles = 300;
++    case_mark_queue = -1;
++    has_count = 1;
++    expected_late = 0;
++    expected_pended = 0;
++    has_sticky = 1;
++    expected_sticky = 32'd0;
++    has_halt_pc = 1;
++    expected_halt_pc = 32'h14;
++    has_timeline = 0;
++
++    // Run with port 6 muted, so that issue waits at the qfbr while the timeline counts
++    write_mask(32'h20, "CW_MASK mutes the readout port");
++    start_case(0);
++    clk_cycles(200);
++    check_muted(7'h20, 1, "readout_stall");
++    expect_word(STATUS, STATUS_RUNNING, "STATUS with the qfbr waiting for qubit 3");
++    expect_word(PENDING, 32'h08, "PENDING with the readout muted");
++    read_word(TIMELINE, first);
++    clk_cycles(100);
++    read_word(TIMELINE, second);
++    if (second <= first) fail($sformatf("TIMELINE went from %0d to %0d with issue stalled", first, second));
++
++    // Halt, after which the unit drains without end
++    write_word(CTRL, CTRL_HALT);
++    clk_cycles(200);
++    expect_word(STATUS, STATUS_DRAINING, "STATUS after HALT with qubit 3 pending");
++    expect_word(HALT_PC, 32'h0C, "HALT_PC at the waiting qfbr");
++    expect_word(PENDING, 32'h08, "PENDING after HALT");
++
++    // Unmute port 6, which starts no readout, because the codeword has already played
++    write_mask(32'd0, "CW_MASK unmutes the readout port while draining");
++    clk_cycles(200);
++    expect_word(STATUS, STATUS_DRAINING, "STATUS after unmuting the readout port");
++    expect_word(PENDING, 32'h08, "PENDING after unmuting the readout port");
++
++    // Abort, which clears the pending flag and stops the timeline
++    write_word(CTRL, CTRL_ABORT);
++    expect_on = 0;
++    expect_word(STATUS, STATUS_IDLE, "STATUS after ABORT");
++    expect_word(PENDING, 32'd0, "PENDING after ABORT");
++    read_word(TIMELINE, first);
++    clk_cycles(20);
++    expect_word(TIMELINE, first, "TIMELINE after ABORT");
++    $display("[%0t] readout_stall: STATUS running, then draining, then idle after ABORT at timeline %0d", $time, first);
++
++    // Start again and expect the readout and the stored result
++    write_word(DMEM_BASE + 32'd64, 32'hDEAD_0010);
++    start_case(0);
++    wait_idle();
++    finish_case(1);
++    if (played[READOUT_QUEUE - 1] != 1) fail($sformatf("readout_stall: queue 6 played %0d codewords after ABORT", played[READOUT_QUEUE - 1]));
++  endtask
++
 +  task automatic run_mask();
 +    logic [31:0] data;
 +    int response;
@@ -605,6 +680,7 @@
 +    mask_run_control();
 +    mask_predicated();
 +    mask_fabric_cut();
++    mask_readout_stall();
 +    write_mask(32'd0, "CW_MASK cleared");
 +    expect_word(CW_MASK, 32'd0, "CW_MASK at the end");
 +  endtask
@@ -612,7 +688,7 @@
    // Run selection
    task automatic run_test(input string name);
      case (name)
-@@ -1333,6 +1853,7 @@
+@@ -1333,6 +1929,7 @@
        "branch": run_listed("branch,upper_code");
        "queues": run_listed("queues,count_limit");
        "random": run_listed("random,random_2");
