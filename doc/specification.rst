@@ -571,31 +571,30 @@ The layout carries spare cells so that a late functional change can be made
 in metal alone. They are placed in clusters after global placement and
 before the scan stitch (``make spares``), and every later stage keeps them.
 
-Every point of the standard-cell area lies within 150 um of a cluster,
-measured along x and along y, so a cluster serves the 300 um square around
-it. Measured in a straight line, 150 um would take a pitch of 212 um and
-about 70 clusters, more than the budget below can fill with a whole kit.
-The clusters stand on a square grid of 280 um pitch centred on the core, 8
-columns by 6 lines. A pitch of 300 um would just cover the core, and the
-20 um less leave room for the points that must move off a macro. A grid point
-on a macro, its 2 um halo or the keep-out is dropped where the standard
-cells of its grid square are within reach of other clusters, and otherwise
-moves to the nearest legal point from which it reaches them. A cluster's
-point keeps 10 um from the core edge, the halos and the keep-out. Of the 48
-points, 23 stay on the grid, 20 move (most of them off a queue into its head
-channel, by up to 140 um) and 5 are dropped, which leaves 43 clusters. The
-farthest point of the standard-cell area is 151 um from a cluster.
+Every point of the standard-cell area lies within 150 um of a cluster in a
+straight line. The clusters stand on lines 225 um apart, with points 260 um
+apart along a line and every other line shifted by half a pitch, so that the
+farthest point of each triangle of clusters lies exactly 150 um from its
+corners (a pitch of 1.73 times the reach and lines 1.5 times the reach
+apart). A grid point on a macro, its 2 um halo or the keep-out is dropped
+where the standard cells nearest it are within reach of other clusters, and
+otherwise moves to the nearest legal point from which it reaches them. Where
+moved points still leave cells out of reach, most of them in the channels
+between the SRAMs, a cluster is added at the legal point that brings the
+most of them within reach. A cluster's point keeps 10 um from the core edge,
+the halos and the keep-out. On the base, 30 of the 66 grid points stay on
+the grid, 29 move, 7 are dropped and 6 clusters are added, which gives 65
+clusters. Measured along x and along y only, 150 um would take 43 clusters,
+and points would lie up to 212 um from a cluster in a straight line.
 
 The kit follows the change that a late fix usually needs: a register of up
 to 8 bits with a write enable (a flop and a 2:1 mux a bit), its address
 decode (a few NAND, NOR and inverters), a read-back term a bit (an AND-OR or
 OR-AND inverting gate into the read data) and repeaters on a net that
-crosses the block (one every 500 um, four across the die). The block keeps
-about 2% of the placed base's cells for such fixes. With one of each gate in
-every cluster, the 43 clusters hold five 8-bit registers with their decode,
-read-back and about ten crossing nets. Two flops and two muxes in every
-cluster would take 692 cells (2.6%), because the extra inputs need a third
-``tielo``.
+crosses the block (one every 500 um, four across the die). With one of each
+gate in every cluster, the 65 clusters hold eight 8-bit registers with their
+decode, read-back and about fifteen crossing nets. Two flops and two muxes
+in every cluster would need a third ``tielo`` and take 1,044 cells.
 
 =========== ================== ============ ===================================
 kind        cell               per cluster  inputs
@@ -616,8 +615,12 @@ hclk_flop   sg13g2_sdfrbpq_1   2            D low, only in the two clusters
                                             nearest the ``hclk`` pin
 =========== ================== ============ ===================================
 
-That is 563 cells, 2.1% of the 26,390 cells of the placed base, and
-7,822 um\ :sup:`2`, which raises the placed utilization from 52.2% to 52.5%.
+That is 849 cells, 3.2% of the 26,595 other cells of the placed base, and
+11,694 um\ :sup:`2`, which raises the placed utilization by 0.4 points. That
+is over the first estimate of about 2% (500 to 600 cells). The reach rule
+sets the number of clusters, since the macros cut the standard-cell area
+into channels that need clusters of their own.
+
 The flop is the one that the scan swap makes for nearly every register. The
 buffer is the smallest that drives 500 um of wire (0.087 pF at 0.173 fF/um,
 about 0.1 pF with its loads) at the slow corner with an output slew no
@@ -651,7 +654,7 @@ comes from a tie. In functional use a spare flop holds 0 from reset on.
 ``make check-floorplan`` and ``make check-final`` hold the layout to these
 rules. Every spare must lie within 30 um of its cluster's point, and the
 farthest point of the standard-cell area (every third row, sampled every
-10 um) within 160 um of the middle of a cluster's cells, along x and y,
+10 um) within 160 um of the middle of a cluster's cells in a straight line,
 which allows 10 um for the clusters that moved and for legalization. The
 cells and their count by kind must be as listed and as the settings give
 them, no spare may lie in a halo or the keep-out, the inputs must rest on

@@ -31,7 +31,9 @@ module cw_mask_gates (
   logic       read_state_low;
   logic       not_read_state;
   logic       read_select_clear;
+  logic       read_select_raw;
   logic       read_select;
+  logic       state_middle;
   logic [6:0] mask;
   logic [6:0] mask_next;
   logic [6:0] rdata_clear;
@@ -39,12 +41,14 @@ module cw_mask_gates (
 
   // Decode offset 0x28 (index 4'b1010)
   sg13g2_nor2_1 index_low_gate (.A(index[2]), .B(index[0]), .Y(index_low_zero));
-  sg13g2_inv_1 index_low_inverter (.A(index_low_zero), .Y(index_low_set));
+  sg13g2_xor2_1 index_low_inverter (.A(index_low_zero), .B(1'b1), .X(index_low_set));
   sg13g2_nand2_1 index_high_gate (.A(index[3]), .B(index[1]), .Y(index_high_clear));
   sg13g2_nor2_1 offset_gate (.A(index_high_clear), .B(index_low_set), .Y(offset_mask));
 
   // Decode a register write (state HOST_DECIDE, region CSR, write)
-  sg13g2_nor2_1 state_gate (.A(state[2]), .B(state[1]), .Y(state_low_clear));
+  // Buffer state[1], whose register already drives seven loads
+  sg13g2_buf_4 state_buffer (.A(state[1]), .X(state_middle));
+  sg13g2_nor2_1 state_gate (.A(state[2]), .B(state_middle), .Y(state_low_clear));
   sg13g2_nand2_1 decide_gate (.A(state[0]), .B(region[1]), .Y(decide_csr_clear));
   sg13g2_nor2_1 csr_gate (.A(decide_csr_clear), .B(region[0]), .Y(decide_csr));
   sg13g2_nand2_1 write_gate (.A(decide_csr), .B(write), .Y(write_clear));
@@ -52,10 +56,11 @@ module cw_mask_gates (
   sg13g2_nor2_1 enable_gate (.A(write_clear), .B(select_clear), .Y(write_enable));
 
   // Decode a read of offset 0x28 in every state but HOST_READ
-  sg13g2_nor2_1 read_state_gate (.A(state[1]), .B(state[0]), .Y(read_state_low));
+  sg13g2_nor2_1 read_state_gate (.A(state_middle), .B(state[0]), .Y(read_state_low));
   sg13g2_nand2_1 not_read_gate (.A(state[2]), .B(read_state_low), .Y(not_read_state));
   sg13g2_nand2_1 read_select_gate (.A(offset_mask), .B(not_read_state), .Y(read_select_clear));
-  sg13g2_inv_1 read_select_inverter (.A(read_select_clear), .Y(read_select));
+  sg13g2_xor2_1 read_select_inverter (.A(read_select_clear), .B(1'b1), .X(read_select_raw));
+  sg13g2_buf_4 read_select_buffer (.A(read_select_raw), .X(read_select));
 
   // Mask register per port
   // A spare flop keeps its scan pins as the stitch left them, so that the

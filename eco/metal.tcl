@@ -135,7 +135,10 @@ foreach inst [$block getInsts] {
             if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set is_free 0 }
         }
     }
-    if {$is_free} { dict lappend free $master_name [list $inst [centre $inst]] }
+    if {!$is_free} continue
+    set cluster ""
+    regexp $spare_cluster_pattern [$inst getName] -> cluster
+    dict lappend free $master_name [list $inst [centre $inst] $cluster]
 }
 puts "metal: $spare_count spare cells, [llength [concat {*}[dict values $free]]] free"
 
@@ -166,7 +169,57 @@ proc gate_key {master} {
 }
 set assigned {}
 set place_of {}
-set remaining [dict keys $gates]
+proc take_spare {name key index} {
+    global free assigned place_of
+    set candidate [lindex [dict get $free $key] $index]
+    dict set free $key [lreplace [dict get $free $key] $index $index]
+    dict set assigned $name [lindex $candidate 0]
+    dict set place_of $name [lindex $candidate 1]
+}
+
+# Assign the groups
+# The gates of a group go into one cluster, the one nearest the median
+# place of the group's ports that has a free spare of every type the group
+# needs, so that the wires between them stay inside the cluster.
+dict for {group members} $metal_groups {
+    set points {}
+    set needs {}
+    foreach name $members {
+        if {![dict exists $gates $name]} { error "metal: group $group names no gate $name" }
+        lassign [dict get $gates $name] master pins
+        dict lappend needs [gate_key $master] $name
+        dict for {pin net} $pins {
+            if {$pin ni {CLK RESET_B} && [dict exists $port_places $net]} { lappend points [dict get $port_places $net] }
+        }
+    }
+    if {![llength $points]} { error "metal: group $group reaches no port of the change" }
+    set target [list [median [lmap point $points { lindex $point 0 }]] [median [lmap point $points { lindex $point 1 }]]]
+    set best ""
+    set best_distance 1e12
+    set clusters [lsort -unique [lmap entry [concat {*}[dict values $free]] { lindex $entry 2 }]]
+    foreach cluster $clusters {
+        set fits 1
+        set place {}
+        dict for {key names} $needs {
+            set found [expr {[dict exists $free $key] ? [llength [lsearch -all -index 2 -exact [dict get $free $key] $cluster]] : 0}]
+            if {$found < [llength $names]} { set fits 0; break }
+            set place [lindex [lsearch -inline -index 2 -exact [dict get $free $key] $cluster] 1]
+        }
+        if {!$fits} continue
+        set d [distance $place $target]
+        if {$d < $best_distance} { set best $cluster; set best_distance $d }
+    }
+    if {$best eq ""} { error "metal: no cluster has free spares for group $group" }
+    dict for {key names} $needs {
+        foreach name $names {
+            take_spare $name $key [lsearch -index 2 -exact [dict get $free $key] $best]
+        }
+    }
+    puts [format "metal: group %s in cluster %s, %.0f um from its ports" $group $best $best_distance]
+}
+
+# Assign the other gates
+set remaining [lmap name [dict keys $gates] { expr {[dict exists $assigned $name] ? [continue] : $name} }]
 while {[llength $remaining]} {
     set best ""
     set best_rank {0 0}
@@ -203,10 +256,7 @@ while {[llength $remaining]} {
         if {$d < $nearest} { set nearest $d; set index $position }
         incr position
     }
-    set candidate [lindex [dict get $free $key] $index]
-    dict set free $key [lreplace [dict get $free $key] $index $index]
-    dict set assigned $best [lindex $candidate 0]
-    dict set place_of $best [lindex $candidate 1]
+    take_spare $best $key $index
     set remaining [lsearch -all -inline -not -exact $remaining $best]
 }
 
@@ -259,7 +309,16 @@ proc patch_net {name} {
     dict set net_of $name $net
     return $net
 }
+# A spare gate is dont_touch until the change takes it, and again after.
+proc release_spare {inst} {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend ::released $inst
+    }
+}
+set released {}
 dict for {name inst} $assigned {
+    release_spare $inst
     lassign [dict get $gates $name] master pins
     dict for {pin net_name} $pins {
         set iterm [$inst findITerm $pin]
@@ -299,9 +358,11 @@ dict for {port iterm} $port_pin {
 }
 
 # Cut long wires with spare repeaters
-# Each sink farther than the reach from its driver gets a chain of spare
-# buffers, each the free one that comes nearest the sink within the reach
-# of the last, so that the chain runs through the clusters on the way.
+# The sinks of a net are taken nearest first. A sink within the reach of
+# the driver or of a repeater already on the net joins the nearest of them.
+# A sink beyond gets a chain of spare buffers from the nearest, each the
+# free one that comes nearest the sink within the reach of the last, so
+# that the chain runs through the clusters on the way.
 set buffer_master ""
 foreach key [dict keys $free] {
     if {[regexp {^sg13g2_buf_(\d+)$} $key -> size] && ($buffer_master eq "" || $size > [lindex [split $buffer_master _] end])} {
@@ -309,55 +370,82 @@ foreach key [dict keys $free] {
     }
 }
 set repeaters {}
-foreach sink $new_sinks {
-    set net [$sink getNet]
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} { error "metal: [[$sink getInst] getName]/[[$sink getMTerm] getName] has no driver" }
-    set start [pin_place $driver]
-    set end [pin_place $sink]
-    if {[distance $start $end] <= $repeater_reach} continue
-    set chain {}
-    set here $start
-    while {[distance $here $end] > $repeater_reach} {
-        set index -1
-        set best_left [distance $here $end]
-        set position 0
-        foreach candidate [dict get $free $buffer_master] {
-            set place [lindex $candidate 1]
-            if {[distance $here $place] <= $repeater_reach && [distance $place $end] < $best_left} {
-                set best_left [distance $place $end]
-                set index $position
-            }
-            incr position
-        }
-        if {$index < 0} { error "metal: no spare $buffer_master within $repeater_reach um of [format {(%.0f, %.0f)} {*}$here] towards [[$sink getInst] getName]" }
-        set candidate [lindex [dict get $free $buffer_master] $index]
-        dict set free $buffer_master [lreplace [dict get $free $buffer_master] $index $index]
-        lappend chain [lindex $candidate 0]
-        set here [lindex $candidate 1]
-    }
-    set feed $net
-    set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
-    $sink disconnect
-    foreach buffer $chain {
-        set input [$buffer findITerm A]
-        mark [$input getNet]
-        $input disconnect
-        $input connect $feed
-        set output [$buffer findITerm X]
-        if {[$output getNet] ne "NULL"} {
-            set old [$output getNet]
-            $output disconnect
-            if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-        }
-        set feed [odb::dbNet_create $block "eco_cw_mask_repeat_[llength $repeaters]"]
-        $output connect $feed
-        mark $feed
-        lappend repeaters [list $buffer $sink_name]
-    }
-    $sink connect $feed
-    puts [format "metal: %d repeaters from %s to %s, %.0f um" [llength $chain] [[$driver getInst] getName] $sink_name [distance $start $end]]
+# Nets are taken shortest first, so that the long ones do not use up the
+# buffers that short ones near them need.
+set sinks_of {}
+foreach sink $new_sinks { dict lappend sinks_of [[$sink getNet] getName] $sink }
+set nets_by_length {}
+dict for {net_name sinks} $sinks_of {
+    set start [pin_place [net_driver [$block findNet $net_name]]]
+    lappend nets_by_length [list [tcl::mathfunc::max {*}[lmap sink $sinks { distance $start [pin_place $sink] }]] $net_name]
 }
+foreach entry [lsort -real -index 0 $nets_by_length] {
+    set net_name [lindex $entry 1]
+    set sinks [dict get $sinks_of $net_name]
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { error "metal: net $net_name has no driver" }
+    set start [pin_place $driver]
+    set taps [list [list $start $net]]
+    set order [lsort -real -index 0 [lmap sink $sinks { list [distance $start [pin_place $sink]] $sink }]]
+    foreach entry $order {
+        set sink [lindex $entry 1]
+        set end [pin_place $sink]
+        set tap [lindex [lsort -real -index 0 [lmap tap $taps { list [distance [lindex $tap 0] $end] $tap }]] 0 1]
+        lassign $tap here feed
+        set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        if {$feed ne $net && [distance $here $end] <= $repeater_reach} {
+            $sink disconnect
+            $sink connect $feed
+            continue
+        }
+        if {[distance $here $end] <= $repeater_reach} continue
+        set chain {}
+        while {[distance $here $end] > $repeater_reach} {
+            set index -1
+            set best_left [distance $here $end]
+            set position 0
+            foreach candidate [dict get $free $buffer_master] {
+                set place [lindex $candidate 1]
+                if {[distance $here $place] <= $repeater_reach && [distance $place $end] < $best_left} {
+                    set best_left [distance $place $end]
+                    set index $position
+                }
+                incr position
+            }
+            if {$index < 0} { error "metal: no spare $buffer_master within $repeater_reach um of [format {(%.0f, %.0f)} {*}$here] towards $sink_name" }
+            set candidate [lindex [dict get $free $buffer_master] $index]
+            dict set free $buffer_master [lreplace [dict get $free $buffer_master] $index $index]
+            lappend chain $candidate
+            set here [lindex $candidate 1]
+        }
+        $sink disconnect
+        foreach candidate $chain {
+            set buffer [lindex $candidate 0]
+            release_spare $buffer
+            set input [$buffer findITerm A]
+            mark [$input getNet]
+            $input disconnect
+            $input connect $feed
+            set output [$buffer findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                set old [$output getNet]
+                $output disconnect
+                if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+            }
+            set feed [odb::dbNet_create $block "eco_cw_mask_repeat_[llength $repeaters]"]
+            $output connect $feed
+            mark $feed
+            lappend taps [list [lindex $candidate 1] $feed]
+            lappend repeaters [list $buffer $sink_name]
+        }
+        $sink connect $feed
+        puts [format "metal: %d repeaters on %s towards %s, %.0f um from the driver" [llength $chain] $net_name $sink_name [distance $start $end]]
+    }
+}
+
+# Keep the taken spares as they are from now on
+foreach inst $released { $inst setDoNotTouch 1 }
 
 # List every spare taken
 foreach name [lsort -dictionary [dict keys $assigned]] {

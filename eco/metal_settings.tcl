@@ -60,12 +60,42 @@ set metal_ports {
 
 # Spare cells
 set spare_pattern spare_*
+set spare_cluster_pattern {^spare_(\d+)_}
+
+# Groups
+# Each bit's write mux and register go into one cluster by the host
+# registers, each bit's read-back into one by the read data register, and
+# each port's trigger gating into one by its queue. The decode takes the
+# other gates of the host's clusters.
+set metal_groups {
+    write0 {write_mux_0 mask_register_0}
+    write1 {write_mux_1 mask_register_1}
+    write2 {write_mux_2 mask_register_2}
+    write3 {write_mux_3 mask_register_3}
+    write4 {write_mux_4 mask_register_4}
+    write5 {write_mux_5 mask_register_5}
+    write6 {write_mux_6 mask_register_6}
+    read0 {read_gate_0 read_inverter_0}
+    read1 {read_gate_1 read_inverter_1}
+    read2 {read_gate_2 read_inverter_2}
+    read3 {read_gate_3 read_inverter_3}
+    read4 {read_gate_4 read_inverter_4}
+    read5 {read_gate_5 read_inverter_5}
+    read6 {read_gate_6 read_inverter_6}
+    port0 {trigger_inverter_0 trigger_gate_0}
+    port1 {trigger_inverter_1 trigger_gate_1}
+    port2 {trigger_inverter_2 trigger_gate_2}
+    port3 {trigger_inverter_3 trigger_gate_3}
+    port4 {trigger_inverter_4 trigger_gate_4}
+    port5 {trigger_inverter_5 trigger_gate_5}
+    port6 {trigger_inverter_6 trigger_gate_6}
+}
 
 # Repeaters
 # A new wire longer than this (Manhattan, from driver to sink) is cut by
 # spare buffers at clusters along its way. The buffers drive about 500 um,
 # and the margin covers the detours of a routed wire.
-set repeater_reach 450.0
+set repeater_reach 550.0
 
 # Change targets
 # No cell may be added, removed, moved or resized. The change may take at

@@ -74,22 +74,23 @@ set spare_pitch 260.0
 set spare_line_pitch 225.0
 set spare_reach 150.0
 # A cluster's point keeps this far from the core edge, the macro halos and the
-# keep-out, so that its cells find rows around it.
-set spare_clearance 10.0
-set spare_rows 3
+# keep-out, along x and along y, so that its cells find rows around it. Its
+# cells fill four rows, each about 40 um long.
+set spare_clearance {25.0 10.0}
+set spare_rows 4
 # Each cluster holds these: kind, cell, count and the level on which each
 # input rests. An input rests at the value that lets the gate's other inputs
 # through, so that an ECO can take one input and leave the rest on their ties.
 set spare_cells {
-    flop    sg13g2_sdfrbpq_1 1 {D 0}
-    mux     sg13g2_mux2_1    1 {A0 0 A1 0 S 0}
+    flop    sg13g2_sdfrbpq_1 2 {D 0}
+    mux     sg13g2_mux2_1    2 {A0 0 A1 0 S 0}
     nand    sg13g2_nand2_1   1 {A 1 B 1}
     nor     sg13g2_nor2_1    1 {A 0 B 0}
-    inv     sg13g2_inv_1     1 {A 0}
+    inv     sg13g2_inv_1     2 {A 0}
     xor     sg13g2_xor2_1    1 {A 0 B 0}
     aoi     sg13g2_a21oi_1   1 {A1 1 A2 1 B1 0}
     oai     sg13g2_o21ai_1   1 {A1 0 A2 0 B1 1}
-    buffer  sg13g2_buf_4     1 {A 0}
+    buffer  sg13g2_buf_4     2 {A 0}
     diode   sg13g2_antennanp 1 {}
 }
 # The clusters nearest the hclk pin also hold flops of that clock.

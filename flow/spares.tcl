@@ -29,14 +29,15 @@ foreach blockage [$block getBlockages] { lappend obstacles [microns [$blockage g
 puts "spares: core [format {%.2f %.2f %.2f %.2f} {*}$core_box], [llength $obstacles] macro halos and blockages"
 
 # Test a cluster point
+# The clearance along x covers half a row of the cluster's cells.
 proc legal {x y} {
     global core_box obstacles spare_clearance
-    set clearance $spare_clearance
+    lassign $spare_clearance along_x along_y
     lassign $core_box x0 y0 x1 y1
-    if {$x - $clearance < $x0 || $x + $clearance > $x1 || $y - $clearance < $y0 || $y + $clearance > $y1} { return 0 }
+    if {$x - $along_x < $x0 || $x + $along_x > $x1 || $y - $along_y < $y0 || $y + $along_y > $y1} { return 0 }
     foreach box $obstacles {
         lassign $box x0 y0 x1 y1
-        if {$x + $clearance > $x0 && $x - $clearance < $x1 && $y + $clearance > $y0 && $y - $clearance < $y1} { return 0 }
+        if {$x + $along_x > $x0 && $x - $along_x < $x1 && $y + $along_y > $y0 && $y - $along_y < $y1} { return 0 }
     }
     return 1
 }
@@ -168,6 +169,7 @@ foreach entry $pending {
 # The sample farthest from every cluster gets a cluster at the legal point
 # within reach of it that brings the most samples within reach.
 set added 0
+set fine_step 2.0
 while {1} {
     set outside {}
     set worst 0.0
@@ -184,9 +186,9 @@ while {1} {
     lassign $far far_x far_y
     set best {}
     set best_count 0
-    for {set dx [expr {-$spare_reach}]} {$dx <= $spare_reach} {set dx [expr {$dx + $step}]} {
-        for {set dy [expr {-$spare_reach}]} {$dy <= $spare_reach} {set dy [expr {$dy + $step}]} {
-            if {hypot($dx, $dy) > $spare_reach - $step} continue
+    for {set dx [expr {-$spare_reach}]} {$dx <= $spare_reach} {set dx [expr {$dx + $fine_step}]} {
+        for {set dy [expr {-$spare_reach}]} {$dy <= $spare_reach} {set dy [expr {$dy + $fine_step}]} {
+            if {hypot($dx, $dy) > $spare_reach} continue
             set x [expr {$far_x + $dx}]
             set y [expr {$far_y + $dy}]
             if {![legal $x $y]} continue

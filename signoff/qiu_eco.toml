@@ -27,12 +27,12 @@ except = [
     "cw_codeword[36]", "cw_codeword[37]", "cw_codeword[38]", "cw_codeword[39]", "cw_trigger[4]",
     "cw_codeword[40]", "cw_codeword[41]", "cw_codeword[42]", "cw_codeword[43]",
     "cw_codeword[44]", "cw_codeword[45]", "cw_codeword[46]", "cw_codeword[47]", "cw_trigger[5]",
-    "output9542", "output9543", "output9544", "output9545", "output9546", "output9547",
-    "output9548", "output9549", "output9577", "output9551", "output9552", "output9553",
-    "output9554", "output9555", "output9556", "output9557", "output9558", "output9578",
+    "output9857", "output9858", "output9859", "output9860", "output9861", "output9862",
+    "output9863", "output9864", "output9869", "output9870", "output9872", "output9873",
+    "output9893", "hold13261", "hold13592", "hold15388", "hold15468", "hold15477",
     "rst_n",
 ]
-reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the output buffers that drive them (output9542 to output9578), which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
+reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the eighteen cells that drive them (the output buffer, or on five ports the hold buffer between it and the pin), which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -64,22 +64,27 @@ ROW ROW_56 CoreSite 20160 234360 N DO 2042 BY 1 STEP 480 0 ;
 ROW ROW_57 CoreSite 20160 238140 FS DO 2042 BY 1 STEP 480 0 ;
 ROW ROW_58 CoreSite 20160 241920 N DO 2042 BY 1 STEP 480 0 ;
 ROW ROW_59 CoreSite 20160 245700 FS DO 2042 BY 1 STEP 480 0 ;
-COMPONENTS 18 ;
+COMPONENTS 23 ;
     - spare_00_flop0 sg13g2_sdfrbpq_1 + PLACED ( 286560 196560 ) N ;
-    - spare_00_mux0 sg13g2_mux2_1 + PLACED ( 303360 196560 ) N ;
-    - spare_00_nand0 sg13g2_nand2_1 + PLACED ( 308160 196560 ) N ;
-    - spare_00_tielo1 sg13g2_tielo + PLACED ( 310080 196560 ) N ;
-    - spare_00_diode0 sg13g2_antennanp + PLACED ( 312000 196560 ) N ;
+    - spare_00_mux0 sg13g2_mux2_1 + PLACED ( 293280 196560 ) N ;
+    - spare_00_nand0 sg13g2_nand2_1 + PLACED ( 300000 196560 ) N ;
+    - spare_00_tielo1 sg13g2_tielo + PLACED ( 306720 196560 ) N ;
+    - spare_00_diode0 sg13g2_antennanp + PLACED ( 313440 196560 ) N ;
     - spare_00_hclk_flop0 sg13g2_sdfrbpq_1 + PLACED ( 286560 200340 ) FS ;
-    - spare_00_xor0 sg13g2_xor2_1 + PLACED ( 303360 200340 ) FS ;
-    - spare_00_aoi0 sg13g2_a21oi_1 + PLACED ( 307200 200340 ) FS ;
-    - spare_00_nor0 sg13g2_nor2_1 + PLACED ( 309600 200340 ) FS ;
-    - spare_00_tiehi0 sg13g2_tiehi + PLACED ( 311520 200340 ) FS ;
-    - spare_00_hclk_flop1 sg13g2_sdfrbpq_1 + PLACED ( 287040 204120 ) N ;
-    - spare_00_buffer0 sg13g2_buf_4 + PLACED ( 303840 204120 ) N ;
-    - spare_00_oai0 sg13g2_o21ai_1 + PLACED ( 307680 204120 ) N ;
-    - spare_00_tielo0 sg13g2_tielo + PLACED ( 310080 204120 ) N ;
-    - spare_00_inv0 sg13g2_inv_1 + PLACED ( 312000 204120 ) N ;
+    - spare_00_xor0 sg13g2_xor2_1 + PLACED ( 293280 200340 ) FS ;
+    - spare_00_aoi0 sg13g2_a21oi_1 + PLACED ( 300000 200340 ) FS ;
+    - spare_00_nor0 sg13g2_nor2_1 + PLACED ( 306720 200340 ) FS ;
+    - spare_00_tiehi0 sg13g2_tiehi + PLACED ( 313440 200340 ) FS ;
+    - spare_00_hclk_flop1 sg13g2_sdfrbpq_1 + PLACED ( 286560 204120 ) N ;
+    - spare_00_buffer0 sg13g2_buf_4 + PLACED ( 293280 204120 ) N ;
+    - spare_00_oai0 sg13g2_o21ai_1 + PLACED ( 300000 204120 ) N ;
+    - spare_00_tielo0 sg13g2_tielo + PLACED ( 306720 204120 ) N ;
+    - spare_00_inv0 sg13g2_inv_1 + PLACED ( 313440 204120 ) N ;
+    - spare_00_flop1 sg13g2_sdfrbpq_1 + PLACED ( 286560 207900 ) FS ;
+    - spare_00_mux1 sg13g2_mux2_1 + PLACED ( 293280 207900 ) FS ;
+    - spare_00_buffer1 sg13g2_buf_4 + PLACED ( 300000 207900 ) FS ;
+    - spare_00_inv1 sg13g2_inv_1 + PLACED ( 306720 207900 ) FS ;
+    - spare_00_tielo2 sg13g2_tielo + PLACED ( 313440 207900 ) FS ;
     - u_fetch.pc\[2\]$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 500160 200340 ) N ;
     - u_ahb.hreadyout$_DFFE_PN1P_ sg13g2_sdfrbpq_1 + PLACED ( 520320 200340 ) N ;
     - u_fetch._1000_ sg13g2_nand2_1 + PLACED ( 540000 200340 ) N ;
@@ -110,14 +115,16 @@ PINS 6 ;
         + LAYER Metal3 ( -150 0 ) ( 150 600 )
         + PLACED ( 0 530000 ) E ;
 END PINS
-NETS 12 ;
-    - spare_00_low0 ( spare_00_tielo0 L_LO ) ( spare_00_flop0 D ) ( spare_00_mux0 A0 ) ( spare_00_mux0 A1 ) ( spare_00_mux0 S ) ( spare_00_nor0 A ) ( spare_00_nor0 B ) ( spare_00_inv0 A ) ( spare_00_xor0 A ) + USE SIGNAL ;
-    - spare_00_low1 ( spare_00_tielo1 L_LO ) ( spare_00_xor0 B ) ( spare_00_aoi0 B1 ) ( spare_00_oai0 A1 ) ( spare_00_oai0 A2 ) ( spare_00_buffer0 A ) ( spare_00_hclk_flop0 D ) ( spare_00_hclk_flop1 D ) + USE SIGNAL ;
+NETS 14 ;
+    - spare_00_low0 ( spare_00_tielo0 L_LO ) ( spare_00_flop0 D ) ( spare_00_flop1 D ) ( spare_00_mux0 A0 ) ( spare_00_mux0 A1 ) ( spare_00_mux0 S ) ( spare_00_mux1 A0 ) ( spare_00_mux1 A1 ) ( spare_00_mux1 S ) + USE SIGNAL ;
+    - spare_00_low1 ( spare_00_tielo1 L_LO ) ( spare_00_nor0 A ) ( spare_00_nor0 B ) ( spare_00_inv0 A ) ( spare_00_inv1 A ) ( spare_00_xor0 A ) ( spare_00_xor0 B ) ( spare_00_aoi0 B1 ) ( spare_00_oai0 A1 ) + USE SIGNAL ;
+    - spare_00_low2 ( spare_00_tielo2 L_LO ) ( spare_00_oai0 A2 ) ( spare_00_buffer0 A ) ( spare_00_buffer1 A ) ( spare_00_hclk_flop0 D ) ( spare_00_hclk_flop1 D ) + USE SIGNAL ;
     - spare_00_high0 ( spare_00_tiehi0 L_HI ) ( spare_00_nand0 A ) ( spare_00_nand0 B ) ( spare_00_aoi0 A1 ) ( spare_00_aoi0 A2 ) ( spare_00_oai0 B1 ) + USE SIGNAL ;
-    - clk ( PIN clk ) ( spare_00_flop0 CLK ) ( u_fetch.pc\[2\]$_DFF_PN0_ CLK ) + USE CLOCK ;
+    - clk ( PIN clk ) ( spare_00_flop0 CLK ) ( spare_00_flop1 CLK ) ( u_fetch.pc\[2\]$_DFF_PN0_ CLK ) + USE CLOCK ;
     - hclk ( PIN hclk ) ( spare_00_hclk_flop0 CLK ) ( spare_00_hclk_flop1 CLK ) ( u_ahb.hreadyout$_DFFE_PN1P_ CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( spare_00_flop0 SCD ) + USE SIGNAL ;
-    - spare_00_flop0_scan ( spare_00_flop0 Q ) ( u_fetch.pc\[2\]$_DFF_PN0_ SCD ) + USE SIGNAL ;
+    - spare_00_flop0_scan ( spare_00_flop0 Q ) ( spare_00_flop1 SCD ) + USE SIGNAL ;
+    - spare_00_flop1_scan ( spare_00_flop1 Q ) ( u_fetch.pc\[2\]$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_fetch.pc\[2\]$_DFF_PN0_ Q ) ( u_fetch._1000_ A ) + USE SIGNAL ;
     - scan_in[7] ( PIN scan_in[7] ) ( spare_00_hclk_flop0 SCD ) + USE SIGNAL ;
     - spare_00_hclk_flop0_scan ( spare_00_hclk_flop0 Q ) ( u_ahb.hreadyout$_DFFE_PN1P_ SCD ) + USE SIGNAL ;
