@@ -537,7 +537,7 @@ METAL_SYNTH_BUILD ?= build/metal_synth
 METAL_INPUTS := eco/metal.tcl eco/metal_settings.tcl eco/cw_mask_gates.v flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS)
 METAL_CHECK_FINAL = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --routed
 
-.PHONY: metal metal-synth metal-equiv metal-clock-report signoff-metal
+.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-clock-report signoff-metal
 
 # Resynthesis of the changed RTL, against which sign-off proves each layout
 metal-synth: metal-sources
@@ -573,6 +573,15 @@ metal-equiv: $(METAL_BUILD)/final.v $(ECO_METAL_BUILD)/final.v
 	$(call run_equivalence,$(ECO_METAL_BUILD)/equiv) > $(ECO_METAL_BUILD)/equiv/run.log 2>&1 || (tail -20 $(ECO_METAL_BUILD)/equiv/run.log; exit 1)
 	@tail -1 $(ECO_METAL_BUILD)/equiv/run.log
 
+# Show that the proof fails between the base, which has no mask, and qiu_metal
+metal-equiv-bad: $(METAL_BUILD)/final.v $(BUILD)/final.v
+	@mkdir -p $(METAL_BUILD)/equiv_bad
+	@$(call write_eco_equivalence_job,$(BUILD)/final.v,$(METAL_BUILD)/final.v,$(METAL_BUILD)/equiv_bad,$(SLOW_LIBS)) > /dev/null
+	@if $(call run_equivalence,$(METAL_BUILD)/equiv_bad) > $(METAL_BUILD)/equiv_bad/run.log 2>&1; then \
+		tail -1 $(METAL_BUILD)/equiv_bad/run.log; echo "metal-equiv-bad: the base and qiu_metal were proved equal"; exit 1; fi
+	@tail -1 $(METAL_BUILD)/equiv_bad/run.log
+	@echo "metal-equiv-bad: the base and qiu_metal differ, as they must"
+
 # Clock figures of both metal layouts
 metal-clock-report: $(METAL_BUILD)/final.odb $(ECO_METAL_BUILD)/final.odb
 	status=0; \
@@ -588,7 +597,7 @@ signoff-metal: metal metal-synth
 	status=0; \
 	signoff run signoff/qiu_metal.toml $(SIGNOFF_FLAGS) --out build/signoff/qiu_metal || status=1; \
 	signoff run signoff/qiu_eco_metal.toml $(SIGNOFF_FLAGS) --out build/signoff/qiu_eco_metal || status=1; \
-	$(MAKE) --no-print-directory metal-equiv metal-clock-report || status=1; \
+	$(MAKE) --no-print-directory metal-equiv metal-equiv-bad metal-clock-report || status=1; \
 	$(METAL_CHECK_FINAL) --def $(METAL_BUILD)/final.def || status=1; \
 	$(METAL_CHECK_FINAL) --def $(ECO_METAL_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift xcheck DESIGN=$(METAL_DESIGN) NETLIST=$(METAL_BUILD)/final.v SCRIPTS_BUILD=$(METAL_BUILD)/scripts || status=1; \

@@ -127,3 +127,106 @@ L-3  low      The base's hold margin is thin (+0.048 ns, scan    Reported by mod
                                                                  routed layout; the base stays as released.
 ==== ======== ================================================== =============================================== =========================
 
+Review of release 1.1
+---------------------
+
+A review of release 1.1 read the grade's settings, constraints, run records,
+path excerpts, release record and layout picture, and ran no flow. Its
+findings went into release 1.2.
+
+==== ======== ================================================ ================================================ ==================================
+id   severity finding                                          fix                                              covered by
+==== ======== ================================================ ================================================ ==================================
+L-4  medium   The base's routed repair read the nominal        The base takes the reading of sign-off's corners route 7 and release 1.2
+              extraction at every corner, where sign-off       and the hold margins that closed the 140 MHz     (``runs/release_1_2.rst``, Hold by
+              scales capacitance by 1.12 and 0.88, and its     grade: 0.15 ns in the functional stages, and     mode and corner)
+              thin hold (+0.048 ns, ``scan_in[1]`` into the    repair on the extracted layout below 0.1 ns
+              register file, scan shift, fast corner) rested   (functional) and 0.12 ns (scan shift).
+              on that reading.
+L-5  low      Placed timing used ideal clocks, so the          The SRAM clock pins get the planned lead as a    g140 8 (``runs/release_1_2.rst``,
+              instruction SRAM read showed -0.41 ns after      negative latency in global placement, placement  Placed timing)
+              placement in every grade run, though the tree    repair, the placed reports and the path groups,
+              gives it a 0.95 ns lead.                         until the tree is built.
+L-6  low      The grade's flow read about 0.1 ns worse than    The router's own extraction gave 2.9% more       ``runs/grade_140_extraction.rst``;
+              sign-off (+0.188 against +0.285 ns), cause not   capacitance than sign-off's extractor, mostly on route 7 and g140 8
+              found.                                           short nets. Routed layouts are now extracted by
+                                                               sign-off's extractor, on which the flow read run
+                                                               7's layout at +0.283 ns.
+==== ======== ================================================ ================================================ ==================================
+
+Review of the release 1.2 plan
+------------------------------
+
+One review of the plan for spare cells and the codeword port mask worked
+concrete cases through the requirements, the plan and the released interface
+and integration notes, and stopped at four findings. The plan was fixed for
+each before the work started.
+
+==== ======== ================================================ ================================================ ==================================
+id   severity failing case                                     fix                                              covered by
+==== ======== ================================================ ================================================ ==================================
+M-1  high     The chip is built with the I/O ECO revision. The One script, ``eco/metal.tcl``, makes             metal 2: make metal-equiv, and the
+              host writes 0x10 to 0x8028 to mute port 5 during ``qiu_metal`` from the base and                  ``mask`` run on both final
+              its calibration, but in that revision 0x28 is    ``qiu_eco_metal`` from the I/O ECO, and the two  netlists (sign-off's gatesim)
+              unused, the write gets OKAY and                  final netlists are proved equal. The interface
+              ``cw_trigger[4]`` keeps pulsing.                 says per revision where ``CW_MASK`` exists.
+M-2  high     With one spare flop type, the nearest free spare The script matches a flop on its type, the       metal 2: the script's log (each
+              would be an ``hclk`` spare near the host port,   source of its clock and the source of its reset, flop with its clock and reset
+              so the ``mask`` would catch a one-cycle          so the ``mask`` registers can land only on       nets), sign-off's crossings and
+              ``csr_write`` about 43% of the time,             core-clock spares on the core's reset.           equiv, the ``mask`` run
+              unsynchronized.
+M-3  medium   A ``mask`` bit runs 1.5 to 1.9 mm from the host  Clusters hold two ``buf_4`` for about 500 um of  metal 2: the script's own report
+              logic to a queue's trigger register, above a     wire each and an unconnected antenna diode. The  (``runs/metal.rst``), sign-off's
+              small flop's 0.3 pF limit and the antenna ratio  script cuts every new wire over 550 um           electrical, antenna and frozen
+              of a NAND2 input, and the flow's antenna repair  (Manhattan) with spare repeaters at clusters on  items
+              adds cells, which the frozen base layers forbid. its way, and stops on a slew, capacitance or
+                                                               antenna miss.
+M-4  low      The plan put every spare's reset on its domain's ``hclk`` spares take ``hresetn`` directly, as    route 7: make xcheck and
+              synchronized reset, but ``hclk`` flops take      every other ``hclk`` flop does.                  sign-off's crossings on the
+              ``hresetn`` directly, so an ``hclk`` register                                                     netlist with spares
+              made from a spare would clear on a core reset
+              and keep a stale value across a fabric reset.
+==== ======== ================================================ ================================================ ==================================
+
+Review of the codeword port mask
+--------------------------------
+
+One review of the codeword port mask read only the specification, the
+interface and the patches to the RTL, the model and the testbench, and
+worked cases through them in simulation. It found no fault in the RTL
+patch. Its six findings were faults of the testbench, which passed wrong
+designs, and places where the specification was silent or contradicted
+itself. Each was closed in the specification and the patched testbench or
+model, with the wrong designs that the new steps catch listed in
+``eco/mask/README.rst``.
+
+==== ======== ================================================ ================================================ ==================================
+id   severity failing case                                     fix                                              covered by
+==== ======== ================================================ ================================================ ==================================
+P-1  medium   ``CW_MASK`` set, then ``HALT``, ``ABORT`` or the The ``mask`` run sets the ``mask``, then HALTs,  ``mask`` run (kept through run
+              end of draining: copies of the RTL that cleared  ABORTs and drains to idle, reads ``CW_MASK``     control); the changed copies are
+              the register on each of them passed the ``mask`` after each and starts again with the port still  listed in eco/mask/README.rst
+              and ``ahb`` runs, since no run read ``CW_MASK``  muted.
+              after them.
+P-2  medium   A fabric reset cut a ``CW_MASK`` write before    The interface gives the edge at which the core   ``mask`` run (fabric reset swept
+              the core had taken it, so the write was lost,    takes an access (the third clk edge after the    across a write)
+              while one table row said that the core finishes  request edge), and that a fabric reset before it
+              every access and the testbench expected the      cancels the access. The testbench drops a write
+              write done.                                      whose take edge comes after the reset.
+P-3  medium   A ``CW_MASK`` write right behind another         The interface gives the rule for the request     ``mask`` run (back-to-back writes
+              transfer landed two to five clk edges later than edge of every transfer, and the testbench        during a burst)
+              with an idle cycle before it, and the interface  predicts each request edge from it.
+              gave the request edge only for the idle case.
+P-4  low      With every port muted from ``START`` the         The testbench takes its time base from the       ``mask`` run (every port muted
+              testbench failed on the correct design, since it ``START`` write.                                 from ``START`` to idle)
+              took its time base from the first trigger.
+P-5  low      A copy of the RTL whose ``mask`` write also      The interface says that registers answer at      ``ahb`` run; ``mask`` run (other
+              decoded offset 0x24 passed, since no run wrote   their own offset only. The ``ahb`` run writes    offsets)
+              another offset and then read ``CW_MASK``.        all ones to the other offsets and reads
+                                                               ``CW_MASK`` as 0.
+P-6  low      With the readout port muted, a ``qmeas`` and     The specification and the interface describe the ``mask`` run (muted readout);
+              ``qfbr`` of one qubit left it pending, issue     muted readout: which instructions stall, that    model unit tests
+              stalled and the unit never drained, while the    ``HALT`` leaves the unit draining and that only
+              interface said ``STATUS`` and ``TIMELINE`` were  ``ABORT`` or a core reset recovers.
+              as without the ``mask``.
+==== ======== ================================================ ================================================ ==================================

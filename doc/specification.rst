@@ -582,8 +582,9 @@ otherwise moves to the nearest legal point from which it reaches them. Where
 moved points still leave cells out of reach, most of them in the channels
 between the SRAMs, a cluster is added at the legal point that brings the
 most of them within reach. A cluster's point keeps 10 um from the core edge,
-the halos and the keep-out. On the base, 30 of the 66 grid points stay on
-the grid, 29 move, 7 are dropped and 6 clusters are added, which gives 65
+the halos and the keep-out along y and 25 um along x, since its cells fill
+four rows about 40 um long. On the base, 27 of the 66 grid points stay on
+the grid, 32 move, 7 are dropped and 6 clusters are added, which gives 65
 clusters. Measured along x and along y only, 150 um would take 43 clusters,
 and points would lie up to 212 um from a cluster in a straight line.
 
@@ -591,35 +592,37 @@ The kit follows the change that a late fix usually needs: a register of up
 to 8 bits with a write enable (a flop and a 2:1 mux a bit), its address
 decode (a few NAND, NOR and inverters), a read-back term a bit (an AND-OR or
 OR-AND inverting gate into the read data) and repeaters on a net that
-crosses the block (one every 500 um, four across the die). With one of each
-gate in every cluster, the 65 clusters hold eight 8-bit registers with their
-decode, read-back and about fifteen crossing nets. Two flops and two muxes
-in every cluster would need a third ``tielo`` and take 1,044 cells.
+crosses the block (one every 500 um, four across the die). Such a register
+must fit in a few clusters near the logic that it serves, so every cluster
+holds two flops, two muxes, two inverters and two buffers, and one of each
+other gate. With one flop, mux and buffer a cluster, the seven bits of the
+codeword port mask spread over seven clusters around the host registers,
+and the repeaters there ran out (*Runs*, metal 1).
 
 =========== ================== ============ ===================================
 kind        cell               per cluster  inputs
 =========== ================== ============ ===================================
-flop        sg13g2_sdfrbpq_1   1            D low
-mux         sg13g2_mux2_1      1            A0, A1 and S low
+flop        sg13g2_sdfrbpq_1   2            D low
+mux         sg13g2_mux2_1      2            A0, A1 and S low
 nand        sg13g2_nand2_1     1            A and B high
 nor         sg13g2_nor2_1      1            A and B low
-inv         sg13g2_inv_1       1            A low
+inv         sg13g2_inv_1       2            A low
 xor         sg13g2_xor2_1      1            A and B low
 aoi         sg13g2_a21oi_1     1            A1 and A2 high, B1 low
 oai         sg13g2_o21ai_1     1            A1 and A2 low, B1 high
-buffer      sg13g2_buf_4       1            A low
+buffer      sg13g2_buf_4       2            A low
 diode       sg13g2_antennanp   1            unconnected
-tielo       sg13g2_tielo       2            drives at most 8 inputs
+tielo       sg13g2_tielo       3            drives at most 8 inputs
 tiehi       sg13g2_tiehi       1            drives at most 8 inputs
 hclk_flop   sg13g2_sdfrbpq_1   2            D low, only in the two clusters
                                             nearest the ``hclk`` pin
 =========== ================== ============ ===================================
 
-That is 849 cells, 3.2% of the 26,595 other cells of the placed base, and
-11,694 um\ :sup:`2`, which raises the placed utilization by 0.4 points. That
-is over the first estimate of about 2% (500 to 600 cells). The reach rule
-sets the number of clusters, since the macros cut the standard-cell area
-into channels that need clusters of their own.
+That is 1,174 cells, 4.4% of the 26,648 other cells of the placed base, and
+18,770 um\ :sup:`2`, which raises the placed utilization by 0.6 points. The
+count is over the first estimate of about 2% (500 to 600 cells). The reach
+rule sets the number of clusters, since the macros cut the standard-cell
+area into channels that need clusters of their own.
 
 The flop is the one that the scan swap makes for nearly every register. The
 buffer is the smallest that drives 500 um of wire (0.087 pF at 0.173 fF/um,

@@ -64,6 +64,6 @@ if {!$failing} {
 begin_routed_repair
 repair_design
 if {[worst_slack -max] < $setup_floor} { repair_timing -setup -skip_last_gasp -setup_margin $setup_floor }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $repair_hold_margin
 end_routed_repair $out repair
 report_routed "repaired"

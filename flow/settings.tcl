@@ -166,4 +166,10 @@ set repair_hold_floor 0.1
 # is checked again in scan shift on its extraction, and repaired below
 # 0.12 ns.
 set repair_shift_hold_floor 0.12
-set repair_shift_hold_margin 0.18
+# A repair on the extracted layout takes every end under its margin, and
+# most scan links sit between 0.1 and 0.18 ns. With margins of 0.15 and
+# 0.18 ns the base took 3,300 hold buffers there (30,000 um2), so each
+# routed repair aims 0.02 ns over its floor. The flow now extracts as
+# sign-off does, so the floors need no more.
+set repair_hold_margin 0.12
+set repair_shift_hold_margin 0.14

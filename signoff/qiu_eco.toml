@@ -27,12 +27,12 @@ except = [
     "cw_codeword[36]", "cw_codeword[37]", "cw_codeword[38]", "cw_codeword[39]", "cw_trigger[4]",
     "cw_codeword[40]", "cw_codeword[41]", "cw_codeword[42]", "cw_codeword[43]",
     "cw_codeword[44]", "cw_codeword[45]", "cw_codeword[46]", "cw_codeword[47]", "cw_trigger[5]",
-    "output9857", "output9858", "output9859", "output9860", "output9861", "output9862",
-    "output9863", "output9864", "output9869", "output9870", "output9872", "output9873",
-    "output9893", "hold13261", "hold13592", "hold15388", "hold15468", "hold15477",
+    "output9930", "output9931", "output9932", "output9933", "output9934", "output9935",
+    "output9936", "output9937", "output9939", "output9940", "output9941", "output9942",
+    "output9943", "output9944", "output9945", "output9946", "output9965", "hold13737",
     "rst_n",
 ]
-reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the eighteen cells that drive them (the output buffer, or on five ports the hold buffer between it and the pin), which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
+reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the eighteen cells that drive them (the output buffer, or on one port the hold buffer between it and the pin), which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
