@@ -535,9 +535,9 @@ metal-bench: $(METAL_BUILD)/sources.done
 ECO_METAL_BUILD ?= build/eco_metal
 METAL_SYNTH_BUILD ?= build/metal_synth
 METAL_INPUTS := eco/metal.tcl eco/metal_settings.tcl eco/cw_mask_gates.v flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS)
-METAL_CHECK_FINAL = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --routed
+METAL_CHECK_FINAL = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --spares $(BUILD)/spares.clusters --routed
 
-.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-clock-report signoff-metal
+.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-check-final-bad metal-clock-report signoff-metal
 
 # Resynthesis of the changed RTL, against which sign-off proves each layout
 metal-synth: metal-sources
@@ -553,7 +553,7 @@ $(1)/final.odb: $(1)/sums/layout
 	IN=$(2)/final.odb SPEF=$(1)/start.spef SDC=$(3) OUT=$(1)/final \
 		$(call run_pnr_threads,eco/metal.tcl,$(ROUTE_THREADS)) > $(1)/final.log 2>&1 || (grep '^metal:' $(1)/final.log | tail -30; exit 1)
 	@grep -E '^metal: ([0-9]+ (spares|cells|nets|router|antenna|slew)|final)' $(1)/final.log
-$(1)/final.def $(1)/final.v $(1)/final.spef $(1)/start.def: $(1)/final.odb
+$(1)/final.def $(1)/final.v $(1)/final.spef $(1)/final.spares $(1)/start.def: $(1)/final.odb
 
 $(1)/final.gds: $(1)/final.def flow/stream_gds.py flow/settings.tcl
 	klayout -zz -r flow/stream_gds.py -rd input_def=$(1)/final.def -rd output_gds=$$@ -rd settings=flow/settings.tcl \
@@ -582,6 +582,16 @@ metal-equiv-bad: $(METAL_BUILD)/final.v $(BUILD)/final.v
 	@tail -1 $(METAL_BUILD)/equiv_bad/run.log
 	@echo "metal-equiv-bad: the base and qiu_metal differ, as they must"
 
+# Show that the routed check fails when one taken spare is left off its list
+metal-check-final-bad: $(METAL_BUILD)/final.def $(METAL_BUILD)/final.spares
+	@grep -v '^#' $(METAL_BUILD)/final.spares | tail -n +2 > $(METAL_BUILD)/spares_bad.list
+	@if $(METAL_CHECK_FINAL) --def $(METAL_BUILD)/final.def --used-spares $(METAL_BUILD)/spares_bad.list > $(METAL_BUILD)/check_bad.log 2>&1; then \
+		cat $(METAL_BUILD)/check_bad.log; echo "metal-check-final-bad: a taken spare off the list passed"; exit 1; fi
+	@grep FAIL $(METAL_BUILD)/check_bad.log
+	@grep -q "FAIL spare inputs rest on their cluster's ties" $(METAL_BUILD)/check_bad.log || \
+		{ echo "metal-check-final-bad: the check failed, but not on the taken spare"; exit 1; }
+	@echo "metal-check-final-bad: the taken spare off the list failed, as it must"
+
 # Clock figures of both metal layouts
 metal-clock-report: $(METAL_BUILD)/final.odb $(ECO_METAL_BUILD)/final.odb
 	status=0; \
@@ -598,8 +608,9 @@ signoff-metal: metal metal-synth
 	signoff run signoff/qiu_metal.toml $(SIGNOFF_FLAGS) --out build/signoff/qiu_metal || status=1; \
 	signoff run signoff/qiu_eco_metal.toml $(SIGNOFF_FLAGS) --out build/signoff/qiu_eco_metal || status=1; \
 	$(MAKE) --no-print-directory metal-equiv metal-equiv-bad metal-clock-report || status=1; \
-	$(METAL_CHECK_FINAL) --def $(METAL_BUILD)/final.def || status=1; \
-	$(METAL_CHECK_FINAL) --def $(ECO_METAL_BUILD)/final.def || status=1; \
+	$(METAL_CHECK_FINAL) --def $(METAL_BUILD)/final.def --used-spares $(METAL_BUILD)/final.spares || status=1; \
+	$(METAL_CHECK_FINAL) --def $(ECO_METAL_BUILD)/final.def --used-spares $(ECO_METAL_BUILD)/final.spares --eco-pins || status=1; \
+	$(MAKE) --no-print-directory metal-check-final-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift xcheck DESIGN=$(METAL_DESIGN) NETLIST=$(METAL_BUILD)/final.v SCRIPTS_BUILD=$(METAL_BUILD)/scripts || status=1; \
 	$(MAKE) --no-print-directory scan-shift xcheck DESIGN=$(METAL_DESIGN) NETLIST=$(ECO_METAL_BUILD)/final.v SCRIPTS_BUILD=$(ECO_METAL_BUILD)/scripts || status=1; \
 	exit $$status

@@ -448,6 +448,11 @@ foreach entry [lsort -real -index 0 $nets_by_length] {
 foreach inst $released { $inst setDoNotTouch 1 }
 
 # List every spare taken
+set file [open $out.spares w]
+puts $file "# spares taken by the change, with their place in um"
+dict for {name inst} $assigned { puts $file [format "%s %.2f %.2f %s" [$inst getName] {*}[centre $inst] $name] }
+foreach entry $repeaters { puts $file [format "%s %.2f %.2f repeater" [[lindex $entry 0] getName] {*}[centre [lindex $entry 0]]] }
+close $file
 foreach name [lsort -dictionary [dict keys $assigned]] {
     set inst [dict get $assigned $name]
     set place [format "(%.2f, %.2f)" {*}[centre $inst]]
@@ -537,6 +542,9 @@ puts "metal: $limit_failures slew, capacitance and fanout violations on the chan
 if {$limit_failures} { lappend failures "$limit_failures limit violations" }
 
 # Report the paths through the change
+# Every end that a new wire reaches, with its worst setup and hold slack.
+report_checks -path_delay max -through [get_nets eco_cw_mask_*] -format end -group_path_count 100 -endpoint_path_count 1
+report_checks -path_delay min -through [get_nets eco_cw_mask_*] -format end -group_path_count 100 -endpoint_path_count 1
 report_checks -path_delay max -through [get_nets eco_cw_mask_*] -fields {slew cap} -digits 3 -group_path_count 3
 report_checks -path_delay min -through [get_nets eco_cw_mask_*] -digits 3 -group_path_count 3
 

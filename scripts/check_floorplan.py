@@ -182,7 +182,7 @@ def read_spare_kit(settings):
     return kit
 
 
-def check_spares(check, path, settings, design, sizes, directions, placed):
+def check_spares(check, path, settings, design, sizes, directions, placed, used_path=None):
     """Spare clusters: kit, places, reach, keep-outs, ties and scan chains."""
     components = design["components"]
     if not check.expect(path and os.path.exists(path), f"the spare cluster list {path or '(none given)'} exists"):
@@ -284,16 +284,26 @@ def check_spares(check, path, settings, design, sizes, directions, placed):
                  f"(limit {limit:g} um and {SPARE_REACH_TOLERANCE:g} um tolerance)")
 
     # Ties and open outputs
+    # Spares that a metal ECO took are left out; each must be a spare.
+    used = set()
+    if used_path is not None:
+        if not check.expect(os.path.exists(used_path), f"the list of spares that the ECO took, {used_path}, exists"):
+            return
+        used = {line.split()[0] for line in open(used_path) if line.strip() and not line.startswith("#")}
+        check.expect(used and used <= set(cluster_of), f"the ECO took {len(used)} spares, all of them listed spares "
+                     f"({', '.join(sorted(used - set(cluster_of))[:3]) or 'none other'})")
     net_of, driver, loads = placed["net_of"], placed["driver"], placed["loads"]
     loose = []
     for name, cluster in cluster_of.items():
-        if name not in components:
+        if name not in components or name in used:
             continue
         kind = SPARE_NAME.match(name).group(2)
         master = components[name]["master"]
         if kind in ("tielo", "tiehi"):
             net = net_of.get((name, "L_LO" if kind == "tielo" else "L_HI"))
-            if net is None or not 0 < len(loads.get(net, [])) <= fanout:
+            # A tie whose inputs the ECO took all may drive nothing.
+            least = 0 if used else 1
+            if (net is None and not used) or not least <= len(loads.get(net, [])) <= fanout:
                 loose.append(f"{name} drives {len(loads.get(net, []))} pins")
             continue
         for pin, level in kit["flop" if kind == "hclk_flop" else kind]["levels"].items():
@@ -334,6 +344,8 @@ def main():
     parser.add_argument("--chains", help="the stitch's chain list, compared with the chains found")
     parser.add_argument("--routed", action="store_true", help="also check the layers and places of signal wires")
     parser.add_argument("--spares", help="the spare stage's cluster list")
+    parser.add_argument("--used-spares", help="the spares that a metal ECO took, one name a line")
+    parser.add_argument("--eco-pins", action="store_true", help="codeword ports 5 and 6 are on the north edge, as in the I/O ECO revision")
     args = parser.parse_args()
     check = Check()
 
@@ -477,14 +489,19 @@ def main():
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         return min(distances, key=distances.get)
 
+    # The I/O ECO revision has codeword ports 5 and 6 on the north edge.
+    moved = {f"cw_codeword[{8 * (port - 1) + bit}]" for port in (5, 6) for bit in range(8)} | {"cw_trigger[4]", "cw_trigger[5]"}
+    moved = moved if args.eco_pins else set()
     groups = {
         "west": [name for name in pins if re.match(r"h|scan_", name)],
         "south": [name for name in pins if name.startswith("meas_")],
-        "east": [name for name in pins if name.startswith("cw_")],
+        "east": [name for name in pins if name.startswith("cw_") and name not in moved],
         "north": [name for name in pins if name in ("clk", "rst_n")],
     }
+    if moved:
+        groups["north ECO"] = sorted(name for name in pins if name in moved)
     for edge, names in groups.items():
-        wrong = [name for name in names if pins[name]["place"] is None or side_of(pins[name]) != edge]
+        wrong = [name for name in names if pins[name]["place"] is None or side_of(pins[name]) != edge.split()[0]]
         check.expect(names and not wrong, f"{len(names)} pins on the {edge} edge ({', '.join(wrong[:3]) or 'all there'})")
     ahb = [pins[name]["place"][1] for name in groups["west"] if not name.startswith("scan_") and pins[name]["place"]]
     scan = [pins[name]["place"][1] for name in groups["west"] if name.startswith("scan_") and pins[name]["place"]]
@@ -505,6 +522,10 @@ def main():
                 low, high = channels[lane]
                 check.expect(len(ys) == 9 and all(low <= y <= high for y in ys),
                              f"codeword port {port} faces the head channel of queue {port} (y {low:.1f} to {high:.1f})")
+            elif moved:
+                xs = [pins[name]["place"][0] for name in names if name in pins and pins[name]["place"]]
+                check.expect(len(xs) == 9 and all(keepout[0] - corridor - 150 <= x <= keepout[0] - corridor for x in xs),
+                             f"codeword port {port} sits on the north edge west of the ECO corridor")
             else:
                 check.expect(len(ys) == 9 and all(keepout[1] - 150 <= y <= keepout[1] for y in ys),
                              f"codeword port {port} sits at the top of the east edge below the keep-out")
@@ -642,7 +663,7 @@ def main():
     if "spare_pitch" in settings:
         spare_design = {"row_boxes": row_boxes, "keepout": keepout, "net_of": net_of, "driver": driver, "loads": loads,
                         "chain_of": chain_of, "ends": ends, "clocks": clocks, "clock_of": clock_of}
-        check_spares(check, args.spares, settings, design, sizes, directions, spare_design)
+        check_spares(check, args.spares, settings, design, sizes, directions, spare_design, args.used_spares)
 
     print(f"check_floorplan: {check.failures} failed", flush=True)
     sys.exit(1 if check.failures else 0)

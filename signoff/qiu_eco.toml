@@ -29,7 +29,7 @@ except = [
     "cw_codeword[44]", "cw_codeword[45]", "cw_codeword[46]", "cw_codeword[47]", "cw_trigger[5]",
     "output9930", "output9931", "output9932", "output9933", "output9934", "output9935",
     "output9936", "output9937", "output9939", "output9940", "output9941", "output9942",
-    "output9943", "output9944", "output9945", "output9946", "output9965", "hold13737",
+    "output9943", "output9944", "output9945", "output9946", "output9965", "hold13769",
     "rst_n",
 ]
 reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the eighteen cells that drive them (the output buffer, or on one port the hold buffer between it and the pin), which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
