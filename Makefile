@@ -348,8 +348,11 @@ scan-shift-bad: $(NETLIST)
 		{ echo "scan-shift-bad: the simulation did not catch the break in chain $(SCAN_BREAK)"; exit 1; }
 	@echo "scan-shift-bad: chain $(SCAN_BREAK) failed in simulation, as it must"
 
+# XCHECK_DESIGN names the RTL of the four-state run. A metal revision gives
+# its own, since overriding DESIGN would rebuild the base from that RTL.
+XCHECK_DESIGN ?= $(DESIGN)
 xcheck: $(NETLIST)
-	python3 scripts/xcheck.py --design $(DESIGN) --folder $(SCRIPTS_BUILD)/xcheck_rtl --simulator $(SIMULATOR_COMMAND)
+	python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --folder $(SCRIPTS_BUILD)/xcheck_rtl --simulator $(SIMULATOR_COMMAND)
 	python3 scripts/xcheck.py --netlist $(NETLIST) --folder $(SCRIPTS_BUILD)/xcheck_netlist --simulator $(SIMULATOR_COMMAND)
 
 # Show that a core reset left unasserted leaves outputs unknown
@@ -611,8 +614,8 @@ signoff-metal: metal metal-synth
 	$(METAL_CHECK_FINAL) --def $(METAL_BUILD)/final.def --used-spares $(METAL_BUILD)/final.spares || status=1; \
 	$(METAL_CHECK_FINAL) --def $(ECO_METAL_BUILD)/final.def --used-spares $(ECO_METAL_BUILD)/final.spares --eco-pins || status=1; \
 	$(MAKE) --no-print-directory metal-check-final-bad || status=1; \
-	$(MAKE) --no-print-directory scan-shift xcheck DESIGN=$(METAL_DESIGN) NETLIST=$(METAL_BUILD)/final.v SCRIPTS_BUILD=$(METAL_BUILD)/scripts || status=1; \
-	$(MAKE) --no-print-directory scan-shift xcheck DESIGN=$(METAL_DESIGN) NETLIST=$(ECO_METAL_BUILD)/final.v SCRIPTS_BUILD=$(ECO_METAL_BUILD)/scripts || status=1; \
+	$(MAKE) --no-print-directory scan-shift xcheck XCHECK_DESIGN=$(METAL_DESIGN) NETLIST=$(METAL_BUILD)/final.v SCRIPTS_BUILD=$(METAL_BUILD)/scripts || status=1; \
+	$(MAKE) --no-print-directory scan-shift xcheck XCHECK_DESIGN=$(METAL_DESIGN) NETLIST=$(ECO_METAL_BUILD)/final.v SCRIPTS_BUILD=$(ECO_METAL_BUILD)/scripts || status=1; \
 	exit $$status
 
 # 140 MHz grade

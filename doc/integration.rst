@@ -18,7 +18,9 @@ to the north edge west of the keep-out and tightens the measurement and
 codeword budgets. *Interface of the quantum instruction unit* gives what the
 ports do, and *I/O ECO revision* how the second revision was made. The base
 revision also comes as a 140 MHz grade with the same footprint and pins
-(`140 MHz grade`_).
+(`140 MHz grade`_). Every layout carries spare cells, and each of the two
+revisions also comes as a metal revision, which adds the codeword port mask
+``CW_MASK`` in metal alone (`Metal revisions`_).
 
 Hand-off views
 --------------
@@ -28,19 +30,21 @@ You build and check the views of both revisions from a checkout:
 ========================= =====================================================
 Target                    Result
 ========================= =====================================================
-``make views``            the views below for both revisions and the
-                          140 MHz grade
+``make views``            the views below for both revisions, the
+                          140 MHz grade and both metal revisions
 ``make check-views``      checks that LEF, Liberty, netlist and DEF carry the
                           same pins on the edges and layers given under
                           `Pins`_, and that the Liberty models fit the port
                           budgets of their revision
 ``make check-views-bad``  the same check on a bad view, which must fail
-``make signoff``          sign-off of both revisions and the grade, which
-                          also builds and checks the views
+``make signoff``          sign-off of both revisions, the grade and both
+                          metal revisions, which also builds and checks the
+                          views
 ========================= =====================================================
 
-The views of a revision REV (``qiu``, ``qiu_eco``, or ``qiu_140`` for the
-grade under `140 MHz grade`_) are written to
+The views of a revision REV (``qiu``, ``qiu_eco``, ``qiu_140`` for the
+grade under `140 MHz grade`_, or ``qiu_metal`` and ``qiu_eco_metal`` under
+`Metal revisions`_) are written to
 ``build/views/REV/``:
 
 ================= ===============================================================
@@ -227,26 +231,26 @@ itself.
 
 The figures below are from the clock report of the routed layout, with
 extracted parasitics and the functional constraints. The base figures come
-from route 5 and the ECO figures from eco 2 in the run table (*Runs*). The
-ECO left the tree as it was. They count from the input of the ``sg13g2_buf_4``
+from route 7 and the ECO figures from eco 3 in the run table (*Runs*). The
+ECO left the tree as it was, and so did the metal revisions. They count from the input of the ``sg13g2_buf_4``
 that the block's constraints put in front of each clock pin.
 
 ======== ===== ====== =================================== =========
 Revision Clock Corner Insertion delay, min / mean / max   Skew
 ======== ===== ====== =================================== =========
-base     clk   slow   2.069 / 2.149 / 2.218 ns            0.149 ns
-base     clk   fast   0.916 / 0.959 / 0.996 ns            0.080 ns
-base     hclk  slow   0.769 / 0.774 / 0.778 ns            0.009 ns
-base     hclk  fast   0.325 / 0.333 / 0.335 ns            0.010 ns
-ECO      clk   slow   2.071 / 2.151 / 2.220 ns            0.149 ns
-ECO      clk   fast   0.917 / 0.960 / 0.997 ns            0.080 ns
-ECO      hclk  slow   0.769 / 0.774 / 0.778 ns            0.009 ns
-ECO      hclk  fast   0.325 / 0.333 / 0.335 ns            0.010 ns
+base     clk   slow   2.046 / 2.138 / 2.323 ns            0.276 ns
+base     clk   fast   0.979 / 1.022 / 1.184 ns            0.205 ns
+base     hclk  slow   0.738 / 0.747 / 0.756 ns            0.018 ns
+base     hclk  fast   0.318 / 0.327 / 0.331 ns            0.012 ns
+ECO      clk   slow   2.048 / 2.140 / 2.324 ns            0.276 ns
+ECO      clk   fast   0.980 / 1.023 / 1.185 ns            0.205 ns
+ECO      hclk  slow   0.738 / 0.747 / 0.756 ns            0.018 ns
+ECO      hclk  fast   0.318 / 0.327 / 0.331 ns            0.012 ns
 ======== ===== ====== =================================== =========
 
 The registers at the measurement and codeword ports are clocked within
-0.080 ns of the ``clk`` mean at the slow corner and within 0.036 ns at the
-fast one. The AHB port registers are within 0.004 ns and 0.007 ns of the
+0.091 ns of the ``clk`` mean at the slow corner and within 0.031 ns at the
+fast one. The AHB port registers are within 0.009 ns and 0.007 ns of the
 ``hclk`` mean. The port budgets count from the mean insertion delay.
 Balance the registers that face the block's ports to it, not to the ``clk``
 pin.
@@ -254,9 +258,9 @@ pin.
 The 17 SRAM clock pins (``A_CLK`` of each SRAM and ``B_CLK`` of the seven
 two-port queue SRAMs) hang on a separate branch that is set to lead the
 registers' mean by 0.5 ns at the slow corner, which helps both the SRAM read
-paths and the hold of the SRAM inputs. In route 5 the SRAM clocks arrive at
-1.571 to 1.673 ns at the slow corner, a lead of 0.535 ns, and at 0.700 to
-0.756 ns at the fast corner, a lead of 0.239 ns. Eco 2 has the same leads.
+paths and the hold of the SRAM inputs. In route 7 the SRAM clocks arrive at
+1.650 to 1.799 ns at the slow corner, a lead of 0.438 ns, and at 0.787 to
+0.880 ns at the fast corner, a lead of 0.209 ns. Eco 3 has the same leads.
 The lead stays inside the block and needs nothing from you.
 
 Resets
@@ -299,22 +303,25 @@ Scan
 The block has full scan with eight chains, stitched by location after
 placement. Chains 0 to 6 hold ``clk`` flops and chain 7 ``hclk`` flops, so
 no chain crosses a clock domain and none needs a lockup latch. The lengths
-are those of the stitch in route 5. The ECO revision has the same chains.
+are those of the stitch in route 7, with the spare flops in them. The ECO
+and metal revisions have the same chains.
 
 ===== ======== ===== ================ =================
 Chain Clock    Flops Input            Output
 ===== ======== ===== ================ =================
-0     ``clk``  667   ``scan_in[0]``   ``scan_out[0]``
-1     ``clk``  667   ``scan_in[1]``   ``scan_out[1]``
-2     ``clk``  667   ``scan_in[2]``   ``scan_out[2]``
-3     ``clk``  668   ``scan_in[3]``   ``scan_out[3]``
-4     ``clk``  667   ``scan_in[4]``   ``scan_out[4]``
-5     ``clk``  667   ``scan_in[5]``   ``scan_out[5]``
-6     ``clk``  668   ``scan_in[6]``   ``scan_out[6]``
-7     ``hclk`` 91    ``scan_in[7]``   ``scan_out[7]``
+0     ``clk``  685   ``scan_in[0]``   ``scan_out[0]``
+1     ``clk``  686   ``scan_in[1]``   ``scan_out[1]``
+2     ``clk``  686   ``scan_in[2]``   ``scan_out[2]``
+3     ``clk``  686   ``scan_in[3]``   ``scan_out[3]``
+4     ``clk``  686   ``scan_in[4]``   ``scan_out[4]``
+5     ``clk``  686   ``scan_in[5]``   ``scan_out[5]``
+6     ``clk``  686   ``scan_in[6]``   ``scan_out[6]``
+7     ``hclk`` 95    ``scan_in[7]``   ``scan_out[7]``
 ===== ======== ===== ================ =================
 
-The chains hold 4,762 flops in all. ``scan_en`` is the shift enable and the
+The chains hold 4,896 flops in all, 134 of them spares. A spare flop holds
+0 from reset on, and the metal revisions' mask register sits on seven of
+them. ``scan_en`` is the shift enable and the
 test enable of all clock gates, and ``scan_mode`` bypasses the reset
 synchronizers. In functional use both must be 0, and ``scan_out`` shows the
 last flop of each chain, which carries no functional data.
@@ -324,16 +331,16 @@ For scan shift, the tester must:
 * set ``scan_mode`` and ``scan_en`` to 1
 * hold ``rst_n`` and ``hresetn`` high, because with ``scan_mode`` at 1 they
   clear the flops directly
-* run ``clk`` and ``hclk`` at 25 MHz (40 ns), for 668 cycles a load, of
-  which chain 7 uses the last 91
+* run ``clk`` and ``hclk`` at 25 MHz (40 ns), for 686 cycles a load, of
+  which chain 7 uses the last 95
 * drive ``scan_in`` and sample ``scan_out`` within the shift budget of 20 ns
   each way, counted from the mean clock arrival
 
 The constraints of each mode hold ``scan_en`` and ``scan_mode`` constant,
 and their changes are not timed. Change them while the clocks are stopped.
-Sign-off timed shift on both revisions at both corners, and a shift
-simulation through each chain passed on the final netlists of route 5 and
-eco 2.
+Sign-off timed shift on every revision at both corners, and a shift
+simulation through each chain passed on the final netlists of route 7,
+eco 3, g140 8 and both metal revisions.
 
 Power
 -----
@@ -384,20 +391,20 @@ ends on the block's edges: at its south end (y 22.46 um) and at its north
 end (about y 1448 um). The twelve straps that stop at the keep-out, at
 y 1023.13 um, are fed at their south end only, and so is the short ``VSS``
 piece at the south edge. With that feed, the static drop inside the block is
-0.091% (1.09 mV) on ``VDD`` and 0.075% (0.91 mV) on ``VSS`` at the
-workload's 14.05 mW (route 5). Your grid must feed each strap at least
+0.078% (0.93 mV) on ``VDD`` and 0.110% (1.32 mV) on ``VSS`` at the
+workload's 15.59 mW (route 7). Your grid must feed each strap at least
 that well, for example by a TopMetal2 ring or straps along the block's north
 and south edges, or by TopMetal2 straps that cross the block, and must
 itself drop no more than 3% less the block's figure between the pads and
 the straps.
 
-Sign-off's power check put the block at 14.05 mW on the testbench's workload
-at the typical corner (route 5).
+Sign-off's power check put the block at 15.59 mW on the testbench's workload
+at the typical corner (route 7), 18.26 mW for the 140 MHz grade (g140 8).
 
 Decoupling
 ~~~~~~~~~~
 
-The block holds 22,698 ``sg13g2_decap_8`` and 2,002 ``sg13g2_decap_4``
+The block holds 22,882 ``sg13g2_decap_8`` and 1,637 ``sg13g2_decap_4``
 cells, about 842 pF between ``VDD`` and ``VSS`` at the typical corner. That
 is ten times the capacitance that switches in a cycle at the workload's
 power (14 mW at 1.2 V and 115 MHz gives 85 pF). The cells went into the
@@ -441,38 +448,39 @@ The shift budgets are converted in the same way.
 
 ``make views`` measures L on the routed layout with the views' own
 extraction and with no driver on the clock pins, because your tree drives
-them. It is therefore not the mean of the clock table above: 2.236 ns and
-1.007 ns for ``clk``, 0.698 ns and 0.307 ns for ``hclk``, at the slow and the
-fast corner (route 5). Each SDC view gives its values in its header. In the
+them. It is therefore not the mean of the clock table above: 2.139 ns and
+0.970 ns for ``clk``, 0.669 ns and 0.295 ns for ``hclk``, at the slow and the
+fast corner (route 7). Each SDC view gives its values in its header. In the
 functional mode this gives:
 
 ======================== =========== ============ ===========
 Delay at the port        Base (ns)   ECO (ns)     Clock
 ======================== =========== ============ ===========
-``meas_*`` input, max    5.716       6.590        clk
-``meas_*`` input, min    1.007       1.008        clk
-``cw_*`` output, max     1.674       2.540        clk
-``cw_*`` output, min     -1.007      -1.008       clk
-AHB input, max           9.698       9.698        hclk
-AHB input, min           0.307       0.307        hclk
-AHB output, max          8.302       8.302        hclk
-AHB output, min          -0.307      -0.307       hclk
+``meas_*`` input, max    5.619       6.491        clk
+``meas_*`` input, min    0.970       0.971        clk
+``cw_*`` output, max     1.771       2.639        clk
+``cw_*`` output, min     -0.970      -0.971       clk
+AHB input, max           9.668       9.668        hclk
+AHB input, min           0.295       0.295        hclk
+AHB output, max          8.332       8.332        hclk
+AHB output, min          -0.295      -0.295       hclk
 ======================== =========== ============ ===========
 
 A Liberty model fits its revision when the ``meas_*`` setup time plus the
 input delay at the port, and the ``cw_*`` clock-to-output time plus the
 output delay at the port, each stay within the period less the setup
-uncertainty (8.435 ns). That allows at most 2.719 ns of setup and 6.761 ns
-of clock-to-output in the base revision, and 1.845 ns and 5.895 ns in the
+uncertainty (8.435 ns). That allows at most 2.816 ns of setup and 6.664 ns
+of clock-to-output in the base revision, and 1.944 ns and 5.796 ns in the
 ECO revision. ``make check-views`` read these figures from the slow models
-of route 5 and eco 2. The clock-to-output times include the 5% late derate,
+of route 7 and eco 3. The metal revisions' models differ from their start
+revisions' by less than 0.002 ns. The clock-to-output times include the 5% late derate,
 which the model writer leaves out of those arcs.
 
 ======== ============= ========= ======================= =========
 Revision largest setup margin    largest clock-to-output margin
 ======== ============= ========= ======================= =========
-base     -0.639 ns     3.357 ns  4.608 ns                2.154 ns
-ECO      -0.642 ns     2.487 ns  4.611 ns                1.283 ns
+base     0.236 ns      2.580 ns  4.400 ns                2.263 ns
+ECO      0.234 ns      1.710 ns  4.403 ns                1.393 ns
 ======== ============= ========= ======================= =========
 
 140 MHz grade
@@ -499,40 +507,72 @@ Figure                         base                         140 MHz grade
 ============================== ============================ ============================
 ``clk`` period                 8.695 ns                     7.142 ns
 crossing and ``rst_n`` bound   8.0 ns                       7.0 ns
-``clk`` insertion, slow        2.069 / 2.149 / 2.218 ns     2.388 / 2.507 / 2.569 ns
-``clk`` insertion, fast        0.916 / 0.959 / 0.996 ns     1.176 / 1.215 / 1.259 ns
-``clk`` skew, slow / fast      0.149 / 0.080 ns             0.181 / 0.083 ns
-port registers from the mean,  0.080 ns                     0.114 ns
+``clk`` insertion, slow        2.046 / 2.138 / 2.323 ns     2.375 / 2.477 / 2.595 ns
+``clk`` insertion, fast        0.979 / 1.022 / 1.184 ns     1.112 / 1.161 / 1.263 ns
+``clk`` skew, slow / fast      0.276 / 0.205 ns             0.220 / 0.151 ns
+port registers from the mean,  0.091 ns                     0.078 ns
 slow
-SRAM clock lead, slow / fast   0.535 / 0.239 ns             1.007 / 0.487 ns
-L of the SDC views, ``clk``,   2.236 / 1.007 ns             2.522 / 1.152 ns
+SRAM clock lead, slow / fast   0.438 / 0.209 ns             0.949 / 0.417 ns
+L of the SDC views, ``clk``,   2.139 / 0.970 ns             2.478 / 1.108 ns
 slow / fast
-``meas_*`` input at the port,  5.716 / 1.007 ns             6.002 / 1.152 ns
+``meas_*`` input at the port,  5.619 / 0.970 ns             5.957 / 1.108 ns
 max / min
-``cw_*`` output at the port,   1.674 / -1.007 ns            1.388 / -1.152 ns
+``cw_*`` output at the port,   1.771 / -0.970 ns            1.433 / -1.108 ns
 max / min
-slow model's setup margin      3.357 ns                     1.068 ns
-slow model's clock-to-output   2.154 ns                     0.969 ns
+slow model's setup margin      2.580 ns                     1.040 ns
+slow model's clock-to-output   2.263 ns                     1.003 ns
 margin
-worst setup, sign-off          +1.104 ns                    +0.285 ns
-worst hold, sign-off           +0.048 ns                    +0.173 ns
+worst setup, sign-off          +0.849 ns                    +0.411 ns
+worst hold, sign-off           +0.157 ns                    +0.146 ns
 ============================== ============================ ============================
 
-The insertion figures are the clock report's, min / mean / max, on route 5
-and on grade run 7 (*Runs*). The grade's register tree runs later because its
+The insertion figures are the clock report's, min / mean / max, on route 7
+and on g140 8 (*Runs*). The grade's register tree runs later because its
 SRAM branch leads by about 0.95 ns in place of 0.5 ns, for the SRAM read
 paths at the shorter period; the SRAM clock pins themselves arrive at
-1.475 to 1.603 ns at the slow corner. ``hclk`` is as in the base. Balance the
+1.505 to 1.568 ns at the slow corner. ``hclk`` is as in the base. Balance the
 registers that face the grade's ports to its own mean, and take its SDC
 views, whose port delays count from it. The margins of the slow model are
 against the grade's period less the setup uncertainty, 6.882 ns.
 
+Metal revisions
+---------------
+
+Each of the two revisions also comes as a metal revision with one more
+register, ``CW_MASK`` at offset 0x28. ``qiu_metal`` is the base revision
+with it, and ``qiu_eco_metal`` the ECO revision with it. A set bit n-1 holds
+``cw_trigger[n-1]`` low, while the queue plays, drops and counts its entries
+as before and ``cw_codeword`` is loaded as before. Use it to mute one DAC
+channel, for example while that channel is calibrated, without changing the
+program. The register, its timing and its resets are given in *Interface of
+the quantum instruction unit*, Codeword port mask. In ``qiu``, ``qiu_eco``
+and ``qiu_140`` offset 0x28 reads 0 and ignores writes.
+
+The change was made in metal alone, on the final database of its start
+revision, with spare cells that every layout carries. No cell was added,
+removed, moved or resized, so the base layers, the fill, the clock tree,
+the pins and the outline are those of the start revision, and a chip
+whose base layers are those of the start revision takes the metal revision
+with new metal masks. The change took 80 spares (58 gates and 22 buffers as
+repeaters) and rewired 159 nets. Their wires differ from the start
+revision's on Metal1 to Metal5 and Via1 to Via4. The layers below Metal1,
+TopVia1, TopMetal1 and TopMetal2 are the start revision's.
+
+``make views`` writes the metal revisions' views to
+``build/views/qiu_metal/`` and ``build/views/qiu_eco_metal/``. The LEF
+equals the start revision's in size and every pin, which ``make
+check-views`` checks. Take the GDS, the netlists, the parasitics and the
+timing models from the metal revision's folder, since its wires and its
+logic differ. The SDC views carry the same constraints as the start
+revision's, with the port delays counted from the metal revision's own
+clock arrival.
+
 What was not checked
 --------------------
 
-Both revisions passed a whole sign-off (route 5 and eco 2), and so did the
-140 MHz grade (grade run 7). These things were not checked, or were checked
-only in part:
+Both revisions passed a whole sign-off (route 7 and eco 3), and so did the
+140 MHz grade (g140 8) and both metal revisions (metal 2). These things were
+not checked, or were checked only in part:
 
 * DRC did not run the density rules, and the GDS holds no metal or active
   fill. Your fill must cover the block.
@@ -542,9 +582,9 @@ only in part:
   the 512 x 64 SRAM gives its data outputs a capacitance limit that no wire
   meets. The flow buffers all 128 outputs, and its report still shows the
   limit broken, which sign-off does not judge.
-* Hold margin is thin in the base and ECO revisions. Their worst hold slack
-  in sign-off is +0.048 ns at the fast corner; the grade's is +0.173 ns. No
-  flat timing of the chip with the block's netlist and parasitics was run.
+* The worst hold slack in sign-off is +0.157 ns at the fast corner in the
+  base, ECO and metal revisions and +0.146 ns in the grade. No flat timing
+  of the chip with the block's netlist and parasitics was run.
 * The static drop was not analysed with your grid and pads. The block's
   figure rests on the feed given under `Static IR drop`_.
 * Sign-off checked antennas inside the block only. A wire of yours that ends

@@ -42,7 +42,7 @@ foreach statement [split $text ";"] {
 }
 puts "metal: [dict size $gates] gates in $metal_patch"
 
-# Helpers on places and nets
+# Places and nets
 proc centre {inst} {
     set box [$inst getBBox]
     list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -33,6 +33,12 @@ g140 6  GDS, stopped in DRC +0.064   0.00     +0.155    0        --        --   
 g140 7  GDS, whole sign-off +0.285   0.00     +0.173    0        0         552,133    ``grade_140.rst``
 rel 1.1 all, release mode    +1.104   0.00     +0.048    0        0         525,848    ``release_1_1.rst``
 spare 1 GDS, logic sign-off +1.162   0.00     +0.087    0        --        535,950    ``spares_1.rst``
+route 6 GDS, partial        +1.422   0.00     +0.155    0        --        --         ``release_1_2.rst``
+metal 1 stopped, no spare   --       --       --        --       --        --         ``metal.rst``
+route 7 GDS, whole sign-off +0.849   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
+eco 3   GDS, whole sign-off +0.848   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
+g140 8  GDS, whole sign-off +0.411   0.00     +0.146    0        0         565,206    ``release_1_2.rst``
+metal 2 GDS, whole sign-off +0.847   0.00     +0.157    0        0         567,862    ``metal.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -68,3 +74,14 @@ base's. Grade run 7 is the grade's run of record in ``signoff.csv``. Release 1.1
 signed all three off in release mode against that record; its row gives the
 base's figures, and the grade's came out as in grade run 7.
 
+Spare 1 placed the first spare cells, with their reach measured along x and
+along y. Route 6 measured it in a straight line and was signed off in part
+before metal 1 showed that one buffer a cluster was too few; its figures are
+the flow's. Route 7, eco 3 and g140 8 are the base, the I/O ECO and the
+grade with the spares of release 1.2, and metal 2 the two metal revisions
+made from route 7 and eco 3, whose row gives ``qiu_metal``'s figures. The
+setup figure is sign-off's worst over both modes, which in the base and its
+revisions is that of scan shift (the functional mode has +1.361 ns in
+route 7). These four are the
+runs of record in ``signoff.csv``, and release 1.2 (rel 1.2) rebuilt them
+all from a clean clone.
