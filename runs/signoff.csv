@@ -47,6 +47,22 @@ qiu_eco,setup_slack_ns,0.848301
 qiu_eco,synth_cells,32635
 qiu_eco,timed_endpoints,25943
 qiu_eco,wire_length_um,2.19099e+06
+qiu_eco_metal,bench_feedback_cycles,4
+qiu_eco_metal,bench_ipc,1.98
+qiu_eco_metal,bench_queue_rate,1
+qiu_eco_metal,cell_area_um2,567862
+qiu_eco_metal,core_area_um2,3.08223e+06
+qiu_eco_metal,die_area_um2,3.23963e+06
+qiu_eco_metal,excepted_endpoints,5176
+qiu_eco_metal,exceptions,14
+qiu_eco_metal,hold_slack_ns,0.156632
+qiu_eco_metal,max_delays_ns,8
+qiu_eco_metal,period_ns,8.695
+qiu_eco_metal,power_mw,15.6052
+qiu_eco_metal,setup_slack_ns,0.845485
+qiu_eco_metal,synth_cells,21485
+qiu_eco_metal,timed_endpoints,25957
+qiu_eco_metal,wire_length_um,2.21813e+06
 qiu_metal,bench_feedback_cycles,4
 qiu_metal,bench_ipc,1.98
 qiu_metal,bench_queue_rate,1
