@@ -746,10 +746,14 @@ In the 140 MHz grade the instruction SRAMs' read into the line buffer binds:
 6.76 ns from the SRAM clock to the data at the slow corner, with the
 derate, against the 7.142 ns period. The SRAM clock pins there lead the
 registers by about 0.95 ns in place of 0.5 ns, which the paths into the
-SRAMs can spare. Hold is repaired to 0.15 ns in both modes, scan shift is
-repaired again on the extracted routed layout, and the routed layout is
-timed and repaired as sign-off times it, with 1.12 times the nominal
-capacitance at the slow corner and 0.88 times at the fast one.
+SRAMs can spare. Both grades repair hold to 0.15 ns in both modes, check
+scan shift again on the extracted routed layout, and time and repair the
+routed layout as sign-off times it, with 1.12 times the nominal capacitance
+at the slow corner and 0.88 times at the fast one. The repairs on the
+routed layout aim 0.02 ns over their floors of 0.1 ns (functional) and
+0.12 ns (scan shift). Placement gives the SRAM clock pins the lead that the
+tree will give them, so that placed timing reads the SRAM paths as routed
+timing does.
 
 Power grid
 ~~~~~~~~~~

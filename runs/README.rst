@@ -39,6 +39,7 @@ route 7 GDS, whole sign-off +0.849   0.00     +0.157    0        0         567,8
 eco 3   GDS, whole sign-off +0.848   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
 g140 8  GDS, whole sign-off +0.411   0.00     +0.146    0        0         565,206    ``release_1_2.rst``
 metal 2 GDS, whole sign-off +0.847   0.00     +0.157    0        0         567,862    ``metal.rst``
+rel 1.2 all, release mode    +0.849   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal

@@ -75,7 +75,7 @@ placed cells                        28,805       32,703       32,604       32,90
 of them spares                      0            1,174        0            1,174
 cell area (um2)                     525,848      567,862      552,133      565,206
 utilization, routed                 53.3%        54.8%        54.2%        54.7%
-utilization without spares          53.3%        54.2%        54.2%        54.1%
+utilization without spares          53.3%        54.1%        54.2%        54.0%
 setup, functional, slow (ns)        +1.137       +1.361       +0.285       +0.411
 setup, scan shift, slow (ns)        +1.104       +0.849       +0.314       +0.432
 hold, worst (ns)                    +0.048       +0.157       +0.173       +0.146
@@ -99,6 +99,34 @@ Metal revisions
 
 Metal 2 made ``qiu_metal`` from route 7 and ``qiu_eco_metal`` from eco 3
 with the same 80 spares and 159 changed nets (``metal.rst``).
+
+The release run
+---------------
+
+Release 1.2 is ``make signoff SIGNOFF_FLAGS=--release THREADS=4
+ROUTE_THREADS=8`` on a clean clone of ``6ad8b95`` with an empty build
+folder. It took 61 minutes on 15 cores and ended with exit status 0:
+
+============== ============== ======== =====================================
+level          verdict        checks   record
+============== ============== ======== =====================================
+qiu            SIGNOFF PASS   30       18 of 18 figures as in route 7
+qiu_eco        SIGNOFF PASS   31       18 of 18 figures as in eco 3
+qiu_140        SIGNOFF PASS   30       18 of 18 figures as in g140 8
+qiu_metal      SIGNOFF PASS   31       18 of 18 figures as in metal 2
+qiu_eco_metal  SIGNOFF PASS   31       18 of 18 figures as in metal 2
+============== ============== ======== =====================================
+
+Every own check passed and every bad case failed as it must
+(``excerpts/release_1_2_checks.txt``): the prerequisites, the floorplan,
+spare and routed checks of each layout, the clock reports, scan shift
+through all eight chains and the four-state check on every final netlist,
+the I/O ECO's clock tree and change count, the equivalence of the ECO with
+the base and of the two metal revisions, and the views of all five levels.
+The five final DEFs equal those of route 7, eco 3, g140 8 and metal 2 byte
+for byte. The sign-off reports are in ``excerpts/release_1_2_base.txt``,
+``release_1_2_eco.txt``, ``release_1_2_140.txt``, ``release_1_2_metal.txt``
+and ``release_1_2_eco_metal.txt``.
 
 Not checked
 -----------
