@@ -196,6 +196,46 @@ decap-capacitance:
 picture-final: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_final.tcl
 
+# Power split of a signed-off layout
+# It reads a finished layout and its sign-off output and builds nothing, so
+# that it can also be pointed at a kept release (BUILD=..., SIGNOFF_OUT=...).
+# Its results go to SPLIT_FOLDER.
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+SPLIT_FOLDER ?= $(BUILD)
+SPLIT_LABEL ?=
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+power_split = python3 scripts/power_split.py --instances $(1) --report $(SIGNOFF_OUT)/report.json --def $(BUILD)/final.def \
+	$(addprefix --lef ,$(CELL_LEFS)) --csv $(2) --label "$(SPLIT_LABEL)"
+
+.PHONY: power-split check-power-split-bad
+
+power-split:
+	@mkdir -p $(SPLIT_FOLDER)
+	$(call power_split,$(SIGNOFF_OUT)/power/instances.tsv,$(SPLIT_FOLDER)/power_split.csv)
+
+# Show that the split stops on a short line, a missing column and a sum that
+# sign-off does not give
+check-power-split-bad:
+	@mkdir -p $(SPLIT_FOLDER)/bad
+	@awk -F'\t' -v OFS='\t' 'NR == 100 { NF = 4 } 1' $(SIGNOFF_OUT)/power/instances.tsv > $(SPLIT_FOLDER)/bad/short_line.tsv
+	@cut -f 1-5 $(SIGNOFF_OUT)/power/instances.tsv > $(SPLIT_FOLDER)/bad/no_total.tsv
+	@awk -F'\t' -v OFS='\t' -v CONVFMT=%.17g '$$2 ~ /^RM_IHPSG13_1P_512x64/ { for (i = 3; i <= 6; i++) $$i = 2 * $$i } 1' \
+		$(SIGNOFF_OUT)/power/instances.tsv > $(SPLIT_FOLDER)/bad/sram_doubled.tsv
+	@status=0; for case in short_line:'line 100' no_total:'no column total_w' sram_doubled:'sign-off gives'; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		if $(call power_split,$(SPLIT_FOLDER)/bad/$$name.tsv,$(SPLIT_FOLDER)/bad/$$name.csv) > $(SPLIT_FOLDER)/bad/$$name.log 2>&1; then \
+			echo "check-power-split-bad: $$name passed"; status=1; \
+		elif grep -q "FAIL.*$$expected" $(SPLIT_FOLDER)/bad/$$name.log; then \
+			grep FAIL $(SPLIT_FOLDER)/bad/$$name.log; \
+		else \
+			echo "check-power-split-bad: $$name failed without naming '$$expected'"; status=1; \
+		fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "check-power-split-bad: all three bad copies failed, as they must"; exit $$status
+
 # Sign-off of both revisions and every check of the project's own
 # The checks of the placed design and the demonstrations on bad inputs run
 # here too, so that one release run shows them all.
