@@ -196,13 +196,14 @@ decap-capacitance:
 picture-final: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_final.tcl
 
-# Power split of a signed-off layout
-# It reads a finished layout and its sign-off output and builds nothing, so
-# that it can also be pointed at a kept release (BUILD=..., SIGNOFF_OUT=...).
-# Its results go to SPLIT_FOLDER.
+# Power split and hold cells of a signed-off layout
+# Both read a finished layout and its sign-off output and build nothing, so
+# that they can also be pointed at a kept release (BUILD=..., SIGNOFF_OUT=...).
+# Their results go to SPLIT_FOLDER.
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SPLIT_FOLDER ?= $(BUILD)
 SPLIT_LABEL ?=
+HOLD_FLOORS ?= 0.15 0.12
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
@@ -210,7 +211,7 @@ CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_51
 power_split = python3 scripts/power_split.py --instances $(1) --report $(SIGNOFF_OUT)/report.json --def $(BUILD)/final.def \
 	$(addprefix --lef ,$(CELL_LEFS)) --csv $(2) --label "$(SPLIT_LABEL)"
 
-.PHONY: power-split check-power-split-bad
+.PHONY: power-split check-power-split-bad hold-cells
 
 power-split:
 	@mkdir -p $(SPLIT_FOLDER)
@@ -235,6 +236,12 @@ check-power-split-bad:
 		fi; \
 	done; \
 	[ $$status -eq 0 ] && echo "check-power-split-bad: all three bad copies failed, as they must"; exit $$status
+
+hold-cells:
+	@mkdir -p $(SPLIT_FOLDER)
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(SHIFT_SDC) OUT=$(SPLIT_FOLDER)/hold_cells HOLD_FLOORS="$(HOLD_FLOORS)" \
+		$(call run_pnr,scripts/hold_cells.tcl) > $(SPLIT_FOLDER)/hold_cells.log 2>&1; status=$$?; \
+		grep '^hold cells:' $(SPLIT_FOLDER)/hold_cells.log; [ $$status -eq 0 ] || tail -5 $(SPLIT_FOLDER)/hold_cells.log; exit $$status
 
 # Sign-off of both revisions and every check of the project's own
 # The checks of the placed design and the demonstrations on bad inputs run
