@@ -22,7 +22,8 @@ PARTS = [
     ("clock", "clock_gates", "clock gates"),
     ("clock", "spare_leaves", "spare flops' share of leaves"),
     ("clock", "spare_flops", "spare flops"),
-    ("sequential", "flops", "flops"),
+    ("sequential", "gated_flops", "flops behind clock gates"),
+    ("sequential", "ungated_flops", "flops on ungated clocks"),
     ("hold", "hold_buffers", "hold buffers"),
     ("hold", "delay_cells", "other delay cells"),
     ("rest", "logic", "logic"),
@@ -68,23 +69,30 @@ def read_instances(path):
     return rows
 
 
-def read_sizes(paths):
-    """Return {cell: area in um2} from LEF SIZE statements."""
+def read_cells(paths):
+    """Return {cell: area in um2} and {cell: output pins} from LEF macros."""
     sizes = {}
+    outputs = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as file:
             for line in file:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
+                    outputs[macro] = set()
                 elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                     sizes[macro] = float(words[1]) * float(words[3].rstrip(";"))
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs[macro].add(pin)
                 elif macro and words[:1] == ["END"] and words[1:2] == [macro]:
                     macro = None
     if not sizes:
         fail(f"no cell size in {', '.join(paths)}")
-    return sizes
+    return sizes, outputs
 
 
 def unescape(name):
@@ -154,13 +162,38 @@ def spare_shares(nets, clock_buffers, spare_flops):
     return shares
 
 
+def gated_flops(nets, cells, outputs, flops):
+    """Return the flops whose clock passes a clock gate on its way up the tree."""
+    driver = {}
+    net_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+            if pin in outputs.get(cells.get(instance), ()):
+                driver[net] = instance
+    gated = set()
+    for flop in flops:
+        instance, pin = flop, "CLK"
+        for _ in range(100):
+            source = driver.get(net_of.get((instance, pin)))
+            if source is None or not (CLOCK_BUFFER.match(source) or CLOCK_GATE_CELL.match(cells[source])):
+                break
+            if CLOCK_GATE_CELL.match(cells[source]):
+                gated.add(flop)
+                break
+            instance, pin = source, "A"
+        else:
+            fail(f"the clock of {flop} loops in the tree")
+    return gated
+
+
 def classify(instance, cell):
     if CLOCK_BUFFER.match(instance):
         return "clock_buffers"
     if CLOCK_GATE_CELL.match(cell):
         return "clock_gates"
     if FLOP_CELL.match(cell):
-        return "spare_flops" if SPARE_FLOP.match(instance) else "flops"
+        return "spare_flops" if SPARE_FLOP.match(instance) else "ungated_flops"
     if instance.startswith("hold"):
         return "hold_buffers"
     if cell.startswith("sg13g2_dlygate"):
@@ -198,7 +231,7 @@ def main():
     try:
         print(f"power split: reading {args.instances}")
         rows = read_instances(args.instances)
-        sizes = read_sizes(args.lef)
+        sizes, outputs = read_cells(args.lef)
         with open(args.report) as file:
             figures = json.load(file).get("figures", {})
         print(f"power split: reading {args.def_path}")
@@ -230,6 +263,18 @@ def main():
         parts[part]["cells"] += 1
         parts[part]["area"] += sizes[cell]
         parts[part]["watts"] += watts
+
+    # Move the flops behind clock gates to their own row
+    cells = {instance: cell for instance, cell, _ in rows}
+    flops = {instance for instance, part in kinds.items() if part == "ungated_flops"}
+    gated = gated_flops(nets, cells, outputs, flops)
+    for instance, cell, watts in rows:
+        if instance not in gated:
+            continue
+        kinds[instance] = "gated_flops"
+        for key, value in (("cells", 1), ("area", sizes[cell]), ("watts", watts)):
+            parts["gated_flops"][key] += value
+            parts["ungated_flops"][key] -= value
 
     # Move the spare flops' share of each leaf out of the clock buffers
     clock_buffers = {instance for instance, part in kinds.items() if part == "clock_buffers"}
@@ -289,11 +334,12 @@ def main():
     # printed in parentheses and left out of the group's count.
     print(f"power split: {len(shares)} clock buffers drive spare flop clock pins, {mixed} of them other sinks too; "
           "each gives the spare flops its power and area in proportion to their share of its sink pins")
-    flops = parts["flops"]
-    spares = parts["spare_flops"]
-    if spares["cells"]:
-        print(f"power split: a spare flop takes {spares['watts'] / spares['cells'] * 1e6:.2f} uW, "
-              f"another flop {flops['watts'] / flops['cells'] * 1e6:.2f} uW")
+    means = []
+    for key, label in (("spare_flops", "a spare flop"), ("ungated_flops", "a flop on an ungated clock"),
+                       ("gated_flops", "a flop behind a clock gate")):
+        if parts[key]["cells"]:
+            means.append(f"{label} {parts[key]['watts'] / parts[key]['cells'] * 1e6:.2f} uW")
+    print(f"power split: mean power of {', '.join(means)}")
     cell_area = total_area - sum(parts[key]["area"] for key in ("macros", "decap", "fill"))
     print(f"power split: standard-cell area without decap and fill {cell_area:.1f} um2, "
           f"sign-off cell_area_um2 {figures.get('cell_area_um2', 'not given')}")
