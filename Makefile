@@ -204,6 +204,7 @@ SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SPLIT_FOLDER ?= $(BUILD)
 SPLIT_LABEL ?=
 HOLD_FLOORS ?= 0.15 0.12
+HOLD_SCENE ?= fast
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
@@ -239,7 +240,7 @@ check-power-split-bad:
 
 hold-cells:
 	@mkdir -p $(SPLIT_FOLDER)
-	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(SHIFT_SDC) OUT=$(SPLIT_FOLDER)/hold_cells HOLD_FLOORS="$(HOLD_FLOORS)" \
+	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(SHIFT_SDC) OUT=$(SPLIT_FOLDER)/hold_cells HOLD_FLOORS="$(HOLD_FLOORS)" SCENE=$(HOLD_SCENE) \
 		$(call run_pnr,scripts/hold_cells.tcl) > $(SPLIT_FOLDER)/hold_cells.log 2>&1; status=$$?; \
 		grep '^hold cells:' $(SPLIT_FOLDER)/hold_cells.log; [ $$status -eq 0 ] || tail -5 $(SPLIT_FOLDER)/hold_cells.log; exit $$status
 
