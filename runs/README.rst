@@ -86,3 +86,7 @@ revisions is that of scan shift (the functional mode has +1.361 ns in
 route 7). These four are the
 runs of record in ``signoff.csv``, and release 1.2 (rel 1.2) rebuilt them
 all from a clean clone.
+
+``power_split.rst`` splits the power of route 5, route 7 and grade runs 7
+and 8 by cell group, counts their hold cells by cause and their scan links
+under the hold floors, without a run of its own.
