@@ -25,6 +25,7 @@ foreach corner $corner_names {
 
 # Note every cell before the change
 set before {}
+set start_cells {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_fill_* $master]} continue
@@ -34,6 +35,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
     }
     dict set before [$inst getName] [list [$inst getLocation] $master $nets]
+    dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] $master]
 }
 
 # Freeze the clock tree
@@ -76,6 +78,37 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Name each pin's edge and the pin before it
+# Each edge is taken in rising x or y, as sign-off's pin order check takes
+# it, so that a pin whose neighbour changes is named the same way in both.
+proc pin_order {block} {
+    set die [$block getDieArea]
+    set edges {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set gaps [list \
+            [list west [expr {$x - [$die xMin]}] $y] \
+            [list north [expr {[$die yMax] - $y}] $x] \
+            [list east [expr {[$die xMax] - $x}] $y] \
+            [list south [expr {$y - [$die yMin]}] $x]]
+        lassign [lindex [lsort -integer -index 1 $gaps] 0] edge - position
+        dict lappend edges $edge [list $position [$bterm getName]]
+    }
+    set order {}
+    dict for {edge pins} $edges {
+        set previous corner
+        foreach pin [lsort -integer -index 0 $pins] {
+            dict set order [lindex $pin 1] [list $edge $previous]
+            set previous [lindex $pin 1]
+        }
+    }
+    return $order
+}
+set start_order [pin_order $block]
+
 # Move the pins to the north edge
 # The pins end west of the corridor along the keep-out, which stays free for
 # wires past the keep-out.
@@ -96,6 +129,13 @@ foreach port $moved_ports {
 }
 puts [format "eco: %d pins moved to the north edge, x %.2f to %.2f um" $pin_count \
     [expr {$east_pin - ($pin_count - 1) * $north_pin_pitch}] $east_pin]
+
+# Find the pins whose neighbour changed
+set reordered {}
+dict for {name place} [pin_order $block] {
+    if {$name ni $moved_ports && $place ne [dict get $start_order $name]} { lappend reordered $name }
+}
+puts "eco: other pins with a new neighbour: [expr {[llength $reordered] ? [join $reordered {, }] : {none}}]"
 
 # Move each port buffer beside its pin
 # The output buffer of each moved port is taken from the east edge to the
@@ -206,6 +246,31 @@ foreach name [dict keys $clock_nets] { [$block findNet $name] setDoNotTouch 0 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# List the changed cells and pins
+# Sign-off's [frozen] exceptions are checked against this list.
+set changes {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master]} continue
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        lappend changes [list added $name]
+        continue
+    }
+    lassign [dict get $start_cells $name] location orient old_master
+    if {$master ne $old_master} { lappend changes [list resized $name] }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { lappend changes [list moved $name] }
+    dict unset start_cells $name
+}
+foreach name [dict keys $start_cells] { lappend changes [list removed $name] }
+foreach name $moved_ports { lappend changes [list pin $name] }
+foreach name $reordered { lappend changes [list order $name] }
+set file [open $out.changed w]
+puts $file "# cells and pins that the ECO changed: added, removed, resized, moved, pin (moved) and order (new neighbour)"
+foreach change [lsort -dictionary $changes] { puts $file [join $change] }
+close $file
+puts "eco: [llength $changes] changes listed in $out.changed"
 
 # Save
 write_db $out.odb
