@@ -404,9 +404,11 @@ ECO_SIGNOFF_CONFIG ?= signoff/qiu_eco.toml
 ECO_FUNC_SDC := eco/constraints/qiu_eco_func.sdc
 ECO_SDC_FILES := $(ECO_FUNC_SDC) eco/constraints/qiu_eco_shift.sdc $(SDC_FILES)
 ECO_MOVED_PINS := cw_codeword\[(3[2-9]|4[0-7])\]|cw_trigger\[[45]\]
-ECO_CHECK = python3 eco/check_eco.py --base $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/final.def --moved-pins '$(ECO_MOVED_PINS)'
+ECO_CHANGE_LIMIT := $(shell sed -n 's/^set eco_change_limit //p' eco/settings.tcl)
+ECO_CHECK = python3 eco/check_eco.py --base $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/final.def --moved-pins '$(ECO_MOVED_PINS)' \
+	--changes $(ECO_BUILD)/final.changed
 
-.PHONY: eco eco-layout eco-check eco-check-bad eco-equiv eco-clock-report signoff-eco
+.PHONY: eco eco-layout eco-check eco-check-bad eco-except-bad eco-equiv eco-clock-report signoff-eco
 
 # ECO layout
 $(ECO_BUILD)/sums/layout: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef eco/eco.tcl eco/settings.tcl flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS) $(ECO_SDC_FILES) FORCE
@@ -417,7 +419,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/sums/layout
 	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(ECO_FUNC_SDC) OUT=$(ECO_BUILD)/final \
 		$(call run_pnr_threads,eco/eco.tcl,$(ROUTE_THREADS)) > $(ECO_BUILD)/final.log 2>&1 || (tail -30 $(ECO_BUILD)/final.log; exit 1)
 	@grep '^eco:' $(ECO_BUILD)/final.log
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/start.def $(ECO_BUILD)/base.v: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.changed $(ECO_BUILD)/start.def $(ECO_BUILD)/base.v: $(ECO_BUILD)/final.odb
 
 # ECO GDS merge
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py flow/settings.tcl
@@ -429,18 +431,35 @@ eco-layout: $(ECO_BUILD)/final.gds
 # Build the ECO revision
 eco: eco-layout
 
-# Clock tree, pins and change count against the base
-eco-check: $(ECO_BUILD)/final.def
-	$(ECO_CHECK) --limit $(shell sed -n 's/^set eco_change_limit //p' eco/settings.tcl)
+# Clock tree, pins and change count against the base, and the [frozen]
+# exceptions of sign-off against the changes that the ECO lists
+eco-check: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.changed
+	$(ECO_CHECK) --frozen $(ECO_SIGNOFF_CONFIG) --limit $(ECO_CHANGE_LIMIT)
 
 # Show that the check fails on a moved clock buffer and on a limit of 0
-eco-check-bad: $(ECO_BUILD)/final.def
+eco-check-bad: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.changed
 	@for option in "--shift-clock-cell 0.48" "--limit 0"; do \
-		if $(ECO_CHECK) $$option > $(ECO_BUILD)/check_bad.log 2>&1; then \
+		if $(ECO_CHECK) --frozen $(ECO_SIGNOFF_CONFIG) $$option > $(ECO_BUILD)/check_bad.log 2>&1; then \
 			cat $(ECO_BUILD)/check_bad.log; echo "eco-check-bad: $$option passed"; exit 1; fi; \
 		grep 'FAIL' $(ECO_BUILD)/check_bad.log; \
 	done
 	@echo "eco-check-bad: both bad cases failed, as they must"
+
+# Show that the check fails on a copy of the sign-off configuration whose
+# except list has lost one changed name and gained one that did not change
+eco-except-bad: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.changed
+	@name=$$(awk '!/^#/ { print $$2; exit }' $(ECO_BUILD)/final.changed); \
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); old = "\"" + sys.argv[2] + "\""; \
+		assert sys.argv[2] and text.count(old) == 1, f"{old} is not in {sys.argv[1]} once"; \
+		open(sys.argv[3], "w").write(text.replace(old, "\"no_such_cell\""))' \
+		$(ECO_SIGNOFF_CONFIG) "$$name" $(ECO_BUILD)/except_bad.toml || exit 1; \
+	if $(ECO_CHECK) --frozen $(ECO_BUILD)/except_bad.toml --limit $(ECO_CHANGE_LIMIT) > $(ECO_BUILD)/except_bad.log 2>&1; then \
+		cat $(ECO_BUILD)/except_bad.log; echo "eco-except-bad: the changed list passed"; exit 1; fi; \
+	grep 'except' $(ECO_BUILD)/except_bad.log; \
+	grep -qF "add to [frozen] except: $$name (" $(ECO_BUILD)/except_bad.log && \
+		grep -qF "remove from [frozen] except: no_such_cell (" $(ECO_BUILD)/except_bad.log || \
+		{ echo "eco-except-bad: the check failed, but did not name $$name and no_such_cell"; exit 1; }; \
+	echo "eco-except-bad: the list without $$name and with no_such_cell failed, as it must"
 
 # Equivalence of the ECO netlist with the base netlist
 eco-equiv: $(ECO_BUILD)/final.v
@@ -458,7 +477,7 @@ eco-clock-report: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef
 # Sign-off of the ECO layout and its own checks
 signoff-eco: eco-layout
 	status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/qiu_eco || status=1; \
-		$(MAKE) --no-print-directory eco-check eco-check-bad eco-equiv eco-clock-report || status=1; \
+		$(MAKE) --no-print-directory eco-check eco-check-bad eco-except-bad eco-equiv eco-clock-report || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
 		exit $$status
 

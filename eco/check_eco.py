@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import tomllib
 
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 BUFFER = re.compile(r"sg13g2_(buf|inv)_")
@@ -12,6 +13,8 @@ MACRO = re.compile(r"RM_IHPSG13_")
 OUTPUTS = {"X", "Y", "GCLK"}
 COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+CELL_CHANGES = ("added", "removed", "resized", "moved")
+PIN_CHANGES = ("pin", "order")
 
 
 def sections(path):
@@ -57,6 +60,31 @@ def read_def(path):
     return cells, pins, nets
 
 
+def read_changes(path):
+    """Return the ECO's own list of changes as (kind, name) pairs."""
+    print(f"check eco: reading {path}", flush=True)
+    changes = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split()
+            if len(fields) != 2 or fields[0] not in CELL_CHANGES + PIN_CHANGES:
+                raise ValueError(f"{path}:{number}: cannot read '{text}'")
+            changes.append((fields[0], fields[1]))
+    return changes
+
+
+def read_exceptions(path):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    names = config.get("frozen", {}).get("except")
+    if not isinstance(names, list):
+        raise ValueError(f"{path} has no [frozen] except list")
+    return names
+
+
 def clock_tree(cells, nets, roots):
     """Return the tree's cells and, for each port or cell that drives a clock net, its loads."""
     by_driver = {}
@@ -93,7 +121,11 @@ def main():
     parser.add_argument("--moved-pins", default="", help="regular expression of the pins that may move")
     parser.add_argument("--shift-clock-cell", type=float, default=0.0,
                         help="move one clock buffer of the ECO layout by this many microns before comparing")
+    parser.add_argument("--changes", help="the ECO's own list of the cells and pins that it changed")
+    parser.add_argument("--frozen", help="sign-off configuration whose [frozen] except list must name exactly those changes")
     args = parser.parse_args()
+    if bool(args.changes) != bool(args.frozen):
+        parser.error("--changes and --frozen go together")
     failures = []
 
     base_cells, base_pins, base_nets = read_def(args.base)
@@ -146,6 +178,40 @@ def main():
           f"{len(changed)} instances changed against a limit of {args.limit}", flush=True)
     if len(changed) > args.limit:
         failures.append(f"{len(changed)} instances changed, over the limit of {args.limit}")
+
+    # Hold the ECO's list of changes to the layouts
+    changes = None
+    if args.changes:
+        try:
+            changes = read_changes(args.changes)
+            excepted = read_exceptions(args.frozen)
+        except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+            failures.append(f"cannot compare the [frozen] exceptions: {error}")
+    if changes is not None:
+        listed_cells = {name for kind, name in changes if kind in CELL_CHANGES}
+        listed_pins = {name for kind, name in changes if kind == "pin"}
+        for label, listed, found in (("cells", listed_cells, changed), ("pins", listed_pins, set(changed_pins))):
+            if listed != found:
+                failures.append(f"the ECO's list of changes and the layouts differ on {label}: "
+                                f"{sorted(found - listed)[:5]} changed but not listed, {sorted(listed - found)[:5]} listed but not changed")
+        print(f"check eco: the ECO lists {len(listed_cells)} cells and {len(listed_pins)} pins as changed, "
+              f"{len(changes)} changes in all", flush=True)
+
+        # Compare the [frozen] exceptions
+        kind_of = {}
+        for kind, name in changes:
+            kind_of.setdefault(name, kind)
+        missing = sorted(set(kind_of) - set(excepted))
+        extra = sorted(set(excepted) - set(kind_of))
+        for name in missing:
+            print(f"check eco: add to [frozen] except: {name} ({kind_of[name]})", flush=True)
+        for name in extra:
+            print(f"check eco: remove from [frozen] except: {name} (not changed by the ECO)", flush=True)
+        if missing or extra:
+            failures.append(f"[frozen] except in {args.frozen} differs from the ECO's changes: "
+                            f"{len(missing)} to add, {len(extra)} to remove")
+        else:
+            print(f"check eco: [frozen] except names the {len(kind_of)} changed cells and pins", flush=True)
 
     for failure in failures:
         print(f"check eco: FAIL {failure}", flush=True)
