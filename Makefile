@@ -559,7 +559,7 @@ METAL_SYNTH_BUILD ?= build/metal_synth
 METAL_INPUTS := eco/metal.tcl eco/metal_settings.tcl eco/cw_mask_gates.v flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS)
 METAL_CHECK_FINAL = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --spares $(BUILD)/spares.clusters --routed
 
-.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-check-final-bad metal-clock-report signoff-metal
+.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-check-final-bad metal-stop-bad metal-clock-report signoff-metal
 
 # Resynthesis of the changed RTL, against which sign-off proves each layout
 metal-synth: metal-sources
@@ -614,6 +614,21 @@ metal-check-final-bad: $(METAL_BUILD)/final.def $(METAL_BUILD)/final.spares
 		{ echo "metal-check-final-bad: the check failed, but not on the taken spare"; exit 1; }
 	@echo "metal-check-final-bad: the taken spare off the list failed, as it must"
 
+# Metal ECO run on the base with the overrides of a case: folder, overrides
+run_metal_case = rm -rf $(1) && mkdir -p $(1) && cp $(BUILD)/final.spef $(1)/start.spef && \
+	METAL_OVERRIDES=$(2) IN=$(BUILD)/final.odb SPEF=$(1)/start.spef SDC=$(FUNC_SDC) OUT=$(1)/final \
+	$(call run_pnr_threads,eco/metal.tcl,$(ROUTE_THREADS)) > $(1)/final.log 2>&1
+
+# Show that the script stops on a changed net over its capacitance limit
+METAL_STOP_BAD := $(METAL_BUILD)/stop_bad
+metal-stop-bad: $(BUILD)/final.odb $(BUILD)/final.spef $(METAL_INPUTS)
+	@if $(call run_metal_case,$(METAL_STOP_BAD),tests/cases/metal_stop_bad/overrides.tcl); then \
+		grep '^metal:' $(METAL_STOP_BAD)/final.log | tail -5; echo "metal-stop-bad: the script saved the change"; exit 1; fi
+	@grep -E '^metal: (limit violated|FAIL)' $(METAL_STOP_BAD)/final.log
+	@grep -q '^metal: FAIL .*limit violations' $(METAL_STOP_BAD)/final.log && test ! -e $(METAL_STOP_BAD)/final.odb || \
+		{ echo "metal-stop-bad: the script failed, but not on the limits of the changed nets"; exit 1; }
+	@echo "metal-stop-bad: the script stopped on a changed net over its limit, as it must"
+
 # Clock figures of both metal layouts
 metal-clock-report: $(METAL_BUILD)/final.odb $(ECO_METAL_BUILD)/final.odb
 	status=0; \
@@ -632,7 +647,7 @@ signoff-metal: metal metal-synth
 	$(MAKE) --no-print-directory metal-equiv metal-equiv-bad metal-clock-report || status=1; \
 	$(METAL_CHECK_FINAL) --def $(METAL_BUILD)/final.def --used-spares $(METAL_BUILD)/final.spares || status=1; \
 	$(METAL_CHECK_FINAL) --def $(ECO_METAL_BUILD)/final.def --used-spares $(ECO_METAL_BUILD)/final.spares --eco-pins || status=1; \
-	$(MAKE) --no-print-directory metal-check-final-bad || status=1; \
+	$(MAKE) --no-print-directory metal-check-final-bad metal-stop-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift xcheck XCHECK_DESIGN=$(METAL_DESIGN) NETLIST=$(METAL_BUILD)/final.v SCRIPTS_BUILD=$(METAL_BUILD)/scripts || status=1; \
 	$(MAKE) --no-print-directory scan-shift xcheck XCHECK_DESIGN=$(METAL_DESIGN) NETLIST=$(ECO_METAL_BUILD)/final.v SCRIPTS_BUILD=$(ECO_METAL_BUILD)/scripts || status=1; \
 	exit $$status

@@ -13,6 +13,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $routing_layer_bottom-$routing_layer_top
 
+# Read the overrides of a scratch run
+# A bad or forced case names a Tcl file that changes settings or rules of
+# this run once the start database is read.
+if {[info exists ::env(METAL_OVERRIDES)]} {
+    puts "metal: overrides from $::env(METAL_OVERRIDES)"
+    source $::env(METAL_OVERRIDES)
+}
+
 # Read the start parasitics
 source flow/routed_eco.tcl
 read_routed_spef $::env(SPEF)
