@@ -559,7 +559,7 @@ METAL_SYNTH_BUILD ?= build/metal_synth
 METAL_INPUTS := eco/metal.tcl eco/metal_settings.tcl eco/cw_mask_gates.v flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS)
 METAL_CHECK_FINAL = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --spares $(BUILD)/spares.clusters --routed
 
-.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-check-final-bad metal-stop-bad metal-clock-report signoff-metal
+.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-check-final-bad metal-stop-bad metal-diode-case metal-clock-report signoff-metal
 
 # Resynthesis of the changed RTL, against which sign-off proves each layout
 metal-synth: metal-sources
@@ -628,6 +628,18 @@ metal-stop-bad: $(BUILD)/final.odb $(BUILD)/final.spef $(METAL_INPUTS)
 	@grep -q '^metal: FAIL .*limit violations' $(METAL_STOP_BAD)/final.log && test ! -e $(METAL_STOP_BAD)/final.odb || \
 		{ echo "metal-stop-bad: the script failed, but not on the limits of the changed nets"; exit 1; }
 	@echo "metal-stop-bad: the script stopped on a changed net over its limit, as it must"
+
+# Show a spare diode taken on a forced antenna violation
+METAL_DIODE_CASE := $(METAL_BUILD)/diode_case
+metal-diode-case: $(BUILD)/final.odb $(BUILD)/final.spef $(METAL_INPUTS)
+	@$(call run_metal_case,$(METAL_DIODE_CASE),tests/cases/metal_diode_case/overrides.tcl) || \
+		{ grep '^metal:' $(METAL_DIODE_CASE)/final.log | tail -10; echo "metal-diode-case: the script stopped"; exit 1; }
+	@grep -E '^metal: (.* takes it|[0-9]+ (router|antenna|spares))' $(METAL_DIODE_CASE)/final.log
+	@grep ' diode ' $(METAL_DIODE_CASE)/final.spares || { echo "metal-diode-case: no diode in the list of spares"; exit 1; }
+	@$(METAL_CHECK_FINAL) --def $(METAL_DIODE_CASE)/final.def --used-spares $(METAL_DIODE_CASE)/final.spares > $(METAL_DIODE_CASE)/check.log 2>&1 || \
+		{ grep FAIL $(METAL_DIODE_CASE)/check.log; echo "metal-diode-case: the routed check failed"; exit 1; }
+	@grep -E 'the ECO took|diodes are open|[0-9]+ failed' $(METAL_DIODE_CASE)/check.log
+	@echo "metal-diode-case: a spare diode cleared the forced violation"
 
 # Clock figures of both metal layouts
 metal-clock-report: $(METAL_BUILD)/final.odb $(ECO_METAL_BUILD)/final.odb

@@ -490,6 +490,81 @@ detailed_route -output_drc $out.drc.rpt -droute_end_iter 64
 set violations [detailed_route_num_drvs]
 puts "metal: $violations router violations"
 
+# Check antennas on the changed nets
+proc antenna_nets {names} {
+    set failing {}
+    foreach name $names {
+        if {[[ord::get_db_block] findNet $name] eq "NULL"} continue
+        set count [check_antennas -net $name]
+        if {$count} { dict set failing $name $count }
+    }
+    return $failing
+}
+set failing [antenna_nets [dict keys $changed]]
+
+# Give each failing net a spare diode
+# The diode is the free one nearest the first gate pin that the antenna
+# report names. Taking a spare changes only wires, where the flow's antenna
+# repair would add a cell.
+set diodes {}
+foreach name [dict keys $failing] {
+    check_antennas -net $name -report_file $out.antenna.rpt
+    set file [open $out.antenna.rpt]
+    set pin ""
+    set gate ""
+    foreach line [split [read $file] "\n"] {
+        regexp {^\s*Pin:\s+(\S+)} $line -> pin
+        if {$gate eq "" && $pin ne "" && [string match *VIOLATED* $line]} { set gate $pin }
+    }
+    close $file
+    if {$gate eq ""} { error "metal: no failing pin of $name read from $out.antenna.rpt" }
+    set inst [$block findInst [join [lrange [split $gate /] 0 end-1] /]]
+    if {$inst eq "NULL"} { error "metal: no instance of pin $gate in the layout" }
+    set place [centre $inst]
+    set index -1
+    set nearest 1e12
+    set position 0
+    foreach candidate [expr {[dict exists $free sg13g2_antennanp] ? [dict get $free sg13g2_antennanp] : {}}] {
+        set d [distance [lindex $candidate 1] $place]
+        if {$d < $nearest} { set nearest $d; set index $position }
+        incr position
+    }
+    if {$index < 0} {
+        puts "metal: no free spare diode for $name"
+        continue
+    }
+    set diode [lindex [dict get $free sg13g2_antennanp] $index 0]
+    dict set free sg13g2_antennanp [lreplace [dict get $free sg13g2_antennanp] $index $index]
+    lappend diodes [list $diode $name $gate]
+    puts [format "metal: %s fails the antenna rule at %s, %s %.0f um away takes it" $name $gate [$diode getName] $nearest]
+}
+
+# Route the diodes' nets again
+if {[llength $diodes]} {
+    global_route -start_incremental
+    foreach entry $diodes {
+        lassign $entry diode name
+        set net [$block findNet $name]
+        $diode setDoNotTouch 0
+        foreach iterm [$diode getITerms] { if {[$iterm isInputSignal]} { $iterm connect $net } }
+        $diode setDoNotTouch 1
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out.drc.rpt -droute_end_iter 64
+    set violations [detailed_route_num_drvs]
+    puts "metal: $violations router violations after the diodes"
+    set failing [antenna_nets [dict keys $changed]]
+    set file [open $out.spares a]
+    foreach entry $diodes {
+        lassign $entry diode name
+        puts $file [format "%s %.2f %.2f diode %s" [$diode getName] {*}[centre $diode] $name]
+    }
+    close $file
+}
+set antennas [tcl::mathop::+ 0 {*}[dict values $failing]]
+puts "metal: $antennas antenna violations on the changed nets"
+
 # Check the change's targets
 set added 0
 set moved 0
@@ -503,22 +578,14 @@ foreach inst [$block getInsts] {
     dict unset before $name
 }
 set removed [dict size $before]
-set used [expr {[dict size $assigned] + [llength $repeaters]}]
-puts "metal: $used spares used ([dict size $assigned] gates, [llength $repeaters] repeaters), limit $metal_spare_limit"
+set used [expr {[dict size $assigned] + [llength $repeaters] + [llength $diodes]}]
+puts "metal: $used spares used ([dict size $assigned] gates, [llength $repeaters] repeaters, [llength $diodes] diodes), limit $metal_spare_limit"
 puts "metal: $added cells added, $removed removed, $moved moved, $resized resized"
 set failures {}
 if {$added || $removed || $moved || $resized} { lappend failures "cells added, removed, moved or resized" }
 if {$used > $metal_spare_limit} { lappend failures "$used spares over the limit of $metal_spare_limit" }
 if {[dict size $changed] > $metal_net_limit} { lappend failures "[dict size $changed] nets over the limit of $metal_net_limit" }
 if {$violations} { lappend failures "$violations router violations" }
-
-# Check antennas on the changed nets
-set antennas 0
-foreach name [dict keys $changed] {
-    if {[$block findNet $name] eq "NULL"} continue
-    incr antennas [check_antennas -net $name]
-}
-puts "metal: $antennas antenna violations on the changed nets"
 if {$antennas} { lappend failures "$antennas antenna violations" }
 
 # Time the change on extracted wires
