@@ -19,9 +19,15 @@ Command                      Result
 ``make eco``                 ECO database, DEF, netlist and GDS in
                              ``build/eco``
 ``make eco-check``           clock tree against the base, changed pins and
-                             changed instances against 800
+                             changed instances against 800, and the
+                             ``[frozen]`` except list against the ECO's
+                             list of changes
 ``make eco-check-bad``       the same check on a moved clock buffer and on
                              a limit of 0, both of which must fail
+``make eco-except-bad``      the same check on a copy of
+                             ``signoff/qiu_eco.toml`` whose except list
+                             lacks one changed name and holds one unchanged
+                             name, which must fail
 ``make eco-equiv``           equivalence of the ECO netlist with the base
                              netlist
 ``make eco-clock-report``    clock figures of the ECO layout
@@ -102,3 +108,58 @@ Sign-off compares the ECO with a copy of the base's final DEF
 (``build/eco/start.def``) under ``[frozen]``, and proves its netlist equal
 to a copy of the base's final netlist (``build/eco/base.v``). The ECO's own
 limits file is read ahead of the locked one, so its port budgets bind.
+
+Frozen exceptions
+-----------------
+
+The script lists every cell that it added, removed, resized or moved, every
+pin that it moved and every other pin that gets a new neighbour on its edge
+in ``build/eco/final.changed``. For this base that is 18 port drivers, 18
+pins and ``rst_n``. ``make eco-check`` first holds that list to the start and
+final DEFs, then compares it with the ``except`` list under ``[frozen]`` in
+``signoff/qiu_eco.toml`` and fails on any name that is in one and not the
+other.
+
+The except list stays hand-written, because it is sign-off's input. The
+port drivers have generated names (``output9930``, ``hold13769``), which
+change when the base is rebuilt. The check then prints each name to add or
+to remove, for example::
+
+    check eco: add to [frozen] except: hold13769 (moved)
+    check eco: remove from [frozen] except: no_such_cell (not changed by the ECO)
+
+You copy the names into the list and run ``make eco-check`` again before
+sign-off.
+
+Metal-only ECO
+--------------
+
+``eco/metal.tcl`` takes the codeword port mask into spare cells
+(``runs/metal.rst``). After it routes the changed nets, each changed net
+that fails the antenna check gets the free spare diode (``sg13g2_antennanp``)
+nearest its failing gate pin, is routed again and is checked once more. The
+script stops if a net still fails, and it stops on a slew, capacitance or
+fanout violation of a changed net. The diodes that it takes are listed in
+``final.spares`` with the net that each one serves.
+
+The release layouts needed no diode. The two cases below run the script on
+the base in scratch folders under ``build/metal`` with a file of overrides
+from ``tests/cases``, which ``METAL_OVERRIDES`` names:
+
+========================== ================================================
+Command                    Result
+========================== ================================================
+``make metal-stop-bad``    no repeaters and a capacitance limit of
+                           0.25 pF, so that the longest mask wire (0.27 pF)
+                           fails it. The script must stop on the limits of
+                           the changed nets and write no database.
+                           ``make signoff-metal`` runs it.
+``make metal-diode-case``  the Metal4 cumulative antenna ratio lowered from
+                           200 to 180 after the first route, which fails
+                           ``eco_cw_mask_read_select`` (186) alone. A spare
+                           diode must clear it.
+========================== ================================================
+
+Raising the repeater reach alone does not make a bad case: without any
+repeater the longest mask wire loads its register with 0.27 pF at a slew of
+1.72 ns, inside the kit's limits of 0.3 pF and 2.51 ns.

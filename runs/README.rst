@@ -40,6 +40,9 @@ eco 3   GDS, whole sign-off +0.848   0.00     +0.157    0        0         567,8
 g140 8  GDS, whole sign-off +0.411   0.00     +0.146    0        0         565,206    ``release_1_2.rst``
 metal 2 GDS, whole sign-off +0.847   0.00     +0.157    0        0         567,862    ``metal.rst``
 rel 1.2 all, release mode    +0.849   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
+metal 3 routed, no repeater +1.359   0.00     +0.157    --       --        --         ``metal.rst``
+metal 4 stopped on limits   +1.358   0.00     +0.157    --       --        --         ``metal.rst``
+metal 5 diode, forced ratio +1.358   0.00     +0.157    --       --        --         ``metal.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -86,3 +89,8 @@ revisions is that of scan shift (the functional mode has +1.361 ns in
 route 7). These four are the
 runs of record in ``signoff.csv``, and release 1.2 (rel 1.2) rebuilt them
 all from a clean clone.
+
+Metal 3 to 5 ran the metal script on route 7 in scratch folders, to see it
+stop on the limits of the changed nets and repair an antenna violation with
+a spare diode. Their figures are the flow's, in the functional mode, and
+none of them is a revision of record.

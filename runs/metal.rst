@@ -80,6 +80,61 @@ trigger register (queue 5) and +3.25 ns at a mask bit. Their worst hold slack
 is +0.27 ns, at mask bit 0. The tables of every end are in
 ``excerpts/metal_2.txt``.
 
+Metal 3 to 5
+------------
+
+These runs tested the script's stops and its diode repair on the base
+(route 7), each in a scratch folder with a file of overrides. None of them
+is a revision of record.
+
+Metal 3 raised the repeater reach to 5,000 um, so that no wire got a
+repeater, to see the script stop on the long mask wires. It did not stop.
+The change took 58 spares and 120 nets and was saved, and the worst changed
+net, mask bit 3's register output (``spare_31_flop1/Q``), carried 0.27 pF
+at a slew of 1.72 ns against the kit's 0.3 pF and 2.51 ns. The review's
+estimate of 260 to 330 fF for such a wire holds at its low end, so on
+this layout the limits alone would not need the repeaters.
+
+Metal 4 (``make metal-stop-bad``) adds a capacitance limit of 0.25 pF to
+metal 3. The script stopped before it wrote a database::
+
+    metal: limit violated on changed net spare_31_flop1_scan: spare_31_flop1/Q                        0.25    0.27   -0.02 (VIOLATED)
+    metal: limit violated on changed net spare_43_flop1_scan: spare_43_flop1/Q                        0.25    0.26   -0.01 (VIOLATED)
+    metal: limit violated on changed net spare_30_flop1_scan: spare_30_flop1/Q                        0.25    0.25   -0.00 (VIOLATED)
+    metal: FAIL 3 limit violations
+
+Metal 5 (``make metal-diode-case``) routed the change as metal 2 did and
+then lowered the Metal4 cumulative antenna ratio from 200 to 180. On metal
+2's routes the worst changed net, ``eco_cw_mask_read_select``, reaches 186
+on Metal4 and the next one 173, so exactly one net failed. The script took
+the diode of the failing gate's own cluster and routed the net again::
+
+    metal: eco_cw_mask_read_select fails the antenna rule at spare_44_aoi0/A1, spare_44_diode0 12 um away takes it
+    metal: 0 router violations after the diodes
+    metal: 0 antenna violations on the changed nets
+    metal: 81 spares used (58 gates, 22 repeaters, 1 diodes), limit 120
+
+The routed spare check passed with the diode on the list of taken spares.
+The second route also rebuilt 14 nets of the base that the lowered ratio
+failed and one other net, in wires only. That is an effect of the forced
+ratio, which holds for every net, and would not occur on the kit's rules.
+
+============================== ========== ========== ==========
+figure                         metal 3    metal 4    metal 5
+============================== ========== ========== ==========
+spares used                    58         58         81
+nets changed                   120        120        159
+limit violations, changed nets 0          3          0
+antenna violations, changed    0          0          1, then 0
+setup, slow corner, final      +1.359 ns  +1.358 ns  +1.358 ns
+hold, fast corner, final       +0.157 ns  +0.157 ns  +0.157 ns
+result                         saved      stopped    saved
+============================== ========== ========== ==========
+
+With the repair in place, ``make metal`` gave the same ``final.def``,
+``final.v`` and ``final.spares`` for both revisions as release 1.2, byte
+for byte, since neither needed a diode.
+
 Not checked here
 ----------------
 
@@ -87,5 +142,5 @@ The script checks the change's own nets. Sign-off judges the whole layout,
 its frozen base layers against the start DEF, and the netlist against the
 changed RTL (*Runs*, release 1.2). The antenna check is the router's on the
 changed nets; the kit's own antenna deck ran only in sign-off's DRC. The
-script stops on an antenna violation but does not yet connect a spare diode
-to repair one, since no run needed it.
+diode repair has cleared only the forced violation of metal 5, and neither
+metal 4 nor metal 5 was signed off.
