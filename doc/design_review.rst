@@ -230,3 +230,27 @@ P-6  low      With the readout port muted, a ``qmeas`` and     The specification
               interface said ``STATUS`` and ``TIMELINE`` were  ``ABORT`` or a core reset recovers.
               as without the ``mask``.
 ==== ======== ================================================ ================================================ ==================================
+
+Review of release 1.2
+---------------------
+
+Two findings of a review of release 1.2 concerned the ECO scripts. Both were
+fixed in the scripts and their checks, and the release's layouts did not
+change.
+
+==== ======== ================================================ ================================================ ==================================
+id   severity finding                                          fix                                              covered by
+==== ======== ================================================ ================================================ ==================================
+N-4  low      The ``[frozen]`` except list of                  ``eco/eco.tcl`` lists the cells and pins that it make eco-check (37 names, passed),
+              ``signoff/qiu_eco.toml`` names generated cells   changes in ``build/eco/final.changed``, and the  make eco-except-bad (one name
+              (``output9930`` to ``output9965``,               ECO check holds that list to the DEFs and the    swapped, failed), both in make
+              ``hold13769``) that a rebuilt base renames, and  except list to that list both ways, printing     signoff-eco
+              nothing tied the list to the cells that          each name to add or remove.
+              ``eco/eco.tcl`` moves.
+N-6  medium   The metal ECO's stop on a slew, capacitance or   A changed net that fails the antenna check       metal 3 to 5 (``runs/metal.rst``):
+              antenna miss of a changed net had never been     takes the free spare diode nearest its failing   make metal-stop-bad (stopped on
+              seen to fail, and the spare diodes had no        gate pin and is routed again, and the script     3 nets, in make signoff-metal),
+              repair path.                                     stops if it still fails. A bad case takes out    make metal-diode-case (Metal4
+                                                               the repeaters and sets a 0.25 pF limit.          ratio forced to 180, one diode),
+                                                                                                                make metal (DEFs as released)
+==== ======== ================================================ ================================================ ==================================
