@@ -452,9 +452,11 @@ ECO_SIGNOFF_CONFIG ?= signoff/qiu_eco.toml
 ECO_FUNC_SDC := eco/constraints/qiu_eco_func.sdc
 ECO_SDC_FILES := $(ECO_FUNC_SDC) eco/constraints/qiu_eco_shift.sdc $(SDC_FILES)
 ECO_MOVED_PINS := cw_codeword\[(3[2-9]|4[0-7])\]|cw_trigger\[[45]\]
-ECO_CHECK = python3 eco/check_eco.py --base $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/final.def --moved-pins '$(ECO_MOVED_PINS)'
+ECO_CHANGE_LIMIT := $(shell sed -n 's/^set eco_change_limit //p' eco/settings.tcl)
+ECO_CHECK = python3 eco/check_eco.py --base $(ECO_BUILD)/start.def --eco $(ECO_BUILD)/final.def --moved-pins '$(ECO_MOVED_PINS)' \
+	--changes $(ECO_BUILD)/final.changed
 
-.PHONY: eco eco-layout eco-check eco-check-bad eco-equiv eco-clock-report signoff-eco
+.PHONY: eco eco-layout eco-check eco-check-bad eco-except-bad eco-equiv eco-clock-report signoff-eco
 
 # ECO layout
 $(ECO_BUILD)/sums/layout: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef eco/eco.tcl eco/settings.tcl flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS) $(ECO_SDC_FILES) FORCE
@@ -465,7 +467,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/sums/layout
 	IN=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=$(ECO_FUNC_SDC) OUT=$(ECO_BUILD)/final \
 		$(call run_pnr_threads,eco/eco.tcl,$(ROUTE_THREADS)) > $(ECO_BUILD)/final.log 2>&1 || (tail -30 $(ECO_BUILD)/final.log; exit 1)
 	@grep '^eco:' $(ECO_BUILD)/final.log
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/start.def $(ECO_BUILD)/base.v: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/final.changed $(ECO_BUILD)/start.def $(ECO_BUILD)/base.v: $(ECO_BUILD)/final.odb
 
 # ECO GDS merge
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/stream_gds.py flow/settings.tcl
@@ -477,18 +479,35 @@ eco-layout: $(ECO_BUILD)/final.gds
 # Build the ECO revision
 eco: eco-layout
 
-# Clock tree, pins and change count against the base
-eco-check: $(ECO_BUILD)/final.def
-	$(ECO_CHECK) --limit $(shell sed -n 's/^set eco_change_limit //p' eco/settings.tcl)
+# Clock tree, pins and change count against the base, and the [frozen]
+# exceptions of sign-off against the changes that the ECO lists
+eco-check: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.changed
+	$(ECO_CHECK) --frozen $(ECO_SIGNOFF_CONFIG) --limit $(ECO_CHANGE_LIMIT)
 
 # Show that the check fails on a moved clock buffer and on a limit of 0
-eco-check-bad: $(ECO_BUILD)/final.def
+eco-check-bad: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.changed
 	@for option in "--shift-clock-cell 0.48" "--limit 0"; do \
-		if $(ECO_CHECK) $$option > $(ECO_BUILD)/check_bad.log 2>&1; then \
+		if $(ECO_CHECK) --frozen $(ECO_SIGNOFF_CONFIG) $$option > $(ECO_BUILD)/check_bad.log 2>&1; then \
 			cat $(ECO_BUILD)/check_bad.log; echo "eco-check-bad: $$option passed"; exit 1; fi; \
 		grep 'FAIL' $(ECO_BUILD)/check_bad.log; \
 	done
 	@echo "eco-check-bad: both bad cases failed, as they must"
+
+# Show that the check fails on a copy of the sign-off configuration whose
+# except list has lost one changed name and gained one that did not change
+eco-except-bad: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.changed
+	@name=$$(awk '!/^#/ { print $$2; exit }' $(ECO_BUILD)/final.changed); \
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); old = "\"" + sys.argv[2] + "\""; \
+		assert sys.argv[2] and text.count(old) == 1, f"{old} is not in {sys.argv[1]} once"; \
+		open(sys.argv[3], "w").write(text.replace(old, "\"no_such_cell\""))' \
+		$(ECO_SIGNOFF_CONFIG) "$$name" $(ECO_BUILD)/except_bad.toml || exit 1; \
+	if $(ECO_CHECK) --frozen $(ECO_BUILD)/except_bad.toml --limit $(ECO_CHANGE_LIMIT) > $(ECO_BUILD)/except_bad.log 2>&1; then \
+		cat $(ECO_BUILD)/except_bad.log; echo "eco-except-bad: the changed list passed"; exit 1; fi; \
+	grep 'except' $(ECO_BUILD)/except_bad.log; \
+	grep -qF "add to [frozen] except: $$name (" $(ECO_BUILD)/except_bad.log && \
+		grep -qF "remove from [frozen] except: no_such_cell (" $(ECO_BUILD)/except_bad.log || \
+		{ echo "eco-except-bad: the check failed, but did not name $$name and no_such_cell"; exit 1; }; \
+	echo "eco-except-bad: the list without $$name and with no_such_cell failed, as it must"
 
 # Equivalence of the ECO netlist with the base netlist
 eco-equiv: $(ECO_BUILD)/final.v
@@ -506,7 +525,7 @@ eco-clock-report: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef
 # Sign-off of the ECO layout and its own checks
 signoff-eco: eco-layout
 	status=0; signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/qiu_eco || status=1; \
-		$(MAKE) --no-print-directory eco-check eco-check-bad eco-equiv eco-clock-report || status=1; \
+		$(MAKE) --no-print-directory eco-check eco-check-bad eco-except-bad eco-equiv eco-clock-report || status=1; \
 		$(MAKE) --no-print-directory scan-shift xcheck NETLIST=$(ECO_BUILD)/final.v SCRIPTS_BUILD=$(ECO_BUILD)/scripts || status=1; \
 		exit $$status
 
@@ -588,7 +607,7 @@ METAL_SYNTH_BUILD ?= build/metal_synth
 METAL_INPUTS := eco/metal.tcl eco/metal_settings.tcl eco/cw_mask_gates.v flow/routed_eco.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS)
 METAL_CHECK_FINAL = python3 scripts/check_floorplan.py --settings $(SETTINGS_FILE) --chains $(BUILD)/stitch.chains --spares $(BUILD)/spares.clusters --routed
 
-.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-check-final-bad metal-clock-report signoff-metal
+.PHONY: metal metal-synth metal-equiv metal-equiv-bad metal-check-final-bad metal-stop-bad metal-diode-case metal-clock-report signoff-metal
 
 # Resynthesis of the changed RTL, against which sign-off proves each layout
 metal-synth: metal-sources
@@ -643,6 +662,33 @@ metal-check-final-bad: $(METAL_BUILD)/final.def $(METAL_BUILD)/final.spares
 		{ echo "metal-check-final-bad: the check failed, but not on the taken spare"; exit 1; }
 	@echo "metal-check-final-bad: the taken spare off the list failed, as it must"
 
+# Metal ECO run on the base with the overrides of a case: folder, overrides
+run_metal_case = rm -rf $(1) && mkdir -p $(1) && cp $(BUILD)/final.spef $(1)/start.spef && \
+	METAL_OVERRIDES=$(2) IN=$(BUILD)/final.odb SPEF=$(1)/start.spef SDC=$(FUNC_SDC) OUT=$(1)/final \
+	$(call run_pnr_threads,eco/metal.tcl,$(ROUTE_THREADS)) > $(1)/final.log 2>&1
+
+# Show that the script stops on a changed net over its capacitance limit
+METAL_STOP_BAD := $(METAL_BUILD)/stop_bad
+metal-stop-bad: $(BUILD)/final.odb $(BUILD)/final.spef $(METAL_INPUTS)
+	@if $(call run_metal_case,$(METAL_STOP_BAD),tests/cases/metal_stop_bad/overrides.tcl); then \
+		grep '^metal:' $(METAL_STOP_BAD)/final.log | tail -5; echo "metal-stop-bad: the script saved the change"; exit 1; fi
+	@grep -E '^metal: (limit violated|FAIL)' $(METAL_STOP_BAD)/final.log
+	@grep -q '^metal: FAIL .*limit violations' $(METAL_STOP_BAD)/final.log && test ! -e $(METAL_STOP_BAD)/final.odb || \
+		{ echo "metal-stop-bad: the script failed, but not on the limits of the changed nets"; exit 1; }
+	@echo "metal-stop-bad: the script stopped on a changed net over its limit, as it must"
+
+# Show a spare diode taken on a forced antenna violation
+METAL_DIODE_CASE := $(METAL_BUILD)/diode_case
+metal-diode-case: $(BUILD)/final.odb $(BUILD)/final.spef $(METAL_INPUTS)
+	@$(call run_metal_case,$(METAL_DIODE_CASE),tests/cases/metal_diode_case/overrides.tcl) || \
+		{ grep '^metal:' $(METAL_DIODE_CASE)/final.log | tail -10; echo "metal-diode-case: the script stopped"; exit 1; }
+	@grep -E '^metal: (.* takes it|[0-9]+ (router|antenna|spares))' $(METAL_DIODE_CASE)/final.log
+	@grep ' diode ' $(METAL_DIODE_CASE)/final.spares || { echo "metal-diode-case: no diode in the list of spares"; exit 1; }
+	@$(METAL_CHECK_FINAL) --def $(METAL_DIODE_CASE)/final.def --used-spares $(METAL_DIODE_CASE)/final.spares > $(METAL_DIODE_CASE)/check.log 2>&1 || \
+		{ grep FAIL $(METAL_DIODE_CASE)/check.log; echo "metal-diode-case: the routed check failed"; exit 1; }
+	@grep -E 'the ECO took|diodes are open|[0-9]+ failed' $(METAL_DIODE_CASE)/check.log
+	@echo "metal-diode-case: a spare diode cleared the forced violation"
+
 # Clock figures of both metal layouts
 metal-clock-report: $(METAL_BUILD)/final.odb $(ECO_METAL_BUILD)/final.odb
 	status=0; \
@@ -661,7 +707,7 @@ signoff-metal: metal metal-synth
 	$(MAKE) --no-print-directory metal-equiv metal-equiv-bad metal-clock-report || status=1; \
 	$(METAL_CHECK_FINAL) --def $(METAL_BUILD)/final.def --used-spares $(METAL_BUILD)/final.spares || status=1; \
 	$(METAL_CHECK_FINAL) --def $(ECO_METAL_BUILD)/final.def --used-spares $(ECO_METAL_BUILD)/final.spares --eco-pins || status=1; \
-	$(MAKE) --no-print-directory metal-check-final-bad || status=1; \
+	$(MAKE) --no-print-directory metal-check-final-bad metal-stop-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift xcheck XCHECK_DESIGN=$(METAL_DESIGN) NETLIST=$(METAL_BUILD)/final.v SCRIPTS_BUILD=$(METAL_BUILD)/scripts || status=1; \
 	$(MAKE) --no-print-directory scan-shift xcheck XCHECK_DESIGN=$(METAL_DESIGN) NETLIST=$(ECO_METAL_BUILD)/final.v SCRIPTS_BUILD=$(ECO_METAL_BUILD)/scripts || status=1; \
 	exit $$status

@@ -40,6 +40,9 @@ eco 3   GDS, whole sign-off +0.848   0.00     +0.157    0        0         567,8
 g140 8  GDS, whole sign-off +0.411   0.00     +0.146    0        0         565,206    ``release_1_2.rst``
 metal 2 GDS, whole sign-off +0.847   0.00     +0.157    0        0         567,862    ``metal.rst``
 rel 1.2 all, release mode    +0.849   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
+metal 3 routed, no repeater +1.359   0.00     +0.157    --       --        --         ``metal.rst``
+metal 4 stopped on limits   +1.358   0.00     +0.157    --       --        --         ``metal.rst``
+metal 5 diode, forced ratio +1.358   0.00     +0.157    --       --        --         ``metal.rst``
 ======= =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -90,3 +93,8 @@ all from a clean clone.
 ``power_split.rst`` splits the power of route 5, route 7 and grade runs 7
 and 8 by cell group, counts their hold cells by cause and their scan links
 under the hold floors, without a run of its own.
+
+Metal 3 to 5 ran the metal script on route 7 in scratch folders, to see it
+stop on the limits of the changed nets and repair an antenna violation with
+a spare diode. Their figures are the flow's, in the functional mode, and
+none of them is a revision of record.
