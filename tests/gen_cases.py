@@ -36,6 +36,7 @@ class Case:
         self.notes = []
         self.items = []
         self.label_count = 0
+        self.cleared_results = False
 
     # Source lines
     def emit(self, text):
@@ -133,6 +134,14 @@ def evaluate(case):
     program = qiu_asm.assemble(case.source())
     results = {qubit: bits for qubit, bits in case.results.items()}
     outcome, problems = qiu_model.check_case(program.words, case.dmem, case.delay, results)
+    if case.cleared_results:
+        # Start from cleared result bits, as after a core reset, and only draw the registers at random
+        problems = [text for text in problems if not text.startswith("a random start state")]
+        generator = random.Random(1)
+        registers = [generator.getrandbits(32) for _ in range(32)]
+        other = qiu_model.simulate(program.words, case.dmem, case.delay, results, registers=registers)
+        if other.expectations() != outcome.expectations():
+            problems.append("a random start of the registers changes the expected result")
     for qubit, bits in results.items():
         if outcome.measured.get(qubit, 0) != len(bits):
             problems.append("qubit %d is read out %d times but has %d results"
@@ -1066,6 +1075,203 @@ def case_mask_burst():
     return case
 
 
+# Pairs and forwards that only the issue logic and the bypass keep in order
+def case_pair_hazards():
+    case = Case("pair_hazards", 8, [
+        "A store whose base comes from the load one cycle older or from the qfbr of its own",
+        "pair, loads paired with the qcwr and qwaitr that read them, qfbr results forwarded",
+        "into the next cycle, a qfbr to x0, qcwr into queue 7, and bgeu taken and not taken.",
+    ])
+    case.dmem[16] = 0x180
+    case.dmem[17] = 0x5a
+    case.dmem[18] = 30
+    for register, value in ((5, 0x100), (6, 0x6a6a), (7, 0x20), (8, 0x11), (10, 0x12), (13, 0x21),
+                            (14, 0x02), (15, 3), (17, 0x47), (18, 0x3c)):
+        case.emit("li x%d, 0x%x" % (register, value))
+
+    # Qubit 6 reads 1 for every qfbr below
+    case.qwait(60)
+    case.measure(6, 1)
+    case.qfbr("x20", [6])
+    case.qwait(case.delay + 60)
+
+    # Store base from the load one cycle older, with the store older and younger in its pair
+    case.align()
+    case.emit("lw x5, 64(x0)")
+    case.emit("sw x6, 0(x5)")
+    case.align()
+    case.emit("lw x19, 64(x0)")
+    case.emit("qfbr x0, 0x00, 0")
+    case.emit("qfbr x0, 0x00, 0")
+    case.emit("sw x6, 4(x19)")
+
+    # Store base from the qfbr older in its own pair
+    case.align()
+    case.qfbr("x7", [6])
+    case.emit("sw x6, 0x100(x7)")
+
+    # Loads older in their pairs than the quantum instructions that read them
+    case.align()
+    case.emit("lw x13, 68(x0)")
+    case.emit("qcwr x13, x14, 1")
+    case.emit("lw x15, 72(x0)")
+    case.emit("qwaitr x15")
+    case.tp += 1 + 30
+    case.qcw(0x33, [1], 1)
+
+    # qfbr results forwarded from EX into a classical and a quantum reader
+    case.align()
+    case.qfbr("x8", [6])
+    case.emit("add x9, x8, x8")
+    case.qfbr("x10", [6])
+    case.emit("qcwr x10, x10, 1")
+    case.tp += 1
+
+    # A qfbr to x0 must leave x0 at 0 for the readers behind it
+    case.align()
+    case.qfbr("x0", [6])
+    case.emit("nop")
+    case.emit("add x16, x0, x0")
+    case.emit("sw x0, 88(x0)")
+
+    # Queue 7 selected through the register form
+    case.emit("qcwr x18, x17, 1")
+    case.tp += 1
+
+    # bgeu taken on greater and on equal, not taken on less
+    case.emit("li x1, 5")
+    case.emit("li x2, 3")
+    case.emit("li x3, 0")
+    case.emit("bgeu x1, x2, greater")
+    case.emit("addi x3, x3, 1")
+    case.label("greater")
+    case.emit("bgeu x2, x1, less")
+    case.emit("addi x3, x3, 0x10")
+    case.label("less")
+    case.emit("bgeu x1, x1, equal")
+    case.emit("addi x3, x3, 0x100")
+    case.label("equal")
+    for index, register in enumerate((5, 7, 9, 13, 15, 16, 3, 19)):
+        case.emit("sw x%d, %d(x0)" % (register, 128 + 4 * index))
+    case.emit("ebreak")
+    return case
+
+
+# Four free entries hold qcwr as they hold qcw
+def case_queue_hold():
+    case = Case("queue_hold", 1, [
+        "300 qcwr into queue 3 at one a cycle, older and younger in their pairs, stamped 800",
+        "cycles ahead, so that issue holds at four free entries until the queue plays, and",
+        "every entry plays in order.",
+    ])
+    iterations = 30
+    case.emit("li x1, %d" % iterations)
+    case.emit("li x11, 0")
+    case.emit("li x12, 0x04")
+    case.qwait(800)
+    case.align()
+    case.label("burst")
+    start_tp = case.tp
+    for _ in range(4):
+        case.emit("qcwr x11, x12, 1")
+        case.emit("addi x11, x11, 1")
+
+    # The same with each qcwr younger in its pair, reading the register of the pair before
+    for _ in range(3):
+        case.emit("addi x13, x11, 1")
+        case.emit("qcwr x11, x12, 1")
+        case.emit("addi x11, x13, 1")
+        case.emit("qcwr x13, x12, 1")
+    case.emit("addi x1, x1, -1")
+    case.emit("bne x1, x0, burst")
+    case.tp = start_tp + 10 * iterations
+    case.emit("ebreak")
+    return case
+
+
+# Issue of the readout queue just short of its hold
+def case_readout_fill():
+    case = Case("readout_fill", 20, [
+        "Queue 6 is filled to 251 entries stamped 1,900 cycles ahead, the last ones a few cycles",
+        "apart, which must not hold issue. The qfbr behind them reads qubit 12 before its",
+        "second readout, at stamp 901, changes it from 0 to 1.",
+    ])
+    case.qwait(40)
+    case.readout_only(12, 0)
+    case.wait_until(900)
+    case.readout_only(12, 1)
+    case.wait_until(1900)
+    for index in range(247):
+        case.qcw(0x10 + index % 0x40, [READOUT_QUEUE], 1)
+    for index in range(3):
+        for _ in range(4):
+            case.emit("nop")
+        case.qcw(0x60 + index, [READOUT_QUEUE], 1)
+    case.qfbr("x5", [12])
+    case.emit("sw x5, 0(x0)")
+    case.emit("ebreak")
+    return case
+
+
+# Pending flags through staggered readouts, and predicate flags before a measure's stamp
+def case_predicate_order():
+    case = Case("predicate_order", 20, [
+        "Each group of qubits is measured twice with opposite results, read out 16 cycles",
+        "apart and read back one qubit at a time, so that every qfbr must wait for its own",
+        "result. Then one entry a qubit, due after the group's third measure has left EX but",
+        "before its stamp, must play on the old result bit. Every result bit ends at 0.",
+    ])
+    case.last_measure = []
+    case.qwait(60)
+    for group in range(3):
+        qubits = list(range(8 * group, 8 * group + 8))
+        first = [(0xa5 ^ 0x3c * group) >> index & 1 for index in range(8)]
+
+        # Two rounds of results, each read back qubit by qubit
+        for round_index, bits in enumerate((first, [1 - bit for bit in first])):
+            case.qmeas(qubits)
+            for qubit, bit in zip(qubits, bits):
+                case.results.setdefault(qubit, []).append(bit)
+                case.trigger(qubit)
+                case.qwait(15)
+            for index, qubit in enumerate(qubits):
+                case.qfbr("x%d" % (5 + index), [qubit])
+            for index in range(8):
+                case.emit("sw x%d, %d(x0)" % (5 + index, 4 * (16 * group + 8 * round_index + index)))
+            case.qwait(case.delay + 60)
+
+        # Entries on the current result bits, then the measure 100 cycles after them
+        for index, qubit in enumerate(qubits):
+            case.qpcw(1 - first[index], 0x40 | qubit, [PLAIN_QUEUES[index % len(PLAIN_QUEUES)]], qubit)
+        case.qwait(100)
+        case.last_measure.append(case.qmeas(qubits))
+        for qubit in qubits:
+            case.results[qubit].append(0)
+            case.trigger(qubit)
+        case.qfbr("x5", qubits)
+        case.emit("sw x5, %d(x0)" % (4 * (48 + group)))
+        case.qwait(case.delay + 60)
+    case.emit("ebreak")
+    return case
+
+
+# Stored measure stamps of an earlier run
+def case_predicate_restart():
+    earlier = case_predicate_order()
+    case = Case("predicate_restart", 4, [
+        "Runs right after predicate_order, which leaves every result bit at 0 and the stamp",
+        "of each group's last measure stored. START must clear the stored stamps, so the",
+        "entries predicated on each qubit after those stamps play on the result bits.",
+    ])
+    case.cleared_results = True
+    case.note("The stored stamps are %s; every result bit is 0 after predicate_order or a core reset."
+              % ", ".join(str(stamp) for stamp in earlier.last_measure))
+    case.wait_until(max(earlier.last_measure) + 40)
+    for qubit in range(24):
+        case.qpcw(0, 0x40 | qubit, [PLAIN_QUEUES[qubit % len(PLAIN_QUEUES)]], qubit)
+    case.emit("ebreak")
+    return case
+
 CASES = {
     "workload": case_workload,
     "feedback": case_feedback,
@@ -1086,6 +1292,11 @@ CASES = {
     "drain": case_drain,
     "illegal": case_illegal,
     "mask_burst": case_mask_burst,
+    "pair_hazards": case_pair_hazards,
+    "queue_hold": case_queue_hold,
+    "readout_fill": case_readout_fill,
+    "predicate_order": case_predicate_order,
+    "predicate_restart": case_predicate_restart,
 }
 
 
