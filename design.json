@@ -64,7 +64,8 @@
       "+test=random",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=ahb"
+      "+test=ahb",
+      "+cases=pair_hazards,queue_hold,readout_fill,predicate_order,predicate_restart"
     ]
   },
   "spec": "doc/specification.rst",
