@@ -98,3 +98,9 @@ Metal 3 to 5 ran the metal script on route 7 in scratch folders, to see it
 stop on the limits of the changed nets and repair an antenna violation with
 a spare diode. Their figures are the flow's, in the functional mode, and
 none of them is a revision of record.
+
+``mutant_draws.rst`` records sign-off's mutant checks with the default draw
+and with ``--seed 2`` and ``--seed 3``, before and after the cases that were
+written for the survivors of the released logic, and gives the reason for
+each survivor that no case program reaches. It ran no flow, so it has no row
+in the table.

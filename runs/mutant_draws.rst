@@ -1,0 +1,206 @@
+Mutant draws of the released logic
+==================================
+
+Sign-off's own draw of mutants (``signoff run signoff/qiu.toml --only
+mutants``) is caught in full, but the draws of ``--seed 2`` and ``--seed 3``
+left mutants alive in the released RTL. The RTL and the testbench are frozen,
+so the answer is new case programs, written from the specification and run
+by the released testbench. This record gives the survivors, the cases that
+now catch them, the counts before and after, and the reasons for the four
+that no case program can reach.
+
+Each draw was run on its own, with four cores and its own output folder, on
+the commit before the cases (before) and on the commit that adds their run
+to ``design.json`` (after).
+
+Survivors
+---------
+
+A mutant changes one bit, so a mutant in a per-qubit or per-slot expression
+touches one qubit or one issue slot. The qubit is named where it matters.
+
+===== ==== ================================================= ===================================
+draw  no.  change                                            caught after by
+===== ==== ================================================= ===================================
+2     5    a store does not read rs1 at issue (younger       ``pair_hazards``: store whose base
+           slot), so it pairs with the qfbr that writes its  is the qfbr of its own pair, and
+           base and skips the load-use stall                 one a cycle after a load
+2     14   ``u_ahb.u_acknowledge_sync.sync_out`` has no      open, equal at the ports (A below)
+           reset
+2     16   queue 6 near-full flag: ``occupancy_next[2]``     ``readout_fill``
+           stuck at 1, so issue holds at 249 to 251 entries
+2     21   no forward from a qfbr in EX                      ``pair_hazards``
+2     26   ``u_exec.read_quantum_valid`` has no reset        open, equal at the ports (B below)
+2     30   pending flag of qubit 17 cleared one cycle after  ``predicate_order``
+           the measure sets it
+2     102  a qfbr to x0 counts as a register write and is    ``pair_hazards``
+           forwarded
+2     109  stamp compare of qubit 11 stuck at 1, so its      ``predicate_order``
+           predicate flag rises one cycle after the measure
+           leaves EX
+3     3    a load older in its pair is not seen to write     ``pair_hazards``
+           its rd, so a qcwr or qwaitr that reads it pairs
+           with it
+3     6    ``START`` and ``ABORT`` arm the stored stamp of   ``predicate_restart``
+           qubit 13 instead of clearing it
+3     11   ``u_ahb.u_core_reset_sync.first_stage`` stuck at  open, host port only (C below)
+           1
+3     15   ``u_host.u_request_sync.sync_out`` has no reset   open, host port only (D below)
+3     17   ``bgeu`` never taken                              ``pair_hazards``
+3     20   qcwr mask bit 6 (queue 7) lost                    ``pair_hazards``
+3     109  qcwr not held on a nearly full queue (older       ``queue_hold``
+           slot)
+===== ==== ================================================= ===================================
+
+Each new case was first run with the testbench binary that sign-off built
+for each draw, once with no mutant and once with each survivor on
+(``+signoff_mutant=N``). The run without a mutant passed, and each of the
+eleven mutants marked above failed it, for example::
+
+    seed 2, 16: ERROR readout_fill: data word 0: read 00000010 from 00004000 with  OKAY, expected 00000000
+    seed 2, 30: ERROR predicate_order: data word 41: read 00000000 from 000040a4 with  OKAY, expected 00000002
+    seed 2, 109: ERROR queue 4 codeword 4b with stamp 1092 did not play
+    seed 3, 6: ERROR queue 2 codeword 4d with stamp 1862 did not play
+    seed 3, 109: ERROR queue 3 codeword 04 with stamp 805 did not play
+
+The cases
+---------
+
+The cases are written by ``tests/gen_cases.py`` and checked against the
+reference model like the others. ``design.json`` and ``design_metal.json``
+run them, in this order, as the testbench run
+``+cases=pair_hazards,queue_hold,readout_fill,predicate_order,predicate_restart``,
+which takes about one second in Verilator.
+
+===================== ================================================================
+case                  what it checks
+===================== ================================================================
+``pair_hazards``      A store follows the load of its base by one cycle, once older
+                      and once younger in its pair, and another pairs with the qfbr
+                      that writes its base. Loads pair with the qcwr and qwaitr that
+                      read them. An add and a qcwr (codeword and mask) read qfbr
+                      results in the next cycle, and readers of x0 follow a qfbr to
+                      x0. A qcwr selects queue 7, and ``bgeu`` is taken on greater
+                      and equal and not taken on less
+``queue_hold``        300 qcwr into queue 3 stamped 800 cycles ahead, older and
+                      younger in their pairs. Issue must hold at four free entries
+                      until the queue plays, or entries are lost
+``readout_fill``      queue 6 filled to 251 entries stamped 1,900 cycles ahead, the
+                      last three a few cycles apart. Issue must not hold, so the qfbr
+                      behind them reads qubit 12 before its second readout changes it
+``predicate_order``   every qubit measured twice with opposite results, read out 16
+                      cycles apart and read back one at a time, so that each qfbr
+                      waits for its own result. Then an entry on each qubit, due
+                      after the group's next measure has left EX but before its
+                      stamp, must play on the old result bit
+``predicate_restart`` runs right after ``predicate_order``, which leaves every result
+                      bit at 0 and the stored stamps 584, 1,196 and 1,808. An entry
+                      on each qubit stamped after them must play
+===================== ================================================================
+
+``predicate_restart`` needs cleared result bits at ``START``, which a core
+reset or ``predicate_order`` gives. The generator checks it against the model
+from cleared result bits and random registers, where other cases are also
+checked from random result bits.
+
+Counts
+------
+
+The bars are 26 of 30 for the draw over all modules and 14 of 20 for control
+logic. Before the cases, both other draws failed the first bar (80%). After
+them every draw passes both, and each of the eleven mutants was caught by
+the new run::
+
+    seed 2: PASS  mutants      2 of 2 items passed, 278 s
+            note: survivor 14 (all): rtl/qiu_sync.sv:14: u_ahb.u_acknowledge_sync.sync_out is never reset
+            note: survivor 26 (all): rtl/qiu_exec.sv:508: u_exec.read_quantum_valid is never reset
+    seed 3: PASS  mutants      2 of 2 items passed, 248 s
+            note: survivor 11 (all): rtl/qiu_reset_sync.sv:14: u_ahb.u_core_reset_sync.first_stage stuck at 1
+            note: survivor 15 (all): rtl/qiu_sync.sv:14: u_host.u_request_sync.sync_out is never reset
+
+================= ================ ================ ================ ================
+draw              all, before      control, before  all, after       control, after
+================= ================ ================ ================ ================
+default           30 of 30         20 of 20         30 of 30         20 of 20
+``--seed 2``      24 of 30         18 of 20         28 of 30         20 of 20
+``--seed 3``      24 of 30         19 of 20         28 of 30         20 of 20
+================= ================ ================ ================ ================
+
+Reasons for the four that stay
+------------------------------
+
+A. ``u_ahb.u_acknowledge_sync.sync_out`` without a reset (seed 2, 14). Its
+reset is ``core_ready``, the core reset as seen on ``hclk``. Without it, the
+flop (``acknowledge``) keeps its value from the fall of ``core_ready`` to the
+next ``hclk`` edge, where it loads the first stage, which ``core_ready``
+holds at 0. ``core_ready`` is still low at that edge, because the reset
+synchronizer's second stage rises only at the second edge after the release.
+In that window ``acknowledge`` is read by ``launch_ready``, which counts only
+in ``STATE_IDLE`` through ``accept`` (which needs ``core_ready``) and in
+``STATE_DATA`` and ``STATE_LAUNCH`` after the test of ``!core_ready``; by
+the ``STATE_WAIT`` branch, which also comes after that test; and by
+``rdata_load``, which is ANDed with ``core_ready``. ``bridge_request`` is held
+in reset by ``request_rst_n``. So every register that ``acknowledge`` feeds
+loads the same value as in the design, and from that edge on the two flops
+are equal. With ``scan_mode`` at 0 the mutant changes no port.
+
+B. ``u_exec.read_quantum_valid`` without a reset (seed 2, 26). The core's
+reset ``core_rst_n`` falls with ``rst_n`` and rises at the second ``clk``
+edge after ``rst_n`` rises, so every core reset spans at least one ``clk``
+edge. At that edge the flop loads ``issue_quantum && !redirect &&
+!core_abort``, and ``issue_quantum`` needs ``core_running``, which the same
+reset holds at 0. From there on the flop equals the design's. Before that
+edge it can be 1, and it then drives the next values of ``exec_quantum_valid``
+and ``pipe_empty`` (both held in reset), ``meas_in_flight`` and
+``wait_in_flight`` (read only by issue, which issues nothing without
+``core_running``), and the clock gate of the EX quantum registers
+(``exec_quantum_insn``, ``exec_quantum_younger``, ``exec_quantum_rs1``,
+``exec_quantum_rs2`` and the forward flags), which have no reset. Those may
+load other values, but every reader of them is qualified by
+``exec_quantum_valid``: ``q_commit``, the forward hit, the MEM quantum
+clock gate, ``meas_in_flight`` and ``wait_in_flight``, and in the timestamp
+unit and feedback file every register that takes ``q_insn`` or the quantum
+operands loads only under ``q_commit``. ``exec_quantum_valid`` rises again
+only after a new instruction has reloaded them. No port differs.
+
+C. ``u_ahb.u_core_reset_sync.first_stage`` stuck at 1 (seed 3, 11). While
+``core_rst_n`` is low the second stage is held at 0, so ``core_ready`` is low
+as in the design. After the release it rises at the first ``hclk`` edge
+instead of the second. In that one ``hclk`` cycle ``accept`` can be true, so
+a transfer whose address phase ends at the second ``hclk`` edge after
+``core_rst_n`` rises is done, where the interface requires ERROR until the
+release has crossed (two ``clk`` edges, then two ``hclk`` edges). The mutant
+is therefore seen at the host port, but only by a transfer in that cycle
+after a core reset. A case program runs in the core after ``START`` and can
+neither assert ``rst_n`` nor place a host transfer. The testbench's
+``reset_core`` run expects ERROR at the first ``hclk`` edge after ``rst_n``
+rises and then retries until OKAY, failing only an ERROR after the crossing,
+so an OKAY one edge early passes. This is a gap of the released testbench.
+
+D. ``u_host.u_request_sync.sync_out`` without a reset (seed 3, 15). Its reset
+is ``rst_n & fabric_ready``, where ``fabric_ready`` is the fabric reset as
+seen on ``clk``. In a core reset the host state machine is reset with it, so
+the flop, which loads 0 from its first stage at the next ``clk`` edge, changes
+nothing. In a fabric reset the design drops ``request_seen`` at once, while
+the mutant keeps it to the next ``clk`` edge. When that edge is the one at
+which the core takes the request (the third ``clk`` edge after the request
+edge), the mutant copies the request and does the access, where the
+interface says that an access is never done when ``hresetn`` falls before
+the core has taken it. A cut read has no effect, but a cut write lands, so
+the mutant is seen at the ports, and only through ``hresetn`` falling in the
+one ``clk`` cycle before the take edge of a write. Case programs cannot
+drive ``hresetn`` or the host port. The ``reset_fabric`` run cuts reads at
+120 points, and cuts a write only after the core has taken it. The metal
+revisions' testbench sweeps a fabric reset across a ``CW_MASK`` write and
+fails a copy of the RTL in which the request synchronizer ignores the fabric
+reset (*Codeword port mask*, Results), so the gap is one of the released
+testbench.
+
+Not run
+-------
+
+Only the drawn mutants were run against the cases. The slots and qubits
+that no draw picked are covered by the same programs (both issue slots in
+``pair_hazards`` and ``queue_hold``, every qubit in ``predicate_order`` and
+``predicate_restart``), but no mutant was run on them. The metal revisions'
+draws of ``--seed 2`` and ``--seed 3`` were not run again.
