@@ -234,9 +234,11 @@ P-6  low      With the readout port muted, a ``qmeas`` and     The specification
 Review of release 1.2
 ---------------------
 
-Two findings of a review of release 1.2 concerned the ECO scripts. Both were
-fixed in the scripts and their checks, and the release's layouts did not
-change.
+Three findings of a review of release 1.2 are kept here. N-4 and N-6
+concerned the ECO scripts and were fixed in the scripts and their checks,
+and the release's layouts did not change. N-5 concerned the reach of the
+testbench's cases and was answered with new cases, with the RTL and the
+testbench as released.
 
 ==== ======== ================================================ ================================================ ==================================
 id   severity finding                                          fix                                              covered by
@@ -247,6 +249,15 @@ N-4  low      The ``[frozen]`` except list of                  ``eco/eco.tcl`` l
               ``hold13769``) that a rebuilt base renames, and  except list to that list both ways, printing     signoff-eco
               nothing tied the list to the cells that          each name to add or remove.
               ``eco/eco.tcl`` moves.
+N-5  medium   Sign-off's draw of mutants is caught in full,    Five generated cases (``pair_hazards``,          sign-off's mutant check, three
+              but the draws of ``--seed 2`` and ``--seed 3``   ``queue_hold``, ``readout_fill``,                draws before and after (*Mutant
+              left 8 and 7 mutants alive in the released       ``predicate_order``, ``predicate_restart``), run draws of the released logic*). The
+              logic: issue decode, forwards, ``bgeu``, the     as one more testbench run of ``design.json``,    default caught 30 of 30 and 20 of
+              queue holds, the feedback flags, three           catch 11 of the 15. Four stay open: two flops    20 both times. ``--seed 2`` and
+              synchronizer flops and a valid flag without      without their reset that are equal at the        ``--seed 3`` went from 24 of 30 to
+              its reset.                                       ports, and two host port crossings that no case  28 of 30, and from 18 and 19 of 20
+                                                               program can reach and the locked testbench does  to 20 of 20.
+                                                               not check.
 N-6  medium   The metal ECO's stop on a slew, capacitance or   A changed net that fails the antenna check       metal 3 to 5 (``runs/metal.rst``):
               antenna miss of a changed net had never been     takes the free spare diode nearest its failing   make metal-stop-bad (stopped on
               seen to fail, and the spare diodes had no        gate pin and is routed again, and the script     3 nets, in make signoff-metal),

@@ -158,6 +158,16 @@ mutants that they put into the mask's offset decode were caught, and every
 survivor lies in the released logic: the released design with the released
 testbench leaves the same eight survivors with ``--seed 2``.
 
+The cases written since for the survivors of the released logic run in
+``design_metal.json`` as well, as a twelfth run. With them, the released
+design's draws leave four survivors, none of which a case program can
+reach (*Mutant draws of the released logic*). One of them is the request
+synchronizer's output flop without its reset. A copy of the RTL in which the
+whole request synchronizer ignores the fabric reset fails the mask run's
+fabric reset cut (above), so the patched testbench reaches such a change,
+where the released one cannot. The metal draws of ``--seed 2`` and
+``--seed 3`` were not run again.
+
 The run was also tried on nineteen changed copies of the patched RTL, each
 of which it must fail:
 
