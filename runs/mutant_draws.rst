@@ -103,6 +103,12 @@ reset or ``predicate_order`` gives. The generator checks it against the model
 from cleared result bits and random registers, where other cases are also
 checked from random result bits.
 
+The run passed sign-off's bench check (``--only design,bench,coverage``,
+with lines and branches still at 100%), the four-state simulator on the
+base with seeds 1 to 3 and on the metal bench (``make metal-bench``), and
+``make ci THREADS=4``, whose six steps all passed, the metal revisions'
+bench with the new run included (12 runs, 30 of 30 and 20 of 20 mutants).
+
 Counts
 ------
 
@@ -188,13 +194,16 @@ edge), the mutant copies the request and does the access, where the
 interface says that an access is never done when ``hresetn`` falls before
 the core has taken it. A cut read has no effect, but a cut write lands, so
 the mutant is seen at the ports, and only through ``hresetn`` falling in the
-one ``clk`` cycle before the take edge of a write. Case programs cannot
-drive ``hresetn`` or the host port. The ``reset_fabric`` run cuts reads at
-120 points, and cuts a write only after the core has taken it. The metal
-revisions' testbench sweeps a fabric reset across a ``CW_MASK`` write and
-fails a copy of the RTL in which the request synchronizer ignores the fabric
-reset (*Codeword port mask*, Results), so the gap is one of the released
-testbench.
+one ``clk`` cycle before the take edge of a write. The same one-cycle delay
+can keep ``bridge_acknowledge`` high one ``clk`` cycle longer when the reset
+comes during the acknowledge, which can move the next request by one
+``hclk`` edge. Every difference starts with a fabric reset. Case programs
+cannot drive ``hresetn`` or the host port. The ``reset_fabric`` run cuts
+reads at 120 points, and cuts a write only after the core has taken it. The
+metal revisions' testbench sweeps a fabric reset across a ``CW_MASK`` write,
+and its ``--seed 3`` draw, which puts this same mutant into the patched
+copy, has it caught by the ``mask`` run, so the mutant is reachable at the
+ports and the gap is one of the released testbench.
 
 Not run
 -------
@@ -202,5 +211,10 @@ Not run
 Only the drawn mutants were run against the cases. The slots and qubits
 that no draw picked are covered by the same programs (both issue slots in
 ``pair_hazards`` and ``queue_hold``, every qubit in ``predicate_order`` and
-``predicate_restart``), but no mutant was run on them. The metal revisions'
-draws of ``--seed 2`` and ``--seed 3`` were not run again.
+``predicate_restart``), but no mutant was run on them. The gate-level runs
+of the new run (sign-off's ``gatesim``) need the netlists and were not run;
+they run in ``make signoff``.
+
+The metal revisions' draws were run once after the cases. ``--seed 2``
+caught 28 of 30 and 20 of 20 (survivors A and B), ``--seed 3`` 29 of 30 and
+20 of 20 (survivor C), with D caught by the ``mask`` run.

@@ -161,12 +161,12 @@ testbench leaves the same eight survivors with ``--seed 2``.
 The cases written since for the survivors of the released logic run in
 ``design_metal.json`` as well, as a twelfth run. With them, the released
 design's draws leave four survivors, none of which a case program can
-reach (*Mutant draws of the released logic*). One of them is the request
-synchronizer's output flop without its reset. A copy of the RTL in which the
-whole request synchronizer ignores the fabric reset fails the mask run's
-fabric reset cut (above), so the patched testbench reaches such a change,
-where the released one cannot. The metal draws of ``--seed 2`` and
-``--seed 3`` were not run again.
+reach (*Mutant draws of the released logic*). The metal draws were run
+again with them: ``--seed 2`` caught 28 of 30 and 20 of 20, ``--seed 3`` 29
+of 30 and 20 of 20. Both put the four survivors of the released logic into
+the patched copy as well. The mask run's fabric reset cut catches one of
+them, the request synchronizer's output flop without its reset, and the
+other three stay alive here too.
 
 The run was also tried on nineteen changed copies of the patched RTL, each
 of which it must fail:
