@@ -158,6 +158,16 @@ mutants that they put into the mask's offset decode were caught, and every
 survivor lies in the released logic: the released design with the released
 testbench leaves the same eight survivors with ``--seed 2``.
 
+The cases written since for the survivors of the released logic run in
+``design_metal.json`` as well, as a twelfth run. With them, the released
+design's draws leave four survivors, none of which a case program can
+reach (*Mutant draws of the released logic*). The metal draws were run
+again with them: ``--seed 2`` caught 28 of 30 and 20 of 20, ``--seed 3`` 29
+of 30 and 20 of 20. Both put the four survivors of the released logic into
+the patched copy as well. The mask run's fabric reset cut catches one of
+them, the request synchronizer's output flop without its reset, and the
+other three stay alive here too.
+
 The run was also tried on nineteen changed copies of the patched RTL, each
 of which it must fail:
 
