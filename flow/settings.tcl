@@ -63,6 +63,12 @@ set place_density 0.60
 set routing_layer_bottom Metal2
 set routing_layer_top Metal5
 
+# Tie cells
+# Tied pins share a cell within this reach, along x and along y, up to the
+# constraints' fanout limit.
+set tie_share_reach 30.0
+set tie_fanout 8
+
 # Spare cells
 # Clusters stand on lines spare_line_pitch apart, with points spare_pitch
 # apart along a line and every other line shifted by half a pitch. With a
@@ -114,19 +120,35 @@ set clock_root_cell sg13g2_buf_16
 set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_max_skew 0.15
+# Leaves aim at this slew at the slow corner. The libraries' own pace gave
+# 84 ps, for which the tree took 5.2 mW of the block's 15.6. At 180 ps the
+# typical corner reads about 115 ps, under sign-off's 150 ps.
+set clock_max_slew 0.18
 # SRAM clock pins lead the registers' mean arrival by this much at the slow
 # corner, which helps the SRAM read paths and the hold of SRAM inputs.
 set sram_clock_lead 0.5
 set sram_clock_lead_tolerance 0.08
 set clock_delay_cell sg13g2_buf_2
+# On the routed layout, leaves that lead the latest register by more than the
+# window get a buffer ahead of them, which adds about the step at the slow
+# corner.
+set clock_balance_window 0.17
+set clock_balance_step 0.08
+set clock_balance_rounds 3
+set clock_balance_cell sg13g2_buf_2
+
+# Sizing recovery
+# Cells off the critical paths are made smaller while every functional path
+# keeps this much setup slack. The metal ECO's mask adds up to 0.48 ns ahead
+# of each trigger register and host read data register and can size nothing,
+# and scan shift reads the reset trees 0.51 ns later than the functional mode
+# does, so either keeps at least the 0.1 ns floor.
+set recover_setup_margin 0.65
 
 # Hold repair
-# Sign-off reads port and scan input hold against a register near the mean
-# clock arrival. With a margin of 0.1 ns the base kept +0.048 ns (scan_in[1]
-# into the register file, scan shift, fast corner) and the 140 MHz grade
-# +0.049 ns, so the functional stages repair to 0.15 ns and the routed layout
-# again below 0.1 ns.
-set hold_margin 0.15
+# The routed repairs take hold to its floor, so the stages before routing
+# repair to that floor alone and leave the rest to the extracted wires.
+set hold_margin 0.05
 
 # Routing
 # Global routing keeps back most of Metal2 and Metal3, where pins and rails
@@ -159,17 +181,10 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # hold below 0.1 ns.
 set signoff_corner_extraction {slow 1.12 fast 0.88}
 set repair_setup_floor 0.1
-set repair_hold_floor 0.1
-# In scan shift the placement estimate gave the wire from the scan_in[0]
-# buffer to its first flop 0.139 ns at the fast corner, and extraction
-# 0.017 ns, so that stage's repair can be 0.12 ns short. The repaired layout
-# is checked again in scan shift on its extraction, and repaired below
-# 0.12 ns.
-set repair_shift_hold_floor 0.12
-# A repair on the extracted layout takes every end under its margin, and
-# most scan links sit between 0.1 and 0.18 ns. With margins of 0.15 and
-# 0.18 ns the base took 3,300 hold buffers there (30,000 um2), so each
-# routed repair aims 0.02 ns over its floor. The flow now extracts as
-# sign-off does, so the floors need no more.
-set repair_hold_margin 0.12
-set repair_shift_hold_margin 0.14
+# On route 7 the flow read hold within 2 ps of sign-off in both modes at both
+# corners. The floors keep sign-off's 0.03 ns with 0.02 ns for the last
+# reroute, and each repair aims 0.01 ns over its floor.
+set repair_hold_floor 0.05
+set repair_shift_hold_floor 0.05
+set repair_hold_margin 0.06
+set repair_shift_hold_margin 0.06

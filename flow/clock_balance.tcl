@@ -1,0 +1,114 @@
+# Clock leaf balancing on the routed qiu
+
+# Find the clock arrival of each register
+# The figure is the middle of the early and late arrival of the rising edge
+# at the slow corner, as the clock report reads it.
+proc leaf_arrivals {clock} {
+    set leaves {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} continue
+        with_output_to_variable text {report_arrival -scene slow -digits 5 $pin}
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        set leaf [get_full_name [$driver instance]]
+        set arrival [expr {($early + $late) / 2.0}]
+        if {[dict exists $leaves $leaf]} {
+            lassign [dict get $leaves $leaf] low high
+            dict set leaves $leaf [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+        } else {
+            dict set leaves $leaf [list $arrival $arrival]
+        }
+    }
+    return $leaves
+}
+
+# Measure the spread of a clock's register arrivals
+proc clock_spread {clock} {
+    set leaves [leaf_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[lmap {leaf span} $leaves { lindex $span 1 }]]
+    set earliest [tcl::mathfunc::min {*}[lmap {leaf span} $leaves { lindex $span 0 }]]
+    expr {$latest - $earliest}
+}
+
+# Delay the early leaves
+# The tree is balanced on estimated wires, and the routed wires of its upper
+# nets go round the SRAM rows, which spreads the registers' arrivals. Each
+# leaf whose earliest register arrives more than the window before the latest
+# register gets a buffer ahead of it, round by round, where its own latest
+# register stays inside the window.
+proc balance_clock_leaves {clock window step rounds} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set leaves [leaf_arrivals $clock]
+        set latest [tcl::mathfunc::max {*}[lmap {leaf span} $leaves { lindex $span 1 }]]
+        set earliest [tcl::mathfunc::min {*}[lmap {leaf span} $leaves { lindex $span 0 }]]
+        puts [format "clock balance: round %d, %s registers from %.3f to %.3f ns, spread %.3f ns" $round $clock $earliest $latest [expr {$latest - $earliest}]]
+        set delayed 0
+        dict for {leaf span} $leaves {
+            lassign $span low high
+            if {$low >= $latest - $window || $high + $step > $latest} continue
+            set inst [$block findInst $leaf]
+            set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+            set feed [$input getNet]
+            set net [odb::dbNet_create $block ${leaf}_balance_${round}_clock]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_balance_cell] ${leaf}_balance_$round]
+            $input disconnect
+            $input connect $net
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            incr delayed
+        }
+        incr added $delayed
+        if {!$delayed} break
+    }
+    puts "clock balance: $added buffers ahead of early leaves"
+    return $added
+}
+
+# Keep the SRAM lead on the routed layout
+# Routed wires made the register tree about 0.14 ns faster than its estimate
+# and the SRAM branch about 0.05 ns, so the lead falls under its tolerance.
+# The buffers that the clock tree stage put ahead of the SRAM branch come out
+# again, the last first, until the lead at the slow corner is back.
+proc mean_clock_arrival {pins clock} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene slow -digits 5 $pin}
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            set sum [expr {$sum + ($early + $late) / 2.0}]
+            incr count
+        }
+    }
+    expr {$count ? $sum / $count : 0.0}
+}
+proc restore_sram_lead {clock} {
+    global sram_clock_lead sram_clock_lead_tolerance
+    set block [ord::get_db_block]
+    set register_pins [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] { expr {[get_property $pin lib_pin_name] eq "CLK" ? $pin : [continue]} }]
+    set sram_pins [get_pins {*/A_CLK */B_CLK}]
+    set removed 0
+    while {1} {
+        set lead [expr {[mean_clock_arrival $register_pins $clock] - [mean_clock_arrival $sram_pins $clock]}]
+        puts [format "clock balance: SRAM lead %.3f ns at the slow corner" $lead]
+        if {$lead >= $sram_clock_lead - $sram_clock_lead_tolerance} break
+        set delays [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match clk_sram_delay_* [$inst getName]] ? [$inst getName] : [continue]} }]]
+        if {![llength $delays]} break
+        set inst [$block findInst [lindex $delays end]]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    puts "clock balance: $removed delay buffers taken out ahead of the SRAM branch"
+    return $removed
+}
