@@ -46,6 +46,50 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 pdngen
 foreach obstruction $widened { odb::dbObstruction_destroy $obstruction }
 
+# Block the rows that lost a rail
+# The widened obstruction also cuts the Metal1 rails of the rows just below
+# and beside the keep-out, so a cell placed there would have no supply. Each
+# stretch of a row that lacks either rail gets a placement blockage.
+proc rail_spans {net y} {
+    set spans {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
+            if {[$box getWireShapeType] ne "FOLLOWPIN"} continue
+            if {([$box yMin] + [$box yMax]) / 2 != $y} continue
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    return [lsort -integer -index 0 $spans]
+}
+proc uncovered {x0 x1 spans} {
+    set gaps {}
+    set from $x0
+    foreach span $spans {
+        lassign $span low high
+        if {$low > $from} { lappend gaps [list $from [expr {min($low, $x1)}]] }
+        set from [expr {max($from, $high)}]
+        if {$from >= $x1} break
+    }
+    if {$from < $x1} { lappend gaps [list $from $x1] }
+    return [lmap gap $gaps { expr {[lindex $gap 1] > [lindex $gap 0] ? $gap : [continue]} }]
+}
+set blocked 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach y [list [$box yMin] [$box yMax]] {
+            set spans [rail_spans $net $y]
+            if {![llength $spans]} continue
+            foreach gap [uncovered [$box xMin] [$box xMax] $spans] {
+                odb::dbBlockage_create $block [lindex $gap 0] [$box yMin] [lindex $gap 1] [$box yMax]
+                incr blocked
+            }
+        }
+    }
+}
+puts "grid: $blocked row stretches without a rail blocked"
+
 # Save the grid
 write_db $out.odb
 write_def $out.def
