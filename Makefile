@@ -140,7 +140,7 @@ route: $(BUILD)/routed.odb
 
 # Repair on extracted wires, final database, netlist and parasitics
 # Hold in scan shift is then checked and repaired on the repaired layout.
-$(BUILD)/sums/repair: $(BUILD)/routed.odb flow/repair.tcl flow/repair_shift.tcl flow/routed_eco.tcl flow/clock_balance.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/sums/repair: $(BUILD)/routed.odb flow/repair.tcl flow/repair_shift.tcl flow/routed_eco.tcl flow/clock_balance.tcl flow/recover.tcl flow/extract.tcl $(PNR_HOOKS) $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_sum)
 $(BUILD)/final.odb: $(BUILD)/sums/repair
 	IN=$(BUILD)/routed.odb SDC=$(FUNC_SDC) OUT=$(BUILD)/final \

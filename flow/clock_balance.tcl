@@ -30,49 +30,113 @@ proc clock_spread {clock} {
     expr {$latest - $earliest}
 }
 
-# Delay the early leaves
+# Find the clock input of a tree cell
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    return NULL
+}
+
+# Span the registers below each tree cell
+# Each register's arrival is carried up through the buffers and clock gates
+# that drive it, up to the root of the register tree.
+proc subtree_spans {leaves root} {
+    set block [ord::get_db_block]
+    set spans {}
+    dict for {leaf span} $leaves {
+        lassign $span low high
+        set name $leaf
+        while {$name ne $root} {
+            if {[dict exists $spans $name]} {
+                lassign [dict get $spans $name] below above
+                dict set spans $name [list [expr {min($below, $low)}] [expr {max($above, $high)}]]
+            } else {
+                dict set spans $name [list $low $high]
+            }
+            set input [clock_input [$block findInst $name]]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set driver [[$input getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set name [[$driver getInst] getName]
+        }
+    }
+    return $spans
+}
+
+# Put a buffer ahead of a tree cell
+# The buffer is a quarter of the cell's drive, so that each step adds about
+# the same delay whatever the size of the cell behind it.
+proc delay_tree_cell {inst name} {
+    set block [ord::get_db_block]
+    set input [clock_input $inst]
+    set feed [$input getNet]
+    set net [odb::dbNet_create $block ${name}_clock]
+    set master $::clock_balance_cell
+    if {[regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] && $drive >= 8} {
+        set master sg13g2_buf_[expr {$drive / 4}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+# Delay the early branches
 # The tree is balanced on estimated wires, and the routed wires of its upper
-# nets go round the SRAM rows, which spreads the registers' arrivals. Each
-# leaf whose earliest register arrives more than the window before the latest
-# register gets a buffer ahead of it, round by round, where its own latest
-# register stays inside the window.
+# nets go round the SRAM rows, which spreads the registers' arrivals. From the
+# register root down, a branch whose earliest register arrives more than the
+# window before the latest register gets a buffer ahead of it, where its own
+# latest register stays inside the window. Otherwise its branches are tried
+# in turn. One buffer high in the tree then serves every leaf below it.
 proc balance_clock_leaves {clock window step rounds} {
     set block [ord::get_db_block]
+    set root clk_register_root
     set added 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set leaves [leaf_arrivals $clock]
         set latest [tcl::mathfunc::max {*}[lmap {leaf span} $leaves { lindex $span 1 }]]
         set earliest [tcl::mathfunc::min {*}[lmap {leaf span} $leaves { lindex $span 0 }]]
         puts [format "clock balance: round %d, %s registers from %.3f to %.3f ns, spread %.3f ns" $round $clock $earliest $latest [expr {$latest - $earliest}]]
+        set spans [subtree_spans $leaves $root]
+        set pending [list [[$block findInst $root] findITerm X]]
         set delayed 0
-        dict for {leaf span} $leaves {
-            lassign $span low high
-            if {$low >= $latest - $window || $high + $step > $latest} continue
-            set inst [$block findInst $leaf]
-            set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-            set feed [$input getNet]
-            set net [odb::dbNet_create $block ${leaf}_balance_${round}_clock]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_balance_cell] ${leaf}_balance_$round]
-            $input disconnect
-            $input connect $net
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm X] connect $net
-            $buffer setLocation {*}[$inst getLocation]
-            $buffer setPlacementStatus PLACED
-            incr delayed
+        while {[llength $pending]} {
+            set output [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set name [[$iterm getInst] getName]
+                if {![dict exists $spans $name]} continue
+                lassign [dict get $spans $name] low high
+                if {$low >= $latest - $window} continue
+                if {$high + 1.5 * $step <= $latest} {
+                    delay_tree_cell [$iterm getInst] ${name}_balance_$round
+                    incr delayed
+                } else {
+                    set below [[$iterm getInst] getFirstOutput]
+                    if {$below ne "NULL" && [$below getNet] ne "NULL"} { lappend pending $below }
+                }
+            }
         }
         incr added $delayed
         if {!$delayed} break
     }
-    puts "clock balance: $added buffers ahead of early leaves"
+    puts "clock balance: $added buffers ahead of early branches"
     return $added
 }
 
 # Keep the SRAM lead on the routed layout
 # Routed wires made the register tree about 0.14 ns faster than its estimate
-# and the SRAM branch about 0.05 ns, so the lead falls under its tolerance.
-# The buffers that the clock tree stage put ahead of the SRAM branch come out
-# again, the last first, until the lead at the slow corner is back.
+# and the SRAM branch about 0.05 ns, so the lead falls under its setting and
+# SRAM inputs need more hold buffers. The buffers that the clock tree stage
+# put ahead of the SRAM branch come out again, the last first, while the lead
+# at the slow corner is short of its setting by more than the tolerance. It
+# runs after the branches are balanced, which moves the registers' mean.
 proc mean_clock_arrival {pins clock} {
     set sum 0.0
     set count 0
@@ -101,10 +165,16 @@ proc restore_sram_lead {clock} {
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm X] getNet]
         foreach iterm [$output getITerms] {
-            if {[$iterm getInst] eq $inst} continue
+            set sink [$iterm getInst]
+            if {$sink eq $inst} continue
+            set kept [$sink isDoNotTouch]
+            $sink setDoNotTouch 0
             $iterm disconnect
             $iterm connect $input
+            $sink setDoNotTouch $kept
         }
+        $inst setDoNotTouch 0
+        $output setDoNotTouch 0
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
         incr removed

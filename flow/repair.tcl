@@ -39,39 +39,13 @@ proc report_routed {label} {
     expr {$failing + $limits}
 }
 
-# Recover area and power off the critical paths
-# This session times the functional mode only. Scan shift times the reset
-# trees from the ports against an 8.0 ns bound, where they have the least
-# slack, so every buffer and inverter ahead of a reset pin is kept as it is.
-proc recover_off_reset_trees {margin} {
-    set kept {}
-    set pending [get_pins -quiet -of_objects [all_registers] -filter "lib_pin_name==RESET_B"]
-    set seen {}
-    while {[llength $pending]} {
-        set pin [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
-        if {$driver eq ""} continue
-        set inst [$driver instance]
-        set name [get_full_name $inst]
-        if {[dict exists $seen $name]} continue
-        dict set seen $name 1
-        if {![regexp {^sg13g2_(buf|inv)_} [get_property $inst ref_name]]} continue
-        lappend kept $inst
-        lappend pending [get_pins -of_objects $inst -filter "direction==input"]
-    }
-    set_dont_touch $kept
-    puts "repair: [llength $kept] reset tree cells kept from recovery"
-    repair_timing -recover_power 100 -setup_margin $margin
-    unset_dont_touch $kept
-}
-
 # Setup slack to keep
 set setup_floor [expr {[info exists repair_setup_floor] ? $repair_setup_floor : 0.0}]
 
 # The timer takes the extraction through a SPEF file, as sign-off does.
 source flow/routed_eco.tcl
 source flow/clock_balance.tcl
+source flow/recover.tcl
 extract_routed $out
 set failing [report_routed "routed"]
 set spread [clock_spread clk]
@@ -93,11 +67,27 @@ if {!$failing} {
 
 # Repair on extracted wires
 begin_routed_repair
-restore_sram_lead clk
 balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_rounds
+restore_sram_lead clk
 repair_design
 if {[worst_slack -max] < $setup_floor} { repair_timing -setup -skip_last_gasp -setup_margin $setup_floor }
 recover_off_reset_trees $recover_setup_margin
+repair_design
 repair_timing -hold -hold_margin $repair_hold_margin
 end_routed_repair $out repair
 report_routed "repaired"
+
+# Balance again on the repaired layout's extraction
+# The balancing reads new buffers and their nets without extracted wires,
+# so the spread can come out wider than it read.
+set spread [clock_spread clk]
+puts [format "repair: repaired, clk registers spread over %.3f ns at the slow corner" $spread]
+if {$spread > $clock_balance_limit} {
+    begin_routed_repair
+    balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_rounds
+    restore_sram_lead clk
+    repair_timing -hold -hold_margin $repair_hold_margin
+    end_routed_repair $out balance
+    report_routed "balanced"
+    puts [format "repair: balanced, clk registers spread over %.3f ns at the slow corner" [clock_spread clk]]
+}

@@ -111,13 +111,14 @@ set scan_chain_clocks {clk clk clk clk clk clk clk hclk}
 set scan_enable_fanout 8
 
 # Clock tree
-# The trunk is laid in steps of buf_16 from the clk pin to the die centre,
+# The trunk is laid in steps of buf_8 from the clk pin to the die centre,
 # west of the ECO corridor. Leaves take eight sinks at most, the fanout limit
-# of the cells.
-set clock_trunk_cell sg13g2_buf_16
+# of the cells. The tree leaves out buf_16, whose internal power took 0.6 mW
+# on the ungated branches, since buf_8 meets the slew bound at every level.
+set clock_trunk_cell sg13g2_buf_8
 set clock_trunk_step 240.0
-set clock_root_cell sg13g2_buf_16
-set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell sg13g2_buf_8
+set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
 set clock_max_skew 0.15
 # Leaves aim at this slew at the slow corner. The libraries' own pace gave
@@ -129,13 +130,17 @@ set clock_max_slew 0.18
 set sram_clock_lead 0.5
 set sram_clock_lead_tolerance 0.08
 set clock_delay_cell sg13g2_buf_2
-# On the routed layout, leaves that lead the latest register by more than the
-# window get a buffer ahead of them, which adds about the step at the slow
-# corner.
-set clock_balance_window 0.17
+# On the routed layout, branches that lead the latest register by more than
+# the window get a buffer ahead of them, which adds about the step at the slow
+# corner. Routing the new buffers and the hold repair widened the spread by
+# up to 0.04 ns, so the window is that much under the 0.2 ns aim.
+set clock_balance_window 0.14
 set clock_balance_step 0.08
-set clock_balance_rounds 3
-set clock_balance_cell sg13g2_buf_2
+set clock_balance_rounds 4
+set clock_balance_cell sg13g2_buf_1
+# The repaired layout is extracted again, and balanced once more if its
+# registers still spread over this.
+set clock_balance_limit 0.17
 
 # Sizing recovery
 # Cells off the critical paths are made smaller while every functional path
