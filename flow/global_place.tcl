@@ -12,12 +12,8 @@ set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $rout
 model_sram_clock_lead
 
 # Place for timing and routing at both corners
-# Timing weights the nets, but the buffers and sizes of the placer's own
-# repair are not kept: they added 7.8% of cell area (34,600 um2) on paths
-# with over 1.3 ns of slack, and the repairs after placement add what the
-# paths need.
 global_placement -timing_driven -routability_driven -density $place_density \
-    -keep_resize_below_overflow 0
+    -keep_resize_below_overflow $place_timing_buffers
 
 # Report and save
 estimate_parasitics -placement

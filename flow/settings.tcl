@@ -59,6 +59,10 @@ set place_dont_use_cells {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
 }
 set place_density 0.60
+# Timing weights the nets, but the buffers and sizes of the placer's own
+# repair are not kept (0): they added 7.8% of cell area on paths with over
+# 1.3 ns of slack, and the repairs after placement add what the paths need.
+set place_timing_buffers 0
 # Metal1 is left to cell pins and rails.
 set routing_layer_bottom Metal2
 set routing_layer_top Metal5
@@ -188,8 +192,11 @@ set signoff_corner_extraction {slow 1.12 fast 0.88}
 set repair_setup_floor 0.1
 # On route 7 the flow read hold within 2 ps of sign-off in both modes at both
 # corners. The floors keep sign-off's 0.03 ns with 0.02 ns for the last
-# reroute, and each repair aims 0.01 ns over its floor.
+# reroute, and each repair aims 0.01 ns over its floor. In scan shift the
+# balanced tree moved the mean clock arrival that sign-off times the scan_in
+# ports from, and a grade run read 0.022 ns less there than the flow, so that
+# floor keeps another 0.015 ns.
 set repair_hold_floor 0.05
-set repair_shift_hold_floor 0.05
+set repair_shift_hold_floor 0.065
 set repair_hold_margin 0.06
-set repair_shift_hold_margin 0.06
+set repair_shift_hold_margin 0.075
