@@ -69,6 +69,14 @@ if {!$failing} {
 begin_routed_repair
 balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_rounds
 restore_sram_lead clk
+
+# Take out the hold cells of the earlier stages
+# They were sized against the unbalanced tree and estimated wires, and most
+# scan links meet their floor without them once the tree is balanced. The
+# hold repair below puts back what the extracted layout needs.
+set early_hold_cells [lmap inst [get_cells -quiet hold*] { get_full_name $inst }]
+puts "repair: [llength $early_hold_cells] hold cells of the earlier stages taken out"
+if {[llength $early_hold_cells]} { remove_buffers {*}$early_hold_cells }
 repair_design
 if {[worst_slack -max] < $setup_floor} { repair_timing -setup -skip_last_gasp -setup_margin $setup_floor }
 recover_off_reset_trees $recover_setup_margin
