@@ -12,7 +12,8 @@ set_routing_layers -signal $routing_layer_bottom-$routing_layer_top -clock $rout
 model_sram_clock_lead
 
 # Place for timing and routing at both corners
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+    -keep_resize_below_overflow $place_timing_buffers
 
 # Report and save
 estimate_parasitics -placement

@@ -44,8 +44,13 @@ set setup_floor [expr {[info exists repair_setup_floor] ? $repair_setup_floor : 
 
 # The timer takes the extraction through a SPEF file, as sign-off does.
 source flow/routed_eco.tcl
+source flow/clock_balance.tcl
+source flow/recover.tcl
 extract_routed $out
 set failing [report_routed "routed"]
+set spread [clock_spread clk]
+puts [format "repair: routed, clk registers spread over %.3f ns at the slow corner" $spread]
+if {$spread > $clock_balance_window} { incr failing }
 
 # Keep the routed layout if nothing fails
 # Extraction drops the router's patches from the database in memory, so the
@@ -62,8 +67,35 @@ if {!$failing} {
 
 # Repair on extracted wires
 begin_routed_repair
+balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_rounds
+restore_sram_lead clk
+
+# Take out the hold cells of the earlier stages
+# They were sized against the unbalanced tree and estimated wires, and most
+# scan links meet their floor without them once the tree is balanced. The
+# hold repair below puts back what the extracted layout needs.
+set early_hold_cells [lmap inst [get_cells -quiet hold*] { get_full_name $inst }]
+puts "repair: [llength $early_hold_cells] hold cells of the earlier stages taken out"
+if {[llength $early_hold_cells]} { remove_buffers {*}$early_hold_cells }
 repair_design
 if {[worst_slack -max] < $setup_floor} { repair_timing -setup -skip_last_gasp -setup_margin $setup_floor }
+recover_off_reset_trees $recover_setup_margin
+repair_design
 repair_timing -hold -hold_margin $repair_hold_margin
 end_routed_repair $out repair
 report_routed "repaired"
+
+# Balance again on the repaired layout's extraction
+# The balancing reads new buffers and their nets without extracted wires,
+# so the spread can come out wider than it read.
+set spread [clock_spread clk]
+puts [format "repair: repaired, clk registers spread over %.3f ns at the slow corner" $spread]
+if {$spread > $clock_balance_limit} {
+    begin_routed_repair
+    balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_rounds
+    restore_sram_lead clk
+    repair_timing -hold -hold_margin $repair_hold_margin
+    end_routed_repair $out balance
+    report_routed "balanced"
+    puts [format "repair: balanced, clk registers spread over %.3f ns at the slow corner" [clock_spread clk]]
+}

@@ -59,9 +59,19 @@ set place_dont_use_cells {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*
 }
 set place_density 0.60
+# Timing weights the nets, but the buffers and sizes of the placer's own
+# repair are not kept (0): they added 7.8% of cell area on paths with over
+# 1.3 ns of slack, and the repairs after placement add what the paths need.
+set place_timing_buffers 0
 # Metal1 is left to cell pins and rails.
 set routing_layer_bottom Metal2
 set routing_layer_top Metal5
+
+# Tie cells
+# Tied pins share a cell within this reach, along x and along y, up to the
+# constraints' fanout limit.
+set tie_share_reach 30.0
+set tie_fanout 8
 
 # Spare cells
 # Clusters stand on lines spare_line_pitch apart, with points spare_pitch
@@ -105,28 +115,49 @@ set scan_chain_clocks {clk clk clk clk clk clk clk hclk}
 set scan_enable_fanout 8
 
 # Clock tree
-# The trunk is laid in steps of buf_16 from the clk pin to the die centre,
+# The trunk is laid in steps of buf_8 from the clk pin to the die centre,
 # west of the ECO corridor. Leaves take eight sinks at most, the fanout limit
-# of the cells.
-set clock_trunk_cell sg13g2_buf_16
+# of the cells. The tree leaves out buf_16, whose internal power took 0.6 mW
+# on the ungated branches, since buf_8 meets the slew bound at every level.
+set clock_trunk_cell sg13g2_buf_8
 set clock_trunk_step 240.0
-set clock_root_cell sg13g2_buf_16
-set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell sg13g2_buf_8
+set clock_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size 8
 set clock_max_skew 0.15
+# Leaves aim at this slew at the slow corner. The libraries' own pace gave
+# 84 ps, for which the tree took 5.2 mW of the block's 15.6. At 180 ps the
+# typical corner reads about 115 ps, under sign-off's 150 ps.
+set clock_max_slew 0.18
 # SRAM clock pins lead the registers' mean arrival by this much at the slow
 # corner, which helps the SRAM read paths and the hold of SRAM inputs.
 set sram_clock_lead 0.5
 set sram_clock_lead_tolerance 0.08
 set clock_delay_cell sg13g2_buf_2
+# On the routed layout, branches that lead the latest register by more than
+# the window get a buffer ahead of them, which adds about the step at the slow
+# corner. Routing the new buffers and the hold repair widened the spread by
+# up to 0.04 ns, so the window is that much under the 0.2 ns aim.
+set clock_balance_window 0.14
+set clock_balance_step 0.08
+set clock_balance_rounds 4
+set clock_balance_cell sg13g2_buf_1
+# The repaired layout is extracted again, and balanced once more if its
+# registers still spread over this.
+set clock_balance_limit 0.17
+
+# Sizing recovery
+# Cells off the critical paths are made smaller while every functional path
+# keeps this much setup slack. The metal ECO's mask adds up to 0.48 ns ahead
+# of each trigger register and host read data register and can size nothing,
+# and scan shift reads the reset trees 0.51 ns later than the functional mode
+# does, so either keeps at least the 0.1 ns floor.
+set recover_setup_margin 0.65
 
 # Hold repair
-# Sign-off reads port and scan input hold against a register near the mean
-# clock arrival. With a margin of 0.1 ns the base kept +0.048 ns (scan_in[1]
-# into the register file, scan shift, fast corner) and the 140 MHz grade
-# +0.049 ns, so the functional stages repair to 0.15 ns and the routed layout
-# again below 0.1 ns.
-set hold_margin 0.15
+# The routed repairs take hold to its floor, so the stages before routing
+# repair to that floor alone and leave the rest to the extracted wires.
+set hold_margin 0.05
 
 # Routing
 # Global routing keeps back most of Metal2 and Metal3, where pins and rails
@@ -159,17 +190,13 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # hold below 0.1 ns.
 set signoff_corner_extraction {slow 1.12 fast 0.88}
 set repair_setup_floor 0.1
-set repair_hold_floor 0.1
-# In scan shift the placement estimate gave the wire from the scan_in[0]
-# buffer to its first flop 0.139 ns at the fast corner, and extraction
-# 0.017 ns, so that stage's repair can be 0.12 ns short. The repaired layout
-# is checked again in scan shift on its extraction, and repaired below
-# 0.12 ns.
-set repair_shift_hold_floor 0.12
-# A repair on the extracted layout takes every end under its margin, and
-# most scan links sit between 0.1 and 0.18 ns. With margins of 0.15 and
-# 0.18 ns the base took 3,300 hold buffers there (30,000 um2), so each
-# routed repair aims 0.02 ns over its floor. The flow now extracts as
-# sign-off does, so the floors need no more.
-set repair_hold_margin 0.12
-set repair_shift_hold_margin 0.14
+# On route 7 the flow read hold within 2 ps of sign-off in both modes at both
+# corners. The floors keep sign-off's 0.03 ns with 0.02 ns for the last
+# reroute, and each repair aims 0.01 ns over its floor. In scan shift the
+# balanced tree moved the mean clock arrival that sign-off times the scan_in
+# ports from, and a grade run read 0.022 ns less there than the flow, so that
+# floor keeps another 0.015 ns.
+set repair_hold_floor 0.05
+set repair_shift_hold_floor 0.065
+set repair_hold_margin 0.06
+set repair_shift_hold_margin 0.075
