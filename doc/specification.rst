@@ -690,12 +690,27 @@ placement region.
 Clocking
 ~~~~~~~~
 
-``clk`` enters on the north edge beside the keep-out. A trunk of six large
-buffers runs down the west side of the ECO corridor and along the head
+``clk`` enters on the north edge beside the keep-out. A trunk of six
+``buf_8`` runs down the west side of the ECO corridor and along the head
 channel of queue 5 to a split just north of the die centre, which falls on
-queue 5. There the tree divides into a register root and an SRAM root. The SRAM clock pins hang on a branch
-whose insertion delay is about 0.5 ns below the registers', which helps the
-SRAM read paths and the SRAM input hold together. Address and data hold into
+queue 5. There the tree divides into a register root and an SRAM root. The
+SRAM clock pins hang on a branch whose insertion delay is about 0.5 ns below
+the registers', which helps the SRAM read paths and the SRAM input hold
+together. The tree uses ``buf_2`` to ``buf_8`` and aims at a slew of 0.18 ns
+at the slow corner, about 0.10 ns at the typical one, under sign-off's
+0.15 ns. It leaves out ``buf_16``, whose internal power cost 0.6 mW on the
+ungated branches of release 1.2.
+
+The tree is balanced on estimated wires, but the routed wires of its upper
+nets go round the SRAM rows, which left the registers' arrivals 0.27 to
+0.37 ns apart at the slow corner on the routed layout. On the extracted
+layout, a branch whose earliest register arrives more than 0.14 ns before
+the latest register of the clock gets a buffer at its input, a quarter of its
+own drive, where its own latest register stays 0.12 ns clear of that one.
+Branches are tried from the register root down, so one buffer serves every
+leaf below it. The repaired layout is extracted again and balanced once more
+if its registers still spread over 0.17 ns. The aim is 0.2 ns of ``clk``
+skew at the slow corner in the clock report. Address and data hold into
 the SRAMs (0.3 to 1.4 ns at the slow corner, up to 0.64 ns at the fast one)
 is closed with delay cells. ``hclk`` enters on the west edge with the AHB pins
 and reaches only the AHB half of the bridge.
@@ -704,6 +719,39 @@ Clock gates (``sg13g2_slgcp_1``, with ``scan_en`` as test enable) sit on the
 register file's write enables, the line buffer, the pipeline stage enables,
 the queue heads and the bridge's holding registers. The measurement input
 and codeword output registers have no clock gate.
+
+Hold floors
+~~~~~~~~~~~
+
+The constraints keep a hold uncertainty of 0.05 ns and 5% OCV, and sign-off
+must read at least +0.03 ns of hold in every mode and corner. The flow
+extracts the routed layout with sign-off's extractor and reads sign-off's
+corners, so its hold can be compared with sign-off's on one layout. On
+route 7 of release 1.2 the two agreed within 0.002 ns at the fast corner in
+both modes (functional +0.158 against +0.157 ns, scan shift +0.159 against
++0.159 ns). On the balanced layouts of this release they agreed within
+0.005 ns in the functional mode. In scan shift, sign-off times the
+``scan_in`` ports from the register nearest the mean clock arrival, which
+the balancing moves, and read up to 0.022 ns less than the flow there. The
+floors follow from these figures:
+
+======================================= ======== ======== ============
+item                                    func     shift    repair aims
+======================================= ======== ======== ============
+sign-off's bar                          0.030    0.030
+last reroute, wires not yet extracted   0.020    0.020
+``scan_in`` ports against the mean      --       0.015
+floor on the routed layout (ns)         0.050    0.065    floor + 0.01
+stages before routing (ns)              0.050    0.050
+======================================= ======== ======== ============
+
+The stages before routing repair to the functional floor alone, because the
+routed repairs take every end to its floor on extracted wires. Once the tree
+is balanced, the routed repair takes out the hold cells of the earlier
+stages, which were sized against the unbalanced tree, and puts back what
+the extraction needs. The floors of release 1.2 (0.15 ns before routing,
+0.1 and 0.12 ns on the routed layout) cost about 2,600 hold buffers, most of
+them on scan links that met 0.12 ns without them.
 
 Grades
 ~~~~~~
@@ -746,14 +794,16 @@ In the 140 MHz grade the instruction SRAMs' read into the line buffer binds:
 6.76 ns from the SRAM clock to the data at the slow corner, with the
 derate, against the 7.142 ns period. The SRAM clock pins there lead the
 registers by about 0.95 ns in place of 0.5 ns, which the paths into the
-SRAMs can spare. Both grades repair hold to 0.15 ns in both modes, check
-scan shift again on the extracted routed layout, and time and repair the
-routed layout as sign-off times it, with 1.12 times the nominal capacitance
-at the slow corner and 0.88 times at the fast one. The repairs on the
-routed layout aim 0.02 ns over their floors of 0.1 ns (functional) and
-0.12 ns (scan shift). Placement gives the SRAM clock pins the lead that the
-tree will give them, so that placed timing reads the SRAM paths as routed
-timing does.
+SRAMs can spare. Both grades check scan shift again on the extracted
+routed layout, and time and repair the routed layout as sign-off times it,
+with 1.12 times the nominal capacitance at the slow corner and 0.88 times at
+the fast one, to the hold floors of `Hold floors`_. Placement gives the SRAM
+clock pins the lead that the tree will give them, so that placed timing
+reads the SRAM paths as routed timing does. The base drops the buffers that
+timing-driven placement adds, which were 7.8% of its cell area on paths
+with over 1.3 ns of slack. The grade keeps them, since without them its
+routed registers spread over 0.376 ns and two rounds of balancing left
+0.224 ns.
 
 Power grid
 ~~~~~~~~~~

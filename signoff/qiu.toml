@@ -213,3 +213,27 @@ sources.VSS = [
     ["TopMetal1", 2099.16, 24.96],
     ["TopMetal1", 2174.76, 24.96],
 ]
+
+# Power and area recovery targets
+# Power on the workload and standard-cell area with the spares, at most
+# release 1.1's 14.05 mW and release 1.1's 525,848 um2
+[[goal]]
+figure = "power_mw"
+max = 14.05
+
+[[goal]]
+figure = "cell_area_um2"
+max = 525848
+
+# clk skew at the slow corner, hold in every mode and corner, setup positive
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.2
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0

@@ -27,12 +27,12 @@ except = [
     "cw_codeword[36]", "cw_codeword[37]", "cw_codeword[38]", "cw_codeword[39]", "cw_trigger[4]",
     "cw_codeword[40]", "cw_codeword[41]", "cw_codeword[42]", "cw_codeword[43]",
     "cw_codeword[44]", "cw_codeword[45]", "cw_codeword[46]", "cw_codeword[47]", "cw_trigger[5]",
-    "output9930", "output9931", "output9932", "output9933", "output9934", "output9935",
-    "output9936", "output9937", "output9939", "output9940", "output9941", "output9942",
-    "output9943", "output9944", "output9945", "output9946", "output9965", "hold13769",
+    "output29805", "output29806", "output29807", "output29808", "output29809", "output29810",
+    "output29811", "output29812", "output29814", "output29815", "output29816", "output29817",
+    "output29818", "output29819", "output29820", "output29821", "output29840", "output29841",
     "rst_n",
 ]
-reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the eighteen cells that drive them (the output buffer, or on one port the hold buffer between it and the pin), which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
+reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the eighteen output buffers that drive them, which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
