@@ -234,15 +234,30 @@ P-6  low      With the readout port muted, a ``qmeas`` and     The specification
 Review of release 1.2
 ---------------------
 
-Three findings of a review of release 1.2 are kept here. N-4 and N-6
-concerned the ECO scripts and were fixed in the scripts and their checks,
-and the release's layouts did not change. N-5 concerned the reach of the
-testbench's cases and was answered with new cases, with the RTL and the
-testbench as released.
+Six findings of a review of release 1.2 are kept here. N-1 to N-3
+concerned the clock tree, the hold floors and sizing, and were answered by
+the power and area recovery of release 1.3 (``runs/recovery.rst``). N-4 and
+N-6 concerned the ECO scripts and were fixed in the scripts and their
+checks. N-5 concerned the reach of the testbench's cases and was answered
+with new cases, with the RTL and the testbench as released.
 
 ==== ======== ================================================ ================================================ ==================================
 id   severity finding                                          fix                                              covered by
 ==== ======== ================================================ ================================================ ==================================
+N-1  high     ``clk`` skew at the slow corner was 0.297 ns in  The upper clock nets' routes go round the SRAM   route 8: clock report 0.135 ns at
+              sign-off and 0.276 ns in the clock report,       rows (one 1,188 um against 289 um of bounding    the slow corner, sign-off
+              against the flow's 0.15 ns setting, and its      box), which the tree's estimate does not see.    0.174 ns (goal 0.2 ns, passed);
+              cause was not traced.                            The routed repair puts a buffer ahead of each    ``make clock-report``
+                                                               early branch, from the root down, and balances
+                                                               again on the repaired extraction.
+N-2  medium   Hold floors of 0.15 ns before routing and 0.1    The floors are derived from the flow's agreement route 8: 740 hold cells against
+              and 0.12 ns on the routed layout cost about      with sign-off (specification, Hold floors):      3,232 in route 7, hold +0.062 ns
+              2,600 buffers, the outline's quarter of growth   0.05 ns in both modes, 0.065 ns in scan shift on (goal 0.03 ns, passed); the
+              was 1.46 in fact, and the Outline section still  the routed layout. The Outline section and the   Outline figures name route 8
+              gave release 1.1's 53.3%.                        README give each figure with its run.
+N-3  medium   No sizing recovery ran, with +1.361 ns of        The routed repair recovers power and area off    route 8: setup +0.671 ns
+              functional setup slack.                          the critical paths against a 0.65 ns margin,     functional, +1.631 ns scan shift
+                                                               with the reset trees kept for scan shift.        (sign-off)
 N-4  low      The ``[frozen]`` except list of                  ``eco/eco.tcl`` lists the cells and pins that it make eco-check (37 names, passed),
               ``signoff/qiu_eco.toml`` names generated cells   changes in ``build/eco/final.changed``, and the  make eco-except-bad (one name
               (``output9930`` to ``output9965``,               ECO check holds that list to the DEFs and the    swapped, failed), both in make
@@ -265,3 +280,39 @@ N-6  medium   The metal ECO's stop on a slew, capacitance or   A changed net tha
                                                                the repeaters and sets a 0.25 pF limit.          ratio forced to 180, one diode),
                                                                                                                 make metal (DEFs as released)
 ==== ======== ================================================ ================================================ ==================================
+
+Review of the release 1.3 plan
+------------------------------
+
+One review of the plan for the power and area recovery worked concrete
+cases through the plan and the released layouts, and stopped at five
+findings. The plan was fixed for each before the work started.
+
+==== ======== ================================================ ================================================== ==================================
+id   severity failing case                                     fix                                                covered by
+==== ======== ================================================ ================================================== ==================================
+Q-1  high     Sizing recovery to the 0.1 ns floor would leave  Recovery keeps 0.65 ns of functional setup, the    route 8, eco 4 and metal 6: the
+              the metal ECO's mask about 0.3 ns short, since   mask's 0.48 ns plus the floor, and leaves every    metal revisions' whole sign-off on
+              the metal ECO can neither resize nor add a cell, buffer and inverter ahead of a reset pin as it is, the recovered base, and scan
+              and a slowed reset tree buffer would fail scan   since scan shift reads the reset trees 0.51 ns     shift's setup in sign-off (+1.631
+              shift while passing the functional mode.         later. The base was accepted only after both ECOs  ns)
+                                                               signed off on it.
+Q-2  medium   A smaller SRAM clock lead needs more delay       The leads stay at 0.5 ns and 0.95 ns at the slow   route 8: clock report leads 0.575
+              cells, not fewer, and would move the registers'  corner. The routed repair takes out delay buffers  and 0.244 ns at the slow and fast
+              mean insertion delay, which the port budgets and ahead of the SRAM branch only if the balancing     corners; make check-views
+              the SDC views count from.                        left the lead under its tolerance. The integration
+                                                               notes give the new mean insertion delays.
+Q-3  high     Hold margins and scan order, ranked first, could Release 1.2's power was split first (clock network runs/power_split.rst, and the
+              take the base only to about 15.35 mW, because    6.58 mW, of which the spares and their leaves 1.05 split of route 8 and g140 9 in
+              the rise came from the clock network.            mW), and the levers aimed at the clock tree: a     runs/recovery.rst; power 13.871 mW
+                                                               slew bound, no buf_16, shared ties and balanced    (goal 14.05 mW, passed)
+                                                               branches.
+Q-4  medium   Gating the spare flops' clock would hide them    The spare flops stay on their ungated clock, and   metal 6 (the mask's flops found
+              from the metal ECO, which traces a flop's clock  the split gives their share of the power (0.648 mW and used on the recovered base)
+              through buffers and inverters only.              in route 8, 0.280 mW more in their leaves).
+Q-5  low      Restitching scan chains could not remove the     The count comes first: no scan link of route 7 or  make hold-cells on route 7 and
+              buffers that the margins added, since a link     route 8 is held down by its cells, and at the 0.05 route 8 (runs/recovery.rst), scan
+              between two flops of one leaf gives 0.07 to 0.24 ns floor route 8 has 27 skew-held links with 67    shift through all chains (make
+              ns of slack from its cells alone.                hold cells (504 um2), so no chain is restitched.   scan-shift)
+==== ======== ================================================ ================================================== ==================================
+

@@ -514,8 +514,14 @@ mm\ :sup:`2`. A 3:2 die of width W with a 20 um core margin and a keep-out of
 (W/5)\ :sup:`2` gives (W - 40)(2W/3 - 40) - (W/5 - 20)\ :sup:`2` = 2.906
 mm\ :sup:`2`, so W = 2,203.20 um on the site grid and the die is 2,203.20 x
 1,470.42 um. The keep-out is a 440.65 um square in the north-east corner,
-blocked for placement, routing and the grid. The routed block fills 53.3%
-of the core less the keep-out.
+blocked for placement, routing and the grid.
+
+The quarter was the estimate at the RTL freeze, and the outline stays as it
+was sized from it. On the routed base of release 1.3 (route 8) the
+standard cells take 525,779 um2, 1.35 times the synthesized area, of which
+the spare cells are 18,770 um2, and cells and macros fill 53.3% of the core
+less the keep-out (52.7% without the spares). Release 1.2's route 7 had
+567,862 um2 and 54.8%.
 
 =============== ===== ============================================ =============
 macro           count use                                          size (um)
