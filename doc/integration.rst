@@ -231,36 +231,40 @@ itself.
 
 The figures below are from the clock report of the routed layout, with
 extracted parasitics and the functional constraints. The base figures come
-from route 7 and the ECO figures from eco 3 in the run table (*Runs*). The
+from route 8 and the ECO figures from eco 4 in the run table (*Runs*). The
 ECO left the tree as it was, and so did the metal revisions. They count from the input of the ``sg13g2_buf_4``
 that the block's constraints put in front of each clock pin.
 
 ======== ===== ====== =================================== =========
 Revision Clock Corner Insertion delay, min / mean / max   Skew
 ======== ===== ====== =================================== =========
-base     clk   slow   2.046 / 2.138 / 2.323 ns            0.276 ns
-base     clk   fast   0.979 / 1.022 / 1.184 ns            0.205 ns
-base     hclk  slow   0.738 / 0.747 / 0.756 ns            0.018 ns
-base     hclk  fast   0.318 / 0.327 / 0.331 ns            0.012 ns
-ECO      clk   slow   2.048 / 2.140 / 2.324 ns            0.276 ns
-ECO      clk   fast   0.980 / 1.023 / 1.185 ns            0.205 ns
-ECO      hclk  slow   0.738 / 0.747 / 0.756 ns            0.018 ns
-ECO      hclk  fast   0.318 / 0.327 / 0.331 ns            0.012 ns
+base     clk   slow   2.308 / 2.375 / 2.444 ns            0.135 ns
+base     clk   fast   1.002 / 1.063 / 1.194 ns            0.191 ns
+base     hclk  slow   0.658 / 0.705 / 0.720 ns            0.062 ns
+base     hclk  fast   0.278 / 0.304 / 0.313 ns            0.035 ns
+ECO      clk   slow   2.313 / 2.379 / 2.448 ns            0.135 ns
+ECO      clk   fast   1.004 / 1.065 / 1.195 ns            0.191 ns
+ECO      hclk  slow   0.658 / 0.705 / 0.720 ns            0.062 ns
+ECO      hclk  fast   0.278 / 0.304 / 0.313 ns            0.035 ns
 ======== ===== ====== =================================== =========
 
 The registers at the measurement and codeword ports are clocked within
-0.091 ns of the ``clk`` mean at the slow corner and within 0.031 ns at the
-fast one. The AHB port registers are within 0.009 ns and 0.007 ns of the
-``hclk`` mean. The port budgets count from the mean insertion delay.
+0.062 ns of the ``clk`` mean at the slow corner and within 0.129 ns at the
+fast one. The AHB port registers are within 0.039 ns and 0.020 ns of the
+``hclk`` mean. Release 1.2's base had a mean ``clk`` insertion delay of
+2.138 ns at the slow corner and 1.022 ns at the fast one in this report.
+The routed repair of release 1.3 balances the tree's early branches, which
+moved the mean by +0.237 ns and +0.041 ns, so take the figures above and
+the SDC views' values for your tree, not release 1.2's. The port budgets count from the mean insertion delay.
 Balance the registers that face the block's ports to it, not to the ``clk``
 pin.
 
 The 17 SRAM clock pins (``A_CLK`` of each SRAM and ``B_CLK`` of the seven
 two-port queue SRAMs) hang on a separate branch that is set to lead the
 registers' mean by 0.5 ns at the slow corner, which helps both the SRAM read
-paths and the hold of the SRAM inputs. In route 7 the SRAM clocks arrive at
-1.650 to 1.799 ns at the slow corner, a lead of 0.438 ns, and at 0.787 to
-0.880 ns at the fast corner, a lead of 0.209 ns. Eco 3 has the same leads.
+paths and the hold of the SRAM inputs. In route 8 the SRAM clocks arrive at
+1.735 to 1.828 ns at the slow corner, a lead of 0.575 ns, and at 0.796 to
+0.841 ns at the fast corner, a lead of 0.244 ns. Eco 4 has the same leads.
 The lead stays inside the block and needs nothing from you.
 
 Resets
@@ -391,21 +395,22 @@ ends on the block's edges: at its south end (y 22.46 um) and at its north
 end (about y 1448 um). The twelve straps that stop at the keep-out, at
 y 1023.13 um, are fed at their south end only, and so is the short ``VSS``
 piece at the south edge. With that feed, the static drop inside the block is
-0.078% (0.93 mV) on ``VDD`` and 0.110% (1.32 mV) on ``VSS`` at the
-workload's 15.59 mW (route 7). Your grid must feed each strap at least
+0.077% (0.92 mV) on ``VDD`` and 0.097% (1.17 mV) on ``VSS`` at the
+workload's 13.87 mW (route 8). Your grid must feed each strap at least
 that well, for example by a TopMetal2 ring or straps along the block's north
 and south edges, or by TopMetal2 straps that cross the block, and must
 itself drop no more than 3% less the block's figure between the pads and
 the straps.
 
-Sign-off's power check put the block at 15.59 mW on the testbench's workload
-at the typical corner (route 7), 18.26 mW for the 140 MHz grade (g140 8).
+Sign-off's power check put the block at 13.87 mW on the testbench's workload
+at the typical corner (route 8), 16.35 mW for the 140 MHz grade (g140 9).
+Release 1.2 had 15.59 mW and 18.26 mW.
 
 Decoupling
 ~~~~~~~~~~
 
-The block holds 22,882 ``sg13g2_decap_8`` and 1,637 ``sg13g2_decap_4``
-cells, about 842 pF between ``VDD`` and ``VSS`` at the typical corner. That
+The block holds 22,575 ``sg13g2_decap_8`` and 2,257 ``sg13g2_decap_4``
+cells (route 8), about 842 pF between ``VDD`` and ``VSS`` at the typical corner. That
 is ten times the capacitance that switches in a cycle at the workload's
 power (14 mW at 1.2 V and 115 MHz gives 85 pF). The cells went into the
 free row space before detailed routing, so the router worked around them.

@@ -72,8 +72,9 @@ more on its own extraction.
 
 The tree's power came from its slew and its cells. The libraries' own pace
 gave 84 ps at the typical corner, and a bound of 0.18 ns at the slow corner
-(about 0.10 ns typical, under sign-off's 0.15 ns) cut the clock buffers'
-power by about 1 mW (trial 1). ``buf_16`` took 0.6 mW of internal power on
+(about 0.10 ns typical, under sign-off's 0.15 ns) took the clock power
+from 5.93 to 4.53 mW (trials 1 and 2, 14.075 mW in all, with the shared
+ties). ``buf_16`` took 0.6 mW of internal power on
 the ungated branches, and a tree of ``buf_2`` to ``buf_8`` with a ``buf_8``
 trunk took another 0.2 mW off (trial 13).
 
