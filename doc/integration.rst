@@ -307,7 +307,7 @@ Scan
 The block has full scan with eight chains, stitched by location after
 placement. Chains 0 to 6 hold ``clk`` flops and chain 7 ``hclk`` flops, so
 no chain crosses a clock domain and none needs a lockup latch. The lengths
-are those of the stitch in route 7, with the spare flops in them. The ECO
+are those of the stitch in route 8, with the spare flops in them. The ECO
 and metal revisions have the same chains.
 
 ===== ======== ===== ================ =================
@@ -343,8 +343,8 @@ For scan shift, the tester must:
 The constraints of each mode hold ``scan_en`` and ``scan_mode`` constant,
 and their changes are not timed. Change them while the clocks are stopped.
 Sign-off timed shift on every revision at both corners, and a shift
-simulation through each chain passed on the final netlists of route 7,
-eco 3, g140 8 and both metal revisions.
+simulation through each chain passed on the final netlists of route 8,
+eco 4, g140 9 and both metal revisions (metal 6) in release 1.3.
 
 Power
 -----
@@ -453,39 +453,40 @@ The shift budgets are converted in the same way.
 
 ``make views`` measures L on the routed layout with the views' own
 extraction and with no driver on the clock pins, because your tree drives
-them. It is therefore not the mean of the clock table above: 2.139 ns and
-0.970 ns for ``clk``, 0.669 ns and 0.295 ns for ``hclk``, at the slow and the
-fast corner (route 7). Each SDC view gives its values in its header. In the
+them. It is therefore not the mean of the clock table above: 2.424 ns and
+1.008 ns for ``clk``, 0.666 ns and 0.282 ns for ``hclk``, at the slow and the
+fast corner (route 8, release 1.3). Release 1.2 had 2.139 ns and 0.970 ns
+for ``clk``. Each SDC view gives its values in its header. In the
 functional mode this gives:
 
 ======================== =========== ============ ===========
 Delay at the port        Base (ns)   ECO (ns)     Clock
 ======================== =========== ============ ===========
-``meas_*`` input, max    5.619       6.491        clk
-``meas_*`` input, min    0.970       0.971        clk
-``cw_*`` output, max     1.771       2.639        clk
-``cw_*`` output, min     -0.970      -0.971       clk
-AHB input, max           9.668       9.668        hclk
-AHB input, min           0.295       0.295        hclk
-AHB output, max          8.332       8.332        hclk
-AHB output, min          -0.295      -0.295       hclk
+``meas_*`` input, max    5.904       6.778        clk
+``meas_*`` input, min    1.008       1.010        clk
+``cw_*`` output, max     1.486       2.352        clk
+``cw_*`` output, min     -1.008      -1.010       clk
+AHB input, max           9.666       9.666        hclk
+AHB input, min           0.282       0.282        hclk
+AHB output, max          8.334       8.334        hclk
+AHB output, min          -0.282      -0.282       hclk
 ======================== =========== ============ ===========
 
 A Liberty model fits its revision when the ``meas_*`` setup time plus the
 input delay at the port, and the ``cw_*`` clock-to-output time plus the
 output delay at the port, each stay within the period less the setup
-uncertainty (8.435 ns). That allows at most 2.816 ns of setup and 6.664 ns
-of clock-to-output in the base revision, and 1.944 ns and 5.796 ns in the
+uncertainty (8.435 ns). That allows at most 2.531 ns of setup and 6.949 ns
+of clock-to-output in the base revision, and 1.657 ns and 6.083 ns in the
 ECO revision. ``make check-views`` read these figures from the slow models
-of route 7 and eco 3. The metal revisions' models differ from their start
-revisions' by less than 0.002 ns. The clock-to-output times include the 5% late derate,
+of route 8 and eco 4 in release 1.3. The metal revisions' models differ
+from their start revisions' by 0.005 ns at most. The clock-to-output times include the 5% late derate,
 which the model writer leaves out of those arcs.
 
 ======== ============= ========= ======================= =========
 Revision largest setup margin    largest clock-to-output margin
 ======== ============= ========= ======================= =========
-base     0.236 ns      2.580 ns  4.400 ns                2.263 ns
-ECO      0.234 ns      1.710 ns  4.403 ns                1.393 ns
+base     -0.881 ns     3.412 ns  4.591 ns                2.358 ns
+ECO      -0.885 ns     2.542 ns  4.736 ns                1.347 ns
 ======== ============= ========= ======================= =========
 
 140 MHz grade
@@ -512,30 +513,30 @@ Figure                         base                         140 MHz grade
 ============================== ============================ ============================
 ``clk`` period                 8.695 ns                     7.142 ns
 crossing and ``rst_n`` bound   8.0 ns                       7.0 ns
-``clk`` insertion, slow        2.046 / 2.138 / 2.323 ns     2.375 / 2.477 / 2.595 ns
-``clk`` insertion, fast        0.979 / 1.022 / 1.184 ns     1.112 / 1.161 / 1.263 ns
-``clk`` skew, slow / fast      0.276 / 0.205 ns             0.220 / 0.151 ns
-port registers from the mean,  0.091 ns                     0.078 ns
+``clk`` insertion, slow        2.308 / 2.375 / 2.444 ns     2.546 / 2.621 / 2.699 ns
+``clk`` insertion, fast        1.002 / 1.063 / 1.194 ns     1.121 / 1.171 / 1.242 ns
+``clk`` skew, slow / fast      0.135 / 0.191 ns             0.153 / 0.121 ns
+port registers from the mean,  0.062 ns                     0.067 ns
 slow
-SRAM clock lead, slow / fast   0.438 / 0.209 ns             0.949 / 0.417 ns
-L of the SDC views, ``clk``,   2.139 / 0.970 ns             2.478 / 1.108 ns
+SRAM clock lead, slow / fast   0.575 / 0.244 ns             0.879 / 0.391 ns
+L of the SDC views, ``clk``,   2.424 / 1.008 ns             2.676 / 1.113 ns
 slow / fast
-``meas_*`` input at the port,  5.619 / 0.970 ns             5.957 / 1.108 ns
+``meas_*`` input at the port,  5.904 / 1.008 ns             6.156 / 1.113 ns
 max / min
-``cw_*`` output at the port,   1.771 / -0.970 ns            1.433 / -1.108 ns
+``cw_*`` output at the port,   1.486 / -1.008 ns            1.234 / -1.113 ns
 max / min
-slow model's setup margin      2.580 ns                     1.040 ns
-slow model's clock-to-output   2.263 ns                     1.003 ns
+slow model's setup margin      3.412 ns                     1.230 ns
+slow model's clock-to-output   2.358 ns                     0.952 ns
 margin
-worst setup, sign-off          +0.849 ns                    +0.411 ns
-worst hold, sign-off           +0.157 ns                    +0.146 ns
+worst setup, sign-off          +0.671 ns                    +0.464 ns
+worst hold, sign-off           +0.062 ns                    +0.085 ns
 ============================== ============================ ============================
 
-The insertion figures are the clock report's, min / mean / max, on route 7
-and on g140 8 (*Runs*). The grade's register tree runs later because its
+The insertion figures are the clock report's, min / mean / max, on route 8
+and on g140 9 (*Runs*). The grade's register tree runs later because its
 SRAM branch leads by about 0.95 ns in place of 0.5 ns, for the SRAM read
 paths at the shorter period; the SRAM clock pins themselves arrive at
-1.505 to 1.568 ns at the slow corner. ``hclk`` is as in the base. Balance the
+1.674 to 1.777 ns at the slow corner. ``hclk`` is as in the base. Balance the
 registers that face the grade's ports to its own mean, and take its SDC
 views, whose port delays count from it. The margins of the slow model are
 against the grade's period less the setup uncertainty, 6.882 ns.
@@ -558,8 +559,8 @@ revision, with spare cells that every layout carries. No cell was added,
 removed, moved or resized, so the base layers, the fill, the clock tree,
 the pins and the outline are those of the start revision, and a chip
 whose base layers are those of the start revision takes the metal revision
-with new metal masks. The change took 80 spares (58 gates and 22 buffers as
-repeaters) and rewired 159 nets. Their wires differ from the start
+with new metal masks. The change took 82 spares (58 gates and 24 buffers as
+repeaters) and rewired 162 nets (metal 6). Their wires differ from the start
 revision's on Metal1 to Metal5 and Via1 to Via4. The layers below Metal1,
 TopVia1, TopMetal1 and TopMetal2 are the start revision's.
 
@@ -575,20 +576,25 @@ clock arrival.
 What was not checked
 --------------------
 
-Both revisions passed a whole sign-off (route 7 and eco 3), and so did the
-140 MHz grade (g140 8) and both metal revisions (metal 2). These things were
+Both revisions passed sign-off in release 1.3 (route 8 and eco 4), and so
+did the 140 MHz grade (g140 9) and both metal revisions (metal 6). These things were
 not checked, or were checked only in part:
 
 * DRC did not run the density rules, and the GDS holds no metal or active
   fill. Your fill must cover the block.
+* The kit's extra DRC rules ran on route 8 alone. Release mode leaves them
+  out on a block of over 10,000 cells, so eco 4, g140 9 and metal 6 had the
+  main rules only.
 * DRC and LVS took the SRAMs as black boxes. Their inside rests on the kit's
   layouts.
 * The timing of the SRAMs rests on their Liberty views. The flow's view of
   the 512 x 64 SRAM gives its data outputs a capacitance limit that no wire
   meets. The flow buffers all 128 outputs, and its report still shows the
   limit broken, which sign-off does not judge.
-* The worst hold slack in sign-off is +0.157 ns at the fast corner in the
-  base, ECO and metal revisions and +0.146 ns in the grade. No flat timing
+* The worst hold slack in sign-off is +0.062 ns at the fast corner in scan
+  shift in the base, ECO and metal revisions and +0.085 ns in the grade,
+  over the +0.03 ns that the hold floors keep (*Specification*, Hold
+  floors). No flat timing
   of the chip with the block's netlist and parasitics was run.
 * The static drop was not analysed with your grid and pads. The block's
   figure rests on the feed given under `Static IR drop`_.

@@ -68,6 +68,7 @@ route 8  GDS, whole sign-off +0.671   0.00     +0.062    0        0         525,
 eco 4    ECO, partial        +0.671   0.00     +0.062    0        --        525,779    ``recovery.rst``
 g140 9   GDS, partial        +0.464   0.00     +0.085    0        --        522,750    ``recovery.rst``
 metal 6  GDS, partial        +0.672   0.00     +0.062    0        --        525,779    ``recovery.rst``
+rel 1.3  all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_3.rst``
 ======== =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -131,7 +132,7 @@ the trials table there gives their power and skew. Route 8, eco 4, g140 9
 and metal 6 are the recovered base, I/O ECO, grade and metal revisions,
 and the runs of record in ``signoff.csv``. Route 8 had a whole sign-off;
 the others were recorded from the checks that give the recorded figures,
-and release 1.3 runs every check on all five from a clean clone.
+and release 1.3 (rel 1.3) ran every check on all five from a clean clone.
 Metal 6's row gives ``qiu_metal``'s figures.
 
 ``mutant_draws.rst`` records sign-off's mutant checks with the default draw
