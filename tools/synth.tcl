@@ -22,7 +22,11 @@ set_design_rules -same_polarity -keep_macros
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # Read the design and its functional constraints
-read_rtl -top qiu $rtl_files
+# Include folders and defines come from the design file through the make include.
+set read_options {}
+foreach folder $::env(RTL_INCLUDES) { lappend read_options -include $folder }
+foreach define $::env(RTL_DEFINES) { lappend read_options -define $define }
+read_rtl -top qiu {*}$read_options $rtl_files
 link_design qiu
 read_sdc -read_dir /opt/signoff $sdc
 

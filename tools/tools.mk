@@ -3,7 +3,7 @@
 # Synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-run_synthesis = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
+run_synthesis = RTL_INCLUDES="$(RTL_INCLUDES)" RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
 
 # Place and route scripts
 PNR := laypnr
