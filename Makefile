@@ -10,6 +10,10 @@ SIGNOFF_CONFIG ?= signoff/qiu.toml
 # Sign-off options of make signoff, for example --release or --record
 SIGNOFF_FLAGS ?=
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+# Include folders and defines of the design file, as NAME=VALUE
+RTL_INCLUDES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(DESIGN))
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(DESIGN))
+RTL_HEADERS := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh))
 # A grade names its own settings and constraints; the base grade's are these.
 SETTINGS_FILE ?= flow/settings.tcl
 export FLOW_SETTINGS = $(SETTINGS_FILE)
@@ -18,11 +22,11 @@ SHIFT_SDC ?= constraints/qiu_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/qiu_func_body.sdc constraints/qiu_shift_body.sdc constraints/qiu_common.sdc constraints/qiu_crossings.sdc
 SETTINGS := $(sort $(SETTINGS_FILE) flow/settings.tcl) flow/load.tcl
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# A macro's views are the platform's where it has them, else the kit's.
+MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN))
+macro_folder = $(if $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(1).lef),$(FLOW_HOME)/platforms/ihp-sg13g2,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram)
 SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PLATFORM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+	$(foreach macro,$(MACROS),$(call macro_folder,$(macro))/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: decap-capacitance synth floorplan scan grid place spares stitch detail clock shift route repair gds clock-report-bad check-final check-final-bad picture-final signoff report equiv early check-floorplan check-floorplan-bad check-spares-bad picture ci-flow clean-flow FORCE
 
@@ -36,7 +40,7 @@ define inputs_sum
 endef
 
 # Synthesis
-$(BUILD)/sums/synth: $(DESIGN) $(RTL) $(SYNTH_SCRIPT) $(SETTINGS) $(SDC_FILES) FORCE
+$(BUILD)/sums/synth: $(DESIGN) $(RTL) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(SETTINGS) $(SDC_FILES) FORCE
 	$(inputs_sum)
 $(BUILD)/synth/qiu.v: $(BUILD)/sums/synth
 	@mkdir -p $(@D)
@@ -206,9 +210,7 @@ SPLIT_LABEL ?=
 HOLD_FLOORS ?= 0.15 0.12
 HOLD_SCENE ?= fast
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CELL_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(call macro_folder,$(macro))/lef/$(macro).lef)
 power_split = python3 scripts/power_split.py --instances $(1) --report $(SIGNOFF_OUT)/report.json --def $(BUILD)/final.def \
 	$(addprefix --lef ,$(CELL_LEFS)) --csv $(2) --label "$(SPLIT_LABEL)"
 
@@ -310,7 +312,7 @@ $(BUILD)/reports/constrained.done: $(BUILD)/reports/func.done $(BUILD)/reports/s
 report: $(BUILD)/reports/constrained.done
 
 # Equivalence of the placed netlist with the RTL
-$(BUILD)/sums/equiv: $(BUILD)/placed.v $(DESIGN) $(RTL) $(EQUIV_JOB) tools/tools.mk FORCE
+$(BUILD)/sums/equiv: $(BUILD)/placed.v $(DESIGN) $(RTL) $(RTL_HEADERS) $(EQUIV_JOB) tools/tools.mk FORCE
 	$(inputs_sum)
 $(BUILD)/equiv/pass: $(BUILD)/sums/equiv
 	@mkdir -p $(BUILD)/equiv
@@ -583,8 +585,9 @@ metal-function: $(METAL_BUILD)/sources.done
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
 	$(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
-METAL_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' $(METAL_DESIGN))
+	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_2P_512x32_c2_bm_bist.v)
+METAL_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(["+incdir+" + folder for folder in design["inc"]] + design["files"] + design["bench"]["files"]))' $(METAL_DESIGN))
 METAL_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(run.split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(METAL_DESIGN))
 .PHONY: metal-bench
 metal-bench: $(METAL_BUILD)/sources.done

@@ -19,7 +19,9 @@
     "rtl/qiu_host.sv",
     "rtl/qiu.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

@@ -1,6 +1,12 @@
 // Core definitions
 
+`include "qiu_config.svh"
+
 package qiu_pkg;
+
+  // Entries of each timing queue
+  localparam int QUEUE_DEPTH = `QIU_QUEUE_DEPTH;
+  localparam int QUEUE_ADDRESS_BITS = $clog2(QUEUE_DEPTH);
 
   // Major opcodes
   localparam logic [6:0] OPCODE_LUI = 7'b0110111;

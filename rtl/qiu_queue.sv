@@ -1,6 +1,8 @@
 // Timing queue
 
-module qiu_queue (
+module qiu_queue
+  import qiu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -28,7 +30,9 @@ module qiu_queue (
   // head compare, and an entry that goes through the SRAM needs four cycles
   // from the bus to the head. Four slots keep both at one entry a cycle.
   localparam int SLOTS = 4;
-  localparam int CAPACITY = 256;
+  localparam int CAPACITY = QUEUE_DEPTH;
+  localparam int POINTER_BITS = QUEUE_ADDRESS_BITS + 1;
+  localparam int COUNT_BITS = $clog2(CAPACITY + 1);
 
   logic queue_clear;
 
@@ -108,8 +112,8 @@ module qiu_queue (
   assign pop = head_valid && (due || late);
 
   // Choose between the head bypass and the SRAM
-  logic [8:0] write_pointer;
-  logic [8:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
   logic       ram_empty;
   logic       slot_free;
   logic       bypass;
@@ -130,23 +134,23 @@ module qiu_queue (
   qiu_queue_ram u_ram (
     .clk           (clk),
     .write_enable  (ram_write),
-    .write_address (write_pointer[7:0]),
+    .write_address (write_pointer[POINTER_BITS-2:0]),
     .write_data    (queue_write_entry),
     .read_enable   (ram_read),
-    .read_address  (read_pointer[7:0]),
+    .read_address  (read_pointer[POINTER_BITS-2:0]),
     .read_data     (read_data)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 9'd0;
-      read_pointer <= 9'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end else if (queue_clear) begin
-      write_pointer <= 9'd0;
-      read_pointer <= 9'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + {8'd0, ram_write};
-      read_pointer <= read_pointer + {8'd0, ram_read};
+      write_pointer <= write_pointer + POINTER_BITS'(ram_write);
+      read_pointer <= read_pointer + POINTER_BITS'(ram_read);
     end
   end
 
@@ -229,20 +233,20 @@ module qiu_queue (
   end
 
   // Count every entry from the write bus to the head
-  logic [8:0] occupancy;
-  logic [8:0] occupancy_next;
+  logic [COUNT_BITS-1:0] occupancy;
+  logic [COUNT_BITS-1:0] occupancy_next;
 
-  assign occupancy_next = queue_clear ? 9'd0 : occupancy + {8'd0, queue_write_valid} - {8'd0, pop};
+  assign occupancy_next = queue_clear ? '0 : occupancy + COUNT_BITS'(queue_write_valid) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      occupancy <= 9'd0;
+      occupancy <= '0;
       queue_nearly_full <= 1'b0;
       queue_empty <= 1'b1;
     end else begin
       occupancy <= occupancy_next;
-      queue_nearly_full <= occupancy_next > 9'(CAPACITY - 4);
-      queue_empty <= occupancy_next == 9'd0;
+      queue_nearly_full <= occupancy_next > COUNT_BITS'(CAPACITY - 4);
+      queue_empty <= occupancy_next == '0;
     end
   end
 

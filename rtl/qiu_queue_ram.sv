@@ -1,19 +1,23 @@
 // Timing queue SRAM
 
-module qiu_queue_ram (
-  input  logic        clk,
-  input  logic        write_enable,
-  input  logic [7:0]  write_address,
-  input  logic [31:0] write_data,
-  input  logic        read_enable,
-  input  logic [7:0]  read_address,
-  output logic [31:0] read_data
+`include "qiu_config.svh"
+
+module qiu_queue_ram
+  import qiu_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          write_enable,
+  input  logic [QUEUE_ADDRESS_BITS-1:0] write_address,
+  input  logic [31:0]                   write_data,
+  input  logic                          read_enable,
+  input  logic [QUEUE_ADDRESS_BITS-1:0] read_address,
+  output logic [31:0]                   read_data
 );
 
   // Port A only writes and port B only reads, so port A's read data stay unconnected.
   logic [31:0] unused_read_data;
 
-  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+  `QIU_QUEUE_SRAM u_macro (
     .A_CLK       (clk),
     .A_MEN       (write_enable),
     .A_WEN       (write_enable),
@@ -28,7 +32,7 @@ module qiu_queue_ram (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
+    .A_BIST_ADDR ('0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
@@ -45,7 +49,7 @@ module qiu_queue_ram (
     .B_BIST_MEN  (1'b0),
     .B_BIST_WEN  (1'b0),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (8'd0),
+    .B_BIST_ADDR ('0),
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );

@@ -28,6 +28,7 @@ def kit_models():
         os.path.join(srams, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
         os.path.join(srams, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
         os.path.join(srams, "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
+        os.path.join(srams, "RM_IHPSG13_2P_512x32_c2_bm_bist.v"),
     ]
 
 

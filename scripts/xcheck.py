@@ -29,6 +29,7 @@ def kit_models():
         os.path.join(srams, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
         os.path.join(srams, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
         os.path.join(srams, "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
+        os.path.join(srams, "RM_IHPSG13_2P_512x32_c2_bm_bist.v"),
     ]
 
 
@@ -156,8 +157,10 @@ def main():
     if arguments.design:
         root = os.path.dirname(os.path.abspath(arguments.design))
         design = json.load(open(arguments.design))
-        sources = [os.path.join(root, path) for path in design["files"]]
-        print(f"xcheck: RTL of {arguments.design}, {len(sources)} files")
+        sources = [f"+incdir+{os.path.join(root, folder)}" for folder in design["inc"]]
+        sources += [f"+define+{name}={value}" for name, value in design.get("defines", {}).items()]
+        sources += [os.path.join(root, path) for path in design["files"]]
+        print(f"xcheck: RTL of {arguments.design}, {len(design['files'])} files")
     else:
         sources = [os.path.abspath(arguments.netlist)]
         print(f"xcheck: netlist {arguments.netlist}")

@@ -92,7 +92,7 @@
    // The layout flow stitches the chains and replaces this tie-off.
 --- a/rtl/qiu_queue.sv
 +++ b/rtl/qiu_queue.sv
-@@ -15,6 +15,8 @@
+@@ -17,6 +17,8 @@
    input  logic [23:0] fb_result,
    input  logic [23:0] fb_predicate,
  
@@ -101,7 +101,7 @@
    output logic [7:0]  cw_codeword,
    output logic        cw_trigger,
  
-@@ -257,7 +259,7 @@
+@@ -261,7 +263,7 @@
        if (play && !queue_clear) begin
          cw_codeword <= head_entry[13:6];
        end
