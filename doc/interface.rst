@@ -8,6 +8,11 @@ input goes into a register with no logic in front of it, except the AHB
 address-phase decode described under `Host port`_. The page holds for every
 revision of the block. The metal revisions ``qiu_metal`` and ``qiu_eco_metal``
 add one register, ``CW_MASK`` (see `Codeword port mask`_).
+The 512-entry queue derivative ``qiu_q512`` differs in the queue depth
+alone: each timing queue holds 512 entries in place of 256, so a program can
+write up to 512 codewords a queue ahead of the timeline before quantum issue
+stalls. Its ports, their timing, the memory map and the registers are the
+base's.
 
 Ports
 -----
@@ -226,7 +231,7 @@ host and core on the data memory                      the core goes first, the h
 queue write and read of one SRAM address              never in one cycle; an entry written in cycle w can be read
                                                       from cycle w+1
 a codeword for a queue with fewer than 4 free entries quantum issue stalls until the queue has room; nothing is
-                                                      lost
+(a count of 253 of 256, or 509 of 512, or more)       lost
 two entries with one stamp in one queue               the first plays, the second is late and is dropped and
                                                       counted
 late entry                                            dropped and counted (``LATE``); never blocks its queue

@@ -26,16 +26,24 @@ classical and one quantum slot.
 Parameters
 ----------
 
-============== ===== =============================================
-name           value meaning
-============== ===== =============================================
-``NUM_QUEUES`` 7     timing queues and codeword ports; 6 or 7 only
-============== ===== =============================================
+=============== ===== =============================================
+name            value meaning
+=============== ===== =============================================
+``NUM_QUEUES``  7     timing queues and codeword ports; 6 or 7 only
+``QUEUE_DEPTH`` 256   entries of each timing queue; 512 in the
+                      derivative ``qiu_q512``
+=============== ===== =============================================
 
 The unit is built with seven queues, the most that the plan allows, because
 the planned size is about 31,000 cells and six queues gave about 20,000 at
 the first synthesis against about 21,450 with seven. Bit 6 of a queue mask
 selects queue 7. With six queues, bit 6 is ignored.
+
+The queue depth is set by one define in ``rtl/qiu_config.svh``: each queue
+holds 256 entries unless the design file defines ``QIU_QUEUE_DEPTH_512``, as
+``design_q512.json`` does for the derivative (see `512-entry queue
+derivative`_). Synthesis, simulation, coverage, mutants and equivalence all
+read the define from the design file, and no tool sets a parameter.
 
 Programming model
 -----------------
@@ -174,9 +182,9 @@ IS stalls an instruction while:
   ``qmeas``), and either TP leads the timeline by 131,040
   (2\ :sup:`17` - 32) cycles or more, or a ``qwait`` is between IS and the
   end of EX (run-ahead limit);
-* it is a ``qcw``, ``qpcw0`` or ``qpcw1`` and a queue that it selects has
-  fewer than 4 free entries, or it is a ``qcwr`` and any queue has fewer than
-  4 free entries.
+* it is a ``qcw``, ``qpcw0`` or ``qpcw1`` and a queue that it selects is
+  nearly full, or it is a ``qcwr`` and any queue is nearly full (see `Queue
+  fill`_).
 
 ``qwaitr`` counts as a ``qwait`` for the run-ahead limit. An ending
 instruction (``ECALL``, ``EBREAK`` or an illegal word) waits at IS while a
@@ -238,8 +246,8 @@ Timing queues
 
 Queue n (1 to NUM_QUEUES) drives codeword port n. Each queue is a FIFO of
 32-bit entries in a two-port SRAM, with a four-entry head in flip-flops that
-port B fills ahead of the compare. A queue holds 256 entries in all, counted
-from the cycle an entry is on its write bus until it plays or is dropped.
+port B fills ahead of the compare. A queue holds ``QUEUE_DEPTH`` entries in
+all (see `Queue fill`_).
 Into an empty queue an entry goes straight to the head, one cycle after it
 leaves EX. Four head entries are needed so that a burst of one codeword a
 cycle, at the least lead of 4 cycles, plays at one a cycle while later
@@ -258,6 +266,34 @@ qubit    [4:0]   qubit 0 to 23; 24 to 31: unconditional
 plays one codeword a cycle. Drops in several queues in one cycle all count. Two entries for one queue with the same stamp
 cannot both play: the second is late one cycle later and is dropped and
 counted.
+
+Queue fill
+~~~~~~~~~~
+
+Each queue counts its entries from the cycle after an entry is on its write
+bus until the entry plays or is dropped, and IS reads that count, registered,
+in the cycle it issues. A queue is nearly full when the count is more than
+``QUEUE_DEPTH`` - 4, and IS then holds every codeword instruction for it. A
+codeword issued in cycle i is on the write bus in i+3 and counts from i+4, so
+up to three writes are in flight behind IS and not yet counted. The last
+codeword that issues therefore finds a count of ``QUEUE_DEPTH`` - 4 and three
+writes in flight, and the queue peaks at exactly ``QUEUE_DEPTH`` entries
+(256, or 512 in ``qiu_q512``). It never holds more. Issue resumes in the
+cycle after the count falls to ``QUEUE_DEPTH`` - 4 again, as entries play.
+
+================================= ============ ============
+figure                            256 entries  512 entries
+================================= ============ ============
+count at which IS stalls          253 or more  509 or more
+writes in flight behind IS        at most 3    at most 3
+peak entries in the queue         256          512
+SRAM address and pointer bits     8 and 9      9 and 10
+count bits                        9            10
+================================= ============ ============
+
+A register stage added between EX and the write bus would add a write in
+flight, and the stall count would then have to fall by one to keep the peak
+at ``QUEUE_DEPTH``.
 
 Queue heads
 ~~~~~~~~~~~
@@ -810,6 +846,54 @@ timing-driven placement adds, which were 7.8% of its cell area on paths
 with over 1.3 ns of slack. The grade keeps them, since without them its
 routed registers spread over 0.376 ns and two rounds of balancing left
 0.224 ns.
+
+512-entry queue derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``qiu_q512`` gives each of the seven timing queues 512
+entries, so that a program can run twice as far ahead of the timeline before
+a queue fills and quantum issue stalls. It differs from the base in the queue
+depth alone, with the SRAM, address, pointer and count widths that follow
+from it (see `Queue fill`_). Its function, instruction set, register map,
+ports and their names, clocks, modes, resets, the 115 MHz period, the
+uncertainties, the port budgets, full scan and clock gating, the 4-cycle
+feedback bound, the routing layers, the 3% drop and the spare cells are the
+base's. There is no I/O ECO or metal revision of the derivative.
+
+=============== ===== ================================== ============= ===================================
+macro           count use                                size (um)     read at the slow corner
+=============== ===== ================================== ============= ===================================
+512 x 32 2-port 7     timing queues, write on port A,    685.5 x 219.8 6.45 to 6.86 ns over the table,
+                      read on port B                                   about 1.3 ns more than 256 x 32
+=============== ===== ================================== ============= ===================================
+
+The instruction and data memories are the base's, so the macros take
+1,404,244 um\ :sup:`2` (base 1,023,560 um\ :sup:`2`). The queue's read data
+still go straight into the head's fetch register beside the SRAM pins. With
+the 5% derate, 0.26 ns of uncertainty, setup and the SRAM clock lead of about
+0.5 ns, that path has 1.4 to 1.6 ns left for its wire, against about 3 ns in
+the base.
+
+The derivative has its own outline by the rule of `Outline`_: a 3:2 die,
+wider east-west, with a 20 um core margin, whose core less the PLL keep-out
+holds the standard cells and macros at 52%. It is sized from the base's
+routed standard-cell area, since the derivative's logic is the base's but
+for three more pointer and count bits a queue. With route 8's 525,779
+um\ :sup:`2` the core less the keep-out must hold (525,779 + 1,404,244) /
+0.52 = 3.712 mm\ :sup:`2`, and on the site grid the die is 2,485.44 x
+1,659.42 um (4.124 mm\ :sup:`2`), with a keep-out of 497.09 um square in the
+north-east corner, blocked for placement, routing and the grid. ``clk`` and
+``rst_n`` enter on the north edge beside the keep-out. The AHB-Lite and scan
+pins are on the west edge, the measurement pins on the south edge and the
+codeword pins on the east edge below the keep-out, in the base's order.
+
+The instruction memories are stacked in the north-west corner with the line
+buffer between them, and the data memory is in the south-west corner, as in
+the base. The seven queues stand in two columns in the south-east, four in
+the west column and three in the east column, because four rows of 220 um
+macros with their head channels reach about y 1,230 um while the keep-out
+begins at about y 1,162 um. The head channels line up across both columns
+and open to the east edge, and each codeword pin faces its queue's channel.
 
 Power grid
 ~~~~~~~~~~
