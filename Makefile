@@ -587,7 +587,7 @@ BENCH_MODELS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13
 	$(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	RM_IHPSG13_2P_512x32_c2_bm_bist.v)
-METAL_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(["+incdir+" + folder for folder in design["inc"]] + design["files"] + design["bench"]["files"]))' $(METAL_DESIGN))
+METAL_BENCH_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); defines = {**(design.get("defines") or {}), **(design["bench"].get("defines") or {})}; print(" ".join(["+incdir+" + folder for folder in design["inc"]] + ["+define+%s=%s" % item for item in defines.items()] + design["files"] + design["bench"]["files"]))' $(METAL_DESIGN))
 METAL_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(run.split("=", 1)[1] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(METAL_DESIGN))
 .PHONY: metal-bench
 metal-bench: $(METAL_BUILD)/sources.done

@@ -52,6 +52,9 @@
       "tb/qiu_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "QIU_LEVEL_QUEUE_DEPTH": "256"
+    },
     "data": [
       "tests/cases"
     ],

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Reference model of the quantum instruction unit
 
+import argparse
 import heapq
 import os
 import random
@@ -11,7 +12,10 @@ NUM_QUEUES = 7
 READOUT_QUEUE = 6
 NUM_QUBITS = 24
 QUEUE_DEPTH = 256
+QUEUE_DEPTHS = (256, 512)
 MIN_FREE_ENTRIES = 4
+# IS counts a queue write from the fourth cycle after the write's issue
+UNCOUNTED_WRITES = 3
 RUN_AHEAD_LIMIT = 131040
 LATE_LEAD = 4
 STAMP_MASK = (1 << 18) - 1
@@ -174,9 +178,10 @@ def decode(word):
 
 class Entry:
     __slots__ = ("stamp", "stored", "codeword", "polarity", "qubit", "available", "written_late",
-                 "pc", "judged", "outcome", "exact")
+                 "pc", "judged", "outcome", "exact", "issued")
 
-    def __init__(self, stamp, stored, codeword, polarity, qubit, available, written_late, pc):
+    def __init__(self, stamp, stored, codeword, polarity, qubit, available, written_late, pc, issued):
+        self.issued = issued
         self.stamp = stamp
         self.stored = stored
         self.codeword = codeword
@@ -207,16 +212,23 @@ class Outcome:
         self.measured = {}
         self.issued = []
         self.violations = []
+        self.snapshots = {}
 
     def expectations(self):
-        return (tuple(self.played), tuple(self.dmem), self.late, self.pended, self.sticky, self.halt_pc)
+        snapshots = tuple(sorted((cycle, tuple(words)) for cycle, words in self.snapshots.items()))
+        return (tuple(self.played), tuple(self.dmem), self.late, self.pended, self.sticky, self.halt_pc, snapshots)
 
 
 class Model:
     def __init__(self, words, dmem=None, delay=1, results=None, profile="nominal", start_pc=0,
-                 registers=None, result_bits=0, num_queues=NUM_QUEUES):
+                 registers=None, result_bits=0, num_queues=NUM_QUEUES, depth=QUEUE_DEPTH,
+                 snapshots=()):
         if delay < 1:
             raise ModelError("readout delay must be at least 1")
+        if depth not in QUEUE_DEPTHS:
+            raise ModelError("queue depth %d is not one of %s" % (depth, QUEUE_DEPTHS))
+        self.depth = depth
+        self.snapshot_cycles = sorted(snapshots)
         self.imem = [decode(word) for word in words] + [decode(0)] * (IMEM_WORDS - len(words))
         self.dmem = list(dmem) if dmem else [0] * DMEM_WORDS
         self.delay = delay
@@ -362,14 +374,16 @@ class Model:
                     return float("inf")
                 return cycle + lead - RUN_AHEAD_LIMIT + 1
 
+        # IS sees the entries issued up to four cycles ago that have not yet left the head
         if kind in CODEWORD_KINDS:
             queues = range(self.num_queues) if kind == "qcwr" else self.selected_queues(instruction)
             for queue in queues:
-                reserved = len(self.queues[queue])
-                for operation in self.in_flight:
-                    if operation[2].kind in CODEWORD_KINDS and queue in self.selected_queues(operation[2], operation[4]):
-                        reserved += 1
-                if QUEUE_DEPTH - reserved < MIN_FREE_ENTRIES:
+                counted = len(self.queues[queue])
+                for entry in reversed(self.queues[queue]):
+                    if entry.issued < cycle - UNCOUNTED_WRITES:
+                        break
+                    counted -= 1
+                if self.depth - counted < MIN_FREE_ENTRIES:
                     return float("inf")
         return None
 
@@ -493,7 +507,7 @@ class Model:
                 late = lead < LATE_LEAD
                 stored = ((cycle - 1) if late else stamp) & STAMP_MASK
                 entry = Entry(stamp, stored, codeword, polarity, qubit,
-                              cycle + self.profile.head_latency, late, pc)
+                              cycle + self.profile.head_latency, late, pc, issue_cycle)
                 self.queues[queue].append(entry)
 
         elif kind == "qmeas":
@@ -612,6 +626,8 @@ class Model:
         while True:
             if cycle > max_cycles:
                 raise ModelError("no idle after %d cycles" % max_cycles)
+            while self.snapshot_cycles and self.snapshot_cycles[0] <= cycle:
+                self.outcome.snapshots[self.snapshot_cycles.pop(0)] = list(self.dmem)
             active = False
             hint = None
             if self.running:
@@ -779,7 +795,7 @@ def read_hex(path):
 
 def read_expect(path):
     expect = {"delay": 1, "results": {}, "cw": [], "dmem": {}, "count": None, "sticky": None,
-              "halt_pc": None, "cycles": None, "timeline": None}
+              "halt_pc": None, "cycles": None, "timeline": None, "depth": None, "stalled": []}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -806,19 +822,33 @@ def read_expect(path):
                 expect["timeline"] = int(fields[1])
             elif key == "feedback":
                 expect["feedback"] = (int(fields[1]), int(fields[2]))
+            elif key == "depth":
+                expect["depth"] = int(fields[1])
+            elif key == "stalled":
+                expect["stalled"].append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
             elif key == "end":
                 break
     return expect
 
 
-# List every difference between a case folder and the model
-def compare_case(folder):
+# List every difference between a case folder and the model at the testbench's queue depth
+def compare_case(folder, depth=QUEUE_DEPTH):
     words = read_hex(os.path.join(folder, "program.hex"))
     dmem = read_hex(os.path.join(folder, "dmem.hex"))
     expect = read_expect(os.path.join(folder, "expect.txt"))
+    if expect["depth"] is not None and expect["depth"] != depth:
+        raise ModelError("the case is for queue depth %d, not %d" % (expect["depth"], depth))
     limit = 2 * expect["cycles"] if expect["cycles"] else 2000000
-    outcome = simulate(words, dmem, expect["delay"], expect["results"], max_cycles=limit)
+    snapshots = sorted({cycle for cycle, _, _ in expect["stalled"]})
+    outcome = simulate(words, dmem, expect["delay"], expect["results"], max_cycles=limit, depth=depth,
+                       snapshots=snapshots)
     differences = []
+    for cycle, index, value in expect["stalled"]:
+        if cycle not in outcome.snapshots:
+            differences.append("no data at timeline %d, which is after the end" % cycle)
+        elif outcome.snapshots[cycle][index] != value:
+            differences.append("dmem[%d] = %08x at timeline %d, expected %08x"
+                               % (index, outcome.snapshots[cycle][index], cycle, value))
     if sorted(expect["cw"], key=lambda item: (item[1], item[0])) != outcome.played:
         differences.append("codewords: %d expected, %d played" % (len(expect["cw"]), len(outcome.played)))
     for index, value in expect["dmem"].items():
@@ -843,13 +873,16 @@ def compare_case(folder):
 
 
 def main(arguments):
-    if not arguments:
-        print("usage: qiu_model.py CASE_FOLDER...")
-        return 2
+    parser = argparse.ArgumentParser(description="Check case folders against the model.")
+    parser.add_argument("folders", nargs="+", metavar="CASE_FOLDER")
+    parser.add_argument("--depth", type=int, default=QUEUE_DEPTH, choices=QUEUE_DEPTHS,
+                        help="queue depth that the testbench prints at the start of its run (default %(default)s)")
+    options = parser.parse_args(arguments)
+    print("queue depth %d" % options.depth)
     failures = 0
-    for folder in arguments:
+    for folder in options.folders:
         try:
-            outcome, differences = compare_case(folder)
+            outcome, differences = compare_case(folder, options.depth)
         except (ModelError, OSError) as error:
             print("%-32s FAIL: %s" % (folder, error))
             failures += 1
@@ -860,7 +893,7 @@ def main(arguments):
         for text in differences:
             print("    " + text)
         failures += bool(differences)
-    print("%d of %d cases match" % (len(arguments) - failures, len(arguments)))
+    print("%d of %d cases match" % (len(options.folders) - failures, len(options.folders)))
     return 1 if failures else 0
 
 

@@ -298,6 +298,71 @@ def test_pending_forever_is_a_deadlock():
         run("qwait 40\nqmeas 0x01, 0, 0\nebreak\n")
 
 
+# Queue depth
+def stream_issue(depth, count=600):
+    # One qcw a cycle into queue 1, stamped far ahead, then the cycles in which they issued
+    outcome = run("qwait 2000\n" + "qcw 0x01, 0x01, 1\n" * count + "ebreak\n", depth=depth)
+    return [cycle for pc, cycle in outcome.issued if 4 <= pc < 4 + 4 * count], outcome
+
+
+@pytest.mark.parametrize("depth", qiu_model.QUEUE_DEPTHS)
+def test_stream_stalls_at_the_depth(depth):
+    # Three writes are still uncounted at the last issue, so the queue peaks at exactly the depth
+    cycles, outcome = stream_issue(depth)
+    first_gap = next(index for index in range(1, len(cycles)) if cycles[index] != cycles[index - 1] + 1)
+    assert first_gap == depth
+
+    # Issue resumes once four entries have played, and every entry plays in stamp order
+    assert cycles[depth] == 2001 + 4
+    assert outcome.played == [(1, 2001 + index, 0x01) for index in range(600)]
+
+
+def test_depth_argument():
+    with pytest.raises(qiu_model.ModelError):
+        run("ebreak\n", depth=300)
+    assert qiu_model.main(["--depth", "512", os.path.join(CASES, "depth_512")]) == 0
+    assert qiu_model.main(["--depth", "256", os.path.join(CASES, "depth_512")]) == 1
+    with pytest.raises(SystemExit):
+        qiu_model.main(["--depth", "300", os.path.join(CASES, "depth_256")])
+
+
+@pytest.mark.parametrize("depth", qiu_model.QUEUE_DEPTHS)
+def test_depth_case(depth):
+    folder = os.path.join(CASES, "depth_%d" % depth)
+    expect = qiu_model.read_expect(os.path.join(folder, "expect.txt"))
+    assert expect["depth"] == depth
+
+    # The words read at the stall hold the round of each slot's last store: the fill entries
+    # and the 8 entries ahead of them make up the depth
+    stalled = expect["stalled"]
+    assert len({cycle for cycle, _, _ in stalled}) == 1 and len(stalled) == 16
+    assert 8 + sum(value for _, _, value in stalled) == depth
+
+    # The case for the other depth fails on this one's model
+    with pytest.raises(qiu_model.ModelError):
+        qiu_model.compare_case(folder, 768 - depth)
+
+
+def test_compare_case_finds_a_wrong_stalled_word(tmp_path):
+    copy = tmp_path / "depth_256"
+    shutil.copytree(os.path.join(CASES, "depth_256"), copy)
+    text = (copy / "expect.txt").read_text()
+    line = [line for line in text.splitlines() if line.startswith("stalled ")][7]
+    fields = line.split()
+    wrong = "stalled %s %s %08x" % (fields[1], fields[2], int(fields[3], 16) + 1)
+    (copy / "expect.txt").write_text(text.replace(line, wrong))
+    _, differences = qiu_model.compare_case(str(copy), 256)
+    assert differences and "dmem[7]" in differences[0]
+
+
+@pytest.mark.parametrize("name", [name for name in CASE_NAMES if not name.startswith("depth_")])
+def test_case_holds_at_every_depth(name):
+    # The derivative runs the base's cases, so each must give the same result at 512
+    for depth in qiu_model.QUEUE_DEPTHS:
+        _, differences = qiu_model.compare_case(os.path.join(CASES, name), depth)
+        assert differences == [], depth
+
+
 # Generated cases
 def test_cases_exist():
     for name in CASE_NAMES:
@@ -331,7 +396,7 @@ def test_case_is_consistent(name):
             assert codeword & 0x1F < qiu_model.NUM_QUBITS
     assert expect["cycles"] and expect["halt_pc"] is not None and expect["count"] is not None
 
-    outcome, differences = qiu_model.compare_case(folder)
+    outcome, differences = qiu_model.compare_case(folder, expect["depth"] or qiu_model.QUEUE_DEPTH)
     assert differences == []
 
 
@@ -346,10 +411,14 @@ def test_compare_case_finds_a_wrong_expectation(tmp_path):
     assert differences
 
 
-def test_cases_fit_the_bench_budget():
+@pytest.mark.parametrize("depth", qiu_model.QUEUE_DEPTHS)
+def test_cases_fit_the_bench_budget(depth):
+    # Each level runs the cases of every depth and its own depth case
     total = 0
     for name in CASE_NAMES:
         expect = qiu_model.read_expect(os.path.join(CASES, name, "expect.txt"))
+        if expect["depth"] not in (None, depth):
+            continue
         total += max(stamp for _, stamp, _ in expect["cw"]) if expect["cw"] else 0
     assert total < CYCLE_BUDGET
 

@@ -2,7 +2,17 @@
 
 `timescale 1ns/1ps
 
+`include "qiu_config.svh"
+
 module qiu_tb;
+
+  // The design file gives its level's depth as a bench define. A level without it fails every run.
+  localparam int QUEUE_DEPTH = `QIU_QUEUE_DEPTH;
+`ifdef QIU_LEVEL_QUEUE_DEPTH
+  localparam int LEVEL_QUEUE_DEPTH = `QIU_LEVEL_QUEUE_DEPTH;
+`else
+  localparam int LEVEL_QUEUE_DEPTH = 0;
+`endif
 
   localparam int NUM_QUEUES = 7;
   localparam int READOUT_QUEUE = 6;
@@ -541,6 +551,10 @@ module qiu_tb;
   string case_results [QUBITS];
   int case_mark_queue;
   longint case_mark_stamp;
+  int case_depth;
+  longint stalled_timeline [$];
+  int stalled_index [$];
+  logic [31:0] stalled_value [$];
 
   function automatic void read_hex(input string path, ref logic [31:0] words [$]);
     int file;
@@ -592,6 +606,10 @@ module qiu_tb;
     case_delay = 1;
     case_mark_queue = -1;
     case_mark_stamp = 0;
+    case_depth = 0;
+    stalled_timeline.delete();
+    stalled_index.delete();
+    stalled_value.delete();
     for (int qubit = 0; qubit < QUBITS; qubit++) case_results[qubit] = "";
     for (int queue = 0; queue < NUM_QUEUES; queue++) previous[queue] = -1;
     path = {folder, "/expect.txt"};
@@ -645,12 +663,23 @@ module qiu_tb;
       end else if (key == "feedback") begin
         void'($sscanf(line, "%s %d %d", key, case_mark_queue, case_mark_stamp));
         case_mark_queue = case_mark_queue - 1;
+      end else if (key == "depth") begin
+        void'($sscanf(line, "%s %d", key, case_depth));
+      end else if (key == "stalled") begin
+        void'($sscanf(line, "%s %d %d %h", key, second, first, value));
+        stalled_timeline.push_back(second);
+        stalled_index.push_back(first);
+        stalled_value.push_back(value);
       end else begin
         fail($sformatf("%s: unknown line '%s'", name, key));
       end
     end
     $fclose(file);
     if (case_cycles <= 0) fail($sformatf("%s: no cycles line", name));
+    if (case_depth != 0 && case_depth != QUEUE_DEPTH) begin
+      fail($sformatf("%s: the case is for queue depth %0d, the testbench is built for %0d", name, case_depth, QUEUE_DEPTH));
+      stop_requested = 1;
+    end
     $display("[%0t] case %s: %0d instructions, %0d codewords expected", $time, name, program_words.size(), case_queue.size());
   endfunction
 
@@ -798,9 +827,32 @@ module qiu_tb;
     case_step(STEP_FINISH, step_case, check_codewords);
   endtask
 
+  // Read data words at the timelines that the case gives, while issue waits on a full queue
+  task automatic check_stalled();
+    logic [31:0] data;
+    longint sum;
+    sum = 0;
+    for (int index = 0; index < stalled_timeline.size(); index++) begin
+      while (!locked || cycle < timeline_zero + stalled_timeline[index]) begin
+        if (cycle - start_cycle > case_cycles) begin
+          fail($sformatf("%s: timeline %0d not reached", step_case, stalled_timeline[index]));
+          return;
+        end
+        @(posedge clk);
+      end
+      read_word(DMEM_BASE + 32'(4 * stalled_index[index]), data);
+      if (data !== stalled_value[index])
+        fail($sformatf("%s: data word %0d read %h near timeline %0d with issue stalled, expected %h",
+                       step_case, stalled_index[index], data, stalled_timeline[index], stalled_value[index]));
+      sum += data;
+    end
+    $display("[%0t] case %s: %0d data words read with issue stalled, sum %0d", $time, step_case, stalled_timeline.size(), sum);
+  endtask
+
   task automatic run_case(input string name);
     load_case(name, 0);
     start_case(0);
+    if (stalled_timeline.size() > 0) check_stalled();
     wait_idle();
     finish_case(1);
   endtask
@@ -1329,7 +1381,7 @@ module qiu_tb;
         run_listed("drain,drain_pending,illegal");
         run_back_to_back();
       end
-      "timeline": run_listed("timeline_waits,timeline_shots,timeline_late");
+      "timeline": run_listed($sformatf("depth_%0d,timeline_shots,timeline_late", QUEUE_DEPTH));
       "branch": run_listed("branch,upper_code");
       "queues": run_listed("queues,count_limit");
       "random": run_listed("random,random_2");
@@ -1352,7 +1404,12 @@ module qiu_tb;
     bus_idle();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases_dir=%s", case_root));
-    $display("qiu_tb: run %s, core clock %0.3f ns", test_name, clk_period_ns);
+    $display("qiu_tb: run %s, core clock %0.3f ns, queue depth %0d", test_name, clk_period_ns, QUEUE_DEPTH);
+    if (LEVEL_QUEUE_DEPTH != QUEUE_DEPTH) begin
+      if (LEVEL_QUEUE_DEPTH == 0) fail("the design file gives no queue depth to the testbench (QIU_LEVEL_QUEUE_DEPTH)");
+      else fail($sformatf("the level's queue depth is %0d, but the testbench and RTL are built for %0d", LEVEL_QUEUE_DEPTH, QUEUE_DEPTH));
+      finish_run();
+    end
     #1;
     rst_n = 1'b0;
     hresetn = 1'b0;

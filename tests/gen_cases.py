@@ -37,6 +37,8 @@ class Case:
         self.items = []
         self.label_count = 0
         self.cleared_results = False
+        self.depth = None
+        self.stalled = None
 
     # Source lines
     def emit(self, text):
@@ -130,16 +132,19 @@ def qubit_fields(qubits):
 
 
 # Case writing
-def evaluate(case):
+def evaluate(case, depth=qiu_model.QUEUE_DEPTH):
     program = qiu_asm.assemble(case.source())
     results = {qubit: bits for qubit, bits in case.results.items()}
-    outcome, problems = qiu_model.check_case(program.words, case.dmem, case.delay, results)
+    options = {"depth": case.depth or depth}
+    if case.stalled:
+        options["snapshots"] = (case.stalled[0],)
+    outcome, problems = qiu_model.check_case(program.words, case.dmem, case.delay, results, **options)
     if case.cleared_results:
         # Start from cleared result bits, as after a core reset, and only draw the registers at random
         problems = [text for text in problems if not text.startswith("a random start state")]
         generator = random.Random(1)
         registers = [generator.getrandbits(32) for _ in range(32)]
-        other = qiu_model.simulate(program.words, case.dmem, case.delay, results, registers=registers)
+        other = qiu_model.simulate(program.words, case.dmem, case.delay, results, registers=registers, **options)
         if other.expectations() != outcome.expectations():
             problems.append("a random start of the registers changes the expected result")
     for qubit, bits in results.items():
@@ -169,6 +174,8 @@ def write_case(case, program, outcome, folder):
     lines = ["# %s" % GENERATED]
     lines += ["# " + text for text in case.description]
     lines += ["# " + text for text in case.notes]
+    if case.depth:
+        lines.append("depth %d" % case.depth)
     lines.append("readout %d" % case.delay)
     for qubit in sorted(case.results):
         lines.append("result %d %s" % (qubit, "".join(str(bit) for bit in case.results[qubit])))
@@ -182,14 +189,18 @@ def write_case(case, program, outcome, folder):
     lines.append("cycles %d" % watchdog)
     if outcome.exact_idle is not None:
         lines.append("timeline %d" % outcome.exact_idle)
+    if case.stalled:
+        timeline, indexes = case.stalled
+        for index in indexes:
+            lines.append("stalled %d %d %08x" % (timeline, index, outcome.snapshots[timeline][index]))
     lines += case.items
     lines.append("end")
     with open(os.path.join(path, "expect.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 
-def build(case, folder, write=True):
-    program, outcome, problems = evaluate(case)
+def build(case, folder, write=True, depth=qiu_model.QUEUE_DEPTH):
+    program, outcome, problems = evaluate(case, depth)
     if problems:
         raise CaseError("%s:\n  %s" % (case.name, "\n  ".join(problems[:12])))
     if write:
@@ -596,22 +607,6 @@ def case_timeline_shots():
         else:
             case.qwait(2700)
     case.qcw(0x22, [2, 7], 1)
-    case.emit("ebreak")
-    return case
-
-
-def case_timeline_waits():
-    case = Case("timeline_waits", 1, [
-        "14 waits of 10,000 cycles and a codeword for empty queue 2, then 13 more",
-        "(27 in all) and a codeword for empty queues 3 and 7.",
-    ])
-    case.qwait(100)
-    for _ in range(14):
-        case.qwait(10000)
-    case.qcw(0x22, [2], 1)
-    for _ in range(13):
-        case.qwait(10000)
-    case.qcw(0x33, [3, 7], 1)
     case.emit("ebreak")
     return case
 
@@ -1272,13 +1267,87 @@ def case_predicate_restart():
     case.emit("ebreak")
     return case
 
+# Peak occupancy at the stall, after a pointer wrap, with entries across the stamp wrap
+def case_depth(depth):
+    slots = 16
+    wrap_rounds = 19
+    burst = 8
+    fill_rounds = depth // slots + 4
+    late_stamp = (1 << 18) - 3
+    burst_queues = ALL_QUEUES[:-1]
+    last_queue = ALL_QUEUES[-1]
+    case = Case("depth_%d" % depth, 1, [
+        "Each queue takes 304 entries at a growing lead and plays them, so that the fill below",
+        "crosses the last SRAM address. Waits of 10,000 cycles then run up to the run-ahead limit",
+        "and the 2^18 wrap. Queues 1 to 6 get %d entries stamped %d, the last %d late across the"
+        % (burst, late_stamp, burst - 1),
+        "wrap, and queue 7 gets %d stamped past the wrap, which wait at its head for 131,000 cycles."
+        % burst,
+        "A stream of one qcw a cycle to every queue, each with a store of its round to its slot's",
+        "data word, fills every queue until issue stalls at %d entries. The data words read while" % depth,
+        "issue waits give the peak, and every entry must play once on time.",
+    ])
+    case.depth = depth
+
+    # Push and drain 304 entries a queue, two cycles apart
+    case.emit("li x1, %d" % wrap_rounds)
+    case.qwait(40)
+    case.align()
+    case.label("wrap")
+    start_tp = case.tp
+    for slot in range(slots):
+        case.qcw(0x20 + slot, ALL_QUEUES, 2)
+    case.emit("addi x1, x1, -1")
+    case.emit("bne x1, x0, wrap")
+    case.tp = start_tp + 2 * slots * wrap_rounds
+
+    # Run ahead in waits of 10,000, each held behind the one before, then at the run-ahead limit
+    while case.tp + 10000 < late_stamp - 1:
+        case.qwait(10000)
+    case.wait_until(late_stamp - 1)
+
+    # One stamp for the burst, so that its last entries are dropped across the wrap
+    case.qcw(0x70, burst_queues, 1)
+    for index in range(1, burst):
+        case.qcw(0x70 + index, burst_queues, 0)
+
+    # Entries past the wrap at the head of the last queue, written 131,000 cycles before it
+    case.qwait(10)
+    for index in range(burst):
+        case.qcw(0x78 + index, [last_queue], 1)
+    case.qwait(5)
+
+    # Fill every queue at one qcw a cycle, each with the store of its round
+    case.emit("li x2, 1")
+    case.emit("li x3, %d" % (fill_rounds + 1))
+    case.align()
+    case.label("fill")
+    start_tp = case.tp
+    for slot in range(slots):
+        case.qcw(0x40 + slot, ALL_QUEUES, 1)
+        case.emit("sw x2, %d(x0)" % (4 * slot))
+    case.emit("addi x2, x2, 1")
+    case.emit("bne x2, x3, fill")
+    case.tp = start_tp + slots * fill_rounds
+    case.emit("ebreak")
+
+    # Read the slot words well after the stall and well before the burst plays
+    case.stalled = (late_stamp - 1000, list(range(slots)))
+    _, outcome = build(case, None, write=False)
+    issued = sum(outcome.snapshots[case.stalled[0]][:slots])
+    if burst + issued != depth:
+        raise CaseError("%s: the queues hold %d entries at the stall, not %d" % (case.name, burst + issued, depth))
+    case.note("At the stall each queue holds %d entries: %d from before the fill and %d fill entries."
+              % (depth, burst, issued))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "feedback": case_feedback,
     "branch": case_branch,
     "interlock": case_interlock,
     "timeline_shots": case_timeline_shots,
-    "timeline_waits": case_timeline_waits,
     "timeline_late": case_timeline_late,
     "queues": case_queues,
     "count_limit": case_count_limit,
@@ -1297,6 +1366,8 @@ CASES = {
     "readout_fill": case_readout_fill,
     "predicate_order": case_predicate_order,
     "predicate_restart": case_predicate_restart,
+    "depth_256": lambda: case_depth(256),
+    "depth_512": lambda: case_depth(512),
 }
 
 
@@ -1304,9 +1375,15 @@ def main(arguments):
     parser = argparse.ArgumentParser(description="Write the testbench cases from the model.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--output", default=CASES_FOLDER, help="folder of the case folders")
+    parser.add_argument("--depth", type=int, choices=qiu_model.QUEUE_DEPTHS,
+                        help="queue depth that the testbench prints: check the other cases at it and write"
+                             " only its own depth case (default: the depth cases of both levels, the others at %d)"
+                             % qiu_model.QUEUE_DEPTH)
     options = parser.parse_args(arguments)
 
     names = options.names or list(CASES)
+    if options.depth and not options.names:
+        names = [name for name in names if not name.startswith("depth_") or name == "depth_%d" % options.depth]
     total = 0
     for name in names:
         if name not in CASES:
@@ -1314,7 +1391,10 @@ def main(arguments):
             return 2
         print("case %-16s ..." % name, end=" ", flush=True)
         case = CASES[name]()
-        program, outcome = build(case, options.output)
+        if options.depth and case.depth and case.depth != options.depth:
+            print("is for queue depth %d, not %d" % (case.depth, options.depth))
+            return 2
+        program, outcome = build(case, options.output, depth=options.depth or qiu_model.QUEUE_DEPTH)
         total += outcome.idle_cycle
         print("%4d words, %3d codewords, idle at cycle %d" % (len(program.words), len(outcome.played),
                                                               outcome.idle_cycle))

@@ -1,6 +1,6 @@
 --- a/model/qiu_model.py
 +++ b/model/qiu_model.py
-@@ -190,9 +190,31 @@
+@@ -195,9 +195,31 @@
          self.exact = True
  
  
@@ -32,16 +32,16 @@
          self.dmem = []
          self.dmem_written = set()
          self.registers = []
-@@ -214,7 +236,7 @@
- 
+@@ -222,7 +244,7 @@
  class Model:
      def __init__(self, words, dmem=None, delay=1, results=None, profile="nominal", start_pc=0,
--                 registers=None, result_bits=0, num_queues=NUM_QUEUES):
-+                 registers=None, result_bits=0, num_queues=NUM_QUEUES, port_mask=0, mask_writes=()):
+                  registers=None, result_bits=0, num_queues=NUM_QUEUES, depth=QUEUE_DEPTH,
+-                 snapshots=()):
++                 snapshots=(), port_mask=0, mask_writes=()):
          if delay < 1:
              raise ModelError("readout delay must be at least 1")
-         self.imem = [decode(word) for word in words] + [decode(0)] * (IMEM_WORDS - len(words))
-@@ -258,6 +280,11 @@
+         if depth not in QUEUE_DEPTHS:
+@@ -270,6 +292,11 @@
          self.last_judged = [None] * num_queues
          self.feedback_reads = []
  
@@ -53,7 +53,7 @@
          self.outcome = Outcome()
  
      # Event list, applied at the end of a cycle
-@@ -539,6 +566,12 @@
+@@ -553,6 +580,12 @@
                  self.leave_execute(payload, cycle)
          return applied
  
@@ -66,7 +66,7 @@
      # Queue heads, judged against the feedback file of the previous cycle
      def judge(self, queue_index, cycle):
          queue = self.queues[queue_index]
-@@ -588,6 +621,11 @@
+@@ -602,6 +635,11 @@
          if not play:
              entry.outcome = "dropped"
              return True
@@ -78,7 +78,7 @@
          entry.outcome = "played"
          outcome.played.append((queue_index + 1, cycle, entry.codeword))
          if queue_index + 1 == READOUT_QUEUE and entry.codeword & 0x80:
-@@ -680,6 +718,12 @@
+@@ -696,6 +734,12 @@
          outcome.result_bits = self.result_bits
          outcome.measured = dict(self.result_consumed)
          outcome.played.sort(key=lambda item: (item[1], item[0]))
@@ -253,6 +253,6 @@
 +    assert outcome.idle_cycle == expect["timeline"]
 +
 +
- # Generated cases
- def test_cases_exist():
-     for name in CASE_NAMES:
+ # Queue depth
+ def stream_issue(depth, count=600):
+     # One qcw a cycle into queue 1, stamped far ahead, then the cycles in which they issued

@@ -1,6 +1,6 @@
 --- a/tb/qiu_tb.sv
 +++ b/tb/qiu_tb.sv
-@@ -21,6 +21,7 @@
+@@ -31,6 +31,7 @@
    localparam logic [31:0] RESULTS = 32'h0000_801C;
    localparam logic [31:0] PENDING = 32'h0000_8020;
    localparam logic [31:0] HALT_PC = 32'h0000_8024;
@@ -8,7 +8,7 @@
  
    localparam logic [31:0] CTRL_START = 32'd1;
    localparam logic [31:0] CTRL_HALT = 32'd2;
-@@ -142,6 +143,27 @@
+@@ -152,6 +153,27 @@
    bit checks_on = 0;
    longint cycle = 0;
  
@@ -36,7 +36,7 @@
    // Bus interconnect: the unit owns hready while it holds the data phase
    logic unit_data_phase = 1'b0;
    logic other_ready = 1'b1;
-@@ -374,6 +396,8 @@
+@@ -384,6 +406,8 @@
    int played [NUM_QUEUES];
    longint first_play [NUM_QUEUES];
    longint last_play [NUM_QUEUES];
@@ -45,7 +45,7 @@
    longint last_stamp_played = -1;
    int mark_queue = -1;
    longint mark_stamp = 0;
-@@ -396,6 +420,8 @@
+@@ -406,6 +430,8 @@
        played[queue] = 0;
        first_play[queue] = -1;
        last_play[queue] = -1;
@@ -54,7 +54,7 @@
      end
      locked = 0;
      prefix_mode = 0;
-@@ -432,10 +458,179 @@
+@@ -442,10 +468,179 @@
      played[queue]++;
      if (first_play[queue] < 0) first_play[queue] = cycle;
      last_play[queue] = cycle;
@@ -234,7 +234,7 @@
    function automatic void check_overdue();
      longint stamp;
      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-@@ -475,25 +670,43 @@
+@@ -485,25 +680,43 @@
      logic [QUBITS-1:0] result_next_value;
      logic [7:0] word;
      cycle++;
@@ -279,7 +279,7 @@
          end else if (word !== last_codeword[queue]) begin
            fail($sformatf("queue %0d codeword changed from %h to %h without a trigger", queue + 1, last_codeword[queue], word));
            last_codeword[queue] = word;
-@@ -721,8 +934,13 @@
+@@ -750,8 +963,13 @@
          write_word(START_PC, 32'd0);
          arm_case(step_flag);
          start_cycle = cycle;
@@ -294,7 +294,7 @@
        end
  
        STEP_WAIT: begin
-@@ -1144,7 +1362,11 @@
+@@ -1196,7 +1414,11 @@
      expect_word(TIMELINE, 32'd0, "TIMELINE after reset");
      expect_word(RESULTS, 32'd0, "RESULTS after reset");
      expect_word(PENDING, 32'd0, "PENDING after reset");
@@ -307,7 +307,7 @@
        write_word(CTRL + 32'(offset), 32'hFFFF_FFFF);
        expect_word(CTRL + 32'(offset), 32'd0, $sformatf("unused register %h", offset));
      end
-@@ -1317,6 +1539,380 @@
+@@ -1369,6 +1591,380 @@
      if (response != ERROR || response1 != OKAY || second !== 32'h0000_0248) fail("ERROR followed at once by a read");
    endtask
  
@@ -688,7 +688,7 @@
    // Run selection
    task automatic run_test(input string name);
      case (name)
-@@ -1333,6 +1929,7 @@
+@@ -1385,6 +1981,7 @@
        "branch": run_listed("branch,upper_code");
        "queues": run_listed("queues,count_limit");
        "random": run_listed("random,random_2");
