@@ -965,6 +965,56 @@ module qiu_tb;
 
   realtime crossing_done;
 
+  // Wait for the count-th edge of a clock after a time. An edge at that very time is not
+  // counted, because it does not see what the other clock launched then.
+  task automatic clk_edges_after(input realtime start, input int count);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge clk);
+      if ($realtime > start) seen++;
+    end
+  endtask
+
+  task automatic hclk_edges_after(input realtime start, input int count);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge hclk);
+      if ($realtime > start) seen++;
+    end
+  endtask
+
+  // Release the core reset between hclk edges and place one transfer whose address phase ends
+  // at a given hclk edge after the core's own release. Edge 2, at which the release reaches
+  // hclk, must still end with ERROR and leave no trace, and edge 3 is the first that is done.
+  task automatic release_probe(input realtime offset, input int edge_count, input bit write, input int index);
+    logic [31:0] data;
+    logic [31:0] wdata;
+    int response;
+    realtime released;
+    @(posedge hclk);
+    #3.7;
+    rst_n = 1'b0;
+    hclk_cycles(3);
+    @(posedge hclk);
+    #(offset);
+    rst_n = 1'b1;
+    released = $realtime;
+    clk_edges_after(released, 2);
+    hclk_edges_after($realtime, edge_count - 1);
+    #1;
+    wdata = 32'hC0DE_0000 | 32'(16 * index + edge_count);
+    ahb_access(0, write, DMEM_BASE + 32'(4 * index), wdata, 3'd2, data, response);
+    if ((edge_count < 3) != (response == ERROR))
+      fail($sformatf("%s whose address phase ends at hclk edge %0d after the core's release (rst_n up %0.1f ns after an hclk edge) ended with %s",
+                     write ? "write" : "read", edge_count, offset, response == ERROR ? "ERROR" : "OKAY"));
+    if (write)
+      expect_word(DMEM_BASE + 32'(4 * index), edge_count < 3 ? dmem_words[index] : wdata, "data word of a write right after a core reset");
+    else if (edge_count >= 3 && data !== dmem_words[index])
+      fail($sformatf("read right after a core reset returned %h, expected %h", data, dmem_words[index]));
+  endtask
+
   // Core reset in mid-traffic
   task automatic run_reset_core();
     logic [31:0] data;
@@ -1068,6 +1118,56 @@ module qiu_tb;
     clk_cycles(2);
     hclk_cycles(3);
     expect_word(DMEM_BASE + 32'd92, dmem_words[23], "data word of the write cut by the core reset");
+
+    // First transfer done after a core reset, at eight phases of the release against hclk
+    $display("[%0t] transfers at the second and third hclk edge after the core's release", $time);
+    for (int step = 0; step < 8; step++) begin
+      for (int edge_count = 2; edge_count <= 3; edge_count++) begin
+        release_probe(0.4 + 2.4 * step, edge_count, 1, 30 + step);
+        release_probe(0.4 + 2.4 * step, edge_count, 0, 40 + step);
+      end
+    end
+  endtask
+
+  // Write, then pull hresetn low a given time after the hclk edge that raises the write's
+  // request. The core takes the request at the third clk edge after it, so a cut before that
+  // edge must leave the old value and a cut after it must let the write land once.
+  task automatic fabric_cut_write(input int edges, input realtime delay, input bit to_register, input int index);
+    logic [31:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    int response;
+    realtime raised;
+    address = to_register ? START_PC : DMEM_BASE + 32'(4 * index);
+    old_value = to_register ? 32'h0000_0C00 + 32'(4 * index) : 32'h0A0A_0000 | 32'(index);
+    new_value = to_register ? 32'h0000_1000 + 32'(4 * index) : 32'h0B0B_0000 | 32'(index);
+    write_word(address, old_value);
+    hclk_cycles(6);
+
+    // The address phase ends at the next hclk edge and the first data-phase cycle at the one after
+    @(posedge hclk);
+    #1;
+    fork
+      ahb_access(0, 1, address, new_value, 3'd2, data, response);
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        raised = $realtime;
+        clk_edges_after(raised, edges);
+        #(delay);
+        hresetn = 1'b0;
+      end
+    join
+    if (response != ABORTED) fail($sformatf("write to %h ended before hresetn fell %0d clk edges after its request", address, edges));
+    hclk_cycles(2);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    hclk_cycles(6);
+    expect_word(address, edges >= 3 ? new_value : old_value,
+                $sformatf("%s after hresetn fell %0.1f ns after clk edge %0d of its write's request",
+                          to_register ? "START_PC" : "data word", delay, edges));
   endtask
 
   // Fabric reset in mid-traffic
@@ -1172,6 +1272,16 @@ module qiu_tb;
       hresetn = 1'b1;
       bus_post(0, 0, START_PC, 32'd0, 3'd2, CHECK_VALUE, 32'd0, "START_PC read at the first edge after a fabric reset");
     end
+
+    // Cut writes on both sides of the clk edge at which the core takes their request
+    $display("[%0t] fabric resets around the core's take of a write", $time);
+    for (int edges = 1; edges <= 4; edges++) begin
+      fabric_cut_write(edges, 1.5, 0, 48 + 2 * edges);
+      fabric_cut_write(edges, clk_period_ns - 1.5, 0, 49 + 2 * edges);
+      fabric_cut_write(edges, 1.5, 1, 48 + 2 * edges);
+      fabric_cut_write(edges, clk_period_ns - 1.5, 1, 49 + 2 * edges);
+    end
+    write_word(START_PC, 32'd0);
   endtask
 
   // Host port protocol, errors and run control

@@ -294,7 +294,7 @@
        end
  
        STEP_WAIT: begin
-@@ -1196,7 +1414,11 @@
+@@ -1306,7 +1524,11 @@
      expect_word(TIMELINE, 32'd0, "TIMELINE after reset");
      expect_word(RESULTS, 32'd0, "RESULTS after reset");
      expect_word(PENDING, 32'd0, "PENDING after reset");
@@ -307,7 +307,7 @@
        write_word(CTRL + 32'(offset), 32'hFFFF_FFFF);
        expect_word(CTRL + 32'(offset), 32'd0, $sformatf("unused register %h", offset));
      end
-@@ -1369,6 +1591,380 @@
+@@ -1479,6 +1701,380 @@
      if (response != ERROR || response1 != OKAY || second !== 32'h0000_0248) fail("ERROR followed at once by a read");
    endtask
  
@@ -688,7 +688,7 @@
    // Run selection
    task automatic run_test(input string name);
      case (name)
-@@ -1385,6 +1981,7 @@
+@@ -1495,6 +2091,7 @@
        "branch": run_listed("branch,upper_code");
        "queues": run_listed("queues,count_limit");
        "random": run_listed("random,random_2");
