@@ -1256,16 +1256,18 @@ def case_predicate_restart():
     case = Case("predicate_restart", 4, [
         "Runs right after predicate_order, which leaves every result bit at 0 and the stamp",
         "of each group's last measure stored. START must clear the stored stamps, so the",
-        "entries predicated on each qubit after those stamps play on the result bits.",
+        "entries predicated on each qubit after those stamps play on the result bits. Each",
+        "goes to every queue, whose heads keep their own copies of the flags and result bits.",
     ])
     case.cleared_results = True
     case.note("The stored stamps are %s; every result bit is 0 after predicate_order or a core reset."
               % ", ".join(str(stamp) for stamp in earlier.last_measure))
     case.wait_until(max(earlier.last_measure) + 40)
     for qubit in range(24):
-        case.qpcw(0, 0x40 | qubit, [PLAIN_QUEUES[qubit % len(PLAIN_QUEUES)]], qubit)
+        case.qpcw(0, 0x40 | qubit, ALL_QUEUES, qubit)
     case.emit("ebreak")
     return case
+
 
 # Peak occupancy at the stall, after a pointer wrap, with entries across the stamp wrap
 def case_depth(depth):
