@@ -43,9 +43,10 @@ draw  no.  change                                            caught after by
            with it
 3     6    ``START`` and ``ABORT`` arm the stored stamp of   ``predicate_restart``
            qubit 13 instead of clearing it
-3     11   ``u_ahb.u_core_reset_sync.first_stage`` stuck at  open, host port only (C below)
-           1
-3     15   ``u_host.u_request_sync.sync_out`` has no reset   open, host port only (D below)
+3     11   ``u_ahb.u_core_reset_sync.first_stage`` stuck at  ``reset_core`` run since release
+           1                                                 1.4 (C below)
+3     15   ``u_host.u_request_sync.sync_out`` has no reset   ``reset_fabric`` run since release
+                                                             1.4 (D below)
 3     17   ``bgeu`` never taken                              ``pair_hazards``
 3     20   qcwr mask bit 6 (queue 7) lost                    ``pair_hazards``
 3     109  qcwr not held on a nearly full queue (older       ``queue_hold``
@@ -132,8 +133,8 @@ default           30 of 30         20 of 20         30 of 30         20 of 20
 ``--seed 3``      24 of 30         19 of 20         28 of 30         20 of 20
 ================= ================ ================ ================ ================
 
-Reasons for the four that stay
-------------------------------
+Reasons for the survivors
+-------------------------
 
 A. ``u_ahb.u_acknowledge_sync.sync_out`` without a reset (seed 2, 14). Its
 reset is ``core_ready``, the core reset as seen on ``hclk``. Without it, the
@@ -181,7 +182,11 @@ after a core reset. A case program runs in the core after ``START`` and can
 neither assert ``rst_n`` nor place a host transfer. The testbench's
 ``reset_core`` run expects ERROR at the first ``hclk`` edge after ``rst_n``
 rises and then retries until OKAY, failing only an ERROR after the crossing,
-so an OKAY one edge early passes. This is a gap of the released testbench.
+so an OKAY one edge early passed. This was a gap of the testbench, which the
+``reset_core`` run of release 1.4 closes: it places a transfer at the second
+and at the third ``hclk`` edge after the core's release, and the mutant fails
+it with ``ERROR write whose address phase ends at hclk edge 2 after the
+core's release (rst_n up 0.4 ns after an hclk edge) ended with OKAY``.
 
 D. ``u_host.u_request_sync.sync_out`` without a reset (seed 3, 15). Its reset
 is ``rst_n & fabric_ready``, where ``fabric_ready`` is the fabric reset as
@@ -203,7 +208,50 @@ reads at 120 points, and cuts a write only after the core has taken it. The
 metal revisions' testbench sweeps a fabric reset across a ``CW_MASK`` write,
 and its ``--seed 3`` draw, which puts this same mutant into the patched
 copy, has it caught by the ``mask`` run, so the mutant is reachable at the
-ports and the gap is one of the released testbench.
+ports and the gap was one of the testbench. The ``reset_fabric`` run of
+release 1.4 cuts writes after each of the first four ``clk`` edges after the
+request edge, and the mutant fails it with ``ERROR data word after hresetn
+fell 1.5 ns after clk edge 2 of its write's request: read 0b0b0034 from
+000040d0 with OKAY, expected 0a0a0034``.
+
+Release 1.4 testbench
+---------------------
+
+The testbench of release 1.4 adds the two reset edges above and the depth
+case, which took the place of ``timeline_waits`` in the ``timeline`` run. The
+draws were run again on the base with it, each on its own with four cores.
+The draw of ``--seed 3`` then caught C and D, but drew mutant 31 in place of
+mutant 13, which is set aside by rule (write enable of queue 6's SRAM stuck
+at the pin while the SRAM is idle)::
+
+    note: survivor 31 (all): rtl/qiu_queue.sv:60: g_queue[6].u_queue.predicate_copy[15] inverted
+
+Queue 7's head keeps its own copy of the predicate flags, and no case had an
+entry on queue 7 predicated on qubit 15, so the inverted bit could not show.
+``predicate_restart`` now sends its entry for each qubit to all seven queues
+(168 codewords instead of 24), which catches it. The counts below are those
+of the final testbench, with the earlier figures for comparison.
+
+================= ================ ================ ================ ================
+draw              all, 1.3         control, 1.3     all, 1.4         control, 1.4
+================= ================ ================ ================ ================
+default           30 of 30         20 of 20         30 of 30         20 of 20
+default,          not run          not run          30 of 30         20 of 20
+``qiu_q512``
+``--seed 2``      28 of 30         20 of 20         28 of 30         20 of 20
+``--seed 3``      28 of 30         20 of 20         30 of 30         20 of 20
+================= ================ ================ ================ ================
+
+The survivors of the base's draws are now A and B alone (mutant 25 of the
+``--seed 2`` draw is B, numbered 26 before)::
+
+    seed 2: PASS  mutants      2 of 2 items passed, 249 s
+            note: survivor 14 (all): rtl/qiu_sync.sv:14: u_ahb.u_acknowledge_sync.sync_out is never reset
+            note: survivor 25 (all): rtl/qiu_exec.sv:508: u_exec.read_quantum_valid is never reset
+    seed 3: PASS  mutants      2 of 2 items passed, 202 s
+            11,all,caught,test=reset_core,rtl/qiu_reset_sync.sv:14: u_ahb.u_core_reset_sync.first_stage stuck at 1
+            15,all,caught,test=reset_fabric,rtl/qiu_sync.sv:14: u_host.u_request_sync.sync_out is never reset
+            31,all,caught,"cases=pair_hazards,queue_hold,readout_fill,predicate_order,predicate_restart", ... predicate_copy[15] inverted
 
 Not run
 -------
@@ -213,8 +261,13 @@ that no draw picked are covered by the same programs (both issue slots in
 ``pair_hazards`` and ``queue_hold``, every qubit in ``predicate_order`` and
 ``predicate_restart``), but no mutant was run on them. The gate-level runs
 of the new run (sign-off's ``gatesim``) need the netlists and were not run;
-they run in ``make signoff``.
+they run in ``make signoff``. For release 1.4 every run passed on the
+synthesized netlists of both depths, from the three random starts and from
+all ones, but the final netlists were not built and not run. The draws of
+``--seed 2`` and ``--seed 3`` were not run on ``qiu_q512``.
 
 The metal revisions' draws were run once after the cases. ``--seed 2``
 caught 28 of 30 and 20 of 20 (survivors A and B), ``--seed 3`` 29 of 30 and
-20 of 20 (survivor C), with D caught by the ``mask`` run.
+20 of 20 (survivor C), with D caught by the ``mask`` run. With the release
+1.4 testbench only the default draw of ``qiu_metal`` was run (``make
+metal-function``), which caught 30 of 30 and 20 of 20.
