@@ -1281,7 +1281,8 @@ def case_depth(depth):
     case = Case("depth_%d" % depth, 1, [
         "Each queue takes 304 entries at a growing lead and plays them, so that the fill below",
         "crosses the last SRAM address. Waits of 10,000 cycles then run up to the run-ahead limit",
-        "and the 2^18 wrap. Queues 1 to 6 get %d entries stamped %d, the last %d late across the"
+        "and the 2^18 wrap, with a codeword for empty queues 2 and 3 stamped 131,089 on the way.",
+        "Queues 1 to 6 get %d entries stamped %d, the last %d late across the"
         % (burst, late_stamp, burst - 1),
         "wrap, and queue 7 gets %d stamped past the wrap, which wait at its head for 131,000 cycles."
         % burst,
@@ -1304,6 +1305,12 @@ def case_depth(depth):
     case.tp = start_tp + 2 * slots * wrap_rounds
 
     # Run ahead in waits of 10,000, each held behind the one before, then at the run-ahead limit
+    # Empty queues 2 and 3 take a codeword stamped just past 2^17 at a lead just under it,
+    # which must wait at their heads as future and play before the burst below is written.
+    while case.tp + 10000 < (1 << 17):
+        case.qwait(10000)
+    case.wait_until((1 << 17) + 16)
+    case.qcw(0x22, [2, 3], 1)
     while case.tp + 10000 < late_stamp - 1:
         case.qwait(10000)
     case.wait_until(late_stamp - 1)

@@ -34,6 +34,8 @@ wrap:
     qwait 10000
     qwait 10000
     qwait 10000
+    qwait 440
+    qcw 0x22, 0x06, 1
     qwait 10000
     qwait 10000
     qwait 10000
@@ -47,7 +49,7 @@ wrap:
     qwait 10000
     qwait 10000
     qwait 10000
-    qwait 1492
+    qwait 1051
     qcw 0x70, 0x3f, 1
     qcw 0x71, 0x3f, 0
     qcw 0x72, 0x3f, 0
