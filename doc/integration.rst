@@ -289,10 +289,12 @@ The two resets need no order. Each domain sees the other's reset through a
 synchronizer, and *Timed-issue quantum instruction unit*, section Resets,
 states what a reset of either domain alone does, also in mid-traffic. Note
 what the host sees at start-up. While the core is in reset, and until its
-release has crossed to ``hclk`` (two ``clk`` edges, then two ``hclk`` edges,
-after ``rst_n`` rises), every transfer into the unit ends with an ERROR
-response, and transfers with no target get a zero-wait OKAY. A boot master
-must therefore wait that long after releasing ``rst_n``, or retry on ERROR.
+release has crossed to ``hclk``, every transfer into the unit ends with an
+ERROR response, and transfers with no target get a zero-wait OKAY. The first
+transfer that is done is the one whose address phase ends at the third
+``hclk`` edge after the second ``clk`` edge that follows the rise of
+``rst_n``. A boot master must therefore wait that long after releasing
+``rst_n``, or retry on ERROR.
 After ``hresetn`` rises, the first transfer is accepted, and its request to
 the core waits two ``hclk`` edges.
 

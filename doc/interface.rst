@@ -251,8 +251,10 @@ fabric reset during a host transfer                   the core finishes the acce
                                                       if it took the request before ``hresetn`` fell (third
                                                       ``clk`` edge after the request edge); otherwise the
                                                       access is never done
-first transfer after ``rst_n`` rises                  ERROR until the release has crossed to ``hclk`` (two
-                                                      ``clk`` edges, then two ``hclk`` edges), then done
+first transfer after ``rst_n`` rises                  ERROR until the release has crossed to ``hclk``: the
+                                                      first done is the one whose address phase ends at the
+                                                      third ``hclk`` edge after the second ``clk`` edge that
+                                                      follows ``rst_n``
 first transfer after ``hresetn`` rises                accepted, including one whose address phase ends at the
                                                       first ``hclk`` edge
 ``CW_MASK`` written at the ``clk`` edge that          that trigger follows the old value, the next trigger the

@@ -494,9 +494,12 @@ Core reset alone
   Memory contents are kept.
 * The AHB side ends a transfer into the core that is in flight with an ERROR
   response, and answers every transfer into the core with ERROR while the core
-  is in reset and until its release has crossed to ``hclk``: two ``clk``
-  edges, then two ``hclk`` edges, after ``rst_n`` rises. A transfer answered
-  with ERROR while the core was in reset has no effect. A write that the core
+  is in reset and until its release has crossed to ``hclk``. The core's own
+  reset rises at the second ``clk`` edge after ``rst_n``, and the ``hclk``
+  side takes it at the second ``hclk`` edge after that. A transfer whose
+  address phase ends at that edge still gets ERROR, and the first that is
+  done is the one whose address phase ends at the third ``hclk`` edge. A
+  transfer answered with ERROR while the core was in reset has no effect. A write that the core
   had already done when the reset came stays done.
 * Transfers with no target (IDLE, ``hsel`` low) still get a zero-wait OKAY.
 
