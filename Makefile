@@ -157,10 +157,10 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 repair: $(BUILD)/final.odb
 
 # GDS merge
-$(BUILD)/sums/gds: $(BUILD)/final.def flow/stream_gds.py flow/settings.tcl FORCE
+$(BUILD)/sums/gds: $(BUILD)/final.def flow/stream_gds.py $(SETTINGS) FORCE
 	$(inputs_sum)
 $(BUILD)/final.gds: $(BUILD)/sums/gds
-	klayout -zz -r flow/stream_gds.py -rd input_def=$(BUILD)/final.def -rd output_gds=$@ -rd settings=flow/settings.tcl \
+	klayout -zz -r flow/stream_gds.py -rd input_def=$(BUILD)/final.def -rd output_gds=$@ -rd settings=$(SETTINGS_FILE) \
 		> $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
 	@grep '^stream:' $(BUILD)/gds.log
 gds: $(BUILD)/final.gds

@@ -22,9 +22,17 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set need [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
-puts [format "floorplan: cells %.0f um2 (x%.2f after scan and repair), macros %.0f um2, needed core less keep-out %.0f um2" \
-    $cell_area $cell_growth $macro_area $need]
+# A level whose settings give a routed cell area is sized from that area
+# instead of its synthesized cells times the growth.
+if {[info exists routed_cell_area]} {
+    set need [expr {($routed_cell_area + $macro_area) / $utilization}]
+    puts [format "floorplan: cells %.0f um2 synthesized, sized for %.0f um2 routed, macros %.0f um2, needed core less keep-out %.0f um2" \
+        $cell_area $routed_cell_area $macro_area $need]
+} else {
+    set need [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
+    puts [format "floorplan: cells %.0f um2 (x%.2f after scan and repair), macros %.0f um2, needed core less keep-out %.0f um2" \
+        $cell_area $cell_growth $macro_area $need]
+}
 
 # Size the die
 # The usable core is the core less the part of the keep-out square (a fifth of
@@ -94,34 +102,26 @@ proc macro_size {master_name} {
 
 # IMEM 0 in the north-west corner with its pins facing south, IMEM 1 below
 # it mirrored so that both pin rows face the line buffer channel.
-lassign [macro_size RM_IHPSG13_1P_512x64_c2_bm_bist] imem_width imem_height
-lassign [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist] imem0 imem1
+lassign [macro_size $imem_macro] imem_width imem_height
+lassign [instances_of $imem_macro] imem0 imem1
 set imem0_y [snap_y [expr {$core_top - $imem_height}]]
 set imem1_y [snap_y [expr {$imem0_y - $line_channel - $imem_height}]]
 place_macro -macro_name $imem0 -location [list $core_left $imem0_y] -orientation R0 -exact
 place_macro -macro_name $imem1 -location [list $core_left $imem1_y] -orientation MX -exact
 
 # DMEM in the south-west corner, pins facing north
-set dmem [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
-lassign [macro_size RM_IHPSG13_1P_256x32_c2_bm_bist] dmem_width dmem_height
+set dmem [instances_of $dmem_macro]
+lassign [macro_size $dmem_macro] dmem_width dmem_height
 place_macro -macro_name $dmem -location [list $core_left $core_bottom] -orientation MX -exact
 
 # Queues in two columns from the south-east corner
-# Each queue stands MX in a slot (row from the south, column from the west)
-# with its head channel above its pins. Queues 5 and 6 take the top row
-# nearest the keep-out. With seven queues, queue 7 takes the east slot of the
-# third row, so that its channel opens straight onto its pins, and the west
-# slot beside it is left to standard cells in the middle of the die, next to
-# the classical pipe and the feedback.
-lassign [macro_size RM_IHPSG13_2P_256x32_c2_bm_bist] queue_width queue_height
-set queues [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+# Each queue stands MX in its slot from the settings, with its head channel
+# above its pins.
+lassign [macro_size $queue_macro] queue_width queue_height
+set queues [instances_of $queue_macro]
 set queue_count [llength $queues]
-if {$queue_count == 7} {
-    set queue_slots {{0 0} {0 1} {1 0} {1 1} {3 0} {3 1} {2 1}}
-} elseif {$queue_count == 6} {
-    set queue_slots {{0 0} {0 1} {1 0} {1 1} {2 0} {2 1}}
-} else {
-    error "floorplan: $queue_count queue SRAMs, the floorplan takes 6 or 7"
+if {$queue_count != [llength $queue_slots]} {
+    error "floorplan: $queue_count queue SRAMs, the settings give [llength $queue_slots] slots"
 }
 set queue_right_x [snap_x [expr {$core_right - $queue_east_margin - $queue_width}]]
 set queue_left_x [snap_x [expr {$queue_right_x - $queue_column_gap - $queue_width}]]
@@ -172,7 +172,7 @@ foreach row [$block getRows] {
 }
 
 # Cut rows under the macros
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # Find ports by name
 proc ports_matching {patterns} {
@@ -198,7 +198,7 @@ set_io_pin_constraint -pin_names $meas_ports -region [edge_range bottom [expr {$
 # Codeword ports on the east edge
 # Each port faces the head channel of its queue, the west column's port in
 # the lower half and the east column's in the upper half. The ports of the
-# top row go to the top of the edge below the keep-out, port 6 uppermost.
+# top row go to the top of the edge below the keep-out, east column uppermost.
 for {set port 1} {$port <= $queue_count} {incr port} {
     set lane [expr {$port - 1}]
     set patterns {}
@@ -208,7 +208,11 @@ for {set port 1} {$port <= $queue_count} {incr port} {
         set low [expr {$channel_low($lane) + 0.5 * $queue_column($lane) * $head_channel + 2}]
         set high [expr {$low + 0.5 * $head_channel - 4}]
     } else {
-        set high [expr {$keepout_y - 5 - (1 - $queue_column($lane)) * 45}]
+        set above 0
+        foreach other [array names queue_row] {
+            if {$queue_row($other) == $top_row && $queue_column($other) > $queue_column($lane)} { incr above }
+        }
+        set high [expr {$keepout_y - 5 - $above * 45}]
         set low [expr {$high - 40}]
     }
     set_io_pin_constraint -pin_names $names -region [edge_range right $low $high]

@@ -1,12 +1,7 @@
 # Picture of the routed block
 
-source flow/settings.tcl
-read_lef $tech_lef
-read_lef $cell_lef
-foreach name $macro_names {
-    set folder [expr {[file exists $platform_dir/lef/$name.lef] ? $platform_dir : $sram_dir}]
-    read_lef $folder/lef/$name.lef
-}
+source flow/load.tcl
+read_physical
 read_def $::env(DEF)
 
 # Draw macros, cells and the clock wires at 4 um a pixel

@@ -5,7 +5,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
-set macro_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set imem_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set dmem_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set queue_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_names [list $imem_macro $dmem_macro $queue_macro]
 set corner_names {slow fast}
 set corner_suffix(slow) slow_1p08V_125C
 set corner_suffix(fast) fast_1p32V_m40C
@@ -37,10 +40,17 @@ set line_channel 90.0
 set head_channel 80.0
 set queue_column_gap 34.0
 set queue_east_margin 10.0
+# Queue slots, in the order of the queues, as row from the south and column
+# from the west. Queues 5 and 6 take the top row nearest the keep-out, and
+# queue 7 the east slot of the third row, so that its channel opens straight
+# onto its pins. The west slot beside it is left to standard cells in the
+# middle of the die, next to the classical pipe and the feedback.
+set queue_slots {{0 0} {0 1} {1 0} {1 1} {3 0} {3 1} {2 1}}
 set place_site CoreSite
 # Rows are cut this far around each macro, and the same halo is kept on the
 # macro in the database, so that later stages find it by query.
 set macro_halo 2.0
+set row_min_width 0.0
 
 # Pins
 set pin_layer_horizontal Metal3
