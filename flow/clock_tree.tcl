@@ -203,6 +203,7 @@ report_clock_latency
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+puts "clock tree: [restore_spare_cells] resized spare cells put back"
 
 # Legalize
 detailed_placement

@@ -71,6 +71,7 @@ puts "detail: $ties_before tie cells shared as $ties_after"
 
 # Repair setup on placement wires
 repair_timing -setup -skip_last_gasp
+puts "detail: [restore_spare_cells] resized spare cells put back"
 
 # Legalize
 detailed_placement

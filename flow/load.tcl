@@ -63,3 +63,24 @@ proc model_sram_clock_lead {} {
     global sram_clock_lead
     set_clock_latency [expr {-$sram_clock_lead}] [get_pins {*/A_CLK */B_CLK}]
 }
+
+# Put resized spare cells back
+# Timing repair sizes spare flops with the cells around them, although their
+# inputs rest on ties and their outputs carry only scan links, and a metal ECO
+# finds spares by their kit's cell. Each repair stage puts them back ahead of
+# its legalization.
+proc restore_spare_cells {} {
+    global spare_cells
+    set db [ord::get_db]
+    foreach {kind master_name count levels} $spare_cells { dict set masters $kind $master_name }
+    dict set masters hclk_flop [dict get $masters flop]
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_\d+_([a-z_]+?)\d+$} [$inst getName] -> kind] || ![dict exists $masters $kind]} continue
+        set master_name [dict get $masters $kind]
+        if {[[$inst getMaster] getName] eq $master_name} continue
+        $inst swapMaster [$db findMaster $master_name]
+        incr restored
+    }
+    return $restored
+}

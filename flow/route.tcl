@@ -28,6 +28,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+puts "route: [restore_spare_cells] resized spare cells put back"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

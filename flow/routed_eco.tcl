@@ -32,6 +32,7 @@ proc begin_routed_repair {} {
 proc end_routed_repair {out prefix} {
     global routed_before routed_decaps fill_cells extraction_rules
     set block [ord::get_db_block]
+    puts "$prefix: [restore_spare_cells] resized spare cells put back"
     detailed_placement
     foreach inst $routed_decaps { $inst setPlacementStatus PLACED }
 

@@ -22,6 +22,7 @@ foreach corner $corner_names {
     puts [format "shift hold: before, %s hold WNS %.3f ns" $corner [worst_slack -min -corner $corner]]
 }
 repair_timing -hold -hold_margin $hold_margin
+puts "shift hold: [restore_spare_cells] resized spare cells put back"
 detailed_placement
 global_connect
 check_placement -verbose
