@@ -14,9 +14,6 @@ from fnmatch import fnmatch
 UTILIZATION_TOLERANCE = 0.03
 PIN_REACH_FROM_KEEPOUT = 60.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-IMEM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-DMEM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-QUEUE = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Legalization moves a spare a few microns among the placed cells; a cell
 # further than this from its cluster's point has left the cluster.
 SPARE_PLACE_TOLERANCE = 30.0
@@ -144,6 +141,11 @@ def read_signal_wires(path, scale):
         if xs:
             wires.append((layer, [min(xs), min(ys), max(xs), max(ys)]))
     return wires
+
+
+def tcl_pairs(text):
+    """The pairs of a Tcl list of two-element lists, such as {0 0} {0 1}."""
+    return [tuple(int(value) for value in pair.split()) for pair in re.findall(r"\{([^{}]*)\}", text)]
 
 
 def overlaps(box, other):
@@ -425,12 +427,14 @@ def main():
     def placed(master):
         return sorted((name for name, component in components.items() if component["master"] == master), key=dictionary_key)
 
-    imems, dmems, queues = placed(IMEM), placed(DMEM), placed(QUEUE)
-    check.expect(len(imems) == 2 and len(dmems) == 1 and len(queues) in (6, 7),
+    queue_macro = settings["queue_macro"]
+    imems, dmems, queues = placed(settings["imem_macro"]), placed(settings["dmem_macro"]), placed(queue_macro)
+    slots = tcl_pairs(settings["queue_slots"])
+    check.expect(len(imems) == 2 and len(dmems) == 1 and len(queues) == len(slots),
                  f"macros: {len(imems)} instruction, {len(dmems)} data and {len(queues)} queue SRAMs")
     row_height = 3.78
     boxes = {name: macro_box(components[name], sizes) for name in imems + dmems + queues}
-    queue_height = sizes[QUEUE][1] if QUEUE in sizes else 0.0
+    queue_height = sizes[queue_macro][1] if queue_macro in sizes else 0.0
     if len(imems) == 2:
         top, lower = boxes[imems[0]], boxes[imems[1]]
         check.expect(components[imems[0]]["orient"] == "N" and abs(top[0] - core[0]) < 0.01 and core[3] - top[3] < row_height,
@@ -458,19 +462,36 @@ def main():
         check.expect(components[name]["orient"] == "FS" and not above,
                      f"queue {index + 1} ({name}) is MX in column {columns.index(round(box[0], 2)) + 1}, row {row_of[name] + 1}, "
                      f"with its {head_channel:g} um head channel free")
-        eastward = [other for other in boxes if other != name and overlaps(
-            [box[0] + 0.01, box[3] + 0.01, core[2], box[3] + head_channel - 0.01], boxes[other])]
-        check.expect(not eastward, f"the head channel of queue {index + 1} opens to the east edge "
+        # A channel that runs into the keep-out reaches the east edge along
+        # the keep-out's south side instead.
+        channel = [box[0] + 0.01, box[3] + 0.01, core[2], box[3] + head_channel - 0.01]
+        along = ""
+        if overlaps(channel, keepout):
+            channel[2] = keepout[0]
+            channel_south = [box[2] + 0.01, keepout[1] - head_channel + 0.01, core[2], keepout[1] - 0.01]
+            along = " along the keep-out's south side"
+        eastward = [other for other in boxes if other != name and (overlaps(channel, boxes[other])
+                    or along and overlaps(channel_south, boxes[other]))]
+        check.expect(not eastward, f"the head channel of queue {index + 1} opens to the east edge{along} "
                      f"({', '.join(eastward) or 'no macro in the way'})")
         channels[index] = (box[3], box[3] + head_channel)
     for number, (y, names) in enumerate(rows):
         check.expect(max(boxes[name][1] for name in names) - min(boxes[name][1] for name in names) < 0.01,
                      f"the head channels of row {number + 1} line up ({len(names)} of them)")
-    if len(queues) >= 6:
+    # The settings' top slot row holds the queues whose ports sit below the
+    # keep-out, the east column's nearest it.
+    top_slot_row = max((row for row, column in slots), default=0)
+    top_lanes = sorted((lane for lane, (row, column) in enumerate(slots) if row == top_slot_row),
+                       key=lambda lane: slots[lane][1])
+    if len(queues) == len(slots):
         top_row = rows[-1][1]
-        check.expect(sorted(top_row) == sorted([queues[4], queues[5]]),
-                     f"queues 5 and 6 alone are in the top row ({', '.join(top_row)})")
-        check.expect(boxes[queues[5]][0] > boxes[queues[4]][0], "queue 6 is the one nearest the keep-out")
+        numbers = [str(lane + 1) for lane in top_lanes]
+        check.expect(sorted(top_row) == sorted(queues[lane] for lane in top_lanes),
+                     f"queue{'s' if len(numbers) > 1 else ''} {' and '.join(numbers)} alone {'are' if len(numbers) > 1 else 'is'} "
+                     f"in the top row ({', '.join(top_row)})")
+        nearest = top_lanes[-1]
+        check.expect(all(boxes[queues[nearest]][0] > boxes[queues[lane]][0] for lane in top_lanes[:-1]),
+                     f"queue {nearest + 1} is the one nearest the keep-out")
         east = max(boxes[name][2] for name in queues)
         check.expect(0 <= core[2] - east < 20, f"the queue block reaches to {core[2] - east:.2f} um of the east core edge")
     corridor = float(settings["eco_corridor"])
@@ -513,22 +534,31 @@ def main():
     codewords = [name for name in pins if name.startswith("cw_codeword[")]
     check.expect(len(triggers) == len(queues) and len(codewords) == 8 * len(queues),
                  f"{len(triggers)} codeword ports ({len(codewords)} codeword and {len(triggers)} trigger pins) for {len(queues)} queues")
-    if len(queues) >= 6:
+    if len(queues) == len(slots):
+        middles = {}
         for port in range(1, len(queues) + 1):
             lane = port - 1
             names = [f"cw_codeword[{8 * lane + bit}]" for bit in range(8)] + [f"cw_trigger[{lane}]"]
             ys = [pins[name]["place"][1] for name in names if name in pins and pins[name]["place"]]
-            if port not in (5, 6):
+            if ys:
+                middles[port] = sum(ys) / len(ys)
+            if lane not in top_lanes:
                 low, high = channels[lane]
                 check.expect(len(ys) == 9 and all(low <= y <= high for y in ys),
                              f"codeword port {port} faces the head channel of queue {port} (y {low:.1f} to {high:.1f})")
-            elif moved:
+            elif moved and port in (5, 6):
                 xs = [pins[name]["place"][0] for name in names if name in pins and pins[name]["place"]]
                 check.expect(len(xs) == 9 and all(keepout[0] - corridor - 150 <= x <= keepout[0] - corridor for x in xs),
                              f"codeword port {port} sits on the north edge west of the ECO corridor")
             else:
                 check.expect(len(ys) == 9 and all(keepout[1] - 150 <= y <= keepout[1] for y in ys),
                              f"codeword port {port} sits at the top of the east edge below the keep-out")
+        if "codeword_port_order" in settings:
+            order = [int(port) for port in settings["codeword_port_order"].split()]
+            found = sorted((port for port in middles if port not in (5, 6) or not moved), key=middles.get)
+            check.expect(found == [port for port in order if port in found] and len(found) == len(order) - (2 if moved else 0),
+                         f"codeword ports lie on the east edge from south to north in the order {' '.join(map(str, found))} "
+                         f"(settings: {' '.join(map(str, order))})")
 
     # Routing and grid layers
     check.expect(settings["routing_layer_top"] == "Metal5" and settings["routing_layer_bottom"] in SIGNAL_LAYERS,
