@@ -745,6 +745,49 @@ signoff-140: grade-140
 		$(MAKE) --no-print-directory $(GRADE_140) scan-shift scan-shift-bad xcheck xcheck-bad NETLIST=$(GRADE_140_BUILD)/final.v || status=1; \
 		exit $$status
 
+# 512-entry queue derivative
+# The derivative has its own RTL define, macros, outline, floorplan settings,
+# sign-off configuration and build folder, and takes the base's constraints.
+Q512_BUILD ?= build/flow_q512
+Q512_SIGNOFF_CONFIG := signoff/qiu_q512.toml
+Q512 := BUILD=$(Q512_BUILD) DESIGN=design_q512.json SETTINGS_FILE=flow/settings_q512.tcl \
+	FUNC_SDC=constraints/qiu_func.sdc SHIFT_SDC=constraints/qiu_shift.sdc \
+	SIGNOFF_CONFIG=$(Q512_SIGNOFF_CONFIG) SCRIPTS_BUILD=$(Q512_BUILD)/scripts
+
+.PHONY: q512 signoff-q512 check-floorplan-q512-bad
+
+# Build the derivative to its GDS
+q512:
+	$(MAKE) --no-print-directory gds $(Q512)
+
+# Any target of the flow on the derivative, for example make q512-path-groups
+q512-%:
+	$(MAKE) --no-print-directory $* $(Q512)
+
+# Show that the derivative's floorplan check fails on the base's arrangement
+# carried over: queues 5 and 6 in a fourth row of both columns, the keep-out
+# of the base's width, queue 3 unmirrored and codeword ports 1 and 2 swapped
+FLOORPLAN_Q512_BAD := tests/cases/floorplan_q512_bad
+check-floorplan-q512-bad:
+	@mkdir -p $(Q512_BUILD)
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_Q512_BAD)/placed.def --settings flow/settings_q512.tcl \
+		> $(Q512_BUILD)/floorplan_bad.log; then \
+		cat $(Q512_BUILD)/floorplan_bad.log; echo "check-floorplan-q512-bad: the bad case passed"; exit 1; fi
+	@grep FAIL $(Q512_BUILD)/floorplan_bad.log
+	@grep -q 'FAIL keep-out 497.09 um square is blocked' $(Q512_BUILD)/floorplan_bad.log && \
+		grep -q 'FAIL queue 6 alone is in the top row' $(Q512_BUILD)/floorplan_bad.log && \
+		grep -q 'FAIL queue 3 .* is MX' $(Q512_BUILD)/floorplan_bad.log && \
+		grep -q 'FAIL codeword ports lie on the east edge from south to north in the order 2 1 ' $(Q512_BUILD)/floorplan_bad.log || \
+		{ echo "check-floorplan-q512-bad: the check failed, but not on the keep-out, the top row, queue 3 and the port order"; exit 1; }
+	@echo "check-floorplan-q512-bad: the keep-out, the top row, queue 3 and the port order failed, as they must"
+
+# Sign-off of the derivative and the project's own checks on its layout
+signoff-q512: q512
+	status=0; signoff run $(Q512_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/qiu_q512 || status=1; \
+		$(MAKE) --no-print-directory $(Q512) check-floorplan check-floorplan-q512-bad clock-report clock-report-bad check-final check-final-bad || status=1; \
+		$(MAKE) --no-print-directory $(Q512) scan-shift scan-shift-bad xcheck xcheck-bad NETLIST=$(Q512_BUILD)/final.v || status=1; \
+		exit $$status
+
 # Hand-off views
 # Each revision gets its GDS, abstract, netlists, parasitics, timing models
 # and SDC under build/views. The timing models are written one corner a

@@ -3,4 +3,25 @@
 source flow/settings.tcl
 
 # Kit views
-set macro_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set queue_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_names [list $imem_macro $dmem_macro $queue_macro]
+
+# Floorplan
+# The die is sized from the base's routed standard-cell area with spares,
+# 525,779 um2 in route 8 of release 1.3, and this level's own macros, since
+# the base's growth factor was an estimate and its cells came to 1.35 times
+# the synthesized area. With 1,404,244 um2 of macros this gives a die of
+# 2485.44 x 1659.42 um and a 497.09 um keep-out.
+set routed_cell_area 525779.0
+# The east column stops at three rows below the keep-out, so queue 6 takes
+# the fourth row of the west column alone, and its head channel reaches the
+# east edge along the keep-out's south side. Queue 7 takes the west slot of
+# the third row and queue 5 the east one, so that the codeword ports keep the
+# base's order along the east edge.
+set queue_slots {{0 0} {0 1} {1 0} {1 1} {2 1} {3 0} {2 0}}
+# Beside macros 220 um tall, the rows in the gap between the queue columns
+# and east of them lie farther than the spares' reach from any point where a
+# cluster fits, so row pieces shorter than a cluster's row are cut.
+set row_min_width 40.0
+# Codeword ports along the east edge from south to north, as in the base
+set codeword_port_order {1 2 3 4 7 5 6}
