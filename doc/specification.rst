@@ -811,6 +811,56 @@ with over 1.3 ns of slack. The grade keeps them, since without them its
 routed registers spread over 0.376 ns and two rounds of balancing left
 0.224 ns.
 
+512-entry derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``qiu_q512`` holds each queue in a 512 x 32 two-port SRAM
+(685.5 x 219.8 um) and has its own outline at the base's rule: standard
+cells and macros fill 52% of the core less the keep-out, in a 3:2 die with a
+20 um core margin and a keep-out of a fifth of its own width in the
+north-east corner. Pin edges and their order, the grid, the clock tree and
+the spare plan are the base's. Its flow settings (``flow/settings_q512.tcl``)
+are read after the base's, and ``make q512`` builds it in
+``build/flow_q512``.
+
+The die is sized from the base's routed standard-cell area with spares,
+525,779 um\ :sup:`2` on route 8, since the growth factor of `Outline`_ was an
+estimate. With 1,404,244 um\ :sup:`2` of macros the usable core must hold
+(525,779 + 1,404,244) / 0.52 = 3.712 mm\ :sup:`2`, which gives W = 2,485.44 um
+on the site grid, a die of 2,485.44 x 1,659.42 um (4.124 mm\ :sup:`2`) and a
+keep-out of 497.09 um from x 1988.35 and y 1162.33.
+
+========================== =================================================================
+object                     place (um, die origin at the south-west corner)
+========================== =================================================================
+IMEM 0                     north-west corner, R0, y 1443.96 to 1635.30
+IMEM 1                     below it, MX, y 1160.46 to 1351.80, with the 92.16 um line
+                           buffer channel between the two
+DMEM                       south-west corner, MX
+queues                     two columns, x 1050.24 and 1769.76, rows 302.4 um apart from
+                           y 22.68, each queue MX with an 82.63 um head channel above its pins
+queue rows, from the south queues 1 and 2, 3 and 4, 7 (west) and 5 (east), queue 6 alone in
+                           the west column
+codeword pins              1 to 5 and 7 face their head channels, 6 at y 1150 to 1157 just
+                           below the keep-out
+========================== =================================================================
+
+Four rows of queues with their channels reach y 1229.65, and the keep-out
+begins at y 1162.33. The west column ends at x 1735.7, 253 um west of the
+keep-out, so it takes the fourth row, and the east column stops at three.
+Queue 6 stands there alone. Its head channel runs east along the keep-out's
+south side to pin 6, so the codeword pins keep the base's order 1 2 3 4 7 5
+6 from the south. Row pieces shorter than 40 um are cut, which removes the
+30 um gap between the columns and the 8 um strip east of them: beside macros
+220 um tall they lie farther than the spares' 150 um reach from any point
+where a cluster fits.
+
+The 512 x 32 macro reads in 6.45 to 6.86 ns at the slow corner, about
+1.3 ns more than the 256 x 32 one, which leaves 1.4 to 1.6 ns for the wire
+into the head's fetch register. That register stands at the macro's pins, and
+with the 0.5 ns SRAM clock lead the read keeps +1.19 to +1.51 ns on the
+routed layout (*Runs*, q512 3).
+
 Power grid
 ~~~~~~~~~~
 
