@@ -101,6 +101,131 @@ module = "qiu_host"
 text = ["default: begin"]
 reason = "state is reset to HOST_IDLE and only loaded with the six codes of host_state_t, so the other two codes never occur"
 
+# Static IR drop
+# Each TopMetal1 strap is fed at its ends on the north and south edges, and
+# the straps that stop at the keep-out at their south end only. The points
+# are printed by scripts/ir_sources.py from the routed DEF.
+[power]
+sources.VDD = [
+    ["TopMetal1", 95.76, 24.96],
+    ["TopMetal1", 95.76, 1634.46],
+    ["TopMetal1", 171.36, 24.96],
+    ["TopMetal1", 171.36, 1634.46],
+    ["TopMetal1", 246.96, 24.96],
+    ["TopMetal1", 246.96, 1634.46],
+    ["TopMetal1", 322.56, 24.96],
+    ["TopMetal1", 322.56, 1634.46],
+    ["TopMetal1", 398.16, 24.96],
+    ["TopMetal1", 398.16, 1634.46],
+    ["TopMetal1", 473.76, 24.96],
+    ["TopMetal1", 473.76, 1634.46],
+    ["TopMetal1", 549.36, 24.96],
+    ["TopMetal1", 549.36, 1634.46],
+    ["TopMetal1", 624.96, 24.96],
+    ["TopMetal1", 624.96, 1634.46],
+    ["TopMetal1", 700.56, 24.96],
+    ["TopMetal1", 700.56, 1634.46],
+    ["TopMetal1", 776.16, 24.96],
+    ["TopMetal1", 776.16, 1634.46],
+    ["TopMetal1", 851.76, 24.96],
+    ["TopMetal1", 851.76, 1634.87],
+    ["TopMetal1", 927.36, 24.96],
+    ["TopMetal1", 927.36, 1634.87],
+    ["TopMetal1", 1002.96, 24.96],
+    ["TopMetal1", 1002.96, 1634.87],
+    ["TopMetal1", 1078.56, 24.96],
+    ["TopMetal1", 1078.56, 1634.87],
+    ["TopMetal1", 1154.16, 24.96],
+    ["TopMetal1", 1154.16, 1634.87],
+    ["TopMetal1", 1229.76, 24.96],
+    ["TopMetal1", 1229.76, 1634.87],
+    ["TopMetal1", 1305.36, 24.96],
+    ["TopMetal1", 1305.36, 1634.87],
+    ["TopMetal1", 1380.96, 24.96],
+    ["TopMetal1", 1380.96, 1634.87],
+    ["TopMetal1", 1456.56, 24.96],
+    ["TopMetal1", 1456.56, 1634.87],
+    ["TopMetal1", 1532.16, 24.96],
+    ["TopMetal1", 1532.16, 1634.87],
+    ["TopMetal1", 1607.76, 24.96],
+    ["TopMetal1", 1607.76, 1634.87],
+    ["TopMetal1", 1683.36, 24.96],
+    ["TopMetal1", 1683.36, 1634.87],
+    ["TopMetal1", 1758.96, 24.96],
+    ["TopMetal1", 1758.96, 1634.87],
+    ["TopMetal1", 1834.56, 24.96],
+    ["TopMetal1", 1834.56, 1634.87],
+    ["TopMetal1", 1910.16, 24.96],
+    ["TopMetal1", 1910.16, 1634.87],
+    ["TopMetal1", 1985.76, 24.96],
+    ["TopMetal1", 2061.36, 24.96],
+    ["TopMetal1", 2136.96, 24.96],
+    ["TopMetal1", 2212.56, 24.96],
+    ["TopMetal1", 2288.16, 24.96],
+    ["TopMetal1", 2363.76, 24.96],
+    ["TopMetal1", 2439.36, 24.96],
+]
+sources.VSS = [
+    ["TopMetal1", 57.96, 24.96],
+    ["TopMetal1", 57.96, 1634.46],
+    ["TopMetal1", 133.56, 24.96],
+    ["TopMetal1", 133.56, 1634.46],
+    ["TopMetal1", 209.16, 24.96],
+    ["TopMetal1", 209.16, 1634.46],
+    ["TopMetal1", 284.76, 24.96],
+    ["TopMetal1", 284.76, 1634.46],
+    ["TopMetal1", 360.36, 24.96],
+    ["TopMetal1", 360.36, 1634.46],
+    ["TopMetal1", 435.96, 24.96],
+    ["TopMetal1", 435.96, 1634.46],
+    ["TopMetal1", 511.56, 24.55],
+    ["TopMetal1", 511.56, 1634.46],
+    ["TopMetal1", 587.16, 24.55],
+    ["TopMetal1", 587.16, 1634.46],
+    ["TopMetal1", 662.76, 24.55],
+    ["TopMetal1", 662.76, 1634.46],
+    ["TopMetal1", 738.36, 24.55],
+    ["TopMetal1", 738.36, 1634.46],
+    ["TopMetal1", 813.96, 24.55],
+    ["TopMetal1", 813.96, 1634.46],
+    ["TopMetal1", 889.56, 24.55],
+    ["TopMetal1", 889.56, 1634.46],
+    ["TopMetal1", 965.16, 24.55],
+    ["TopMetal1", 965.16, 1634.46],
+    ["TopMetal1", 1040.76, 24.55],
+    ["TopMetal1", 1040.76, 1634.46],
+    ["TopMetal1", 1116.36, 24.96],
+    ["TopMetal1", 1116.36, 1634.46],
+    ["TopMetal1", 1191.96, 24.96],
+    ["TopMetal1", 1191.96, 1634.46],
+    ["TopMetal1", 1267.56, 24.96],
+    ["TopMetal1", 1267.56, 1634.46],
+    ["TopMetal1", 1343.16, 24.96],
+    ["TopMetal1", 1343.16, 1634.46],
+    ["TopMetal1", 1418.76, 24.96],
+    ["TopMetal1", 1418.76, 1634.46],
+    ["TopMetal1", 1494.36, 24.96],
+    ["TopMetal1", 1494.36, 1634.46],
+    ["TopMetal1", 1569.96, 24.96],
+    ["TopMetal1", 1569.96, 1634.46],
+    ["TopMetal1", 1645.56, 24.96],
+    ["TopMetal1", 1645.56, 1634.46],
+    ["TopMetal1", 1721.16, 24.96],
+    ["TopMetal1", 1721.16, 1634.46],
+    ["TopMetal1", 1796.76, 24.96],
+    ["TopMetal1", 1796.76, 1634.46],
+    ["TopMetal1", 1872.36, 24.96],
+    ["TopMetal1", 1872.36, 1634.46],
+    ["TopMetal1", 1947.96, 24.96],
+    ["TopMetal1", 1947.96, 1634.46],
+    ["TopMetal1", 2023.56, 24.96],
+    ["TopMetal1", 2099.16, 24.96],
+    ["TopMetal1", 2174.76, 24.96],
+    ["TopMetal1", 2250.36, 24.96],
+    ["TopMetal1", 2325.96, 24.96],
+    ["TopMetal1", 2401.56, 24.96],
+]
+
 # clk skew at the slow corner, hold in every mode and corner, setup positive
 [[goal]]
 figure = "clock_skew_ns"
