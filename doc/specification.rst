@@ -885,18 +885,45 @@ for three more pointer and count bits a queue. With route 8's 525,779
 um\ :sup:`2` the core less the keep-out must hold (525,779 + 1,404,244) /
 0.52 = 3.712 mm\ :sup:`2`, and on the site grid the die is 2,485.44 x
 1,659.42 um (4.124 mm\ :sup:`2`), with a keep-out of 497.09 um square in the
-north-east corner, blocked for placement, routing and the grid. ``clk`` and
+north-east corner, from x 1988.35 and y 1162.33, blocked for placement,
+routing and the grid. ``clk`` and
 ``rst_n`` enter on the north edge beside the keep-out. The AHB-Lite and scan
 pins are on the west edge, the measurement pins on the south edge and the
-codeword pins on the east edge below the keep-out, in the base's order.
+codeword pins on the east edge below the keep-out, in the base's order. The
+flow settings (``flow/settings_q512.tcl``) are read after the base's, and
+``make q512`` builds the derivative in ``build/flow_q512``.
 
-The instruction memories are stacked in the north-west corner with the line
-buffer between them, and the data memory is in the south-west corner, as in
-the base. The seven queues stand in two columns in the south-east, four in
-the west column and three in the east column, because four rows of 220 um
-macros with their head channels reach about y 1,230 um while the keep-out
-begins at about y 1,162 um. The head channels line up across both columns
-and open to the east edge, and each codeword pin faces its queue's channel.
+The instruction memories and the data memory are placed as in the base,
+and the queues in two columns in the south-east:
+
+========================== =================================================================
+object                     place (um, die origin at the south-west corner)
+========================== =================================================================
+IMEM 0                     north-west corner, R0, y 1443.96 to 1635.30
+IMEM 1                     below it, MX, y 1160.46 to 1351.80, with the 92.16 um line
+                           buffer channel between the two
+DMEM                       south-west corner, MX
+queues                     two columns, x 1050.24 and 1769.76, rows 302.4 um apart from
+                           y 22.68, each queue MX with an 82.63 um head channel above its pins
+queue rows, from the south queues 1 and 2, 3 and 4, 7 (west) and 5 (east), queue 6 alone in
+                           the west column
+codeword pins              1 to 5 and 7 face their head channels, 6 at y 1150 to 1157 just
+                           below the keep-out
+========================== =================================================================
+
+Four rows of queues with their channels reach y 1229.65, and the keep-out
+begins at y 1162.33. The west column ends at x 1735.7, 253 um west of the
+keep-out, so it takes the fourth row, and the east column stops at three.
+Queue 6 stands there alone. Its head channel runs east along the keep-out's
+south side to pin 6, so the codeword pins keep the base's order 1 2 3 4 7 5
+6 from the south. Row pieces shorter than 40 um are cut, which removes the
+30 um gap between the columns and the 8 um strip east of them: beside macros
+220 um tall they lie farther than the spares' 150 um reach from any point
+where a cluster fits.
+
+The fetch register of each queue stands at its macro's pins, and with the
+0.5 ns SRAM clock lead the read keeps +1.19 to +1.51 ns on the
+routed layout (*Runs*, q512 3).
 
 Power grid
 ~~~~~~~~~~
