@@ -249,8 +249,13 @@ hold-cells:
 # Sign-off of both revisions and every check of the project's own
 # The checks of the placed design and the demonstrations on bad inputs run
 # here too, so that one release run shows them all.
+# The derivative shares no build with the other levels, so its build and
+# sign-off run beside theirs, with its output in build/signoff_q512.log,
+# which is printed at the end. At most two whole sign-offs then run at once.
 signoff: check-prerequisites
 	$(MAKE) --no-print-directory gds
+	@mkdir -p build
+	$(MAKE) --no-print-directory signoff-q512 > build/signoff_q512.log 2>&1 & derivative=$$!; \
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory check-prerequisites-bad ci-model ci-flow || status=1; \
 		$(MAKE) --no-print-directory clock-report clock-report-bad check-final check-final-bad || status=1; \
@@ -258,6 +263,8 @@ signoff: check-prerequisites
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
 		$(MAKE) --no-print-directory signoff-140 || status=1; \
 		$(MAKE) --no-print-directory signoff-metal || status=1; \
+		wait $$derivative || status=1; \
+		echo "signoff: output of make signoff-q512 follows"; cat build/signoff_q512.log; \
 		$(MAKE) --no-print-directory views check-views check-views-bad || status=1; \
 		exit $$status
 
@@ -421,15 +428,22 @@ xcheck-bad: $(NETLIST)
 # Continuous integration
 # Each step runs even when an earlier one fails, so that one landing shows
 # every miss. The last line counts the steps.
-CI_STEPS := ci-model ci-function ci-metal ci-flow scan-shift xcheck
+CI_STEPS := ci-model ci-function ci-metal ci-flow scan-shift xcheck ci-q512
 
-.PHONY: ci ci-model ci-function ci-metal
+.PHONY: ci ci-model ci-function ci-metal ci-q512
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+
+# The derivative's lock, design and testbench, and its constraints on its
+# placed design
+ci-q512:
+	status=0; signoff run $(Q512_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci-q512 || status=1; \
+		$(MAKE) --no-print-directory $(Q512) early || status=1; \
+		exit $$status
 
 # The metal revisions' patches, model and function
 ci-metal:
@@ -799,21 +813,22 @@ VIEW_NAMES := qiu.gds qiu.lef qiu.v qiu_pg.v qiu_slow.spef qiu_fast.spef qiu_slo
 
 .PHONY: views check-views check-views-bad
 
-# Views of one revision: name, layout folder, functional and shift SDC, SDC files
+# Views of one revision: name, layout folder, functional and shift SDC, SDC files,
+# flow settings
 define view_rules
 $(VIEWS)/$(1)/qiu.gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS)/$(1)/qiu.lef: $(2)/final.odb flow/view_abstract.tcl $(SETTINGS)
+$(VIEWS)/$(1)/qiu.lef: $(2)/final.odb flow/view_abstract.tcl $(SETTINGS) $(6)
 	@mkdir -p $$(@D)
-	IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_abstract.tcl) > $$(@D)/abstract.log 2>&1 || (tail -20 $$(@D)/abstract.log; exit 1)
+	FLOW_SETTINGS=$(6) IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_abstract.tcl) > $$(@D)/abstract.log 2>&1 || (tail -20 $$(@D)/abstract.log; exit 1)
 	@grep '^views:' $$(@D)/abstract.log
 $(VIEWS)/$(1)/qiu.v $(VIEWS)/$(1)/qiu_pg.v: $(VIEWS)/$(1)/qiu.lef
 
-$(VIEWS)/$(1)/qiu_slow.spef: $(2)/final.odb flow/view_parasitics.tcl flow/extract.tcl $(SETTINGS)
+$(VIEWS)/$(1)/qiu_slow.spef: $(2)/final.odb flow/view_parasitics.tcl flow/extract.tcl $(SETTINGS) $(6)
 	@mkdir -p $$(@D)
-	IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_parasitics.tcl) > $$(@D)/parasitics.log 2>&1 || (tail -20 $$(@D)/parasitics.log; exit 1)
+	FLOW_SETTINGS=$(6) IN=$(2)/final.odb OUT=$$(@D) $(call run_pnr,flow/view_parasitics.tcl) > $$(@D)/parasitics.log 2>&1 || (tail -20 $$(@D)/parasitics.log; exit 1)
 	@grep '^views: wrote' $$(@D)/parasitics.log
 $(VIEWS)/$(1)/qiu_fast.spef: $(VIEWS)/$(1)/qiu_slow.spef
 
@@ -821,8 +836,8 @@ $(VIEWS)/$(1)/model_func.sdc: $(3) $(5) scripts/write_view_sdc.py
 	@mkdir -p $$(@D)
 	python3 scripts/write_view_sdc.py --sdc $(3) --mode functional --model --output $$@
 
-$(VIEWS)/$(1)/qiu_slow.lib $(VIEWS)/$(1)/qiu_fast.lib: $(VIEWS)/$(1)/qiu_%.lib: $(VIEWS)/$(1)/qiu_%.spef $(VIEWS)/$(1)/model_func.sdc $(2)/final.odb flow/view_model.tcl $(SETTINGS)
-	CORNER=$$* IN=$(2)/final.odb SDC=$(VIEWS)/$(1)/model_func.sdc OUT=$$(@D) \
+$(VIEWS)/$(1)/qiu_slow.lib $(VIEWS)/$(1)/qiu_fast.lib: $(VIEWS)/$(1)/qiu_%.lib: $(VIEWS)/$(1)/qiu_%.spef $(VIEWS)/$(1)/model_func.sdc $(2)/final.odb flow/view_model.tcl $(SETTINGS) $(6)
+	FLOW_SETTINGS=$(6) CORNER=$$* IN=$(2)/final.odb SDC=$(VIEWS)/$(1)/model_func.sdc OUT=$$(@D) \
 		$(call run_pnr,flow/view_model.tcl) > $$(@D)/model_$$*.log 2>&1 || (tail -20 $$(@D)/model_$$*.log; exit 1)
 	@grep '^views:' $$(@D)/model_$$*.log
 $(VIEWS)/$(1)/arrival_slow.json: $(VIEWS)/$(1)/qiu_slow.lib
@@ -835,15 +850,18 @@ $(VIEWS)/$(1)/qiu_shift.sdc: $(4) $(5) $(VIEWS)/$(1)/arrival_slow.json $(VIEWS)/
 	python3 scripts/write_view_sdc.py --sdc $(4) --mode shift --output $$@ \
 		--slow-arrival $(VIEWS)/$(1)/arrival_slow.json --fast-arrival $(VIEWS)/$(1)/arrival_fast.json
 endef
-$(eval $(call view_rules,qiu,$(BUILD),$(FUNC_SDC),$(SHIFT_SDC),$(SDC_FILES)))
-$(eval $(call view_rules,qiu_eco,$(ECO_BUILD),$(ECO_FUNC_SDC),eco/constraints/qiu_eco_shift.sdc,$(ECO_SDC_FILES)))
+$(eval $(call view_rules,qiu,$(BUILD),$(FUNC_SDC),$(SHIFT_SDC),$(SDC_FILES),flow/settings.tcl))
+$(eval $(call view_rules,qiu_eco,$(ECO_BUILD),$(ECO_FUNC_SDC),eco/constraints/qiu_eco_shift.sdc,$(ECO_SDC_FILES),flow/settings.tcl))
 GRADE_140_SDC_FILES := constraints/qiu_140_func.sdc constraints/qiu_140_shift.sdc $(SDC_FILES)
-$(eval $(call view_rules,qiu_140,$(GRADE_140_BUILD),constraints/qiu_140_func.sdc,constraints/qiu_140_shift.sdc,$(GRADE_140_SDC_FILES)))
+$(eval $(call view_rules,qiu_140,$(GRADE_140_BUILD),constraints/qiu_140_func.sdc,constraints/qiu_140_shift.sdc,$(GRADE_140_SDC_FILES),flow/settings.tcl))
 
-$(eval $(call view_rules,qiu_metal,$(METAL_BUILD),$(FUNC_SDC),$(SHIFT_SDC),$(SDC_FILES)))
-$(eval $(call view_rules,qiu_eco_metal,$(ECO_METAL_BUILD),$(ECO_FUNC_SDC),eco/constraints/qiu_eco_shift.sdc,$(ECO_SDC_FILES)))
+$(eval $(call view_rules,qiu_metal,$(METAL_BUILD),$(FUNC_SDC),$(SHIFT_SDC),$(SDC_FILES),flow/settings.tcl))
+$(eval $(call view_rules,qiu_eco_metal,$(ECO_METAL_BUILD),$(ECO_FUNC_SDC),eco/constraints/qiu_eco_shift.sdc,$(ECO_SDC_FILES),flow/settings.tcl))
 
-VIEW_REVISIONS := qiu qiu_eco qiu_140 qiu_metal qiu_eco_metal
+# The derivative's views read its own settings, which name its queue SRAM.
+$(eval $(call view_rules,qiu_q512,$(Q512_BUILD),constraints/qiu_func.sdc,constraints/qiu_shift.sdc,$(SDC_FILES),flow/settings_q512.tcl))
+
+VIEW_REVISIONS := qiu qiu_eco qiu_140 qiu_metal qiu_eco_metal qiu_q512
 views: $(foreach revision,$(VIEW_REVISIONS),$(addprefix $(VIEWS)/$(revision)/,$(VIEW_NAMES)))
 
 # Pins, directions, edges, layers and port budgets across the views
@@ -859,10 +877,13 @@ CHECK_METAL_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_metal --def $(METAL_BUIL
 	--pins "Pins of the base revision" --same-pins-as $(VIEWS)/qiu/qiu.lef
 CHECK_ECO_METAL_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_eco_metal --def $(ECO_METAL_BUILD)/final.def --signoff signoff/qiu_eco_metal.toml \
 	--pins "Pins of the ECO revision" --same-pins-as $(VIEWS)/qiu_eco/qiu.lef
+# The derivative has its own outline and pins.
+CHECK_Q512_VIEWS = $(CHECK_VIEWS) --views $(VIEWS)/qiu_q512 --def $(Q512_BUILD)/final.def --signoff $(Q512_SIGNOFF_CONFIG) \
+	--pins "Pins of the 512-entry derivative"
 
 check-views: views
 	status=0; $(CHECK_BASE_VIEWS) || status=1; $(CHECK_ECO_VIEWS) || status=1; $(CHECK_GRADE_140_VIEWS) || status=1; \
-		$(CHECK_METAL_VIEWS) || status=1; $(CHECK_ECO_METAL_VIEWS) || status=1; exit $$status
+		$(CHECK_METAL_VIEWS) || status=1; $(CHECK_ECO_METAL_VIEWS) || status=1; $(CHECK_Q512_VIEWS) || status=1; exit $$status
 
 # Show that the check fails on a pin moved to another edge and on a setup
 # pushed over the input budget

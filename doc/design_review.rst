@@ -316,3 +316,69 @@ Q-5  low      Restitching scan chains could not remove the     The count comes f
               ns of slack from its cells alone.                hold cells (504 um2), so no chain is restitched.   scan-shift)
 ==== ======== ================================================ ================================================== ==================================
 
+
+Review of the release 1.4 plan
+------------------------------
+
+One review of the plan for the 512-entry queue derivative worked concrete
+cases through the plan, the RTL and the testbench, and stopped at five
+findings. The plan was fixed for each before the work started.
+
+==== ======== ================================================ ================================================== ==================================
+id   severity failing case                                     fix                                                covered by
+==== ======== ================================================ ================================================== ==================================
+T-1  high     A write issued in cycle t reaches port A at t+3  The specification states the rule once (Queue      ``timeline``: the depth case of
+              and counts from t+4, so IS sees up to three      fill): the count that IS reads, the three writes   each level reads the data words
+              writes uncounted and the queue peaks at 512, not in flight behind it and the exact peak of 256 or   while issue is stalled and finds
+              508. A bench that expects 508 fails on correct   512 entries. The model stalled at DEPTH-3 and now  exactly DEPTH entries; RTL copies
+              RTL, and one that writes only 508 entries never  counts as the RTL does. The depth case streams     that stall one entry early or late
+              stalls.                                          into every queue until issue stalls, checks the    fail it; model tests
+                                                               peak and checks that every entry plays on time.
+T-2  high     No run wrapped the 512-entry pointers or placed  The depth case pushes and drains 304 entries a     ``timeline`` (``depth_256``,
+              entries across the 18-bit stamp wrap, so a stuck queue first, so that the fill crosses address      ``depth_512``): late entries
+              wrap bit or an unsigned late test would pass.    DEPTH-1 to 0, drops late entries across the 2\     dropped at timelines 262,142 to 4
+                                                               :sup:`18` wrap and keeps entries stamped past it   past the wrap, queue 7's entries
+                                                               at queue 7's head.                                 past the wrap played on time
+T-3  high     A depth set in synthesis alone would leave       One define, ``QIU_QUEUE_DEPTH_512`` in             every run prints its depth; the
+              simulation, coverage and mutants on 256 entries, ``rtl/qiu_config.svh``, is set in                  derivative's bench, coverage,
+              and equivalence would fail.                      ``design_q512.json`` and read from the design file mutants, ``equiv`` and ``rtl``
+                                                               by synthesis, the simulator, sign-off and the      pass; a design file without its
+                                                               equivalence reference. The testbench takes the     depth, a derivative without its
+                                                               level's depth from the design file's bench define, RTL define and a case of the other
+                                                               prints it and fails on a difference. The model and depth each fail
+                                                               generators take it as an argument.
+T-4  high     A generate choice of macro would rename the      The configuration names the SRAM of the depth, and the base's synthesized netlist
+              base's seven SRAM instances, and an unchanged    the wrapper instantiates it as ``u_macro`` at      equals release 1.3's; the five
+              netlist does not prove an unchanged layout.      either depth. The five released levels were        released levels' final DEFs and
+                                                               rebuilt from the changed sources and scripts and   LEFs equal release 1.3's byte for
+                                                               compared with release 1.3.                         byte (release 1.4 run)
+T-5  medium   The metal revisions' patches apply to files that The three patches were rebased in the changes that ``make metal-sources`` (no fuzz,
+              the derivative edits. A rejected hunk stops the  moved their lines. ``make`` applies them with no   no offset), ``make metal-sources-
+              metal levels, and a fuzzy one builds other RTL.  fuzz and stops on an offset or a rejected hunk.    bad``, the metal revisions' sign-
+                                                                                                                  off
+==== ======== ================================================ ================================================== ==================================
+
+Review of release 1.3
+---------------------
+
+A review of release 1.3 read its records, run table, sign-off excerpt,
+clock balancing script, sign-off configurations, hold floors and routed
+picture, ran no flow, and found the recovery goals, the tree balancing, the
+hold floors and the clean-clone release complete. It left two findings.
+
+==== ======== ================================================ ================================================== ==================================
+id   severity finding                                          fix                                                covered by
+==== ======== ================================================ ================================================== ==================================
+S-1  medium   Two mutants of the other draws survived because  ``reset_core`` releases ``rst_n`` at eight phases  ``--seed 3``: C caught by
+              the testbench missed two reset edges: C          against ``hclk`` and checks that a transfer whose  ``reset_core`` and D by
+              (``u_ahb.u_core_reset_sync.first_stage`` stuck   address phase ends at the second ``hclk`` edge     ``reset_fabric``, 30 of 30 and 20
+              at 1) answers OKAY one ``hclk`` edge early, and  after the core's release gets ERROR and one at the of 20; ``--seed 2``: 28 of 30 and
+              D (``u_host.u_request_sync.sync_out`` without    third is done. ``reset_fabric`` cuts writes after  20 of 20 with A and B open
+              reset) lets a write cut by ``hresetn`` land.     each of the first four ``clk`` edges past the      (``runs/mutant_draws.rst``)
+                                                               request, and only a cut after the core has taken
+                                                               it may land.
+S-2  medium   The kit's extra DRC rules had run on route 8     Each delivered GDS ran the main and the extra      ``runs/extra_rules.rst``: 862
+              alone. The GDS of eco 4, g140 9 and both metal   rules outside release mode, and the derivative's   rules and no marker on eco 4, g140
+              revisions were delivered without them.           in its whole sign-off.                             9, both metal revisions and the
+                                                                                                                  derivative
+==== ======== ================================================ ================================================== ==================================

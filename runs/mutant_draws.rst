@@ -243,7 +243,9 @@ default,          not run          not run          30 of 30         20 of 20
 ================= ================ ================ ================ ================
 
 The survivors of the base's draws are now A and B alone (mutant 25 of the
-``--seed 2`` draw is B, numbered 26 before)::
+``--seed 2`` draw is B, numbered 26 before). Both seeded draws were run
+again once the depth case had its codeword for empty queues 2 and 3, with
+the same counts and survivors (270 s and 200 s)::
 
     seed 2: PASS  mutants      2 of 2 items passed, 249 s
             note: survivor 14 (all): rtl/qiu_sync.sv:14: u_ahb.u_acknowledge_sync.sync_out is never reset
