@@ -20,7 +20,9 @@ ports do, and *I/O ECO revision* how the second revision was made. The base
 revision also comes as a 140 MHz grade with the same footprint and pins
 (`140 MHz grade`_). Every layout carries spare cells, and each of the two
 revisions also comes as a metal revision, which adds the codeword port mask
-``CW_MASK`` in metal alone (`Metal revisions`_).
+``CW_MASK`` in metal alone (`Metal revisions`_). A derivative with
+512-entry queues, ``qiu_q512``, is a larger block of its own
+(`512-entry queue derivative`_).
 
 Hand-off views
 --------------
@@ -31,20 +33,22 @@ You build and check the views of both revisions from a checkout:
 Target                    Result
 ========================= =====================================================
 ``make views``            the views below for both revisions, the
-                          140 MHz grade and both metal revisions
+                          140 MHz grade, both metal revisions and the
+                          512-entry derivative
 ``make check-views``      checks that LEF, Liberty, netlist and DEF carry the
                           same pins on the edges and layers given under
                           `Pins`_, and that the Liberty models fit the port
                           budgets of their revision
 ``make check-views-bad``  the same check on a bad view, which must fail
-``make signoff``          sign-off of both revisions, the grade and both
-                          metal revisions, which also builds and checks the
-                          views
+``make signoff``          sign-off of both revisions, the grade, both metal
+                          revisions and the derivative, which also builds
+                          and checks the views
 ========================= =====================================================
 
 The views of a revision REV (``qiu``, ``qiu_eco``, ``qiu_140`` for the
-grade under `140 MHz grade`_, or ``qiu_metal`` and ``qiu_eco_metal`` under
-`Metal revisions`_) are written to
+grade under `140 MHz grade`_, ``qiu_metal`` and ``qiu_eco_metal`` under
+`Metal revisions`_, or ``qiu_q512`` under `512-entry queue derivative`_) are
+written to
 ``build/views/REV/``:
 
 ================= ===============================================================
@@ -542,6 +546,109 @@ paths at the shorter period; the SRAM clock pins themselves arrive at
 registers that face the grade's ports to its own mean, and take its SDC
 views, whose port delays count from it. The margins of the slow model are
 against the grade's period less the setup uncertainty, 6.882 ns.
+
+512-entry queue derivative
+--------------------------
+
+``qiu_q512`` is the base with 512 entries in each of its seven timing
+queues, so that a program can write up to 512 codewords a queue ahead of the
+timeline. Its ports, their budgets, clocks, resets, scan, supplies and
+registers are the base's (*Interface of the quantum instruction unit*), but
+its seven 512 x 32 queue SRAMs need a larger outline, so it is a block of its
+own with its own footprint and pins, and does not take the base's place on
+the chip. There is no I/O ECO or metal revision of it. ``make views`` writes
+its views to ``build/views/qiu_q512/``, with the same files as the other
+revisions, and ``make check-views`` checks them against the pins below.
+
+The die is 2485.44 x 1659.42 um. The keep-out is the square from
+(1988.35, 1162.33) um to the die's north-east corner, 497.09 um on a side,
+and holds no cell, row, wire or grid of the block, as in the base. ``clk``
+and ``rst_n`` enter on the north edge just west of it. The pins keep the
+base's edges, layers and order along each edge, at other places. The grid
+is the base's, with its TopMetal1 straps fed at their ends. There is no ECO
+corridor, since no I/O ECO is planned.
+
+Pins of the 512-entry derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is written from the derivative's final DEF by
+``scripts/pin_table.py``.
+
+====================== ===== ====== ====================
+Pins                   Edge  Layer  Place
+====================== ===== ====== ====================
+``rst_n``              north Metal2 x 1959.36
+``clk``                north Metal2 x 1960.32
+``cw_codeword[7:0]``   east  Metal3 y 265.44 to 271.32
+``cw_trigger[0]``      east  Metal3 y 272.16
+``cw_codeword[15:8]``  east  Metal3 y 295.68 to 301.56
+``cw_trigger[1]``      east  Metal3 y 302.40
+``cw_codeword[23:16]`` east  Metal3 y 575.40 to 581.28
+``cw_trigger[2]``      east  Metal3 y 582.12
+``cw_codeword[31:24]`` east  Metal3 y 601.44 to 607.32
+``cw_trigger[3]``      east  Metal3 y 608.16
+``cw_codeword[55:48]`` east  Metal3 y 877.80 to 883.68
+``cw_trigger[6]``      east  Metal3 y 884.52
+``cw_codeword[39:32]`` east  Metal3 y 898.80 to 904.68
+``cw_trigger[4]``      east  Metal3 y 905.52
+``cw_codeword[47:40]`` east  Metal3 y 1149.96 to 1155.84
+``cw_trigger[5]``      east  Metal3 y 1156.68
+``meas_result[23:0]``  south Metal2 x 718.08 to 861.12
+``meas_valid[23:0]``   south Metal2 x 722.88 to 863.04
+``scan_in[7:0]``       west  Metal3 y 162.12 to 425.88
+``scan_en``            west  Metal3 y 363.72
+``scan_out[7:0]``      west  Metal3 y 416.64 to 424.20
+``scan_mode``          west  Metal3 y 426.72
+``htrans[1:0]``        west  Metal3 y 447.72 to 979.44
+``hprot[3:0]``         west  Metal3 y 448.56 to 451.08
+``hmastlock``          west  Metal3 y 451.92
+``hburst[2:0]``        west  Metal3 y 452.76 to 1139.88
+``hwdata[31:0]``       west  Metal3 y 911.40 to 984.48
+``haddr[31:0]``        west  Metal3 y 948.36 to 997.08
+``hsize[2:0]``         west  Metal3 y 959.28 to 961.80
+``hwrite``             west  Metal3 y 977.76
+``hready``             west  Metal3 y 978.60
+``hsel``               west  Metal3 y 980.28
+``hrdata[31:0]``       west  Metal3 y 981.12 to 1039.92
+``hreadyout``          west  Metal3 y 983.64
+``hresp``              west  Metal3 y 986.16
+``hclk``               west  Metal3 y 987.00
+``hresetn``            west  Metal3 y 1008.84
+====================== ===== ====== ====================
+
+What differs from the base revision:
+
+============================== ============================ ============================
+Figure                         base                         512-entry derivative
+============================== ============================ ============================
+die                            2203.20 x 1470.42 um         2485.44 x 1659.42 um
+keep-out                       440.65 um square             497.09 um square
+queue entries                  256                          512
+``clk`` insertion, slow        2.308 / 2.375 / 2.444 ns     2.626 / 2.698 / 2.773 ns
+``clk`` insertion, fast        1.002 / 1.063 / 1.194 ns     1.162 / 1.227 / 1.280 ns
+``clk`` skew, slow / fast      0.135 / 0.191 ns             0.147 / 0.118 ns
+SRAM clock lead, slow / fast   0.575 / 0.244 ns             0.513 / 0.244 ns
+L of the SDC views, ``clk``,   2.424 / 1.008 ns             2.765 / 1.163 ns
+slow / fast
+``meas_*`` input at the port,  5.904 / 1.008 ns             6.245 / 1.163 ns
+max / min
+``cw_*`` output at the port,   1.486 / -1.008 ns            1.145 / -1.163 ns
+max / min
+slow model's setup margin      3.412 ns                     2.917 ns
+slow model's clock-to-output   2.358 ns                     1.743 ns
+margin
+static drop, worst rail        0.097%                       0.082%
+power on the workload          13.871 mW                    14.197 mW
+worst setup, sign-off          +0.671 ns                    +0.697 ns
+worst hold, sign-off           +0.062 ns                    +0.090 ns
+============================== ============================ ============================
+
+The insertion figures are the clock report's, min / mean / max, on route 8
+and on q512 3 (*Runs*). The derivative's registers are clocked about
+0.34 ns later than the base's, because its trunk from ``clk`` to the split
+is 1,489 um with seven buffers against 1,245 um with six. Balance the
+registers that face its ports to its own mean, and take its SDC views, whose
+port delays count from it.
 
 Metal revisions
 ---------------
