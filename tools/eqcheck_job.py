@@ -52,8 +52,8 @@ def main():
                "--remove-port", "scan_out"]
     for lib in libs:
         command += ["--lib", lib]
-    for folder in design.get("inc", []):
-        command += ["-I", os.path.realpath(folder)]
+    for include in design.get("inc", []):
+        command += ["-I", os.path.realpath(include)]
     for name, value in design.get("defines", {}).items():
         command += ["-D", f"{name}={value}"]
     subprocess.run(command + rtl, check=True)
