@@ -69,6 +69,9 @@ eco 4    ECO, partial        +0.671   0.00     +0.062    0        --        525,
 g140 9   GDS, partial        +0.464   0.00     +0.085    0        --        522,750    ``recovery.rst``
 metal 6  GDS, partial        +0.672   0.00     +0.062    0        --        525,779    ``recovery.rst``
 rel 1.3  all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_3.rst``
+q512 1   stopped in spares   --       --       --        --       --        --         ``q512.rst``
+q512 2   GDS, flow           +0.636   0.00     +0.107    0        --        535,400    ``q512.rst``
+q512 3   GDS, whole sign-off +0.697   0.00     +0.090    0        0         534,646    ``q512.rst``
 ======== =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -140,3 +143,8 @@ and with ``--seed 2`` and ``--seed 3``, before and after the cases that were
 written for the survivors of the released logic, and gives the reason for
 each survivor that no case program reaches. It ran no flow, so it has no row
 in the table.
+
+The q512 rows are the 512-entry queue derivative ``qiu_q512`` on its own
+outline. Run q512 1 stopped in the spare stage, q512 2 was timed by the flow
+alone, and q512 3 had a whole sign-off, not in release mode. Their hold
+figure is the worst of both modes.

@@ -79,3 +79,19 @@ qiu_metal,setup_slack_ns,0.67182
 qiu_metal,synth_cells,21485
 qiu_metal,timed_endpoints,25959
 qiu_metal,wire_length_um,2.20842e+06
+qiu_q512,bench_feedback_cycles,4
+qiu_q512,bench_ipc,1.98
+qiu_q512,bench_queue_rate,1
+qiu_q512,cell_area_um2,534646
+qiu_q512,core_area_um2,3.94657e+06
+qiu_q512,die_area_um2,4.12439e+06
+qiu_q512,excepted_endpoints,5242
+qiu_q512,exceptions,14
+qiu_q512,hold_slack_ns,0.089922
+qiu_q512,max_delays_ns,8
+qiu_q512,period_ns,8.695
+qiu_q512,power_mw,14.1965
+qiu_q512,setup_slack_ns,0.696828
+qiu_q512,synth_cells,21572
+qiu_q512,timed_endpoints,26145
+qiu_q512,wire_length_um,2.2318e+06
