@@ -780,7 +780,8 @@ q512-%:
 
 # Show that the derivative's floorplan check fails on the base's arrangement
 # carried over: queues 5 and 6 in a fourth row of both columns, the keep-out
-# of the base's width, queue 3 unmirrored and codeword ports 1 and 2 swapped
+# of the base's width, queue 3 unmirrored and codeword ports 1 and 2 swapped.
+# tests/floorplan_q512_bad.py writes the case from the derivative's floorplan.
 FLOORPLAN_Q512_BAD := tests/cases/floorplan_q512_bad
 check-floorplan-q512-bad:
 	@mkdir -p $(Q512_BUILD)
