@@ -72,6 +72,8 @@ rel 1.3  all, release mode   +0.671   0.00     +0.062    0        0         525,
 q512 1   stopped in spares   --       --       --        --       --        --         ``q512.rst``
 q512 2   GDS, flow           +0.636   0.00     +0.107    0        --        535,400    ``q512.rst``
 q512 3   GDS, whole sign-off +0.697   0.00     +0.090    0        0         534,646    ``q512.rst``
+drc 1.4  extra DRC rules      --       --       --        --       0         --         ``extra_rules.rst``
+rel 1.4  all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_4.rst``
 ======== =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -148,3 +150,9 @@ The q512 rows are the 512-entry queue derivative ``qiu_q512`` on its own
 outline. Run q512 1 stopped in the spare stage, q512 2 was timed by the flow
 alone, and q512 3 had a whole sign-off, not in release mode. Their hold
 figure is the worst of both modes.
+
+Drc 1.4 ran sign-off's DRC check alone, with the kit's extra rules, on the
+delivered GDS of eco 4, g140 9 and both metal revisions, which release
+mode checks with the main rules alone (``extra_rules.rst``). Rel 1.4 is
+release 1.4, every check on all six levels from a clean clone; its row
+gives the base's figures, and ``release_1_4.rst`` the others.
