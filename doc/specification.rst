@@ -279,7 +279,8 @@ up to three writes are in flight behind IS and not yet counted. The last
 codeword that issues therefore finds a count of ``QUEUE_DEPTH`` - 4 and three
 writes in flight, and the queue peaks at exactly ``QUEUE_DEPTH`` entries
 (256, or 512 in ``qiu_q512``). It never holds more. Issue resumes in the
-cycle after the count falls to ``QUEUE_DEPTH`` - 4 again, as entries play.
+first cycle in which the count that IS reads is ``QUEUE_DEPTH`` - 4 again,
+as entries play.
 
 ================================= ============ ============
 figure                            256 entries  512 entries
