@@ -108,7 +108,8 @@ against its own pin table. The sign-off reports are in
 The test command (``.ci/run`` with an empty home folder, ``CI=true``) ran
 on a clean clone of ``a481cd3``, which differs from the release commit in
 documents and the bad floorplan case's generator alone, and passed all
-seven steps in 19 minutes beside the release run.
+seven steps in 19 minutes beside the release run. It passed them again on
+a clean clone of the record's commit, ``2c23967``, in 9 minutes alone.
 
 Not checked
 -----------
