@@ -4,7 +4,7 @@ I/O ECO revision
 The ECO revision of qiu is the signed-off base layout with codeword ports 5
 and 6 moved from the east edge to the north edge, west of the PLL keep-out,
 and timed to the tighter port budgets of the revised top-level floorplan.
-The base's RTL, flow scripts and constraints are not changed. The ECO is one
+The ECO changes none of the base's RTL, flow scripts or constraints. It is one
 place and route script, ``eco.tcl``, run on the base's final database, so
 ``make`` rebuilds the base first and the ECO from it.
 

@@ -1,15 +1,19 @@
 The 140 MHz grade
 =================
 
-The grade is the base's RTL (frozen at ``62762eb``) at a core period of
-7.142 ns, on the base's die, keep-out, pins, grid and SRAM places, with the
-port budgets unchanged in nanoseconds. It is its own level ``qiu_140``:
+The grade is the base's RTL at a core period of 7.142 ns, on the base's
+die, keep-out, pins, grid and SRAM places, with the port budgets unchanged
+in nanoseconds. It is its own level ``qiu_140``:
 ``signoff/qiu_140.toml`` on the locked grade limits, ``design_140.json``,
 ``constraints/qiu_140_func.sdc`` and ``qiu_140_shift.sdc`` (the grade's
 period and a crossing bound of 7.0 ns, then the mode bodies that both grades
 read), ``flow/settings_140.tcl`` (read after the base's settings) and
 ``build/flow_140``. ``make grade-140`` builds it and ``make signoff-140``
-signs it off with the project's own checks. The RTL was not changed.
+signs it off with the project's own checks. The RTL was not changed for
+the grade, and every run below was made on the RTL as frozen at
+``62762eb``. Its one later change, the queue depth define of ``30463e7``
+for the 512-entry derivative, left the grade's final DEF as in g140 9, byte
+for byte (``release_1_4.rst``).
 
 Where it stood
 --------------

@@ -7,9 +7,14 @@ port n low while its queue goes on as before. *Timed-issue quantum
 instruction unit* (section Codeword port mask) and *Interface of the quantum
 instruction unit* (sections Host port and Codeword port mask) specify it.
 
-The released ``rtl/``, ``model/`` and ``tb/`` do not change, so that make
-still rebuilds the frozen layouts from them. The mask is kept here as three
-patches, which make applies to copies in ``build/metal``:
+The mask is never applied to ``rtl/``, ``model/`` and ``tb/`` themselves, so
+that make still rebuilds the released layouts from them. Release 1.4 changed
+all three for the queue depth (the define of ``30463e7`` in ``rtl/``) and for
+the testbench's depth case and reset edges, and the patches were rebased on
+the changed files (*Design review*, T-5). The released levels rebuilt from
+them gave final DEFs equal to release 1.3's byte for byte
+(``runs/release_1_4.rst``). The mask is kept here as three patches, which
+make applies to copies in ``build/metal``:
 
 ================= ============================ ================================================
 patch             copies                       change
