@@ -156,3 +156,6 @@ delivered GDS of eco 4, g140 9 and both metal revisions, which release
 mode checks with the main rules alone (``extra_rules.rst``). Rel 1.4 is
 release 1.4, every check on all six levels from a clean clone; its row
 gives the base's figures, and ``release_1_4.rst`` the others.
+
+``releases.rst`` lists what each release closed, from release 1.0 to
+release 1.4, newest first.
