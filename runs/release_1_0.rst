@@ -54,7 +54,9 @@ The verdicts, the record's items and the DRC and drop items are in
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS qiu_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The layout picture in the README is ``make picture-final`` of this run.
+The README's layout picture of the base was ``make picture-final`` of this
+run. It was drawn again for release 1.2 (commit ``1eeac6a``) and with the
+power and area recovery of release 1.3 (commit ``c35cfa7``).
 
 Not run or not checked
 ----------------------
