@@ -591,7 +591,8 @@ def case_interlock():
 def case_timeline_shots():
     case = Case("timeline_shots", 1, [
         "100 shots on queue 1 spaced 2,700 cycles apart, a codeword for empty queue 3 after",
-        "52 shots, a burst on queue 4 across the 2^18 wrap, and one for empty queues 2 and 7 at the end.",
+        "52 shots, a burst on queue 4 across the 2^18 wrap, and one for queues 2, 3 and 7 at the end,",
+        "stamped past the wrap, which waits at their heads from before the timeline wraps.",
     ])
     case.qwait(100)
     for shot in range(100):
@@ -606,7 +607,9 @@ def case_timeline_shots():
             case.qwait(2700 - 152)
         else:
             case.qwait(2700)
-    case.qcw(0x22, [2, 7], 1)
+    # Queue 3's entry from shot 52 plays at timeline 140,501, so this one then
+    # waits at its head for 121,000 cycles with a stamp below the timeline's
+    case.qcw(0x22, [2, 3, 7], 1)
     case.emit("ebreak")
     return case
 
@@ -1155,31 +1158,31 @@ def case_pair_hazards():
 # Four free entries hold qcwr as they hold qcw
 def case_queue_hold():
     case = Case("queue_hold", 1, [
-        "300 qcwr into queue 3 at one a cycle, older and younger in their pairs, stamped 800",
-        "cycles ahead, so that issue holds at four free entries until the queue plays, and",
-        "every entry plays in order.",
+        "600 qcwr into queue 3 stamped two cycles apart from 1,600 cycles ahead, older and younger",
+        "in their pairs. At either queue depth issue holds at four free entries until the queue",
+        "starts to play, then issues one qcwr for each entry played, and every entry plays in order.",
     ])
-    iterations = 30
+    iterations = 60
     case.emit("li x1, %d" % iterations)
     case.emit("li x11, 0")
     case.emit("li x12, 0x04")
-    case.qwait(800)
+    case.qwait(1600)
     case.align()
     case.label("burst")
     start_tp = case.tp
     for _ in range(4):
-        case.emit("qcwr x11, x12, 1")
+        case.emit("qcwr x11, x12, 2")
         case.emit("addi x11, x11, 1")
 
     # The same with each qcwr younger in its pair, reading the register of the pair before
     for _ in range(3):
         case.emit("addi x13, x11, 1")
-        case.emit("qcwr x11, x12, 1")
+        case.emit("qcwr x11, x12, 2")
         case.emit("addi x11, x13, 1")
-        case.emit("qcwr x13, x12, 1")
+        case.emit("qcwr x13, x12, 2")
     case.emit("addi x1, x1, -1")
     case.emit("bne x1, x0, burst")
-    case.tp = start_tp + 10 * iterations
+    case.tp = start_tp + 20 * iterations
     case.emit("ebreak")
     return case
 

@@ -218,5 +218,5 @@
     qwait 2700
     qcw 0x33, 0x01, 0
     qwait 2700
-    qcw 0x22, 0x42, 1
+    qcw 0x22, 0x46, 1
     ebreak
