@@ -252,10 +252,17 @@ hold-cells:
 # The derivative shares no build with the other levels, so its build and
 # sign-off run beside theirs, with its output in build/signoff_q512.log,
 # which is printed at the end. At most two whole sign-offs then run at once.
+# The kit's antenna deck runs on one core beside them, on the base and then
+# on the derivative, with the base's output in build/antenna_deck.log. The
+# base's run calls the script, since a second make on the base's stages
+# beside the others could race on their input sums.
 signoff: check-prerequisites
 	$(MAKE) --no-print-directory gds
 	@mkdir -p build
-	$(MAKE) --no-print-directory signoff-q512 > build/signoff_q512.log 2>&1 & derivative=$$!; \
+	{ $(MAKE) --no-print-directory signoff-q512 && $(MAKE) --no-print-directory antenna-deck-q512; } \
+		> build/signoff_q512.log 2>&1 & derivative=$$!; \
+	{ python3 scripts/antenna_deck.py --gds $(BUILD)/final.gds --out $(BUILD)/antenna_deck && \
+		$(MAKE) --no-print-directory antenna-deck-bad; } > build/antenna_deck.log 2>&1 & antenna=$$!; \
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory check-prerequisites-bad ci-model ci-flow || status=1; \
 		$(MAKE) --no-print-directory clock-report clock-report-bad check-final check-final-bad || status=1; \
@@ -263,8 +270,10 @@ signoff: check-prerequisites
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
 		$(MAKE) --no-print-directory signoff-140 || status=1; \
 		$(MAKE) --no-print-directory signoff-metal || status=1; \
+		wait $$antenna || status=1; \
+		echo "signoff: output of the base's antenna deck follows"; cat build/antenna_deck.log; \
 		wait $$derivative || status=1; \
-		echo "signoff: output of make signoff-q512 follows"; cat build/signoff_q512.log; \
+		echo "signoff: output of make signoff-q512 and the derivative's antenna deck follows"; cat build/signoff_q512.log; \
 		$(MAKE) --no-print-directory views check-views check-views-bad || status=1; \
 		exit $$status
 
@@ -272,7 +281,7 @@ signoff: check-prerequisites
 # Every command and Python module that the README names is looked for before
 # anything runs, and one line names what is missing.
 PREREQUISITE_COMMANDS ?= signoff $(TOOL_COMMANDS) openroad klayout verilator ngspice tclsh python3 git
-PREREQUISITE_MODULES ?= pytest
+PREREQUISITE_MODULES ?= pytest klayout.db
 .PHONY: check-prerequisites check-prerequisites-bad
 check-prerequisites:
 	@missing=""; \
@@ -795,6 +804,31 @@ check-floorplan-q512-bad:
 		grep -q 'FAIL codeword ports lie on the east edge from south to north in the order 2 1 ' $(Q512_BUILD)/floorplan_bad.log || \
 		{ echo "check-floorplan-q512-bad: the check failed, but not on the keep-out, the top row, queue 3 and the port order"; exit 1; }
 	@echo "check-floorplan-q512-bad: the keep-out, the top row, queue 3 and the port order failed, as they must"
+
+# The kit's antenna deck on a finished GDS
+# Sign-off's DRC runs the kit's main and extra rules, not its antenna deck,
+# which checks the cumulative ratios of every metal from the drawn gates and
+# diodes. It takes about 18 minutes on one core for either outline.
+ANTENNA_GDS ?= $(BUILD)/final.gds
+ANTENNA_OUT ?= $(BUILD)/antenna_deck
+.PHONY: antenna-deck antenna-deck-q512 antenna-deck-bad
+antenna-deck: $(ANTENNA_GDS)
+	python3 scripts/antenna_deck.py --gds $(ANTENNA_GDS) --out $(ANTENNA_OUT)
+
+antenna-deck-q512:
+	$(MAKE) --no-print-directory antenna-deck $(Q512) ANTENNA_GDS=$(Q512_BUILD)/final.gds ANTENNA_OUT=$(Q512_BUILD)/antenna_deck
+
+# Show that the deck run fails on an inverter input tied to 400 um of Metal2
+antenna-deck-bad:
+	@mkdir -p $(SCRIPTS_BUILD)/antenna_bad
+	@python3 scripts/antenna_bad_gds.py --out $(SCRIPTS_BUILD)/antenna_bad/bad.gds
+	@if python3 scripts/antenna_deck.py --gds $(SCRIPTS_BUILD)/antenna_bad/bad.gds --top antenna_bad \
+		--out $(SCRIPTS_BUILD)/antenna_bad > $(SCRIPTS_BUILD)/antenna_bad/check.log 2>&1; then \
+		cat $(SCRIPTS_BUILD)/antenna_bad/check.log; echo "antenna-deck-bad: the long wire passed"; exit 1; fi
+	@cat $(SCRIPTS_BUILD)/antenna_bad/check.log
+	@grep -q 'antenna-deck: Ant.b_Metal2 [0-9]* markers' $(SCRIPTS_BUILD)/antenna_bad/check.log || \
+		{ echo "antenna-deck-bad: the run failed, but not on Ant.b at Metal2"; exit 1; }
+	@echo "antenna-deck-bad: the long wire broke Ant.b, as it must"
 
 # Sign-off of the derivative and the project's own checks on its layout
 signoff-q512: q512
