@@ -3,9 +3,9 @@ Mutant draws of the released logic
 
 Sign-off's own draw of mutants (``signoff run signoff/qiu.toml --only
 mutants``) is caught in full, but the draws of ``--seed 2`` and ``--seed 3``
-left mutants alive in the released RTL. The RTL and the testbench are frozen,
-so the answer is new case programs, written from the specification and run
-by the released testbench. This record gives the survivors, the cases that
+left mutants alive in the released RTL. The RTL and the testbench were
+frozen at release 1.3, so the answer was new case programs, written from the
+specification and run by the released testbench. This record gives the survivors, the cases that
 now catch them, the counts before and after, and the reasons for the four
 that no case program can reach.
 
@@ -273,3 +273,64 @@ caught 28 of 30 and 20 of 20 (survivors A and B), ``--seed 3`` 29 of 30 and
 20 of 20 (survivor C), with D caught by the ``mask`` run. With the release
 1.4 testbench only the default draw of ``qiu_metal`` was run (``make
 metal-function``), which caught 30 of 30 and 20 of 20.
+
+Draws on the derivative
+-----------------------
+
+The 512-entry derivative ``qiu_q512`` differs from the base in its queue
+pointers, occupancy counts and nearly-full compares, and in the SRAM that
+holds each queue. Both seeded draws were run on it, each on its own with
+three or four cores (``signoff run signoff/qiu_q512.toml --only mutants
+--seed N``), first with the release 1.4 testbench and then with the
+testbench of release 1.4.1. The draws differ from the base's, because the
+derivative's RTL gives other candidates. The base's draws were run again
+with the release 1.4.1 testbench and gave the counts of release 1.4.
+
+================= ================ ================ ================ ================
+draw              all, 1.4         control, 1.4     all, 1.4.1       control, 1.4.1
+================= ================ ================ ================ ================
+``--seed 2``      27 of 30         20 of 20         27 of 30         20 of 20
+``--seed 3``      30 of 30         19 of 20         30 of 30         20 of 20
+================= ================ ================ ================ ================
+
+::
+
+    seed 3 (1.4): survivor 110 (control): rtl/qiu_issue.sv:81: 'funct3 == QOP_CWR' stuck at 0
+                  in 'quantum[k] && funct3 == QOP_CWR', in the logic of u_issue.hold
+    seed 3 (1.4.1): 110,control,caught,"cases=pair_hazards,queue_hold,readout_fill,predicate_order,predicate_restart"
+    seed 2 (both): survivor 0 (all): rtl/qiu_queue_ram.sv:20: g_queue[0].u_queue.g_slot[0].u_slot_gate.clk
+                   inverted at pin A_CLK of g_queue[6].u_queue.u_ram.u_macro
+                   survivor 14 (all): rtl/qiu_sync.sv:14: u_ahb.u_acknowledge_sync.sync_out is never reset
+                   survivor 25 (all): rtl/qiu_exec.sv:508: u_exec.read_quantum_valid is never reset
+
+Mutant 110 of ``--seed 3`` makes issue ignore the nearly-full hold for
+``qcwr``. ``queue_hold`` sent 300 ``qcwr`` into queue 3, which fills a
+256-entry queue but not a 512-entry one, so the derivative never reached its
+hold. It now sends 600, stamped two cycles apart from 1,600 cycles ahead, so
+that issue holds at either depth until the queue starts to play and then
+issues one ``qcwr`` for each entry played. The mutant then loses entries and
+fails the run of the cases. The case takes about 2,100 cycles more.
+
+Mutants 14 and 25 of ``--seed 2`` are A and B above. Mutant 0 is E below.
+
+E. The write clock of queue 7's SRAM inverted (``--seed 2``, 0). Port A of
+each queue SRAM only writes, and port B only reads. With the clock inverted,
+port A takes the write of cycle k at the falling edge inside cycle k instead
+of the rising edge that ends it. ``write_enable``, ``write_address`` and
+``write_data`` come from registers and the timestamp unit, which change
+only at rising edges, so the same word lands at the same address half a
+cycle earlier. The queue reads its SRAM only while the write pointer differs
+from the read pointer, and the read address is the read pointer, so a read
+never addresses the word written in the same cycle. The two pointers' low
+bits could be equal only with DEPTH words in the SRAM, which the queue never
+holds, because it peaks at DEPTH entries and the head slots take entries
+from the SRAM as soon as it holds any. A word is first
+read in the cycle after its write pointer has moved past it, when both
+writes have landed. A reset or a queue clear that comes between the two
+edges can leave the early write in the SRAM, but it also resets both
+pointers, and the word is written again before it is read. No port
+differs. The same mutant was not drawn on the base.
+
+Not run: the derivative's gate-level runs of the new cases ran in the
+release 1.4.1 sign-off, not in these draws. The metal revisions' seeded
+draws were not run again.
