@@ -685,15 +685,16 @@ clock arrival.
 What was not checked
 --------------------
 
-Both revisions passed sign-off in release 1.3 (route 8 and eco 4), and so
-did the 140 MHz grade (g140 9) and both metal revisions (metal 6). These things were
-not checked, or were checked only in part:
+Every level passed sign-off in release 1.4: both revisions (route 8 and
+eco 4), the 140 MHz grade (g140 9), both metal revisions (metal 6) and the
+512-entry derivative (q512 3). These things were not checked, or were
+checked only in part:
 
 * DRC did not run the density rules, and the GDS holds no metal or active
   fill. Your fill must cover the block.
-* The kit's extra DRC rules ran on route 8 alone. Release mode leaves them
-  out on a block of over 10,000 cells, so eco 4, g140 9 and metal 6 had the
-  main rules only.
+* Release mode leaves the kit's extra DRC rules out on a block of over
+  10,000 cells. They ran outside release mode on every delivered layout,
+  with no marker (*The kit's extra DRC rules on every delivered layout*).
 * DRC and LVS took the SRAMs as black boxes. Their inside rests on the kit's
   layouts.
 * The timing of the SRAMs rests on their Liberty views. The flow's view of
@@ -707,9 +708,10 @@ not checked, or were checked only in part:
   of the chip with the block's netlist and parasitics was run.
 * The static drop was not analysed with your grid and pads. The block's
   figure rests on the feed given under `Static IR drop`_.
-* Sign-off checked antennas inside the block only. A wire of yours that ends
-  on a block input must be checked at the chip against the gate behind that
-  pin.
+* Antennas were checked inside the block only, by the router and by the
+  kit's antenna deck, which found no marker on any delivered layout. A wire
+  of yours that ends on a block input must be checked at the chip against
+  the gate behind that pin.
 * No dynamic drop analysis was run. The decap under `Decoupling`_ is sized
   by a rule.
 * Only scan shift is timed, and only a shift simulation through each chain

@@ -126,7 +126,7 @@ core clock, slow corner with OCV  8.695 ns (115 MHz)         setup slack +0.697 
                                                              +1.424 ns shift (+0.671, +1.631)
 hold, fast and slow corners       at least +0.03 ns (goal)   +0.090 ns (+0.062)                sign-off ``slack``, goals
 outline                           3:2, 3.88 to 4.17 mm2      2485.44 x 1659.42 um, 4.124 mm2   sign-off goals, ``make q512``
-cells                             about 31,000               21,582 synthesized, 29,403 placed sign-off ``size``, ``make
+cells                             about 31,000               21,572 synthesized, 29,403 placed sign-off ``size``, ``make
                                                              (28,743), 1,282 of them spares    check-final``
 utilization of core less keep-out 52%                        52.1% routed, 51.6% without       ``make check-final``
                                                              spares (53.3%, 52.7%)

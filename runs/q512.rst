@@ -7,7 +7,8 @@ set, so each of the seven queues is a 512 x 32 two-port SRAM of 685.5 x
 ``design_q512.json``, ``flow/settings_q512.tcl`` and the base's
 constraints, and signed off with ``signoff/qiu_q512.toml``. Its outline and
 floorplan are derived in the specification (Physical plan, 512-entry
-derivative). Every run below started from synthesis (21,582 cells,
+derivative). Every run below started from synthesis (21,582 instances with
+the ten SRAMs, 21,572 cells in sign-off's count,
 392,050 um2 of cells, 1,404,244 um2 of macros), and each change is a
 setting of the derivative or a step of the shared scripts that leaves the
 base's final DEF as released.
@@ -203,7 +204,9 @@ rebuilt the derivative from a clean clone, with a final DEF equal to q512
 3's byte for byte, and signed it off in release mode with the final
 testbench, its hand-off views and the project's own checks. The views built
 from q512 3 beforehand pass ``check_views.py`` against the derivative's pin
-table in the integration notes. The stricter antenna deck was not run. For
+table in the integration notes. The kit's antenna deck, which sign-off's
+DRC does not include, was not run here, nor on any earlier layout. It ran
+after release 1.4, with no marker (``extra_rules.rst``). For
 the released levels, the base, the 140 MHz grade, the I/O ECO and both metal
 revisions were rebuilt with the changed scripts in a separate folder, and
 their final DEFs equal release 1.3's byte for byte.

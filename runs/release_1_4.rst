@@ -120,4 +120,5 @@ no marker: on route 8 in release 1.3, on eco 4, g140 9 and both metal
 revisions in DRC runs of their own (``extra_rules.rst``), and on q512 3 in
 its whole sign-off (``q512.rst``). Density rules were not run, and the
 SRAMs are black boxes to DRC and LVS. The seeded mutant draws ran on the
-base alone, and the stricter antenna deck was not run on the derivative.
+base alone. The kit's antenna deck, which sign-off's DRC does not include,
+was not run on any layout; it ran after this release (``extra_rules.rst``).
