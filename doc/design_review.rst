@@ -382,3 +382,48 @@ S-2  medium   The kit's extra DRC rules had run on route 8     Each delivered GD
               revisions were delivered without them.           in its whole sign-off.                             9, both metal revisions and the
                                                                                                                   derivative
 ==== ======== ================================================ ================================================== ==================================
+
+Review of release 1.4
+---------------------
+
+A review of release 1.4 read the README, its release and derivative
+records, the derivative's picture and settings, the RTL change of the depth
+define, rows T-1 to T-5, S-1 and S-2, the testbench guide and the open
+items, and ran no flow. It found the derivative's floorplan, its settings,
+the byte-equal released layouts and the depth case complete, and left five
+findings.
+
+==== ======== ================================================ ================================================== ==================================
+id   severity finding                                          fix                                                covered by
+==== ======== ================================================ ================================================== ==================================
+U-1  medium   The README said that ``rtl/`` had not changed    The RTL freeze section names ``30463e7`` as the    ``git log --oneline -- rtl``;
+              since ``62762eb``, but ``30463e7`` added the     one change since the freeze, with its reason, and  release 1.4: the base's netlist
+              depth define. Other documents could hold the     cites the byte-equal base netlist and released     and five final DEFs and LEFs
+              same claim.                                      DEFs and LEFs. The grade's record and the mask     equal release 1.3's (commit
+                                                               guide said the same and were corrected (commit     ``51c5202``)
+                                                               ``51c5202``).
+U-2  medium   The README was 31 KB, with three pictures, four  The README keeps the base's picture and targets,   ``doc/levels.rst``,
+              targets tables, five release sections and a      one table of the other five levels, the open       ``doc/building.rst``,
+              35-row build table.                              items, the test command, six targets and the       ``runs/releases.rst`` (commits
+                                                               pointer to ``tools/``. The levels' tables and      ``176f12c`` to ``685a663``)
+                                                               pictures moved to *Delivered levels*, the targets
+                                                               to *Building and checking*, and the release
+                                                               sections to the release history.
+U-3  low      The seeded mutant draws had run on the base      Both draws ran on ``qiu_q512``. ``--seed 3`` left  ``runs/mutant_draws.rst``:
+              alone, and the derivative's pointers, counts and mutant 110, a ``qcwr`` that ignores the hold,      ``--seed 3`` 30 of 30 and 20 of
+              full compares differ.                            because ``queue_hold`` never filled a 512-entry    20, ``--seed 2`` 27 of 30 and 20
+                                                               queue. The case now sends 600 ``qcwr`` and holds   of 20 with A, B and E equal at
+                                                               at either depth (commit ``345bd60``).              the ports
+U-4  low      Two records said that "the stricter antenna      The sentence named no deck and no such run had     ``make antenna-deck``,
+              deck" was not run on the derivative, without     been made. The kit's KLayout antenna deck, which   ``antenna-deck-q512`` and
+              naming the deck or an earlier run.               sign-off's DRC leaves out, now runs in ``make      ``antenna-deck-bad`` (commit
+                                                               signoff`` on the base and the derivative, with a   ``210ce6a``);
+                                                               bad case; it also ran on the other four layouts.   ``runs/extra_rules.rst``: 31
+                                                               The two records were corrected.                    rules, no marker on every layout
+U-5  low      The depth case took the place of                 The testbench guide lists each check of the        ``timeline`` run
+              ``timeline_waits``, and the guide said that its  removed case and the case that makes it now.       (``timeline_shots``); a head that
+              other exact stamps were covered only in part.    Queue 3's head with an entry past the wrap while   reads queue 3's entry past the
+                                                               the timeline is below it was no longer checked;    wrap as late fails it (commit
+                                                               ``timeline_shots`` now plays its last codeword on  ``345bd60``)
+                                                               queue 3 too, at no cost in cycles.
+==== ======== ================================================ ================================================== ==================================
