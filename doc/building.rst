@@ -28,6 +28,10 @@ target                  result
 ``make hold-cells``     hold and delay cells by cause, and the scan links
                         under each hold floor held down by skew
 ``make check-final``    floorplan, layer and scan rules on the routed block
+``make antenna-deck``   the kit's antenna deck on the routed base's GDS
+                        (``antenna-deck-q512`` on the derivative's), which
+                        fails on any marker; ``antenna-deck-bad`` shows that
+                        it fails on an inverter input tied to long Metal2
 ``make scan-shift``     scan shift simulation of a netlist (``NETLIST=...``)
 ``make xcheck``         four-state reset check of the RTL and a netlist
 ``make picture-final``  a picture of the routed block
