@@ -685,9 +685,10 @@ clock arrival.
 What was not checked
 --------------------
 
-Every level passed sign-off in release 1.4: both revisions (route 8 and
-eco 4), the 140 MHz grade (g140 9), both metal revisions (metal 6) and the
-512-entry derivative (q512 3). These things were not checked, or were
+Every level passed sign-off in release 1.4 and again in release 1.4.1 on
+the same layouts: both revisions (route 8 and eco 4), the 140 MHz grade
+(g140 9), both metal revisions (metal 6) and the 512-entry derivative
+(q512 3). These things were not checked, or were
 checked only in part:
 
 * DRC did not run the density rules, and the GDS holds no metal or active

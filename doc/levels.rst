@@ -6,8 +6,9 @@ own configuration in ``signoff/``. The I/O ECO revision and the two metal
 revisions are scripts on a final database, the 140 MHz grade is the base at
 a shorter clock period, and the 512-entry derivative is a larger block with
 its own outline. All six gave SIGNOFF PASS in release 1.4
-(``runs/release_1_4.rst``), with every figure as recorded by route 8,
-eco 4, g140 9, metal 6 and q512 3. The base's targets and results are in the
+(``runs/release_1_4.rst``) and again in release 1.4.1
+(``runs/release_1_4_1.rst``) on the same final DEFs, with every figure as
+recorded by route 8, eco 4, g140 9, metal 6 and q512 3. The base's targets and results are in the
 README (``README.rst``, Targets and results). Every layout of the base's
 outline carries 1,174 spare cells in 65 clusters (*Specification*, Spare
 cells).

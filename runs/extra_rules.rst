@@ -31,3 +31,49 @@ sign-off (see ``q512.rst``).
 Not checked: density rules (no fill is drawn), and the inside of the SRAMs,
 which are the kit's black boxes to DRC and LVS. The other checks of these
 layouts ran in the release 1.4 run, in release mode.
+
+The kit's antenna deck
+----------------------
+
+Sign-off's DRC runs the kit's main deck and, outside release mode, its extra
+rules. Neither includes the kit's KLayout antenna deck (the antenna table
+of its rules, Ant.a to Ant.f, 31 rules), which takes the area of
+polysilicon, contacts, each metal and each via over the gate area that they
+connect to, layer by layer and summed up the stack, from the drawn layout.
+The router checks antennas on every routed net from the cells' LEF antenna
+figures, and sign-off's ``antenna`` check runs the same check on the routed
+wires. No layout had
+run the kit's deck before release 1.4, and the derivative's records named
+it only as "the stricter antenna deck".
+
+``make antenna-deck`` (``scripts/antenna_deck.py``) runs the kit's DRC
+runner with ``--antenna_only`` on a final GDS and fails on any marker, on a
+deck that ends with an error, and on a marker database that holds no
+antenna rule. ``make antenna-deck-bad`` ties the input of an
+``sg13g2_inv_1`` to 400 um of Metal2 with no diode, and the run fails as it
+must::
+
+    antenna-deck: Ant.b_Metal2 2 markers
+    ...
+    antenna-deck: FAIL 12 markers in 6 of 31 rules (build/scripts/antenna_bad/bad_antenna_bad_antenna.lyrdb)
+    antenna-deck-bad: the long wire broke Ant.b, as it must
+
+============== ============ ======= ======== ============ ==========
+layout         run          rules   markers  time (min)   memory
+============== ============ ======= ======== ============ ==========
+qiu            route 8      31      0        17           3.5 GB
+qiu_eco        eco 4        31      0        --           --
+qiu_140        g140 9       31      0        --           --
+qiu_metal      metal 6      31      0        --           --
+qiu_eco_metal  metal 6      31      0        --           --
+qiu_q512       q512 3       31      0        18           3.7 GB
+============== ============ ======= ======== ============ ==========
+
+Every run ended with ``antenna-deck: PASS 31 antenna rules, no marker``.
+The six runs read release 1.4's GDS files, each by ``python3
+scripts/antenna_deck.py --gds GDS --out FOLDER``, and the times and memory
+are those of the base's and the derivative's first runs of the kit's runner
+alone, on one core. ``make signoff`` runs the deck on the base and the
+derivative, and release 1.4.1 ran both again with the bad case
+(``release_1_4_1.rst``). The deck runs on one core and was not timed for
+the other four layouts.

@@ -7,6 +7,28 @@ this file. Each release below lists what it closed, newest first. What
 stays open is listed under Open items in the README at the root of the
 repository.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of ``0fd6b1f`` (``release_1_4_1.rst``, ``excerpts/release_1_4_1_*.txt``). It
+took 102 minutes on 15 cores and ended with exit status 0, with SIGNOFF
+PASS for all six levels and the six final DEFs equal to release 1.4's.
+Closed with it:
+
+* every check of the waits case that release 1.4 removed is made again,
+  queue 3's head with an entry past the stamp wrap in ``timeline_shots``
+  (*Design review*, U-5)
+* both seeded mutant draws ran on the derivative, and ``queue_hold`` now
+  fills a 512-entry queue, which catches the one survivor that was not
+  equal at the ports (U-3)
+* the kit's antenna deck runs in ``make signoff`` on the base and the
+  derivative, with a bad case, and found no marker on any delivered layout
+  (U-4)
+* the README is a short hand-off page, with the levels, the build targets
+  and the release history in chapters of their own, and its RTL freeze
+  section names the RTL change of release 1.4 (U-1, U-2)
+
 Release 1.4
 -----------
 
