@@ -85,7 +85,8 @@ case                  what it checks
                       and equal and not taken on less
 ``queue_hold``        300 qcwr into queue 3 stamped 800 cycles ahead, older and
                       younger in their pairs. Issue must hold at four free entries
-                      until the queue plays, or entries are lost
+                      until the queue plays, or entries are lost. Since release
+                      1.4.1, 600 stamped two cycles apart from 1,600 cycles ahead
 ``readout_fill``      queue 6 filled to 251 entries stamped 1,900 cycles ahead, the
                       last three a few cycles apart. Issue must not hold, so the qfbr
                       behind them reads qubit 12 before its second readout changes it

@@ -69,7 +69,9 @@ and from all ones (``gatesim``).
 The test command (``.ci/run`` with an empty home folder, ``CI=true``) ran
 on a clean clone of ``210ce6a``, which differs from the release commit in
 documents alone, and passed all seven steps in 12 minutes, its last 6
-beside the start of the release run.
+beside the start of the release run. It passed them again on a clean clone
+of the record's commit, ``d11ca4c``, in 12 minutes beside a single-core
+timing of the testbench.
 
 Not checked
 -----------
