@@ -372,13 +372,15 @@ check-spares-bad:
 	@if python3 scripts/check_floorplan.py --def $(SPARES_BAD)/placed.def --settings $(SETTINGS_FILE) \
 		--spares $(SPARES_BAD)/spares.clusters > $(BUILD)/spares_bad.log; then \
 		cat $(BUILD)/spares_bad.log; echo "check-spares-bad: the bad case passed"; exit 1; fi
-	@grep 'FAIL.*spare' $(BUILD)/spares_bad.log
+	@grep -E 'FAIL.*(spare|planned)' $(BUILD)/spares_bad.log
 	@grep -q 'FAIL .* spare cells in the layout as listed .*missing: spare_01_' $(BUILD)/spares_bad.log && \
 		grep -q 'FAIL every point of the standard-cell area is within' $(BUILD)/spares_bad.log || \
 		{ echo "check-spares-bad: the missing cluster 01 was not found"; exit 1; }
+	@grep -q 'FAIL every sample is within .* of a planned cluster point' $(BUILD)/spares_bad.log || \
+		{ echo "check-spares-bad: the two planned points' reach passed"; exit 1; }
 	@grep -q 'FAIL .*spare_00_hclk_flop1 on no chain' $(BUILD)/spares_bad.log || \
 		{ echo "check-spares-bad: spare_00_hclk_flop1 off the chains was not found"; exit 1; }
-	@echo "check-spares-bad: the missing cluster and the spare flop off the chains failed, as they must"
+	@echo "check-spares-bad: the missing cluster, the two planned points' reach and the spare flop off the chains failed, as they must"
 
 # Picture of the placed design
 picture: $(BUILD)/placed.def

@@ -17,9 +17,12 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # Legalization moves a spare a few microns among the placed cells; a cell
 # further than this from its cluster's point has left the cluster.
 SPARE_PLACE_TOLERANCE = 30.0
-# Clusters reach a little past the rule where a moved cluster could not cover
-# its whole grid square, and by the legalizer's moves.
+# The planned points reach every sample within the rule, but legalization
+# moves a cluster's cells, so the middle of the placed cells stands up to
+# about 9 um from its point and reaches a little further.
 SPARE_REACH_TOLERANCE = 10.0
+# The cluster list gives each point to 0.01 um.
+SPARE_POINT_ROUNDING = 0.01
 SPARE_NAME = re.compile(r"spare_(\d+)_([a-z_]+?)(\d+)$")
 SPARE_CLOCKS = {"flop": "clk", "hclk_flop": "hclk"}
 
@@ -260,27 +263,39 @@ def check_spares(check, path, settings, design, sizes, directions, placed, used_
     check.expect(not inside, f"no spare in a macro's halo or the keep-out ({', '.join(inside[:3]) or 'none'})")
 
     # Reach over the standard-cell area
-    # Every third row is sampled every 10 um, and each cluster stands at the
-    # middle of its cells.
+    # Every third row is sampled every 10 um, from the planned points and from
+    # the middle of each cluster's placed cells.
     points = defaultdict(list)
     for name, place in present.items():
         points[cluster_of[name]].append(place)
     middles = [(sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places)) for places in points.values()]
+    planned = [entry["point"] for entry in clusters.values()]
     row_boxes = placed["row_boxes"]
     bottom = min((box[1] for box in row_boxes), default=0.0)
-    worst, where = 0.0, None
+    samples = []
     for box in row_boxes:
         if round((box[1] - bottom) / 3.78) % 3:
             continue
         y = (box[1] + box[3]) / 2
         x = box[0] + 5.0
         while x < box[2]:
-            distance = min((math.hypot(x - px, y - py) for px, py in middles), default=float("inf"))
+            samples.append((x, y))
+            x += 10.0
+
+    def farthest(centres):
+        worst, where = 0.0, None
+        for x, y in samples:
+            distance = min((math.hypot(x - px, y - py) for px, py in centres), default=float("inf"))
             if distance > worst:
                 worst, where = distance, (x, y)
-            x += 10.0
+        return worst, f" at {where[0]:.0f} {where[1]:.0f}" if where else ""
+
     limit = float(settings["spare_reach"])
-    at = f" at {where[0]:.0f} {where[1]:.0f}" if where else ""
+    check.expect(len(samples) > 0, f"{len(samples)} samples of the standard-cell area")
+    worst, at = farthest(planned)
+    check.expect(worst <= limit + SPARE_POINT_ROUNDING,
+                 f"every sample is within {worst:.1f} um of a planned cluster point{at} (limit {limit:g} um)")
+    worst, at = farthest(middles)
     check.expect(worst <= limit + SPARE_REACH_TOLERANCE,
                  f"every point of the standard-cell area is within {worst:.1f} um of a spare cluster{at} "
                  f"(limit {limit:g} um and {SPARE_REACH_TOLERANCE:g} um tolerance)")
