@@ -380,7 +380,14 @@ check-spares-bad:
 		{ echo "check-spares-bad: the two planned points' reach passed"; exit 1; }
 	@grep -q 'FAIL .*spare_00_hclk_flop1 on no chain' $(BUILD)/spares_bad.log || \
 		{ echo "check-spares-bad: spare_00_hclk_flop1 off the chains was not found"; exit 1; }
-	@echo "check-spares-bad: the missing cluster, the two planned points' reach and the spare flop off the chains failed, as they must"
+	@sed 's/^00 300.00 200.00 /00 315.00 200.00 /' $(SPARES_BAD)/spares.clusters > $(BUILD)/spares_moved.clusters
+	@if python3 scripts/check_floorplan.py --def $(SPARES_BAD)/placed.def --settings $(SETTINGS_FILE) \
+		--spares $(BUILD)/spares_moved.clusters > $(BUILD)/spares_moved.log; then \
+		cat $(BUILD)/spares_moved.log; echo "check-spares-bad: the moved point passed"; exit 1; fi
+	@grep -q "FAIL the middle of each cluster's cells lies within .*furthest cluster 00" $(BUILD)/spares_moved.log || \
+		{ echo "check-spares-bad: cluster 00's point moved 15 um from its cells was not found"; exit 1; }
+	@grep "FAIL the middle" $(BUILD)/spares_moved.log
+	@echo "check-spares-bad: the missing cluster, the two planned points' reach, the spare flop off the chains and a point 15 um from its cells failed, as they must"
 
 # Picture of the placed design
 picture: $(BUILD)/placed.def

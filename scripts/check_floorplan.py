@@ -18,8 +18,8 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # further than this from its cluster's point has left the cluster.
 SPARE_PLACE_TOLERANCE = 30.0
 # The planned points reach every sample within the rule, but legalization
-# moves a cluster's cells, so the middle of the placed cells stands up to
-# about 9 um from its point and reaches a little further.
+# moves a cluster's cells, so the middle of the placed cells may stand this
+# far from its point and reach that much further.
 SPARE_REACH_TOLERANCE = 10.0
 # The cluster list gives each point to 0.01 um.
 SPARE_POINT_ROUNDING = 0.01
@@ -268,8 +268,15 @@ def check_spares(check, path, settings, design, sizes, directions, placed, used_
     points = defaultdict(list)
     for name, place in present.items():
         points[cluster_of[name]].append(place)
-    middles = [(sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places)) for places in points.values()]
+    middle_of = {cluster: (sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places))
+                 for cluster, places in points.items()}
+    middles = list(middle_of.values())
     planned = [entry["point"] for entry in clusters.values()]
+    offset = max(((math.hypot(x - clusters[cluster]["point"][0], y - clusters[cluster]["point"][1]), cluster)
+                  for cluster, (x, y) in middle_of.items()), default=(0.0, "none"))
+    check.expect(offset[0] <= SPARE_REACH_TOLERANCE,
+                 f"the middle of each cluster's cells lies within {SPARE_REACH_TOLERANCE:g} um of its planned point "
+                 f"(furthest cluster {offset[1]}, {offset[0]:.1f} um)")
     row_boxes = placed["row_boxes"]
     bottom = min((box[1] for box in row_boxes), default=0.0)
     samples = []
