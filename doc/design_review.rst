@@ -427,3 +427,28 @@ U-5  low      The depth case took the place of                 The testbench gui
                                                                ``timeline_shots`` now plays its last codeword on  ``345bd60``)
                                                                queue 3 too, at no cost in cycles.
 ==== ======== ================================================ ================================================== ==================================
+
+Review of release 1.4.1
+-----------------------
+
+A review of release 1.4.1 read the README, its release record, the records
+of the antenna deck and the mutant draws, *Delivered levels*, the
+integration notes' clock and views sections and rows U-1 to U-5, and ran no
+flow. It found U-1 to U-5 closed as recorded and left one finding, on the
+targets tables.
+
+==== ======== ================================================ ================================================== ==================================
+id   severity finding                                          fix                                                covered by
+==== ======== ================================================ ================================================== ==================================
+V-1  low      The README said that every target was met, with  The specification states the reach as judged: 150  check 1.4.1 on release 1.4.1's
+              the spare row giving 151.3 um against "every     um from the planned points, the placed middles     layouts (``runs/spare_reach.rst``):
+              point within 150 um", while the check passed up  within 10 um of them, so 160 um from the middles,  planned reach 150.0, 150.0 and
+              to 160 um, and the derivative's row gave no      on the stage's samples. The check now holds the    149.8 um, placed reach 151.3,
+              reach. The utilization row set 53.3% beside      first two figures too (commits ``98cfcd1``,        152.2 and 152.7 um on the base,
+              52%.                                             ``5ab4e08``), with bad cases. Every targets table  grade and derivative, every check
+                                                               gives the rule as judged and each outline's        passing and every bad case
+                                                               figure. The utilization rows say that the outline  failing; ``make check-spares-bad``
+                                                               is sized for 52% and the layout held within 3
+                                                               points, and the cell rows that the count is an
+                                                               estimate; the outline rows give 1.498:1.
+==== ======== ================================================ ================================================== ==================================

@@ -8,10 +8,13 @@ a shorter clock period, and the 512-entry derivative is a larger block with
 its own outline. All six gave SIGNOFF PASS in release 1.4
 (``runs/release_1_4.rst``) and again in release 1.4.1
 (``runs/release_1_4_1.rst``) on the same final DEFs, with every figure as
-recorded by route 8, eco 4, g140 9, metal 6 and q512 3. The base's targets and results are in the
-README (``README.rst``, Targets and results). Every layout of the base's
-outline carries 1,174 spare cells in 65 clusters (*Specification*, Spare
-cells).
+recorded by route 8, eco 4, g140 9, metal 6 and q512 3. The placed
+utilization and the spare reach of each layout are the floorplan check's on
+the layouts of release 1.4.1 (check 1.4.1, ``runs/spare_reach.rst``). The
+base's targets and results are in the README (``README.rst``, Targets and
+results). Every layout of the base's outline carries 1,174 spare cells in
+65 clusters (*Specification*, Spare cells). The cell count of each level is
+an estimate, which no level is padded to meet.
 
 I/O ECO revision
 ----------------
@@ -58,8 +61,14 @@ crossing and reset bound          7.0 ns                     every crossing boun
 latencies and throughputs         as the base                ipc 1.98, queue rate 1.00,        testbench ``at 7.142 ns``
                                                              feedback 4 cycles
 outline, keep-out and pins        the base's                 LEF equal to the base's           ``make check-views``
-cells                             about 31,000               21,729 synthesized, 1,174 spares  sign-off ``size``
-utilization of core less keep-out 52%                        53.2% routed                      ``make check-final``
+cells as placed                   about 31,000, an estimate  28,554, 1,174 of them spares;     sign-off ``size``,
+                                                             21,729 synthesized                ``placement``
+utilization of core less keep-out outline sized for 52%,     52.5% placed, 53.2% routed        ``make check-floorplan``,
+                                  placed and routed within 3                                   ``make check-final``
+                                  points of it
+spare cells                       reach 150 um from planned  65 clusters, farthest sample      ``make check-final``
+                                  points, 160 um from the    150.0 um from a planned point,
+                                  middle of placed clusters  152.2 um from a placed cluster
 static IR drop                    3% per rail                0.100%, straps fed at their ends  sign-off ``ir``
 power on the workload             at most 16.68 mW (goal)    16.35 mW                          sign-off ``power``, goals
 standard-cell area, spares in     at most 552,133 um2 (goal) 522,750 um2                       sign-off ``size``, goals
@@ -126,16 +135,21 @@ queue depth                       512 entries, peak exactly  512 at the stall, a
 core clock, slow corner with OCV  8.695 ns (115 MHz)         setup slack +0.697 ns functional, sign-off ``slack``
                                                              +1.424 ns shift (+0.671, +1.631)
 hold, fast and slow corners       at least +0.03 ns (goal)   +0.090 ns (+0.062)                sign-off ``slack``, goals
-outline                           3:2, 3.88 to 4.17 mm2      2485.44 x 1659.42 um, 4.124 mm2   sign-off goals, ``make q512``
-cells                             about 31,000               21,572 synthesized, 29,403 placed sign-off ``size``, ``make
-                                                             (28,743), 1,282 of them spares    check-final``
-utilization of core less keep-out 52%                        52.1% routed, 51.6% without       ``make check-final``
-                                                             spares (53.3%, 52.7%)
+outline                           3:2 within 0.01, 3.88 to   2485.44 x 1659.42 um, 1.498:1,    sign-off goals, ``make q512``,
+                                  4.17 mm2                   4.124 mm2                         ``make check-final``
+cells as placed                   about 31,000, an estimate  29,403 (28,743), 1,282 of them    sign-off ``size``, ``make
+                                                             spares; 21,572 synthesized        check-final``
+utilization of core less keep-out outline sized for 52%,     51.4% placed, 52.1% routed, 51.6% ``make check-floorplan``,
+                                  placed and routed within 3 routed without spares (52.5%,     ``make check-final``
+                                  points of it               53.3%, 52.7%)
 standard-cell area, spares in     none                       534,646 um2 (525,779)             sign-off ``size``
 power on the workload             none                       14.20 mW (13.87)                  sign-off ``power``
 static IR drop                    3% per rail                0.082% (0.097%)                   sign-off ``ir``
 ``clk`` skew, slow corner         at most 0.200 ns (goal)    0.147 ns (clock report), 0.145 ns ``make clock-report``, goals
                                                              (sign-off)
-spare cells                       every point within 150 um  71 clusters                       ``make check-final``
+spare cells                       reach 150 um from planned  71 clusters, farthest sample      ``make check-final``
+                                  points, 160 um from the    149.8 um from a planned point,
+                                  middle of placed clusters  152.7 um from a placed cluster
+                                                             (150.0 um, 151.3 um)
 DRC and LVS                       no marker                  none, with the extra rules        sign-off ``drc``, lvs
 ================================= ========================== ================================= ================================

@@ -547,13 +547,14 @@ macros).
 Outline
 ~~~~~~~
 
-Standard cells and macros fill 52% of the core less the PLL keep-out. Scan
+The outline is sized so that standard cells and macros fill 52% of the core
+less the PLL keep-out. Scan
 flops and repair add about a quarter to the synthesized cell area, so the
 usable core must hold (390,141 x 1.25 + 1,023,560) / 0.52 = 2.906
 mm\ :sup:`2`. A 3:2 die of width W with a 20 um core margin and a keep-out of
 (W/5)\ :sup:`2` gives (W - 40)(2W/3 - 40) - (W/5 - 20)\ :sup:`2` = 2.906
-mm\ :sup:`2`, so W = 2,203.20 um on the site grid and the die is 2,203.20 x
-1,470.42 um. The keep-out is a 440.65 um square in the north-east corner,
+mm\ :sup:`2`, so W = 2,203.20 um on the site grid. The height is rounded
+up to whole rows, so the die is 2,203.20 x 1,470.42 um, 1.498:1. The keep-out is a 440.65 um square in the north-east corner,
 blocked for placement, routing and the grid.
 
 The quarter was the estimate at the RTL freeze, and the outline stays as it
@@ -562,6 +563,13 @@ standard cells take 525,779 um2, 1.35 times the synthesized area, of which
 the spare cells are 18,770 um2, and cells and macros fill 53.3% of the core
 less the keep-out (52.7% without the spares). Release 1.2's route 7 had
 567,862 um2 and 54.8%.
+
+The 52% is thus the figure that the outline is sized for, and the layout's
+own figure moves with each run, since placement, repair and the clock tree
+add cells after the outline is fixed. ``make check-floorplan`` and ``make
+check-final`` hold the placed and the routed figure, standard cells and
+macros without fill and decap over the core less the keep-out, within 3
+points of 52%, and the die's width over its height within 0.01 of 1.5.
 
 =============== ===== ============================================ =============
 macro           count use                                          size (um)
@@ -617,12 +625,12 @@ The layout carries spare cells so that a late functional change can be made
 in metal alone. They are placed in clusters after global placement and
 before the scan stitch (``make spares``), and every later stage keeps them.
 
-Every point of the standard-cell area lies within 150 um of a cluster in a
-straight line. The clusters stand on lines 225 um apart, with points 260 um
-apart along a line and every other line shifted by half a pitch, so that the
-farthest point of each triangle of clusters lies exactly 150 um from its
-corners (a pitch of 1.73 times the reach and lines 1.5 times the reach
-apart). A grid point on a macro, its 2 um halo or the keep-out is dropped
+Every point of the standard-cell area lies within 150 um of a cluster's
+planned point in a straight line, the reach of the cluster grid. The
+clusters stand on lines 225 um apart, with points 260 um apart along a line
+and every other line shifted by half a pitch, so that the farthest point of
+each triangle of clusters lies exactly 150 um from its corners (a pitch of
+1.73 times the reach and lines 1.5 times the reach apart). A grid point on a macro, its 2 um halo or the keep-out is dropped
 where the standard cells nearest it are within reach of other clusters, and
 otherwise moves to the nearest legal point from which it reaches them. Where
 moved points still leave cells out of reach, most of them in the channels
@@ -701,16 +709,33 @@ into a chain of its own clock by location (``clk`` spares into chains 0 to
 comes from a tie. In functional use a spare flop holds 0 from reset on.
 
 ``make check-floorplan`` and ``make check-final`` hold the layout to these
-rules. Every spare must lie within 30 um of its cluster's point, and the
-farthest point of the standard-cell area (every third row, sampled every
-10 um) within 160 um of the middle of a cluster's cells in a straight line,
-which allows 10 um for the clusters that moved and for legalization. The
-cells and their count by kind must be as listed and as the settings give
-them, no spare may lie in a halo or the keep-out, the inputs must rest on
-their cluster's ties with the outputs and diodes open, and each spare flop
-must be on a chain of its own clock. ``make check-spares-bad`` shows the
-check failing on a layout with a cluster missing and a spare flop left out
-of the chains.
+rules. They sample the standard-cell area as the stage does, on every third
+row at the row's middle, every 10 um from 5 um inside the row's west end,
+and measure each sample's distance in a straight line to the nearest
+cluster. Three figures are judged:
+
+* From the planned points of ``spares.clusters``, every sample must lie
+  within 150 um, with 0.01 um for the list's rounding.
+* The middle of each cluster's placed cells must lie within 10 um of its
+  planned point.
+* From those middles, every sample must lie within 160 um.
+
+The reach of 150 um is the planned points'. Legalization moves a cluster's
+cells among the placed cells, so their middle stands a few microns off the
+planned point and reaches a sample that much further, and the placed reach
+is judged at 150 um plus the 10 um that the middle may move. In the
+layouts of release 1.4.1 the middles stand up to 7.2 um off their points on
+the base, 6.8 um on the grade and 9.1 um on the derivative, and the placed
+reach is 151.3 um, 152.2 um and 152.7 um (*Runs*, check 1.4.1).
+
+Every spare must also lie within 30 um of its cluster's point. The cells
+and their count by kind must be as listed and as the settings give them,
+no spare may lie in a halo or the keep-out, the inputs must rest on their
+cluster's ties with the outputs and diodes open, and each spare flop must
+be on a chain of its own clock. ``make check-spares-bad`` shows the
+check failing on a layout with a cluster missing, two clusters that reach
+too little and a spare flop left out of the chains, and on the same layout
+with a cluster's point moved 15 um from its cells.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -9,73 +9,74 @@ where a sign-off was run). Overflow is that of the global route after repair
 and counts only gcell edges without a free track. Area is the standard cell
 area without fill.
 
-========= =================== ======== ======== ========= ======== ========= ========== ==============================
-Run       Stage reached       WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Area (um2) Record
-========= =================== ======== ======== ========= ======== ========= ========== ==============================
-synth 1   synthesis           --       --       --        --       --        --         18,810 cells, 4,417 registers
-place 1   detailed placement  -1.242   --       --        --       --        --         ``placement_fabric_reset.rst``
-place 2   detailed placement  +1.24    0.00     -0.283    --       --        457,339    ``placement_fabric_reset.rst``
-route 1   GDS, whole sign-off +1.415   0.00     +0.111    0        0         487,466    ``route_1.rst``
-route 2   GDS, whole sign-off +1.397   0.00     +0.063    0        0         487,665    ``route_2.rst``
-route 3   GDS, whole sign-off +1.137   0.00     +0.048    0        0         525,853    ``route_3.rst``
-route 4   GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,853    ``signoff_pass.rst``
-eco 1     ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,853    ``eco_1.rst``
-route 5   GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,848    ``route_5.rst``
-eco 2     ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,848    ``route_5.rst``
-rel 1.0   both, release mode   +1.104   0.00     +0.048    0        0         525,848    ``release_1_0.rst``
-g140 0    timing of route 5   -0.417   --       --        --       --        525,848    ``grade_140.rst``
-g140 1    GDS, partial        +0.030   0.00     +0.040    0        --        --         ``grade_140.rst``
-g140 2    GDS, partial        +0.284   0.00     +0.049    0        --        --         ``grade_140.rst``
-g140 3    GDS, partial        +0.320   0.00     +0.055    0        --        --         ``grade_140.rst``
-g140 4    GDS, partial        +0.249   0.00     +0.157    0        --        --         ``grade_140.rst``
-g140 5    GDS, partial        +0.140   0.00     +0.157    0        --        --         ``grade_140.rst``
-g140 6    GDS, stopped in DRC +0.064   0.00     +0.155    0        --        --         ``grade_140.rst``
-g140 7    GDS, whole sign-off +0.285   0.00     +0.173    0        0         552,133    ``grade_140.rst``
-rel 1.1   all, release mode    +1.104   0.00     +0.048    0        0         525,848    ``release_1_1.rst``
-spare 1   GDS, logic sign-off +1.162   0.00     +0.087    0        --        535,950    ``spares_1.rst``
-route 6   GDS, partial        +1.422   0.00     +0.155    0        --        --         ``release_1_2.rst``
-metal 1   stopped, no spare   --       --       --        --       --        --         ``metal.rst``
-route 7   GDS, whole sign-off +0.849   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
-eco 3     GDS, whole sign-off +0.848   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
-g140 8    GDS, whole sign-off +0.411   0.00     +0.146    0        0         565,206    ``release_1_2.rst``
-metal 2   GDS, whole sign-off +0.847   0.00     +0.157    0        0         567,862    ``metal.rst``
-rel 1.2   all, release mode    +0.849   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
-metal 3   routed, no repeater +1.359   0.00     +0.157    --       --        --         ``metal.rst``
-metal 4   stopped on limits   +1.358   0.00     +0.157    --       --        --         ``metal.rst``
-metal 5   diode, forced ratio +1.358   0.00     +0.157    --       --        --         ``metal.rst``
-trial 1   GDS, flow           --       --       --        0        --        548,725    ``recovery.rst``
-trial 2   GDS, power          --       --       --        0        --        531,525    ``recovery.rst``
-trial 3   GDS, flow           --       --       --        0        --        --         ``recovery.rst``
-trial 4   GDS, flow           --       --       --        0        --        533,637    ``recovery.rst``
-trial 5   GDS, flow           --       --       --        0        --        528,001    ``recovery.rst``
-trial 6   GDS, partial        +1.227   0.00     +0.092    0        --        531,862    ``recovery.rst``
-trial 7   GDS, flow           -0.146   --       --        0        --        --         ``recovery.rst``
-trial 8   GDS, flow           +0.742   0.00     +0.097    0        --        530,079    ``recovery.rst``
-trial 9   GDS, partial        +0.769   0.00     +0.083    0        --        527,252    ``recovery.rst``
-trial 10  GDS, partial        +0.766   0.00     +0.099    0        --        --         ``recovery.rst``
-trial 11  GDS, partial        --       --       --        0        --        --         ``recovery.rst``
-trial 12  grade, flow         --       --       --        0        --        --         ``recovery.rst``
-trial 13  GDS, power          --       --       --        0        --        --         ``recovery.rst``
-trial 14  GDS, partial        +0.886   0.00     +0.051    0        --        527,261    ``recovery.rst``
-trial 15  GDS, flow           --       --       --        0        --        527,041    ``recovery.rst``
-trial 16  GDS, partial        +0.886   0.00     +0.053    0        --        527,950    ``recovery.rst``
-trial 17  GDS, partial        +0.696   0.00     +0.052    0        --        526,586    ``recovery.rst``
-trial 18  grade, flow         --       --       --        0        --        --         ``recovery.rst``
-trial 19  GDS, flow           +0.696   0.00     --        0        --        526,586    ``recovery.rst``
-trial 20  GDS, flow           --       --       --        0        --        530,844    ``recovery.rst``
-trial 21  GDS, partial        +0.671   0.00     +0.062    0        --        525,779    ``recovery.rst``
-route 8   GDS, whole sign-off +0.671   0.00     +0.062    0        0         525,779    ``recovery.rst``
-eco 4     ECO, partial        +0.671   0.00     +0.062    0        --        525,779    ``recovery.rst``
-g140 9    GDS, partial        +0.464   0.00     +0.085    0        --        522,750    ``recovery.rst``
-metal 6   GDS, partial        +0.672   0.00     +0.062    0        --        525,779    ``recovery.rst``
-rel 1.3   all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_3.rst``
-q512 1    stopped in spares   --       --       --        --       --        --         ``q512.rst``
-q512 2    GDS, flow           +0.636   0.00     +0.107    0        --        535,400    ``q512.rst``
-q512 3    GDS, whole sign-off +0.697   0.00     +0.090    0        0         534,646    ``q512.rst``
-drc 1.4   extra DRC rules      --       --       --        --       0         --         ``extra_rules.rst``
-rel 1.4   all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_4.rst``
-rel 1.4.1 all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_4_1.rst``
-========= =================== ======== ======== ========= ======== ========= ========== ==============================
+=========== =================== ======== ======== ========= ======== ========= ========== ==============================
+Run         Stage reached       WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Area (um2) Record
+=========== =================== ======== ======== ========= ======== ========= ========== ==============================
+synth 1     synthesis           --       --       --        --       --        --         18,810 cells, 4,417 registers
+place 1     detailed placement  -1.242   --       --        --       --        --         ``placement_fabric_reset.rst``
+place 2     detailed placement  +1.24    0.00     -0.283    --       --        457,339    ``placement_fabric_reset.rst``
+route 1     GDS, whole sign-off +1.415   0.00     +0.111    0        0         487,466    ``route_1.rst``
+route 2     GDS, whole sign-off +1.397   0.00     +0.063    0        0         487,665    ``route_2.rst``
+route 3     GDS, whole sign-off +1.137   0.00     +0.048    0        0         525,853    ``route_3.rst``
+route 4     GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,853    ``signoff_pass.rst``
+eco 1       ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,853    ``eco_1.rst``
+route 5     GDS, whole sign-off +1.104   0.00     +0.048    0        0         525,848    ``route_5.rst``
+eco 2       ECO, whole sign-off +1.102   0.00     +0.048    0        0         525,848    ``route_5.rst``
+rel 1.0     both, release mode   +1.104   0.00     +0.048    0        0         525,848    ``release_1_0.rst``
+g140 0      timing of route 5   -0.417   --       --        --       --        525,848    ``grade_140.rst``
+g140 1      GDS, partial        +0.030   0.00     +0.040    0        --        --         ``grade_140.rst``
+g140 2      GDS, partial        +0.284   0.00     +0.049    0        --        --         ``grade_140.rst``
+g140 3      GDS, partial        +0.320   0.00     +0.055    0        --        --         ``grade_140.rst``
+g140 4      GDS, partial        +0.249   0.00     +0.157    0        --        --         ``grade_140.rst``
+g140 5      GDS, partial        +0.140   0.00     +0.157    0        --        --         ``grade_140.rst``
+g140 6      GDS, stopped in DRC +0.064   0.00     +0.155    0        --        --         ``grade_140.rst``
+g140 7      GDS, whole sign-off +0.285   0.00     +0.173    0        0         552,133    ``grade_140.rst``
+rel 1.1     all, release mode    +1.104   0.00     +0.048    0        0         525,848    ``release_1_1.rst``
+spare 1     GDS, logic sign-off +1.162   0.00     +0.087    0        --        535,950    ``spares_1.rst``
+route 6     GDS, partial        +1.422   0.00     +0.155    0        --        --         ``release_1_2.rst``
+metal 1     stopped, no spare   --       --       --        --       --        --         ``metal.rst``
+route 7     GDS, whole sign-off +0.849   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
+eco 3       GDS, whole sign-off +0.848   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
+g140 8      GDS, whole sign-off +0.411   0.00     +0.146    0        0         565,206    ``release_1_2.rst``
+metal 2     GDS, whole sign-off +0.847   0.00     +0.157    0        0         567,862    ``metal.rst``
+rel 1.2     all, release mode    +0.849   0.00     +0.157    0        0         567,862    ``release_1_2.rst``
+metal 3     routed, no repeater +1.359   0.00     +0.157    --       --        --         ``metal.rst``
+metal 4     stopped on limits   +1.358   0.00     +0.157    --       --        --         ``metal.rst``
+metal 5     diode, forced ratio +1.358   0.00     +0.157    --       --        --         ``metal.rst``
+trial 1     GDS, flow           --       --       --        0        --        548,725    ``recovery.rst``
+trial 2     GDS, power          --       --       --        0        --        531,525    ``recovery.rst``
+trial 3     GDS, flow           --       --       --        0        --        --         ``recovery.rst``
+trial 4     GDS, flow           --       --       --        0        --        533,637    ``recovery.rst``
+trial 5     GDS, flow           --       --       --        0        --        528,001    ``recovery.rst``
+trial 6     GDS, partial        +1.227   0.00     +0.092    0        --        531,862    ``recovery.rst``
+trial 7     GDS, flow           -0.146   --       --        0        --        --         ``recovery.rst``
+trial 8     GDS, flow           +0.742   0.00     +0.097    0        --        530,079    ``recovery.rst``
+trial 9     GDS, partial        +0.769   0.00     +0.083    0        --        527,252    ``recovery.rst``
+trial 10    GDS, partial        +0.766   0.00     +0.099    0        --        --         ``recovery.rst``
+trial 11    GDS, partial        --       --       --        0        --        --         ``recovery.rst``
+trial 12    grade, flow         --       --       --        0        --        --         ``recovery.rst``
+trial 13    GDS, power          --       --       --        0        --        --         ``recovery.rst``
+trial 14    GDS, partial        +0.886   0.00     +0.051    0        --        527,261    ``recovery.rst``
+trial 15    GDS, flow           --       --       --        0        --        527,041    ``recovery.rst``
+trial 16    GDS, partial        +0.886   0.00     +0.053    0        --        527,950    ``recovery.rst``
+trial 17    GDS, partial        +0.696   0.00     +0.052    0        --        526,586    ``recovery.rst``
+trial 18    grade, flow         --       --       --        0        --        --         ``recovery.rst``
+trial 19    GDS, flow           +0.696   0.00     --        0        --        526,586    ``recovery.rst``
+trial 20    GDS, flow           --       --       --        0        --        530,844    ``recovery.rst``
+trial 21    GDS, partial        +0.671   0.00     +0.062    0        --        525,779    ``recovery.rst``
+route 8     GDS, whole sign-off +0.671   0.00     +0.062    0        0         525,779    ``recovery.rst``
+eco 4       ECO, partial        +0.671   0.00     +0.062    0        --        525,779    ``recovery.rst``
+g140 9      GDS, partial        +0.464   0.00     +0.085    0        --        522,750    ``recovery.rst``
+metal 6     GDS, partial        +0.672   0.00     +0.062    0        --        525,779    ``recovery.rst``
+rel 1.3     all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_3.rst``
+q512 1      stopped in spares   --       --       --        --       --        --         ``q512.rst``
+q512 2      GDS, flow           +0.636   0.00     +0.107    0        --        535,400    ``q512.rst``
+q512 3      GDS, whole sign-off +0.697   0.00     +0.090    0        0         534,646    ``q512.rst``
+drc 1.4     extra DRC rules      --       --       --        --       0         --         ``extra_rules.rst``
+rel 1.4     all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_4.rst``
+rel 1.4.1   all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_4_1.rst``
+check 1.4.1 floorplan checks     --       --       --        --       --        --         ``spare_reach.rst``
+=========== =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
 clocks, and is repaired in the clock tree stage. The DRC counts are
