@@ -74,6 +74,11 @@ the base's.
 ``make metal-diode-case`` ran the metal ECO's diode case on route 8 again,
 and its routed check passed with the base's figures.
 
+The test command (``.ci/run`` with an empty home folder, ``CI=true``) passed
+all seven steps on a clean clone of ``dbae669`` in 13 minutes. Its flow to
+placement gave the planned reach of 150.0 um, and its ``check-spares-bad``
+failed on all four faults.
+
 Not run
 -------
 
