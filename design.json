@@ -69,6 +69,7 @@
       "+test=random",
       "+test=reset_core",
       "+test=reset_fabric",
+      "+test=reset_race",
       "+test=ahb",
       "+cases=pair_hazards,queue_hold,readout_fill,predicate_order,predicate_restart"
     ]

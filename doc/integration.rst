@@ -278,14 +278,18 @@ Resets
 Pin         Domain    Assertion    Release                      Inside the block
 =========== ========= ============ ============================ ============================
 ``rst_n``   core      asynchronous at any time                  two-flop synchronizer on
-                                                                ``clk``
+                                                                ``clk``, whose second stage
+                                                                takes the fall at an edge
 ``hresetn`` AHB       asynchronous on an ``hclk`` edge, within  taken directly
                                    the AHB input budget
 =========== ========= ============ ============================ ============================
 
 Both resets are active low. Hold ``rst_n`` low until the PLL has locked,
 because its release passes through two ``clk`` flops and the core leaves
-reset on the second ``clk`` edge after ``rst_n`` rises. Release ``hresetn`` on an ``hclk`` edge, as AHB-Lite
+reset on the second ``clk`` edge after ``rst_n`` rises. The core takes the
+fall of ``rst_n`` at the next ``clk`` edge and runs until then, so with
+``clk`` stopped it keeps its state, and its outputs, until ``clk`` runs
+again. The AHB side takes the fall at the next ``hclk`` edge. Release ``hresetn`` on an ``hclk`` edge, as AHB-Lite
 requires, and within 9 ns of the mean ``hclk`` arrival, because the AHB
 front end takes it directly and times it like the other AHB inputs.
 
@@ -303,9 +307,8 @@ After ``hresetn`` rises, the first transfer is accepted, and its request to
 the core waits two ``hclk`` edges.
 
 ``scan_mode`` must be 0 in functional use. With ``scan_mode`` at 1, both
-reset synchronizers are bypassed, ``rst_n`` and ``hresetn`` reach the flops'
-reset pins directly, and ``hresetn`` also resets the core half of the host
-bridge.
+reset synchronizers are bypassed, and ``rst_n`` and ``hresetn`` reach the
+flops' reset pins directly.
 
 Scan
 ----

@@ -232,8 +232,9 @@ queue write and read of one SRAM address              never in one cycle; an ent
                                                       from cycle w+1
 a codeword for a queue with fewer than 4 free entries quantum issue stalls until the queue has room; nothing is
 (a count of 253 of 256, or 509 of 512, or more)       lost
-two entries with one stamp in one queue               the first plays, the second is late and is dropped and
-                                                      counted
+two entries with one stamp in one queue               the first is written and plays; the second is not written,
+                                                      and is dropped and counted as late when it would have been
+                                                      written. The entries behind it play on time
 late entry                                            dropped and counted (``LATE``); never blocks its queue
 due entry whose predicate flag is still set           dropped and counted (``PRED_PENDING``)
 ``STICKY`` write-1-to-clear in the cycle a new event  the flag stays set
@@ -246,11 +247,16 @@ count at 65,535                                       stays at 65,535
 ``START_PC`` written while running                    used at the next ``START``
 host IMEM access while running                        ERROR, no effect
 host IMEM access while draining or idle               done
-core reset during a host transfer into the core       the transfer ends with ERROR
+core reset during a host transfer into the core       the transfer ends with ERROR (two cycles) from the first
+                                                      ``hclk`` edge after ``rst_n`` falls, or with OKAY where
+                                                      the core had done the access and that edge already saw
+                                                      its acknowledge. An access that the core did before its
+                                                      reset edge stays done, and no other memory word changes
 fabric reset during a host transfer                   the core finishes the access once from its own copy
                                                       if it took the request before ``hresetn`` fell (third
                                                       ``clk`` edge after the request edge); otherwise the
-                                                      access is never done
+                                                      access is never done, and the request is dropped
+                                                      without an acknowledge
 first transfer after ``rst_n`` rises                  ERROR until the release has crossed to ``hclk``: the
                                                       first done is the one whose address phase ends at the
                                                       third ``hclk`` edge after the second ``clk`` edge that

@@ -263,9 +263,14 @@ qubit    [4:0]   qubit 0 to 23; 24 to 31: unconditional
 ======== ======= =============================================
 
 ``qcw`` writes polarity 1 and qubit 31. Each queue accepts one entry and
-plays one codeword a cycle. Drops in several queues in one cycle all count. Two entries for one queue with the same stamp
-cannot both play: the second is late one cycle later and is dropped and
-counted.
+plays one codeword a cycle. Drops in several queues in one cycle all count.
+
+A queue takes one entry for each stamp. A codeword with pre-interval 0 is not
+written into a queue that already holds an entry with the same TP, written
+since TP last moved, whether played yet or not. It is dropped and counted as
+late (``LATE`` set, late count + 1) in the cycle in which it would have been
+on the write bus, and never reaches the head. The stamps in each queue
+therefore rise from one entry to the next.
 
 Queue fill
 ~~~~~~~~~~
@@ -314,9 +319,14 @@ due, predicate fails             dropped silently
 
 A played codeword appears on ``cw_codeword`` with ``cw_trigger`` high for
 exactly one cycle, in the cycle after the one whose timeline equals the
-stamp. ``cw_codeword`` keeps the last played codeword between triggers. A
-dropped entry never blocks its queue: the next entry is judged in the next
-cycle.
+stamp. ``cw_codeword`` keeps the last played codeword between triggers.
+
+The head judges one entry a cycle, and a drop delays no entry that was
+written with a lead of 4 cycles or more: such an entry is judged in the cycle
+of its stamp, whatever was dropped ahead of it. Every entry ahead of it has a
+lower stamp, so between two entries written in time there are fewer late
+entries than cycles between their stamps, and each late entry takes one
+cycle at the head.
 
 Codeword port mask
 ~~~~~~~~~~~~~~~~~~
@@ -481,27 +491,46 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``hresetn`` the AHB front end. Both are
-active low and asserted asynchronously. ``rst_n`` is released to the core
-through a two-flop synchronizer. ``hresetn`` resets the AHB front end
-directly, and its release must be synchronous to ``hclk``, as AHB-Lite
-requires. Each domain sees the other's reset through a synchronizer.
+active low and can be asserted at any time. ``rst_n`` reaches the core
+through a two-flop synchronizer whose first stage falls at once with it. The
+second stage, which resets the core, takes the fall at the next ``clk`` edge,
+so that every core register and SRAM pin changes only at a ``clk`` edge. The
+release also takes both stages, and the core leaves reset at the second
+``clk`` edge after ``rst_n`` rises. ``hresetn`` resets the AHB front end
+directly and at once, and its release must be synchronous to ``hclk``, as
+AHB-Lite requires.
+
+Each domain sees the other's reset through a synchronizer whose output
+changes only at an edge of its own clock, so that no register that the other
+reset does not clear sees it change between edges. As for the host port's
+counts (*Interface of the quantum instruction unit*), the edges below hold
+where each synchronizer takes a new level at its first edge. In silicon a
+fall close to an edge can be taken one edge later.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-* The core state is reset: idle, timeline and TP 0, queues empty, all flags,
-  result bits, counts and sticky bits 0, ``START_PC`` and ``CW_MASK`` 0,
-  registers ``x1`` to ``x31`` 0, ``cw_trigger`` and ``cw_codeword`` 0.
-  Memory contents are kept.
-* The AHB side ends a transfer into the core that is in flight with an ERROR
-  response, and answers every transfer into the core with ERROR while the core
-  is in reset and until its release has crossed to ``hclk``. The core's own
+* From the ``clk`` edge after ``rst_n`` falls, the core state is reset: idle,
+  timeline and TP 0, queues empty, all flags, result bits, counts and sticky
+  bits 0, ``START_PC`` and ``CW_MASK`` 0, registers ``x1`` to ``x31`` 0,
+  ``cw_trigger`` and ``cw_codeword`` 0. Until that edge the core runs on, and
+  the cycle that ends there completes, its SRAM accesses included. While
+  ``clk`` is stopped the core keeps its state until ``clk`` runs again.
+* Memory contents are kept. A write of the host or of the program that is in
+  the cycle that ends at the core's reset edge is done, and no other word
+  changes.
+* The AHB side takes the fall of ``rst_n`` at the next ``hclk`` edge, with or
+  without ``clk``. From then it ends a transfer into the core that is in
+  flight with an ERROR response, and answers every transfer into the core
+  with ERROR while the core is in reset and until its release has crossed to
+  ``hclk``. The core's own
   reset rises at the second ``clk`` edge after ``rst_n``, and the ``hclk``
   side takes it at the second ``hclk`` edge after that. A transfer whose
   address phase ends at that edge still gets ERROR, and the first that is
   done is the one whose address phase ends at the third ``hclk`` edge. A
-  transfer answered with ERROR while the core was in reset has no effect. A write that the core
-  had already done when the reset came stays done.
+  transfer answered with ERROR while the core was in reset has no effect. An
+  access that the core had already done, or does before its reset edge,
+  stays done.
 * Transfers with no target (IDLE, ``hsel`` low) still get a zero-wait OKAY.
 
 Fabric reset alone
@@ -509,20 +538,26 @@ Fabric reset alone
 
 * The AHB front end is reset: ``hreadyout`` 1, ``hresp`` OKAY, ``hrdata`` 0, no
   transfer in progress. The address, data and direction holding registers
-  have no reset: they load only when a transfer is accepted. Only word
-  transfers reach the core, so no size is held.
+  have no reset: they load only when a transfer is accepted, and never while
+  ``hresetn`` is low. Only word transfers reach the core, so no size is held.
 * The core keeps running, and ``CW_MASK`` keeps its value. A core access has
   started once the core has taken its request, at the third ``clk`` edge after
-  the ``hclk`` edge that raised it. It completes from the core's own copy of
-  address, data and direction, exactly once. Its read data are discarded. The
-  core then drops its acknowledge and takes the next request as a new one.
+  the ``hclk`` edge that raised it, with ``hresetn`` still high at that edge.
+  It completes from the core's own copy of address, data and direction,
+  exactly once. Its read data are discarded. The core then drops its
+  acknowledge and takes the next request as a new one.
+* The core sees the fall of ``hresetn`` through a synchronizer whose first
+  stage falls at once and whose output register takes it at the next ``clk``
+  edge. A request that the core takes at a later edge, which it can still see
+  for up to two edges, is dropped without the access and without an
+  acknowledge.
 * The first transfer after ``hresetn`` rises, including one whose address
   phase ends at the first ``hclk`` edge, is accepted normally. Its request to
   the core waits two ``hclk`` edges, then until the acknowledge of an access
   started before the reset has fallen. A register access whose address phase
   ends at the first ``hclk`` edge after ``hresetn`` rises therefore takes 7 to
   9 ``hclk`` cycles, and one that ends at the second edge 6 to 8. An access that the core had not taken
-  before the reset is never done.
+  before ``hresetn`` fell is never done.
 
 Scan
 ----

@@ -268,6 +268,8 @@ class Model:
         self.queues = [deque() for _ in range(num_queues)]
         self.queues_quiet_from = 0
         self.last_judged = [None] * num_queues
+        # Queues that already hold an entry with the present TP
+        self.stamp_taken = set()
         self.feedback_reads = []
 
         self.outcome = Outcome()
@@ -488,10 +490,14 @@ class Model:
         issue_cycle, execute_cycle, instruction, pc, mask, codeword, interval = operation
         self.in_flight.remove(operation)
         kind = instruction.kind
+        advance = 0
         if kind in WAIT_KINDS:
-            self.timing_point = (self.timing_point + interval) & WORD_MASK
+            advance = interval
         elif kind in CODEWORD_KINDS or kind == "qmeas":
-            self.timing_point = (self.timing_point + instruction.pre) & WORD_MASK
+            advance = instruction.pre
+        self.timing_point = (self.timing_point + advance) & WORD_MASK
+        if advance:
+            self.stamp_taken = set()
         self.visible_timing_point = self.timing_point
         stamp = self.timing_point
         lead = sign_extend((stamp - cycle) & WORD_MASK, 32)
@@ -504,6 +510,13 @@ class Model:
             polarity = 0 if kind == "qpcw0" else 1
             qubit = instruction.qubit if kind in ("qpcw1", "qpcw0") else 31
             for queue in queues:
+                # A second entry with the same stamp is dropped and counted late
+                # when it is written, and never reaches the head.
+                if queue in self.stamp_taken:
+                    self.outcome.late = min(self.outcome.late + 1, COUNT_LIMIT)
+                    self.outcome.sticky |= STICKY_LATE
+                    continue
+                self.stamp_taken.add(queue)
                 late = lead < LATE_LEAD
                 stored = ((cycle - 1) if late else stamp) & STAMP_MASK
                 entry = Entry(stamp, stored, codeword, polarity, qubit,

@@ -429,3 +429,45 @@ def test_generator_reproduces_cases(tmp_path):
     for name in CASE_NAMES:
         comparison = filecmp.dircmp(os.path.join(CASES, name), str(tmp_path / name))
         assert not comparison.diff_files and not comparison.left_only and not comparison.right_only, name
+
+
+# Repeated stamps, with the outcomes that the specification gives
+def test_repeated_stamp_is_dropped_at_its_write():
+    source = "qwait 60\nqcw 0x01, 0x01, 0\nqcw 0x02, 0x01, 0\n"
+    source += "".join("qcw 0x%02x, 0x01, 1\n" % (0x10 + index) for index in range(10)) + "ebreak\n"
+    outcome = run(source)
+    assert outcome.played == [(1, 60, 0x01)] + [(1, 61 + index, 0x10 + index) for index in range(10)]
+    assert (outcome.late, outcome.sticky) == (1, qiu_model.STICKY_LATE)
+
+
+def test_repeated_stamps_on_every_queue():
+    outcome = run("""
+        qwait 40
+        qcw 0x10, 0x7F, 0
+        qcw 0x11, 0x7F, 0
+        qcw 0x12, 0x01, 1
+        qcw 0x13, 0x01, 0
+        qcw 0x14, 0x01, 0
+        qwait 20
+        qpcw1 0x15, 0x7F, 0, 30
+        qpcw0 0x16, 0x7F, 0, 25
+        ebreak
+    """)
+    expected = [(queue, 40, 0x10) for queue in range(1, 8)] + [(1, 41, 0x12)]
+    expected += [(queue, 61, 0x15) for queue in range(1, 8)]
+    assert outcome.played == expected
+    assert outcome.late == 16
+
+
+def test_late_mix_follows_the_nominal_timing():
+    # The case's leads lie inside the model's margin, so only the nominal estimate is held to it
+    folder = os.path.join(CASES, "late_mix")
+    expect = qiu_model.read_expect(os.path.join(folder, "expect.txt"))
+    outcome = qiu_model.simulate(qiu_model.read_hex(os.path.join(folder, "program.hex")),
+                                 qiu_model.read_hex(os.path.join(folder, "dmem.hex")),
+                                 expect["delay"], expect["results"])
+    assert sorted(expect["cw"], key=lambda item: (item[1], item[0])) == outcome.played
+    assert (outcome.late, outcome.pended) == expect["count"]
+    assert outcome.idle_cycle == expect["timeline"]
+    margins = ("cycles from its write", "follows a late entry too closely")
+    assert all(any(margin in text for margin in margins) for text in outcome.violations)

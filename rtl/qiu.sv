@@ -35,14 +35,22 @@ module qiu #(
 );
 
   // Core reset
+  // The core takes the assertion at a clk edge, so that every core register
+  // and SRAM pin changes only at an edge. The fabric side sees rst_n at once,
+  // and the core's reset until it is released.
   logic core_rst_n;
+  logic core_held_n;
 
-  qiu_reset_sync u_core_reset_sync (
+  qiu_reset_sync #(
+    .ASSERT_AT_EDGE (1'b1)
+  ) u_core_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
     .sync_rst_n (core_rst_n)
   );
+
+  assign core_held_n = rst_n & core_rst_n;
 
   // Run control
   logic        core_start;
@@ -418,7 +426,7 @@ module qiu #(
     .hresp              (hresp),
     .scan_en            (scan_en),
     .scan_mode          (scan_mode),
-    .core_rst_n         (core_rst_n),
+    .core_held_n        (core_held_n),
     .fabric_live        (fabric_live),
     .bridge_request     (bridge_request),
     .bridge_region      (bridge_region),

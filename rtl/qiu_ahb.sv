@@ -21,7 +21,7 @@ module qiu_ahb (
   output logic        hresp,
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic        core_rst_n,
+  input  logic        core_held_n,
   output logic        fabric_live,
   output logic        bridge_request,
   output logic [1:0]  bridge_region,
@@ -67,9 +67,15 @@ module qiu_ahb (
   logic   rdata_clk;
 
   // Core reset as seen on hclk
-  qiu_reset_sync u_core_reset_sync (
+  // core_held_n falls with rst_n and rises with the core's own reset. Its first
+  // stage falls at once, so no reset is missed, and core_ready follows at the
+  // next hclk edge, so that the registers that read it see it change only at
+  // an edge.
+  qiu_reset_sync #(
+    .ASSERT_AT_EDGE (1'b1)
+  ) u_core_reset_sync (
     .clk        (hclk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_held_n),
     .scan_mode  (scan_mode),
     .sync_rst_n (core_ready)
   );
@@ -214,9 +220,12 @@ module qiu_ahb (
   end
 
   // Hold address and direction
+  // The holding registers have no reset. hresetn keeps them from loading while
+  // the fabric is in reset, so that a request that the core may still take
+  // finds them unchanged.
   qiu_clock_gate u_address_gate (
     .clk         (hclk),
-    .enable      (accept),
+    .enable      (accept & hresetn),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );

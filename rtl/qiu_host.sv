@@ -76,7 +76,7 @@ module qiu_host (
   host_state_t state;
   host_state_t state_next;
   logic        fabric_ready;
-  logic        request_rst_n;
+  logic        fabric_seen;
   logic        request_seen;
   logic        accept;
   logic        orphan;
@@ -117,13 +117,24 @@ module qiu_host (
     .sync_rst_n (fabric_ready)
   );
 
-  // A fabric reset clears the synchronized request at once, so a request that
-  // fell with it cannot be taken after the holding registers have reloaded.
-  assign request_rst_n = rst_n & fabric_ready;
+  // fabric_ready falls at once with the fabric reset. This register takes it
+  // at a clk edge, and an access that the core took is done only if the
+  // register still showed the fabric out of reset in the cycle after the one
+  // it was taken in. A request taken after a fabric reset fell, which the
+  // holding registers may no longer match, is so never done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fabric_seen <= 1'b0;
+    end else begin
+      fabric_seen <= fabric_ready;
+    end
+  end
 
+  // The request synchronizer follows the core's reset only, so that the
+  // request changes at clk edges alone.
   qiu_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (request_rst_n),
+    .rst_n    (rst_n),
     .async_in (bridge_request),
     .sync_out (request_seen)
   );
@@ -170,7 +181,7 @@ module qiu_host (
   end
 
   // Perform the access
-  assign csr_write = (state == HOST_DECIDE) & (copy_region == REGION_CSR) & copy_write;
+  assign csr_write = (state == HOST_DECIDE) & fabric_seen & (copy_region == REGION_CSR) & copy_write;
   assign unit_busy = core_running | running;
 
   always_comb begin
@@ -188,7 +199,9 @@ module qiu_host (
         end
       end
       HOST_DECIDE: begin
-        if (copy_region == REGION_CSR) begin
+        if (!fabric_seen) begin
+          state_next = HOST_IDLE;
+        end else if (copy_region == REGION_CSR) begin
           finish = 1'b1;
           rdata_load = ~copy_write;
         end else if (copy_region == REGION_DMEM) begin
@@ -248,7 +261,6 @@ module qiu_host (
       state <= HOST_IDLE;
       orphan <= 1'b0;
       bridge_acknowledge <= 1'b0;
-      bridge_error <= 1'b0;
       host_imem_req <= 1'b0;
       host_dmem_req <= 1'b0;
     end else begin
@@ -261,9 +273,14 @@ module qiu_host (
       end else if (~request_seen) begin
         orphan <= 1'b1;
       end
-      if (finish) begin
-        bridge_error <= error_next;
-      end
+    end
+  end
+
+  // The error has no reset, like the read data: the fabric side reads it only
+  // while it still sees the acknowledge, which may be after a core reset.
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      bridge_error <= error_next;
     end
   end
 

@@ -1,6 +1,11 @@
 // Reset synchronizer
 
-module qiu_reset_sync (
+module qiu_reset_sync #(
+  // 0: the output falls at once with rst_n. 1: the first stage falls at once,
+  // so that no pulse is missed, and the output follows at the next edge, so
+  // that every register behind it sees the assertion at a clock edge.
+  parameter bit ASSERT_AT_EDGE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
@@ -10,14 +15,26 @@ module qiu_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // Assert at once, release after two edges
+  // Release after two edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_stage <= 1'b0;
-      second_stage <= 1'b0;
     end else begin
       first_stage <= 1'b1;
+    end
+  end
+
+  if (ASSERT_AT_EDGE) begin : g_edge
+    always_ff @(posedge clk) begin
       second_stage <= first_stage;
+    end
+  end else begin : g_at_once
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_stage <= 1'b0;
+      end else begin
+        second_stage <= first_stage;
+      end
     end
   end
 

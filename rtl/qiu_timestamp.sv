@@ -146,17 +146,44 @@ module qiu_timestamp #(
   assign entry = {stamp_late ? late_stamp : stamp, codeword, polarity, qubit};
 
   // Register one write bus per queue
+  // A queue that already has an entry with the present TP takes no second one:
+  // a codeword with pre-interval 0 into it is dropped here and counted late,
+  // so that entries reach each head with stamps that rise from one to the
+  // next, and no drop at a head costs the cycle of the entry behind it.
   logic [NUM_QUEUES-1:0] queue_mask;
   logic [NUM_QUEUES-1:0] write_select;
+  logic [NUM_QUEUES-1:0] stamp_taken;
+  logic [NUM_QUEUES-1:0] repeat_select;
+  logic [2:0]            repeat_drops;
+  logic [2:0]            repeat_count;
+  logic [2:0]            repeat_late;
 
   assign queue_mask = register_codeword ? q_operand_b[NUM_QUEUES-1:0] : q_insn[17 +: NUM_QUEUES];
-  assign write_select = is_codeword ? queue_mask : '0;
+  assign repeat_select = (is_codeword && pre == 2'd0) ? queue_mask & stamp_taken : '0;
+  assign write_select = is_codeword ? queue_mask & ~repeat_select : '0;
+
+  always_comb begin
+    repeat_drops = 3'd0;
+    for (int n = 0; n < NUM_QUEUES; n++) begin
+      repeat_drops = repeat_drops + {2'd0, repeat_select[n]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write_valid <= '0;
+      repeat_count <= 3'd0;
+      stamp_taken <= '0;
     end else begin
       queue_write_valid <= write_select;
+      repeat_count <= repeat_drops;
+      if (queue_clear) begin
+        stamp_taken <= '0;
+      end else if (commit && advance != 32'd0) begin
+        stamp_taken <= write_select;
+      end else begin
+        stamp_taken <= stamp_taken | write_select;
+      end
     end
   end
 
@@ -180,6 +207,9 @@ module qiu_timestamp #(
   end
 
   // Count dropped entries
+  // As at the heads, no drop counts in the cycle of a START or an ABORT.
+  assign repeat_late = queue_clear ? 3'd0 : repeat_count;
+
   logic [2:0]  late_drops;
   logic [2:0]  pended_drops;
   logic [16:0] late_sum;
@@ -194,7 +224,7 @@ module qiu_timestamp #(
     end
   end
 
-  assign late_sum = {1'b0, late_count} + {14'd0, late_drops};
+  assign late_sum = {1'b0, late_count} + {14'd0, late_drops} + {14'd0, repeat_late};
   assign pended_sum = {1'b0, pended_count} + {14'd0, pended_drops};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,7 +242,7 @@ module qiu_timestamp #(
       late_count <= late_sum[16] ? 16'hffff : late_sum[15:0];
       pended_count <= pended_sum[16] ? 16'hffff : pended_sum[15:0];
       // A drop in the cycle of a clear sets the flag again.
-      sticky_late <= |queue_late || (sticky_late && !sticky_clear[0]);
+      sticky_late <= |queue_late || repeat_late != 3'd0 || (sticky_late && !sticky_clear[0]);
       sticky_pend <= |queue_pended || (sticky_pend && !sticky_clear[1]);
     end
   end

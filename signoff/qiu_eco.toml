@@ -60,13 +60,13 @@ reason = "the host port takes every transfer as single and answers IDLE and BUSY
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is released through u_core_reset_sync"
+reason = "rst_n clears only the first stages of u_core_reset_sync and, through core_held_n, of u_ahb.u_core_reset_sync; their second stages take its fall and its release at clk and hclk edges, so no register reads it between edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ahb.fabric_settled"]
 modes = ["func"]
-reason = "the fabric reset reaches the core only from the register u_ahb.fabric_settled, through u_host.u_fabric_reset_sync"
+reason = "the fabric reset reaches the core only from the register u_ahb.fabric_settled, which clears u_host.u_fabric_reset_sync; u_host.fabric_seen takes that synchronizer's output at clk edges, and nothing else reads it"
 
 [[crossing]]
 scheme = "other"
@@ -78,7 +78,7 @@ reason = "AHB-Lite releases hresetn on an hclk edge, so the fabric side takes it
 scheme = "reset"
 from = ["u_core_reset_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset reaches the fabric side only through u_ahb.u_core_reset_sync"
+reason = "the core's reset reaches the fabric side only through core_held_n, which clears the first stage of u_ahb.u_core_reset_sync; its second stage takes it at hclk edges, so the registers that read core_ready see it change only at an edge"
 
 [[crossing]]
 scheme = "other"
@@ -90,7 +90,7 @@ reason = "scan_mode bypasses the reset synchronizers so that the tester drives b
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.bridge_request"]
-reason = "the request is held until acknowledged and crosses to clk through u_host.u_request_sync"
+reason = "the request is held until acknowledged and crosses to clk through u_host.u_request_sync, which only the core's reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,18 +106,18 @@ reason = "the address and write data are held while the request is up and copied
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.bridge_rdata", "u_host.bridge_error"]
-reason = "the read data and error are held while the acknowledge is up and loaded on hclk only after u_ahb.u_acknowledge_sync shows it"
+reason = "the read data and error have no reset and are held while the acknowledge is up, also across a core reset, and are loaded on hclk only after u_ahb.u_acknowledge_sync shows it"
 
 # Coverage
 [[coverage.exclude]]
 module = "qiu_ahb"
 text = ["default: begin"]
-reason = "state is reset to STATE_IDLE and only loaded with the five codes of state_t, so the other three codes never occur"
+reason = "state is reset to STATE_IDLE and only loaded with the five codes of state_t; every input of its next-state logic changes only at hclk edges (core_ready and the acknowledge through synchronizers, the bridge error and read data held), so no split capture makes one of the other three codes"
 
 [[coverage.exclude]]
 module = "qiu_host"
 text = ["default: begin"]
-reason = "state is reset to HOST_IDLE and only loaded with the six codes of host_state_t, so the other two codes never occur"
+reason = "state is reset to HOST_IDLE and only loaded with the six codes of host_state_t; every input of its next-state logic changes only at clk edges (the request and the fabric reset through synchronizers, the core's own reset taken at an edge), so no split capture makes one of the other two codes"
 
 # Static IR drop
 # Each TopMetal1 strap is fed at its ends on the north and south edges, and

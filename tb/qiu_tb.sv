@@ -111,6 +111,9 @@ module qiu_tb;
   bit stop_requested = 0;
 
   function automatic void finish_run();
+`ifndef VERILATOR
+    race_report();
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -480,6 +483,10 @@ module qiu_tb;
   endfunction
 
   // Check the codeword ports and play the discriminator
+  // The core runs on until the first clk edge after rst_n falls, so the ports are checked as
+  // usual at that edge and read 0 from the next one.
+  int reset_edges = 0;
+
   always @(posedge clk) begin
     logic [QUBITS-1:0] valid_next;
     logic [QUBITS-1:0] result_next_value;
@@ -487,14 +494,9 @@ module qiu_tb;
     cycle++;
     valid_next = '0;
     result_next_value = QUBITS'($urandom);
-    if (!rst_n) begin
+    if (!rst_n && reset_edges > 0) begin
       if (checks_on && (cw_trigger !== '0 || cw_codeword !== '0))
         fail($sformatf("core reset: cw_trigger %b cw_codeword %h, expected 0", cw_trigger, cw_codeword));
-      for (int queue = 0; queue < NUM_QUEUES; queue++) last_codeword[queue] = 8'd0;
-      pulse_cycle.delete();
-      pulse_qubit.delete();
-      pulse_value.delete();
-      model_results = '0;
     end else if (checks_on) begin
       for (int queue = 0; queue < NUM_QUEUES; queue++) begin
         word = cw_codeword[8*queue +: 8];
@@ -521,6 +523,22 @@ module qiu_tb;
         void'(pulse_qubit.pop_front());
         void'(pulse_value.pop_front());
       end
+    end
+
+    // Empty the queues and the discriminator at the core's reset edge
+    if (!rst_n) begin
+      if (reset_edges == 0) begin
+        expect_on = 0;
+        for (int queue = 0; queue < NUM_QUEUES; queue++) last_codeword[queue] = 8'd0;
+        pulse_cycle.delete();
+        pulse_qubit.delete();
+        pulse_value.delete();
+        valid_next = '0;
+        model_results = '0;
+      end
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
     end
 
     // Drive 1 ns after the edge, as the bus master does
@@ -894,6 +912,143 @@ module qiu_tb;
     $display("FIGURE queue_rate %0.2f", lowest);
   endtask
 
+  // Reset race monitor
+  // A reset that falls between edges reaches the registers behind it at any phase. Where a net
+  // that a register reads changes less than 1 ns before that register's clock edge, the watch
+  // forces it to X across the edge. An if or case statement takes one branch on X, so with
+  // race_split set the watch plays one of the splits instead (see qiu_tb_race_watch). The
+  // forcing reaches inside the unit, so Verilator builds the bench without it.
+  bit race_split = 0;
+
+`ifndef VERILATOR
+`define QIU_TB_RACE_NET(WATCH, LABEL, BITS, CLOCK, ENABLE, SOURCE, TARGET) \
+  qiu_tb_race_watch #( \
+    .WIDTH (BITS), \
+    .NAME  (LABEL) \
+  ) WATCH ( \
+    .clock  (CLOCK), \
+    .armed  (checks_on), \
+    .enable (ENABLE), \
+    .split  (race_split), \
+    .source (SOURCE), \
+    .tapped (), \
+    .active (), \
+    .value  () \
+  ); \
+  always @(posedge WATCH.active) force TARGET = WATCH.value; \
+  always @(negedge WATCH.active) release TARGET;
+
+  // A register behind a clock gate that the watched net enables. In a split the net keeps its
+  // old value across the edge, and the register behaves as if its gate had taken the new
+  // enable. Only a gate that closes can be played, by putting back what the register held.
+`define QIU_TB_RACE_GATE(WATCH, ENABLE, HOLD, BITS, REGISTER) \
+  logic HOLD``_enable; \
+  logic [BITS-1:0] HOLD; \
+  always @(posedge WATCH.tapped) begin \
+    HOLD``_enable = ENABLE; \
+    HOLD = REGISTER; \
+  end \
+  always @(negedge WATCH.tapped) begin \
+    if (WATCH.forces > 0 && HOLD``_enable === 1'b0) REGISTER = HOLD; \
+  end
+
+  // The kit's SRAM model ignores an access whose enable, write enable or address is unknown.
+  // After a forced edge the watch therefore writes X into every bit that such a write could
+  // change, and into the read data where a read could have taken place.
+`define QIU_TB_RACE_SRAM(WATCH, LABEL, WRAPPER, ADDRESS_BITS, DATA_BITS) \
+  qiu_tb_race_watch #( \
+    .WIDTH (2 + ADDRESS_BITS + 2 * DATA_BITS), \
+    .NAME  (LABEL) \
+  ) WATCH ( \
+    .clock  (clk), \
+    .armed  (checks_on), \
+    .enable (1'b1), \
+    .split  (1'b0), \
+    .source ({WRAPPER.enable, WRAPPER.write, WRAPPER.address, WRAPPER.write_data, WRAPPER.write_mask}), \
+    .tapped (), \
+    .active (), \
+    .value  () \
+  ); \
+  always @(posedge WATCH.active) begin \
+    force WRAPPER.u_macro.A_MEN = WATCH.value[1 + ADDRESS_BITS + 2 * DATA_BITS]; \
+    force WRAPPER.u_macro.A_WEN = WATCH.value[ADDRESS_BITS + 2 * DATA_BITS]; \
+    force WRAPPER.u_macro.A_REN = ~WATCH.value[ADDRESS_BITS + 2 * DATA_BITS]; \
+    force WRAPPER.u_macro.A_ADDR = WATCH.value[2 * DATA_BITS +: ADDRESS_BITS]; \
+    force WRAPPER.u_macro.A_DIN = WATCH.value[DATA_BITS +: DATA_BITS]; \
+    force WRAPPER.u_macro.A_BM = WATCH.value[0 +: DATA_BITS]; \
+  end \
+  always @(negedge WATCH.active) begin \
+    logic enable; \
+    logic write; \
+    logic [ADDRESS_BITS-1:0] address; \
+    logic [DATA_BITS-1:0] data; \
+    logic [DATA_BITS-1:0] mask; \
+    logic [DATA_BITS-1:0] word; \
+    int reached; \
+    {enable, write, address, data, mask} = WATCH.value; \
+    if (WATCH.forces > 0) begin \
+      reached = 0; \
+      if (enable !== 1'b0 && write !== 1'b0 && (enable !== 1'b1 || write !== 1'b1 || $isunknown(address))) begin \
+        for (int index = 0; index < 2 ** ADDRESS_BITS; index++) begin \
+          if (index[ADDRESS_BITS-1:0] ==? address) begin \
+            word = WRAPPER.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[index]; \
+            WRAPPER.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[index] = word ^ ((word ^ data) & mask & 'x); \
+            reached++; \
+          end \
+        end \
+      end \
+      if (enable !== 1'b0 && write !== 1'b1 && ($isunknown(enable) || $isunknown(write) || $isunknown(address))) \
+        WRAPPER.u_macro.i_SRAM_1P_behavioral_bm_bist.dr_r = 'x; \
+      if (reached > 0) $display("[%0t] race: %s may have written any of %0d words", $time, LABEL, reached); \
+      release WRAPPER.u_macro.A_MEN; \
+      release WRAPPER.u_macro.A_WEN; \
+      release WRAPPER.u_macro.A_REN; \
+      release WRAPPER.u_macro.A_ADDR; \
+      release WRAPPER.u_macro.A_DIN; \
+      release WRAPPER.u_macro.A_BM; \
+    end \
+  end
+
+  // Watch what the fabric side reads of the core. The read data and the error are taken only
+  // with the acknowledge, so they are watched only while the fabric side sees it.
+  `QIU_TB_RACE_NET(race_core_ready, "u_ahb.core_ready", 1, hclk, 1'b1,
+                   dut.u_ahb.u_core_reset_sync.sync_rst_n, dut.u_ahb.core_ready)
+  `QIU_TB_RACE_NET(race_acknowledge, "u_ahb.acknowledge", 1, hclk, 1'b1,
+                   dut.u_ahb.u_acknowledge_sync.sync_out, dut.u_ahb.acknowledge)
+  `QIU_TB_RACE_NET(race_bridge_error, "u_ahb.bridge_error", 1, hclk, dut.u_ahb.acknowledge,
+                   dut.bridge_error, dut.u_ahb.bridge_error)
+  `QIU_TB_RACE_NET(race_bridge_rdata, "u_ahb.bridge_rdata", 32, hclk, dut.u_ahb.acknowledge,
+                   dut.bridge_rdata, dut.u_ahb.bridge_rdata)
+
+  `QIU_TB_RACE_GATE(race_core_ready, dut.u_ahb.rdata_load, race_ready_rdata, 32, dut.u_ahb.hrdata)
+  `QIU_TB_RACE_GATE(race_core_ready, dut.u_ahb.accept, race_ready_region, 2, dut.u_ahb.bridge_region)
+  `QIU_TB_RACE_GATE(race_core_ready, dut.u_ahb.accept, race_ready_index, 11, dut.u_ahb.bridge_index)
+  `QIU_TB_RACE_GATE(race_core_ready, dut.u_ahb.accept, race_ready_write, 1, dut.u_ahb.bridge_write)
+  `QIU_TB_RACE_GATE(race_acknowledge, dut.u_ahb.rdata_load, race_acknowledge_rdata, 32, dut.u_ahb.hrdata)
+
+  // Watch the request as the core reads it
+  `QIU_TB_RACE_NET(race_request_seen, "u_host.request_seen", 1, clk, 1'b1,
+                   dut.u_host.u_request_sync.sync_out, dut.u_host.request_seen)
+  `QIU_TB_RACE_GATE(race_request_seen, dut.u_host.accept, race_request_region, 2, dut.u_host.copy_region)
+  `QIU_TB_RACE_GATE(race_request_seen, dut.u_host.accept, race_request_index, 11, dut.u_host.copy_index)
+  `QIU_TB_RACE_GATE(race_request_seen, dut.u_host.accept, race_request_write, 1, dut.u_host.copy_write)
+  `QIU_TB_RACE_GATE(race_request_seen, dut.u_host.accept, race_request_wdata, 32, dut.u_host.copy_wdata)
+
+  // Watch the pins of the memory macros
+  `QIU_TB_RACE_SRAM(race_imem0, "u_imem0 pins", dut.u_imem0, 9, 64)
+  `QIU_TB_RACE_SRAM(race_imem1, "u_imem1 pins", dut.u_imem1, 9, 64)
+  `QIU_TB_RACE_SRAM(race_dmem, "u_dmem pins", dut.u_dmem, 8, 32)
+
+  // A race in the unit as it stands is a fault, whatever the run checks after it
+  function automatic void race_report();
+    int forces;
+    forces = race_core_ready.forces + race_acknowledge.forces + race_bridge_error.forces + race_bridge_rdata.forces
+             + race_request_seen.forces + race_imem0.forces + race_imem1.forces + race_dmem.forces;
+    $display("race monitor: %0d edges forced", forces);
+    if (forces > 0) fail($sformatf("%0d nets changed less than 1 ns before an edge of the clock that reads them", forces));
+  endfunction
+`endif
+
   // Runs
   string feedback_cases [3] = '{"feedback_edge", "feedback", "early_result"};
 
@@ -1031,7 +1186,6 @@ module qiu_tb;
       begin
         hclk_cycles(8);
         #3.7;
-        expect_on = 0;
         rst_n = 1'b0;
       end
     join
@@ -1284,6 +1438,244 @@ module qiu_tb;
     write_word(START_PC, 32'd0);
   endtask
 
+  // Reset races
+  // Each of these resets falls 300 ps before a clock edge. The monitor above turns the fall
+  // into X, or into a split, wherever a register of the other side would see it between edges.
+  localparam realtime RACE_LEAD = 0.3;
+
+  // Release the core reset between hclk edges and wait until transfers are done again
+  task automatic core_reset_recover();
+    hclk_cycles(3);
+    @(posedge hclk);
+    #4.2;
+    rst_n = 1'b1;
+    clk_edges_after($realtime, 2);
+    hclk_edges_after($realtime, 3);
+    #1;
+  endtask
+
+  // Repeat a transfer 20 hclk cycles after a like one, which puts it within 30 ps of the same
+  // phase of clk, and pull rst_n 300 ps before an hclk edge counted from the edge at which the
+  // first one ended its wait states (offset 0)
+  task automatic bus_race(input bit write, input logic [31:0] probe, input logic [31:0] address,
+                          input logic [31:0] wdata, input int offset, output logic [31:0] rdata,
+                          output int response);
+    logic [31:0] data;
+    realtime start;
+    int waits;
+    @(posedge hclk);
+    #1;
+    start = $realtime;
+    ahb_access(0, write, probe, wdata ^ 32'hFFFF_FFFF, 3'd2, data, response);
+    if (response != OKAY) fail($sformatf("transfer to %h before a core reset race ended with ERROR", probe));
+    waits = bus_waits;
+    while ($realtime < start + 20 * 20.0 - 2.0) @(posedge hclk);
+    #1;
+    fork
+      ahb_access(0, write, address, wdata, 3'd2, rdata, response);
+      begin
+        repeat (waits + offset - 1) @(posedge hclk);
+        #(20.0 - RACE_LEAD);
+        rst_n = 1'b0;
+      end
+    join
+  endtask
+
+  // rst_n falls around the hclk edge at which a RESULTS read and a data write take the
+  // acknowledge, once with X and once split. An OKAY must come with the access done, and an
+  // ERROR may leave a write that the core did before its reset edge.
+  task automatic race_bus();
+    logic [31:0] data;
+    logic [31:0] results;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int response;
+    int okays;
+    int index;
+    $display("[%0t] core reset races on the fabric side", $time);
+    load_case("feedback_edge", 0);
+    for (int split = 1; split >= 0; split--) begin
+      race_split = split;
+      okays = 0;
+      for (int offset = -2; offset <= 1; offset++) begin
+        start_case(0);
+        wait_idle();
+        finish_case(1);
+        results = 32'(model_results);
+        bus_race(0, START_PC, RESULTS, 32'd0, offset, data, response);
+        if (response == OKAY) okays++;
+        if (response == OKAY && data !== results)
+          fail($sformatf("RESULTS read cut by rst_n %0d hclk edges from its end ended with OKAY and %h, expected %h",
+                         offset, data, results));
+        core_reset_recover();
+      end
+      $display("[%0t] %0d of 4 RESULTS reads cut by rst_n ended with OKAY", $time, okays);
+
+      okays = 0;
+      for (int offset = -2; offset <= 1; offset++) begin
+        index = 100 + 10 * split + offset;
+        old_value = dmem_words[index];
+        new_value = 32'h5EED_0000 | 32'(index);
+        bus_race(1, DMEM_BASE + 32'd40, DMEM_BASE + 32'(4 * index), new_value, offset, data, response);
+        if (response == OKAY) okays++;
+        core_reset_recover();
+        read_word(DMEM_BASE + 32'(4 * index), data);
+        if (response == OKAY && data !== new_value)
+          fail($sformatf("write cut by rst_n %0d hclk edges from its end ended with OKAY, yet the word holds %h", offset, data));
+        else if (data !== new_value && data !== old_value)
+          fail($sformatf("write cut by rst_n %0d hclk edges from its end left %h, expected %h or %h",
+                         offset, data, old_value, new_value));
+      end
+      $display("[%0t] %0d of 4 writes cut by rst_n ended with OKAY", $time, okays);
+    end
+    race_split = 0;
+  endtask
+
+  // hresetn falls before the clk edge at which the core takes a STATUS read, and before the
+  // next one, once with X and once split. The write before the read must not land again over
+  // the program's store.
+  task automatic race_fabric();
+    logic [31:0] data;
+    int response;
+    realtime raised;
+    $display("[%0t] fabric reset races on the core side", $time);
+    load_case("late_store", 0);
+    for (int split = 1; split >= 0; split--) begin
+      race_split = split;
+      for (int edges = 2; edges <= 3; edges++) begin
+        start_case(0);
+        write_word(DMEM_BASE + 32'h40, 32'h600D_F00D);
+        clk_cycles(420);
+        @(posedge hclk);
+        #1;
+        fork
+          ahb_access(0, 0, STATUS, 32'd0, 3'd2, data, response);
+          begin
+            @(posedge hclk);
+            raised = $realtime;
+            clk_edges_after(raised, edges);
+            #(clk_period_ns - RACE_LEAD);
+            hresetn = 1'b0;
+          end
+        join
+        if (response != ABORTED) fail($sformatf("STATUS read ended before hresetn fell before clk edge %0d of its request", edges + 1));
+        hclk_cycles(2);
+        @(posedge hclk);
+        #1;
+        hresetn = 1'b1;
+        hclk_cycles(6);
+        expect_word(DMEM_BASE + 32'h40, 32'h0C0F_FEE0,
+                    $sformatf("data word 16 after hresetn fell before clk edge %0d of a STATUS read", edges + 1));
+        expect_word(STATUS, STATUS_IDLE, "STATUS after the fabric reset");
+        wait_idle();
+        finish_case(1);
+      end
+    end
+    race_split = 0;
+
+    // A write whose take the fabric reset precedes by 3 ns is never done
+    fabric_cut_write(2, clk_period_ns - 3.0, 0, 70);
+    fabric_cut_write(2, clk_period_ns - 3.0, 1, 71);
+    write_word(START_PC, 32'd0);
+  endtask
+
+  // rst_n falls before clk edges 3 to 7 after the request of a host IMEM write, the fifth
+  // ending its grant cycle, and inside a stream of stores with a host DMEM write waiting.
+  // Only the write in flight may land, and the stores done are those ahead of the reset edge.
+  task automatic race_memories();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] stored [int];
+    int response;
+    int index;
+    int landed;
+    int done;
+    bit stopped;
+    realtime raised;
+    $display("[%0t] core reset races at the memories", $time);
+    for (int word = 0; word < 64; word++) write_word(32'(4 * word), 32'h1300_0013 | 32'(word << 7));
+    landed = 0;
+    for (int edges = 3; edges <= 7; edges++) begin
+      index = 64 + 9 * edges;
+      write_word(32'(4 * index), 32'h0BAD_0000 | 32'(index));
+      hclk_cycles(4);
+      @(posedge hclk);
+      #1;
+      fork
+        ahb_access(0, 1, 32'(4 * index), 32'h600D_0000 | 32'(index), 3'd2, data, response);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          raised = $realtime;
+          clk_edges_after(raised, edges - 1);
+          #(clk_period_ns - RACE_LEAD);
+          rst_n = 1'b0;
+        end
+      join
+      core_reset_recover();
+      read_word(32'(4 * index), data);
+      if (data === (32'h600D_0000 | 32'(index))) landed++;
+      else if (data !== (32'h0BAD_0000 | 32'(index)) || response == OKAY)
+        fail($sformatf("instruction write cut by rst_n before clk edge %0d of its request ended with %s and left %h",
+                       edges, response == OKAY ? "OKAY" : "ERROR", data));
+    end
+    $display("[%0t] %0d of 5 cut instruction writes landed", $time, landed);
+    if (landed == 0 || landed == 5) fail($sformatf("%0d of 5 cut instruction writes landed, so the resets missed the grant", landed));
+    for (int word = 0; word < 64; word++)
+      expect_word(32'(4 * word), 32'h1300_0013 | 32'(word << 7), $sformatf("instruction word %0d after the core reset races", word));
+
+    for (int pass = 0; pass < 2; pass++) begin
+      load_case("store_burst", 0);
+      stored.delete();
+      foreach (check_index[position]) stored[check_index[position]] = check_value[position];
+      start_case(1);
+      clk_cycles(60);
+      old_value = dmem_words[8];
+      new_value = 32'hB00C_0008;
+      @(posedge hclk);
+      #1;
+      fork
+        ahb_access(0, 1, DMEM_BASE + 32'd32, new_value, 3'd2, data, response);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          raised = $realtime;
+          clk_edges_after(raised, 6 + pass);
+          #(clk_period_ns - RACE_LEAD);
+          rst_n = 1'b0;
+        end
+      join
+      core_reset_recover();
+      done = 0;
+      stopped = 0;
+      for (int word = 0; word < 256; word++) begin
+        read_word(DMEM_BASE + 32'(4 * word), data);
+        if (word == 8) begin
+          if ((response == OKAY && data !== new_value) || (data !== new_value && data !== old_value))
+            fail($sformatf("host write cut by rst_n ended with %s and left %h", response == OKAY ? "OKAY" : "ERROR", data));
+        end else if (!stored.exists(word)) begin
+          if (data !== dmem_words[word]) fail($sformatf("data word %0d changed from %h to %h at a core reset", word, dmem_words[word], data));
+        end else if (data === stored[word] && !stopped) begin
+          done++;
+        end else if (data === dmem_words[word]) begin
+          stopped = 1;
+        end else begin
+          fail($sformatf("data word %0d holds %h after a core reset in a store stream, expected %h or %h%s",
+                         word, data, dmem_words[word], stored[word], stopped ? " as before" : ""));
+        end
+      end
+      $display("[%0t] %0d of %0d stores were done before the core's reset edge", $time, done, stored.num());
+      if (done == 0 || done == stored.num()) fail("the core reset did not fall inside the store stream");
+    end
+  endtask
+
+  task automatic run_reset_race();
+    race_bus();
+    race_fabric();
+    race_memories();
+  endtask
+
   // Host port protocol, errors and run control
   task automatic run_host();
     logic [31:0] data;
@@ -1486,6 +1878,10 @@ module qiu_tb;
       "feedback": run_feedback();
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
+      "reset_race": run_reset_race();
+      "race_bus": race_bus();
+      "race_fabric": race_fabric();
+      "race_memories": race_memories();
       "ahb": begin
         run_host();
         run_listed("drain,drain_pending,illegal");
@@ -1493,7 +1889,7 @@ module qiu_tb;
       end
       "timeline": run_listed($sformatf("depth_%0d,timeline_shots,timeline_late", QUEUE_DEPTH));
       "branch": run_listed("branch,upper_code");
-      "queues": run_listed("queues,count_limit");
+      "queues": run_listed("queues,count_limit,repeat_stamp,repeat_stamp_masks,late_mix");
       "random": run_listed("random,random_2");
       default: run_listed(name);
     endcase
@@ -1548,3 +1944,92 @@ module qiu_tb;
   end
 
 endmodule
+
+`ifndef VERILATOR
+// Reset race watch
+
+module qiu_tb_race_watch #(
+  parameter int WIDTH = 1,
+  parameter string NAME = ""
+) (
+  input  logic             clock,
+  input  logic             armed,
+  input  logic             enable,
+  input  logic             split,
+  input  logic [WIDTH-1:0] source,
+  output logic             tapped,
+  output logic             active,
+  output logic [WIDTH-1:0] value
+);
+
+  localparam realtime WINDOW = 1.0;
+  localparam realtime HOLD = 0.1;
+  localparam realtime AT_EDGE = 0.01;
+  localparam realtime SETTLE = 0.001;
+
+  realtime rise = 0.0;
+  realtime step = 0.0;
+  realtime release_time;
+  logic [WIDTH-1:0] previous;
+  bit busy = 0;
+  int forces = 0;
+  event split_start;
+
+  initial begin
+    tapped = 1'b0;
+    active = 1'b0;
+  end
+
+  // Measure the reading clock
+  always @(posedge clock) begin
+    if (rise > 0.0) step = $realtime - rise;
+    rise = $realtime;
+  end
+
+  // A change that the last edge launched is at least a period from the next one. Bits that
+  // differ from before the change are forced to X, and a further change widens the X. In a
+  // split the net keeps its old value instead, and the registers behind its gates the new one.
+  always @(source) begin
+    realtime lead;
+    if (busy) begin
+      if (!split) value = value ^ ((value ^ source) & 'x);
+    end else begin
+      lead = rise + step - $realtime;
+      if (armed && enable !== 1'b0 && step > 0.0 && lead > AT_EDGE && lead <= WINDOW) begin
+        busy = 1;
+        release_time = rise + step + HOLD;
+        forces++;
+        if (split) begin
+          value = previous;
+          $display("[%0t] race: %s changed %0.0f ps before an edge, old value across it and new behind its gates", $time, NAME, 1000.0 * lead);
+          -> split_start;
+        end else begin
+          value = previous ^ ((previous ^ source) & 'x);
+          $display("[%0t] race: %s changed %0.0f ps before an edge and is X across it", $time, NAME, 1000.0 * lead);
+          active = 1'b1;
+        end
+      end else begin
+        previous = source;
+      end
+    end
+  end
+
+  // Let the gates settle on the new value and note it, then put the old value back
+  always @(split_start) begin
+    #(SETTLE);
+    tapped = 1'b1;
+    #(SETTLE);
+    active = 1'b1;
+  end
+
+  // Release shortly after the edge
+  always @(posedge active) begin
+    #(release_time - $realtime);
+    previous = source;
+    active = 1'b0;
+    tapped = 1'b0;
+    busy = 0;
+  end
+
+endmodule
+`endif

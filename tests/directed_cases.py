@@ -338,9 +338,51 @@ def codeword_burst():
     return case
 
 
+def late_mix():
+    # Entries late at their write mixed into a stream at the least lead, one codeword a cycle.
+    # Each run of late entries sits behind an entry that waits for its stamp, and the entry
+    # after the run is due one cycle after the last of them is dropped.
+    case = Case("late_mix")
+    case.lines += ["readout 1", "result 0 1"]
+
+    # Qubit 0 is read out at 100, so its result is at the port in 102 and it stops pending in 104
+    case.emit(qwait(100), nop())
+    case.emit(qmeas(0x01, 0, 0), nop())
+    case.emit(qcw(0x80, 0x20, 0), nop())
+    case.expect_codeword(0x20, 100, 0x80)
+    case.emit(qwait(10), nop())
+    case.emit(qfbr(0x01, 0, 5), nop())
+    timing_point = 110
+    released = 104
+
+    # The qfbr issues in 104, so stream codeword n issues in 105 + n and is written in 107 + n
+    stream = [(0x01, 1)]
+    for run in (1, 2, 3, 4):
+        stream.append((0x04, 0))
+        stream += [(0x03 if run % 2 else 0x01, 1)] * run
+        stream += [(0x01, 2), (0x03, 1), (0x01, 1)]
+    late = 0
+    for index, (mask, pre) in enumerate(stream):
+        codeword = 0x20 + index
+        timing_point += pre
+        lead = timing_point - (released + 3 + index)
+        case.emit(qcw(codeword, mask, pre), nop())
+        if lead >= 4:
+            case.expect_codeword(mask, timing_point, codeword)
+        else:
+            late += bin(mask).count("1")
+    case.emit(sw(5, 0, 0), nop())
+    case.checks[0] = 1
+    case.emit(EBREAK)
+    case.lines += [f"count {late} 0", "sticky 1", f"halt_pc {4 * (len(case.words) - 1):x}", "cycles 2000",
+                   f"timeline {timing_point + 6}"]
+    return case
+
+
 def main():
     root = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "tests" / "cases"
-    for build in (store_stream, host_loop, host_drain, host_abort, host_sticky, feedback_edge, dual_issue, codeword_burst):
+    for build in (store_stream, host_loop, host_drain, host_abort, host_sticky, feedback_edge, dual_issue, codeword_burst,
+                  late_mix):
         build().write(root)
 
 

@@ -696,6 +696,73 @@ def case_queues():
     return case
 
 
+# A second entry with one stamp, ahead of a stream of one entry a cycle
+def case_repeat_stamp():
+    case = Case("repeat_stamp", 1, [
+        "Two codewords for queue 1 with stamp 60, then ten stamped 61 to 70. The second with",
+        "stamp 60 is dropped when it is written, and the stream behind it plays one a cycle.",
+    ])
+    case.qwait(60)
+    case.qcw(0x01, [1], 0)
+    case.qcw(0x02, [1], 0)
+    for index in range(10):
+        case.qcw(0x10 + index, [1], 1)
+    case.emit("ebreak")
+    return case
+
+
+# Repeated stamps on every queue and on one, from qcw and from both predicated forms
+def case_repeat_stamp_masks():
+    case = Case("repeat_stamp_masks", 1, [
+        "Stamp 40 twice on every queue, then stamp 41 three times on queue 1, then stamp 61",
+        "twice on every queue from an unconditional qpcw1 and qpcw0. Every repeat is dropped and",
+        "counted, 16 in all, and the first entry of each stamp plays.",
+    ])
+    case.qwait(40)
+    case.qcw(0x10, ALL_QUEUES, 0)
+    case.qcw(0x11, ALL_QUEUES, 0)
+    case.qcw(0x12, [1], 1)
+    case.qcw(0x13, [1], 0)
+    case.qcw(0x14, [1], 0)
+    case.qwait(20)
+    case.qpcw(1, 0x15, ALL_QUEUES, 30, 0)
+    case.qpcw(0, 0x16, ALL_QUEUES, 25, 0)
+    case.emit("ebreak")
+    return case
+
+
+# A store that follows a host write to the same word, for the fabric reset race run
+def case_late_store():
+    case = Case("late_store", 1, [
+        "A loop of about 300 cycles, then a store of 0x0c0ffee0 to data word 16. The bench writes",
+        "0x600df00d to the word while the loop runs, so the store must be the last write.",
+    ])
+    case.dmem = [0x5A000000 | index for index in range(qiu_model.DMEM_WORDS)]
+    case.emit("li x1, 50")
+    case.label("spin")
+    case.emit("addi x1, x1, -1")
+    case.emit("bne x1, x0, spin")
+    case.emit("li x2, 0x0c0ffee0")
+    case.emit("sw x2, 64(x0)")
+    case.emit("ebreak")
+    return case
+
+
+# One store a cycle to data words 32 to 255 in order, for the core reset race run
+def case_store_burst():
+    case = Case("store_burst", 1, [
+        "Registers x1 to x31 take values unlike any initial data word, then 224 stores in a row",
+        "write data words 32 to 255 in order, each once, so that a host access waits behind them.",
+    ])
+    case.dmem = [0xA5000000 | (index << 8) | index for index in range(qiu_model.DMEM_WORDS)]
+    for register in range(1, 32):
+        case.emit("addi x%d, x0, %d" % (register, 0x40 * register + 1))
+    for word in range(32, qiu_model.DMEM_WORDS):
+        case.emit("sw x%d, %d(x0)" % (1 + word % 31, 4 * word))
+    case.emit("ebreak")
+    return case
+
+
 # Both drop counts up to their limit
 def case_count_limit():
     case = Case("count_limit", 11850, [
@@ -1285,13 +1352,13 @@ def case_depth(depth):
         "Each queue takes 304 entries at a growing lead and plays them, so that the fill below",
         "crosses the last SRAM address. Waits of 10,000 cycles then run up to the run-ahead limit",
         "and the 2^18 wrap, with a codeword for empty queues 2 and 3 stamped 131,089 on the way.",
-        "Queues 1 to 6 get %d entries stamped %d, the last %d late across the"
+        "Queues 1 to 6 get %d entries stamped %d, of which the last %d are dropped as they are"
         % (burst, late_stamp, burst - 1),
-        "wrap, and queue 7 gets %d stamped past the wrap, which wait at its head for 131,000 cycles."
+        "written, and queue 7 gets %d stamped past the wrap, which wait at its head for 131,000 cycles."
         % burst,
         "A stream of one qcw a cycle to every queue, each with a store of its round to its slot's",
-        "data word, fills every queue until issue stalls at %d entries. The data words read while" % depth,
-        "issue waits give the peak, and every entry must play once on time.",
+        "data word, fills every queue until issue stalls with %d entries in queue 7. The data words" % depth,
+        "read while issue waits give the peak, and every entry must play once on time.",
     ])
     case.depth = depth
 
@@ -1318,7 +1385,7 @@ def case_depth(depth):
         case.qwait(10000)
     case.wait_until(late_stamp - 1)
 
-    # One stamp for the burst, so that its last entries are dropped across the wrap
+    # One stamp for the burst, so that all but its first entry are dropped as they are written
     case.qcw(0x70, burst_queues, 1)
     for index in range(1, burst):
         case.qcw(0x70 + index, burst_queues, 0)
@@ -1349,7 +1416,7 @@ def case_depth(depth):
     issued = sum(outcome.snapshots[case.stalled[0]][:slots])
     if burst + issued != depth:
         raise CaseError("%s: the queues hold %d entries at the stall, not %d" % (case.name, burst + issued, depth))
-    case.note("At the stall each queue holds %d entries: %d from before the fill and %d fill entries."
+    case.note("At the stall queue 7 holds %d entries: %d from before the fill and %d fill entries."
               % (depth, burst, issued))
     return case
 
@@ -1363,6 +1430,10 @@ CASES = {
     "timeline_late": case_timeline_late,
     "queues": case_queues,
     "count_limit": case_count_limit,
+    "repeat_stamp": case_repeat_stamp,
+    "repeat_stamp_masks": case_repeat_stamp_masks,
+    "late_store": case_late_store,
+    "store_burst": case_store_burst,
     "early_result": case_early_result,
     "upper_code": case_upper_code,
     "drain_pending": case_drain_pending,

@@ -41,8 +41,8 @@
          if delay < 1:
              raise ModelError("readout delay must be at least 1")
          if depth not in QUEUE_DEPTHS:
-@@ -270,6 +292,11 @@
-         self.last_judged = [None] * num_queues
+@@ -272,6 +294,11 @@
+         self.stamp_taken = set()
          self.feedback_reads = []
  
 +        # CW_MASK as START finds it, and writes that the core does at the end of a cycle
@@ -53,7 +53,7 @@
          self.outcome = Outcome()
  
      # Event list, applied at the end of a cycle
-@@ -553,6 +580,12 @@
+@@ -566,6 +593,12 @@
                  self.leave_execute(payload, cycle)
          return applied
  
@@ -66,7 +66,7 @@
      # Queue heads, judged against the feedback file of the previous cycle
      def judge(self, queue_index, cycle):
          queue = self.queues[queue_index]
-@@ -602,6 +635,11 @@
+@@ -615,6 +648,11 @@
          if not play:
              entry.outcome = "dropped"
              return True
@@ -78,7 +78,7 @@
          entry.outcome = "played"
          outcome.played.append((queue_index + 1, cycle, entry.codeword))
          if queue_index + 1 == READOUT_QUEUE and entry.codeword & 0x80:
-@@ -696,6 +734,12 @@
+@@ -709,6 +747,12 @@
          outcome.result_bits = self.result_bits
          outcome.measured = dict(self.result_consumed)
          outcome.played.sort(key=lambda item: (item[1], item[0]))

@@ -28,7 +28,7 @@
  
    typedef enum logic [2:0] {
      HOST_IDLE,
-@@ -165,6 +169,7 @@
+@@ -176,6 +180,7 @@
        CSR_RESULTS: csr_rdata = {8'd0, fb_result};
        CSR_PENDING: csr_rdata = {8'd0, fb_pending};
        CSR_HALT_PC: csr_rdata = halt_pc;
@@ -36,7 +36,7 @@
        default: csr_rdata = 32'd0;
      endcase
    end
-@@ -352,4 +357,13 @@
+@@ -369,4 +374,13 @@
  
    assign start_pc = {19'd0, start_word, 2'b00};
  
@@ -52,7 +52,7 @@
  endmodule
 --- a/rtl/qiu.sv
 +++ b/rtl/qiu.sv
-@@ -368,6 +368,8 @@
+@@ -376,6 +376,8 @@
    );
  
    // Timing queues, one per codeword port
@@ -61,7 +61,7 @@
    for (genvar i = 0; i < NUM_QUEUES; i++) begin : g_queue
      qiu_queue u_queue (
        .clk               (clk),
-@@ -380,6 +382,7 @@
+@@ -388,6 +390,7 @@
        .queue_write_entry (queue_write_entry[32*i +: 32]),
        .fb_result         (fb_result),
        .fb_predicate      (fb_predicate),
@@ -69,7 +69,7 @@
        .cw_codeword       (cw_codeword[8*i +: 8]),
        .cw_trigger        (cw_trigger[i]),
        .queue_nearly_full (queue_nearly_full[i]),
-@@ -430,7 +433,9 @@
+@@ -438,7 +441,9 @@
      .bridge_error       (bridge_error)
    );
  
@@ -80,7 +80,7 @@
      .clk                (clk),
      .rst_n              (core_rst_n),
      .fabric_live        (fabric_live),
-@@ -476,7 +481,8 @@
+@@ -484,7 +489,8 @@
      .run_clear          (run_clear),
      .q_abort            (q_abort),
      .timeline_active    (timeline_active),

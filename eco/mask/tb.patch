@@ -8,7 +8,7 @@
  
    localparam logic [31:0] CTRL_START = 32'd1;
    localparam logic [31:0] CTRL_HALT = 32'd2;
-@@ -152,6 +153,27 @@
+@@ -155,6 +156,27 @@
    bit checks_on = 0;
    longint cycle = 0;
  
@@ -36,7 +36,7 @@
    // Bus interconnect: the unit owns hready while it holds the data phase
    logic unit_data_phase = 1'b0;
    logic other_ready = 1'b1;
-@@ -384,6 +406,8 @@
+@@ -387,6 +409,8 @@
    int played [NUM_QUEUES];
    longint first_play [NUM_QUEUES];
    longint last_play [NUM_QUEUES];
@@ -45,7 +45,7 @@
    longint last_stamp_played = -1;
    int mark_queue = -1;
    longint mark_stamp = 0;
-@@ -406,6 +430,8 @@
+@@ -409,6 +433,8 @@
        played[queue] = 0;
        first_play[queue] = -1;
        last_play[queue] = -1;
@@ -54,7 +54,7 @@
      end
      locked = 0;
      prefix_mode = 0;
-@@ -442,10 +468,179 @@
+@@ -445,10 +471,179 @@
      played[queue]++;
      if (first_play[queue] < 0) first_play[queue] = cycle;
      last_play[queue] = cycle;
@@ -234,27 +234,16 @@
    function automatic void check_overdue();
      longint stamp;
      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-@@ -485,25 +680,43 @@
+@@ -492,20 +687,32 @@
      logic [QUBITS-1:0] result_next_value;
      logic [7:0] word;
      cycle++;
 +    clk_time[cycle % 16] = $realtime;
      valid_next = '0;
      result_next_value = QUBITS'($urandom);
-     if (!rst_n) begin
+     if (!rst_n && reset_edges > 0) begin
        if (checks_on && (cw_trigger !== '0 || cw_codeword !== '0))
          fail($sformatf("core reset: cw_trigger %b cw_codeword %h, expected 0", cw_trigger, cw_codeword));
-       for (int queue = 0; queue < NUM_QUEUES; queue++) last_codeword[queue] = 8'd0;
-+      port_mask = '0;
-+      mask_take_cycle.delete();
-+      mask_change_cycle.delete();
-+      mask_change_value.delete();
-+      ack_edges = 3;
-+      unit_phase = 0;
-       pulse_cycle.delete();
-       pulse_qubit.delete();
-       pulse_value.delete();
-       model_results = '0;
      end else if (checks_on) begin
 +      apply_mask_changes();
        for (int queue = 0; queue < NUM_QUEUES; queue++) begin
@@ -279,7 +268,20 @@
          end else if (word !== last_codeword[queue]) begin
            fail($sformatf("queue %0d codeword changed from %h to %h without a trigger", queue + 1, last_codeword[queue], word));
            last_codeword[queue] = word;
-@@ -750,8 +963,13 @@
+@@ -530,6 +737,12 @@
+       if (reset_edges == 0) begin
+         expect_on = 0;
+         for (int queue = 0; queue < NUM_QUEUES; queue++) last_codeword[queue] = 8'd0;
++        port_mask = '0;
++        mask_take_cycle.delete();
++        mask_change_cycle.delete();
++        mask_change_value.delete();
++        ack_edges = 3;
++        unit_phase = 0;
+         pulse_cycle.delete();
+         pulse_qubit.delete();
+         pulse_value.delete();
+@@ -768,8 +981,13 @@
          write_word(START_PC, 32'd0);
          arm_case(step_flag);
          start_cycle = cycle;
@@ -294,7 +296,7 @@
        end
  
        STEP_WAIT: begin
-@@ -1306,7 +1524,11 @@
+@@ -1698,7 +1916,11 @@
      expect_word(TIMELINE, 32'd0, "TIMELINE after reset");
      expect_word(RESULTS, 32'd0, "RESULTS after reset");
      expect_word(PENDING, 32'd0, "PENDING after reset");
@@ -307,7 +309,7 @@
        write_word(CTRL + 32'(offset), 32'hFFFF_FFFF);
        expect_word(CTRL + 32'(offset), 32'd0, $sformatf("unused register %h", offset));
      end
-@@ -1479,6 +1701,380 @@
+@@ -1871,6 +2093,379 @@
      if (response != ERROR || response1 != OKAY || second !== 32'h0000_0248) fail("ERROR followed at once by a read");
    endtask
  
@@ -621,7 +623,6 @@
 +    wait_timeline(first_stamp + 100);
 +    @(posedge hclk);
 +    #3.7;
-+    expect_on = 0;
 +    rst_n = 1'b0;
 +    hclk_cycles(4);
 +    @(posedge hclk);
@@ -688,9 +689,9 @@
    // Run selection
    task automatic run_test(input string name);
      case (name)
-@@ -1495,6 +2091,7 @@
+@@ -1891,6 +2486,7 @@
        "branch": run_listed("branch,upper_code");
-       "queues": run_listed("queues,count_limit");
+       "queues": run_listed("queues,count_limit,repeat_stamp,repeat_stamp_masks,late_mix");
        "random": run_listed("random,random_2");
 +      "mask": run_mask();
        default: run_listed(name);
