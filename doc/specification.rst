@@ -815,7 +815,9 @@ the latest register of the clock gets a buffer at its input, a quarter of its
 own drive, where its own latest register stays 0.12 ns clear of that one.
 Branches are tried from the register root down, so one buffer serves every
 leaf below it. The repaired layout is extracted again and balanced once more
-if its registers still spread over 0.17 ns. The aim is 0.2 ns of ``clk``
+while its registers still spread over 0.17 ns, in up to three passes. Each
+pass takes out the hold cells of the last one, which were sized against the
+tree before it, and repairs hold anew. The aim is 0.2 ns of ``clk``
 skew at the slow corner in the clock report. Address and data hold into
 the SRAMs (0.3 to 1.4 ns at the slow corner, up to 0.64 ns at the fast one)
 is closed with delay cells. ``hclk`` enters on the west edge with the AHB pins

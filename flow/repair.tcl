@@ -79,7 +79,7 @@ puts "repair: [llength $early_hold_cells] hold cells of the earlier stages taken
 if {[llength $early_hold_cells]} { remove_buffers {*}$early_hold_cells }
 repair_design
 if {[worst_slack -max] < $setup_floor} { repair_timing -setup -skip_last_gasp -setup_margin $setup_floor }
-recover_off_reset_trees $recover_setup_margin
+recover_off_reset_trees $recover_setup_margin $recover_eco_pins $recover_eco_margin
 repair_design
 repair_timing -hold -hold_margin $repair_hold_margin
 end_routed_repair $out repair
@@ -87,15 +87,24 @@ report_routed "repaired"
 
 # Balance again on the repaired layout's extraction
 # The balancing reads new buffers and their nets without extracted wires,
-# so the spread can come out wider than it read.
+# so the spread can come out wider than it read. Each pass starts from the
+# last one's extraction.
 set spread [clock_spread clk]
 puts [format "repair: repaired, clk registers spread over %.3f ns at the slow corner" $spread]
-if {$spread > $clock_balance_limit} {
+set balance_pass 0
+while {$spread > $clock_balance_limit && $balance_pass < $clock_balance_passes} {
+    incr balance_pass
     begin_routed_repair
     balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_rounds
     restore_sram_lead clk
+    # The hold cells of the last pass were sized against the tree before this
+    # balancing, so they are taken out and the repair puts back what it needs.
+    set pass_hold_cells [lmap inst [get_cells -quiet hold*] { get_full_name $inst }]
+    if {[llength $pass_hold_cells]} { remove_buffers {*}$pass_hold_cells }
+    puts "repair: balance pass $balance_pass, [llength $pass_hold_cells] hold cells taken out"
     repair_timing -hold -hold_margin $repair_hold_margin
     end_routed_repair $out balance
     report_routed "balanced"
-    puts [format "repair: balanced, clk registers spread over %.3f ns at the slow corner" [clock_spread clk]]
+    set spread [clock_spread clk]
+    puts [format "repair: balanced, pass %d, clk registers spread over %.3f ns at the slow corner" $balance_pass $spread]
 }

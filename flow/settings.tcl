@@ -27,8 +27,11 @@ set dont_use_cells {
 }
 
 # Floorplan
+# The outline is sized for 52% utilization and then held at its released
+# width, since the die, its pins and the keep-out are the chip's interface.
 set utilization 0.52
 set aspect_ratio 1.5
+set die_width 2203.20
 set core_margin 20.0
 set keepout_share 0.2
 # Scan flops add a fifth to the synthesized cell area (4,444 flops at about
@@ -152,17 +155,22 @@ set clock_balance_window 0.14
 set clock_balance_step 0.08
 set clock_balance_rounds 4
 set clock_balance_cell sg13g2_buf_1
-# The repaired layout is extracted again, and balanced once more if its
-# registers still spread over this.
+# The repaired layout is extracted again, and balanced once more while its
+# registers still spread over this, in up to this many passes.
 set clock_balance_limit 0.17
+set clock_balance_passes 3
 
 # Sizing recovery
 # Cells off the critical paths are made smaller while every functional path
-# keeps this much setup slack. The metal ECO's mask adds up to 0.48 ns ahead
-# of each trigger register and host read data register and can size nothing,
-# and scan shift reads the reset trees 0.51 ns later than the functional mode
-# does, so either keeps at least the 0.1 ns floor.
-set recover_setup_margin 0.65
+# keeps this much setup slack: the 0.1 ns floor and up to 0.25 ns that the
+# later balancing passes can move a path by. The reset trees are kept as they
+# are, since scan shift reads them 0.51 ns later than the functional mode.
+set recover_setup_margin 0.35
+# The metal ECO's mask adds up to 0.48 ns ahead of each trigger register and
+# host read data register and can size nothing, so the cells ahead of these
+# pins keep the larger margin.
+set recover_eco_pins {g_queue*.u_queue.cw_trigger*/D u_host.bridge_rdata*/D}
+set recover_eco_margin 0.65
 
 # Hold repair
 # The routed repairs take hold to its floor, so the stages before routing

@@ -7,12 +7,14 @@ set queue_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_names [list $imem_macro $dmem_macro $queue_macro]
 
 # Floorplan
-# The die is sized from the base's routed standard-cell area with spares,
+# The derivative has its own outline, so the base's released width does not
+# hold here. The die is sized from the base's routed standard-cell area with spares,
 # 525,779 um2 in route 8 of release 1.3, and this level's own macros, since
 # the base's growth factor was an estimate and its cells came to 1.35 times
 # the synthesized area. With 1,404,244 um2 of macros this gives a die of
 # 2485.44 x 1659.42 um and a 497.09 um keep-out.
 set routed_cell_area 525779.0
+unset die_width
 # The east column stops at three rows below the keep-out, so queue 6 takes
 # the fourth row of the west column alone, and its head channel reaches the
 # east edge along the keep-out's south side. Queue 7 takes the west slot of
