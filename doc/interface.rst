@@ -77,14 +77,16 @@ unit gets wait states until the core has done it, then OKAY (a register
 access takes 5 to 7 ``hclk`` cycles, a memory access 7 or 8, and either takes
 longer when its request waits, as described below). Address, size and
 alignment errors are answered with ERROR at once, and an IMEM access while
-running with ERROR after the wait states. ``hrdata`` keeps the last read
-data.
+running with ERROR after the wait states. ``hrdata`` is valid in the last
+cycle of a read that ends OKAY. An IMEM read answered with ERROR while the
+unit runs can change it.
 
 Each transfer into the unit raises a request to the core at an ``hclk``
 edge. The core takes the request, copying its address, data and direction,
 at the third ``clk`` edge after that ``hclk`` edge, and does a register write
-at the fourth, always before the OKAY. A transfer answered with ERROR at once
-raises no request. The request is raised at the first ``hclk`` edge that
+at the fourth, always before the OKAY. A data-memory access uses the SRAM in
+the first cycle after the fourth edge with no load or store in EX. A transfer
+answered with ERROR at once raises no request. The request is raised at the first ``hclk`` edge that
 meets all of these conditions:
 
 * it ends the address phase of a read or the first data-phase cycle of a
@@ -139,7 +141,10 @@ offset name         access fields
 0x18   ``TIMELINE`` R      timeline
 0x1C   ``RESULTS``  R      result bits [23:0]
 0x20   ``PENDING``  R      pending flags [23:0]
-0x24   ``HALT_PC``  R      PC of the first instruction not issued
+0x24   ``HALT_PC``  R      PC at IS while the unit runs. Once issue has
+                           stopped, the PC of the first instruction not
+                           issued in program order, which is the target of a
+                           taken branch or jump still in RD or EX
 0x28   ``CW_MASK``  RW     bit n-1 mutes codeword port n (bits [6:0] with
                            seven queues); other bits read 0. Reset 0 by the
                            core reset. Metal revisions only

@@ -169,13 +169,14 @@ buffer. In one cycle it issues:
 
 The younger instruction issues alone in a later cycle when the pair straddles
 a line end (PC bits [3:2] = 3), when both are classical or both quantum, or
-when it reads a register that the older instruction of the pair writes. When both instructions of a pair write the same
+when it reads a register other than ``x0`` that the older instruction of the
+pair writes. When both instructions of a pair write the same
 register, the younger value is the one that remains.
 
 IS stalls an instruction while:
 
-* an operand depends on a load in RD or EX (a load's value reaches the
-  consumer two cycles after the load issued);
+* an operand is a register other than ``x0`` that a load in RD or EX writes
+  (a load's value reaches the consumer two cycles after the load issued);
 * it is a ``qmeas`` or ``qfbr`` and one of its qubits is pending, or is named
   by a ``qmeas`` between IS and the end of EX;
 * it is a quantum instruction that can move TP (``qwait``, a codeword or
@@ -190,7 +191,9 @@ IS stalls an instruction while:
 instruction (``ECALL``, ``EBREAK`` or an illegal word) waits at IS while a
 branch or jump is in RD or EX, then stops issue without issuing. If it is the
 younger of a pair, the older issues alone. A host ``HALT`` stops issue in the
-cycle it arrives.
+cycle it arrives. A ``HALT`` in the cycle in which an ending instruction would
+stop issue wins: the ending instruction has no effect and sets no
+``ILLEGAL``.
 
 An instruction issued in cycle i is in RD in i+1, EX in i+2, MEM in i+3 and
 WB in i+4, and a quantum instruction takes effect at the end of i+2. Branches
@@ -213,15 +216,16 @@ Timeline and stamps
 -------------------
 
 The timeline is 0 in the first cycle after a start and counts every cycle
-while the unit is active (running or draining). TP is 0 after a start. Each
+while the unit is active (running or draining). The first instruction issues
+in the cycle whose timeline is 2. TP is 0 after a start. Each
 quantum instruction updates TP when it leaves EX. The stamp of an entry is the
 TP value after the instruction's pre-interval. Queue entries keep the low
 18 bits of the stamp.
 
 Because TP is moved only by the program, the program must keep it ahead of
 the timeline. A program normally begins with a ``qwait`` of some tens of
-cycles. When an entry is written, the timestamp unit compares the full stamp
-with the full timeline:
+cycles. When a codeword instruction is in EX, the timestamp unit compares the
+full stamp with the timeline of that cycle:
 
 * lead of 4 cycles or more: the entry is written with its stamp;
 * less than 4 cycles: the entry is written as late, with the stamp
@@ -460,14 +464,20 @@ draining issue has stopped, the timeline counts, queues play their entries
   and EX (those in MEM and WB complete, so the register state stays precise),
   empties the queues, clears pending, predicate and stored-stamp state and
   enters idle. TP keeps its value until the next ``START``. A result that
-  arrives later only updates its result bit.
+  arrives later only updates its result bit. The timeline does not count in
+  the ``ABORT`` cycle, and ``HALT_PC`` holds the PC at IS in that cycle,
+  after the instructions that ``ABORT`` discarded.
 
-The cycle of a ``START`` or an ``ABORT`` is the one that follows the ``clk``
-edge at which the core does the ``CTRL`` write (see *Interface of the quantum
-instruction unit*). In that cycle no entry plays or is counted, and after a
-``START`` the timeline is 0 in the next cycle.
+The cycle of a ``START``, a ``HALT`` or an ``ABORT`` is the one that follows
+the ``clk`` edge at which the core does the ``CTRL`` write (see *Interface of
+the quantum instruction unit*). In the cycle of a ``START`` or an ``ABORT``
+no entry plays or is counted, and after a ``START`` the timeline is 0 in the
+next cycle.
+
 Draining ends once issue has stopped, the pipeline is empty, every queue is
-empty and no qubit is pending, for 4 cycles in a row. A queue counts as empty
+empty and no qubit is pending, for 4 cycles in a row. Issue counts as stopped
+from the second cycle after the one in which it stops, and the pipeline is
+empty when RD, EX, MEM and WB hold no instruction. A queue counts as empty
 from the second cycle after the one in which its last entry is played or
 dropped. An entry with stamp s plays in the cycle whose timeline is s,
 whether its port is muted or not, so its queue counts as empty from cycle
@@ -522,7 +532,7 @@ Core reset alone
 * The AHB side takes the fall of ``rst_n`` at the next ``hclk`` edge, with or
   without ``clk``. From then it ends a transfer into the core that is in
   flight with an ERROR response, and answers every transfer into the core
-  with ERROR while the core is in reset and until its release has crossed to
+  with ERROR at once while the core is in reset and until its release has crossed to
   ``hclk``. The core's own
   reset rises at the second ``clk`` edge after ``rst_n``, and the ``hclk``
   side takes it at the second ``hclk`` edge after that. A transfer whose
