@@ -10,6 +10,7 @@ module cw_mask_gates (
   input  logic [2:0] state,
   input  logic [1:0] region,
   input  logic       write,
+  input  logic       fabric_seen,
   input  logic [3:0] index,
   input  logic [6:0] wdata,
   input  logic [6:0] rdata_next,
@@ -26,6 +27,9 @@ module cw_mask_gates (
   logic       decide_csr_clear;
   logic       decide_csr;
   logic       write_clear;
+  logic       state_low;
+  logic       write_unseen;
+  logic       write_seen;
   logic       select_clear;
   logic       write_enable;
   logic       read_state_low;
@@ -36,7 +40,7 @@ module cw_mask_gates (
   logic       state_middle;
   logic [6:0] mask;
   logic [6:0] mask_next;
-  logic [6:0] rdata_clear;
+  logic [6:0] mask_read_clear;
   logic [6:0] trigger_clear;
 
   // Decode offset 0x28 (index 4'b1010)
@@ -45,18 +49,22 @@ module cw_mask_gates (
   sg13g2_nand2_1 index_high_gate (.A(index[3]), .B(index[1]), .Y(index_high_clear));
   sg13g2_nor2_1 offset_gate (.A(index_high_clear), .B(index_low_set), .Y(offset_mask));
 
-  // Decode a register write (state HOST_DECIDE, region CSR, write)
-  // Buffer state[1], whose register already drives seven loads
+  // Decode a register write (state HOST_DECIDE, region CSR, write, fabric seen)
+  // Buffer state[0] and state[1], whose registers already drive eight and
+  // seven loads
   sg13g2_buf_4 state_buffer (.A(state[1]), .X(state_middle));
+  sg13g2_buf_4 state_low_buffer (.A(state[0]), .X(state_low));
   sg13g2_nor2_1 state_gate (.A(state[2]), .B(state_middle), .Y(state_low_clear));
-  sg13g2_nand2_1 decide_gate (.A(state[0]), .B(region[1]), .Y(decide_csr_clear));
+  sg13g2_nand2_1 decide_gate (.A(state_low), .B(region[1]), .Y(decide_csr_clear));
   sg13g2_nor2_1 csr_gate (.A(decide_csr_clear), .B(region[0]), .Y(decide_csr));
-  sg13g2_nand2_1 write_gate (.A(decide_csr), .B(write), .Y(write_clear));
+  sg13g2_nand2_1 seen_gate (.A(write), .B(fabric_seen), .Y(write_unseen));
+  sg13g2_inv_1 seen_inverter (.A(write_unseen), .Y(write_seen));
+  sg13g2_nand2_1 write_gate (.A(decide_csr), .B(write_seen), .Y(write_clear));
   sg13g2_nand2_1 select_gate (.A(state_low_clear), .B(offset_mask), .Y(select_clear));
   sg13g2_nor2_1 enable_gate (.A(write_clear), .B(select_clear), .Y(write_enable));
 
   // Decode a read of offset 0x28 in every state but HOST_READ
-  sg13g2_nor2_1 read_state_gate (.A(state_middle), .B(state[0]), .Y(read_state_low));
+  sg13g2_nor2_1 read_state_gate (.A(state_middle), .B(state_low), .Y(read_state_low));
   sg13g2_nand2_1 not_read_gate (.A(state[2]), .B(read_state_low), .Y(not_read_state));
   sg13g2_nand2_1 read_select_gate (.A(offset_mask), .B(not_read_state), .Y(read_select_clear));
   sg13g2_xor2_1 read_select_inverter (.A(read_select_clear), .B(1'b1), .X(read_select_raw));
@@ -81,20 +89,22 @@ module cw_mask_gates (
   sg13g2_sdfrbpq_1 mask_register_6 (.CLK(clk), .RESET_B(core_reset_n), .D(mask_next[6]), .Q(mask[6]));
 
   // Read back the mask
-  sg13g2_a21oi_1 read_gate_0 (.A1(read_select), .A2(mask[0]), .B1(rdata_next[0]), .Y(rdata_clear[0]));
-  sg13g2_inv_1 read_inverter_0 (.A(rdata_clear[0]), .Y(rdata_d[0]));
-  sg13g2_a21oi_1 read_gate_1 (.A1(read_select), .A2(mask[1]), .B1(rdata_next[1]), .Y(rdata_clear[1]));
-  sg13g2_inv_1 read_inverter_1 (.A(rdata_clear[1]), .Y(rdata_d[1]));
-  sg13g2_a21oi_1 read_gate_2 (.A1(read_select), .A2(mask[2]), .B1(rdata_next[2]), .Y(rdata_clear[2]));
-  sg13g2_inv_1 read_inverter_2 (.A(rdata_clear[2]), .Y(rdata_d[2]));
-  sg13g2_a21oi_1 read_gate_3 (.A1(read_select), .A2(mask[3]), .B1(rdata_next[3]), .Y(rdata_clear[3]));
-  sg13g2_inv_1 read_inverter_3 (.A(rdata_clear[3]), .Y(rdata_d[3]));
-  sg13g2_a21oi_1 read_gate_4 (.A1(read_select), .A2(mask[4]), .B1(rdata_next[4]), .Y(rdata_clear[4]));
-  sg13g2_inv_1 read_inverter_4 (.A(rdata_clear[4]), .Y(rdata_d[4]));
-  sg13g2_a21oi_1 read_gate_5 (.A1(read_select), .A2(mask[5]), .B1(rdata_next[5]), .Y(rdata_clear[5]));
-  sg13g2_inv_1 read_inverter_5 (.A(rdata_clear[5]), .Y(rdata_d[5]));
-  sg13g2_a21oi_1 read_gate_6 (.A1(read_select), .A2(mask[6]), .B1(rdata_next[6]), .Y(rdata_clear[6]));
-  sg13g2_inv_1 read_inverter_6 (.A(rdata_clear[6]), .Y(rdata_d[6]));
+  // The read data bit passes one mux beside its register, and the mask term,
+  // which changes only on a write, selects it from further away.
+  sg13g2_nand2_1 read_gate_0 (.A(read_select), .B(mask[0]), .Y(mask_read_clear[0]));
+  sg13g2_mux2_1 read_mux_0 (.A0(1'b1), .A1(rdata_next[0]), .S(mask_read_clear[0]), .X(rdata_d[0]));
+  sg13g2_nand2_1 read_gate_1 (.A(read_select), .B(mask[1]), .Y(mask_read_clear[1]));
+  sg13g2_mux2_1 read_mux_1 (.A0(1'b1), .A1(rdata_next[1]), .S(mask_read_clear[1]), .X(rdata_d[1]));
+  sg13g2_nand2_1 read_gate_2 (.A(read_select), .B(mask[2]), .Y(mask_read_clear[2]));
+  sg13g2_mux2_1 read_mux_2 (.A0(1'b1), .A1(rdata_next[2]), .S(mask_read_clear[2]), .X(rdata_d[2]));
+  sg13g2_nand2_1 read_gate_3 (.A(read_select), .B(mask[3]), .Y(mask_read_clear[3]));
+  sg13g2_mux2_1 read_mux_3 (.A0(1'b1), .A1(rdata_next[3]), .S(mask_read_clear[3]), .X(rdata_d[3]));
+  sg13g2_nand2_1 read_gate_4 (.A(read_select), .B(mask[4]), .Y(mask_read_clear[4]));
+  sg13g2_mux2_1 read_mux_4 (.A0(1'b1), .A1(rdata_next[4]), .S(mask_read_clear[4]), .X(rdata_d[4]));
+  sg13g2_nand2_1 read_gate_5 (.A(read_select), .B(mask[5]), .Y(mask_read_clear[5]));
+  sg13g2_mux2_1 read_mux_5 (.A0(1'b1), .A1(rdata_next[5]), .S(mask_read_clear[5]), .X(rdata_d[5]));
+  sg13g2_nand2_1 read_gate_6 (.A(read_select), .B(mask[6]), .Y(mask_read_clear[6]));
+  sg13g2_mux2_1 read_mux_6 (.A0(1'b1), .A1(rdata_next[6]), .S(mask_read_clear[6]), .X(rdata_d[6]));
 
   // Hold the muted triggers low
   sg13g2_inv_1 trigger_inverter_0 (.A(trigger_next[0]), .Y(trigger_clear[0]));

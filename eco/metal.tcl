@@ -354,6 +354,26 @@ dict for {name inst} $assigned {
     }
 }
 
+# Hand a scan link to the change's buffer on a net over the fanout limit
+set change_cells [dict values $assigned]
+foreach net [lsort -unique [dict values $port_net]] {
+    set net_name [$net getName]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] <= $fanout_limit} continue
+    set buffers [lmap iterm $loads { expr {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]] && [lsearch -exact $change_cells [$iterm getInst]] >= 0 ? [$iterm getInst] : [continue]} }]
+    set links [lmap iterm $loads { expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]} }]
+    if {![llength $buffers] || ![llength $links]} {
+        error "metal: $net_name takes [llength $loads] loads, over the limit of $fanout_limit, and has no scan link to hand to a buffer of the change"
+    }
+    set link [lindex $links 0]
+    set output [[lindex $buffers 0] findITerm X]
+    $link disconnect
+    $link connect [$output getNet]
+    mark [$output getNet]
+    lappend new_sinks $link
+    puts "metal: [[$link getInst] getName]/SCD moved from $net_name to [[lindex $buffers 0] getName], for a fanout of [expr {[llength $loads] - 1}]"
+}
+
 # Take over the pins that the change drives
 dict for {port iterm} $port_pin {
     set old [$iterm getNet]
@@ -370,7 +390,10 @@ dict for {port iterm} $port_pin {
 # the driver or of a repeater already on the net joins the nearest of them.
 # A sink beyond gets a chain of spare buffers from the nearest, each the
 # free one that comes nearest the sink within the reach of the last, so
-# that the chain runs through the clusters on the way.
+# that the chain runs through the clusters on the way. A net driven by a
+# cell of the layout that drives more weakly than every gate of the change
+# has the shorter gate reach from its driver, since that cell was sized for
+# its old loads.
 set buffer_master ""
 foreach key [dict keys $free] {
     if {[regexp {^sg13g2_buf_(\d+)$} $key -> size] && ($buffer_master eq "" || $size > [lindex [split $buffer_master _] end])} {
@@ -378,6 +401,19 @@ foreach key [dict keys $free] {
     }
 }
 set repeaters {}
+# Output drive resistance of a master in the first library that has it
+proc output_resistance {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "OUTPUT"} continue
+        set pins [get_lib_pins -quiet */[$master getName]/[$mterm getName]]
+        if {[llength $pins]} { return [get_property [lindex $pins 0] drive_resistance] }
+    }
+    return 0.0
+}
+set change_resistance 0.0
+dict for {name gate} $gates {
+    set change_resistance [expr {max($change_resistance, [output_resistance [[ord::get_db] findMaster [lindex $gate 0]]])}]
+}
 # Nets are taken shortest first, so that the long ones do not use up the
 # buffers that short ones near them need.
 set sinks_of {}
@@ -394,6 +430,10 @@ foreach entry [lsort -real -index 0 $nets_by_length] {
     set driver [net_driver $net]
     if {$driver eq "NULL"} { error "metal: net $net_name has no driver" }
     set start [pin_place $driver]
+    set driver_reach $repeater_reach
+    if {![string match $spare_pattern [[$driver getInst] getName]] && [output_resistance [[$driver getInst] getMaster]] > $change_resistance} {
+        set driver_reach $gate_reach
+    }
     set taps [list [list $start $net]]
     set order [lsort -real -index 0 [lmap sink $sinks { list [distance $start [pin_place $sink]] $sink }]]
     foreach entry $order {
@@ -402,30 +442,38 @@ foreach entry [lsort -real -index 0 $nets_by_length] {
         set tap [lindex [lsort -real -index 0 [lmap tap $taps { list [distance [lindex $tap 0] $end] $tap }]] 0 1]
         lassign $tap here feed
         set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
-        if {$feed ne $net && [distance $here $end] <= $repeater_reach} {
+        set reach [expr {$feed eq $net ? $driver_reach : $repeater_reach}]
+        if {$feed ne $net && [distance $here $end] <= $reach} {
             $sink disconnect
             $sink connect $feed
             continue
         }
-        if {[distance $here $end] <= $repeater_reach} continue
+        if {[distance $here $end] <= $reach} continue
         set chain {}
-        while {[distance $here $end] > $repeater_reach} {
+        while {[distance $here $end] > $reach} {
             set index -1
             set best_left [distance $here $end]
             set position 0
             foreach candidate [dict get $free $buffer_master] {
                 set place [lindex $candidate 1]
-                if {[distance $here $place] <= $repeater_reach && [distance $place $end] < $best_left} {
+                if {[distance $here $place] <= $reach && [distance $place $end] < $best_left} {
                     set best_left [distance $place $end]
                     set index $position
                 }
                 incr position
             }
-            if {$index < 0} { error "metal: no spare $buffer_master within $repeater_reach um of [format {(%.0f, %.0f)} {*}$here] towards $sink_name" }
+            # Where no free buffer lies within the gate reach, the gate drives
+            # as far as a buffer would, and the limit checks below judge it.
+            if {$index < 0 && $reach < $repeater_reach} {
+                set reach $repeater_reach
+                continue
+            }
+            if {$index < 0} { error "metal: no spare $buffer_master within $reach um of [format {(%.0f, %.0f)} {*}$here] towards $sink_name" }
             set candidate [lindex [dict get $free $buffer_master] $index]
             dict set free $buffer_master [lreplace [dict get $free $buffer_master] $index $index]
             lappend chain $candidate
             set here [lindex $candidate 1]
+            set reach $repeater_reach
         }
         $sink disconnect
         foreach candidate $chain {

@@ -17,6 +17,7 @@ set metal_ports {
     region[0] {net {u_host.copy_region\[0\]$_DFF_P_} Q}
     region[1] {net {u_host.copy_region\[1\]$_DFF_P_} Q}
     write {net {u_host.copy_write$_DFF_P_} Q}
+    fabric_seen {net {u_host.fabric_seen$_DFF_PN0_} Q}
     index[0] {net {u_host.copy_index\[0\]$_DFF_P_} Q}
     index[1] {net {u_host.copy_index\[1\]$_DFF_P_} Q}
     index[2] {net {u_host.copy_index\[2\]$_DFF_P_} Q}
@@ -63,25 +64,20 @@ set spare_pattern spare_*
 set spare_cluster_pattern {^spare_(\d+)_}
 
 # Groups
-# Each bit's write mux and register go into one cluster by the host
-# registers, each bit's read-back into one by the read data register, and
-# each port's trigger gating into one by its queue. The decode takes the
-# other gates of the host's clusters.
+# Each bit's read-back mux goes into one cluster by the read data register,
+# each port's trigger gating into one by its queue, and each bit's write mux
+# and register into one by the host registers. The read-back sits on the host
+# read data path, which has the least slack, so its groups take their
+# clusters first, and the write groups, whose data wait in the copy registers,
+# take what is left. The decode takes the other gates of the host's clusters.
 set metal_groups {
-    write0 {write_mux_0 mask_register_0}
-    write1 {write_mux_1 mask_register_1}
-    write2 {write_mux_2 mask_register_2}
-    write3 {write_mux_3 mask_register_3}
-    write4 {write_mux_4 mask_register_4}
-    write5 {write_mux_5 mask_register_5}
-    write6 {write_mux_6 mask_register_6}
-    read0 {read_gate_0 read_inverter_0}
-    read1 {read_gate_1 read_inverter_1}
-    read2 {read_gate_2 read_inverter_2}
-    read3 {read_gate_3 read_inverter_3}
-    read4 {read_gate_4 read_inverter_4}
-    read5 {read_gate_5 read_inverter_5}
-    read6 {read_gate_6 read_inverter_6}
+    read0 {read_mux_0}
+    read1 {read_mux_1}
+    read2 {read_mux_2}
+    read3 {read_mux_3}
+    read4 {read_mux_4}
+    read5 {read_mux_5}
+    read6 {read_mux_6}
     port0 {trigger_inverter_0 trigger_gate_0}
     port1 {trigger_inverter_1 trigger_gate_1}
     port2 {trigger_inverter_2 trigger_gate_2}
@@ -89,6 +85,13 @@ set metal_groups {
     port4 {trigger_inverter_4 trigger_gate_4}
     port5 {trigger_inverter_5 trigger_gate_5}
     port6 {trigger_inverter_6 trigger_gate_6}
+    write0 {write_mux_0 mask_register_0}
+    write1 {write_mux_1 mask_register_1}
+    write2 {write_mux_2 mask_register_2}
+    write3 {write_mux_3 mask_register_3}
+    write4 {write_mux_4 mask_register_4}
+    write5 {write_mux_5 mask_register_5}
+    write6 {write_mux_6 mask_register_6}
 }
 
 # Repeaters
@@ -96,6 +99,16 @@ set metal_groups {
 # spare buffers at clusters along its way. The buffers drive about 500 um,
 # and the margin covers the detours of a routed wire.
 set repeater_reach 550.0
+# A cell of the layout that drives more weakly than every gate of the change
+# was sized for a few old loads, so a new wire from it gets its first
+# repeater within this reach.
+set gate_reach 350.0
+
+# Fanout
+# A register that the change taps at the library's fanout limit hands its
+# scan link to the buffer that the change puts on its output. The link is
+# timed in scan shift alone, at a 40 ns period.
+set fanout_limit 8
 
 # Change targets
 # No cell may be added, removed, moved or resized. The change may take at
