@@ -89,21 +89,24 @@ module cw_mask_gates (
   sg13g2_sdfrbpq_1 mask_register_6 (.CLK(clk), .RESET_B(core_reset_n), .D(mask_next[6]), .Q(mask[6]));
 
   // Read back the mask
-  // The read data bit passes one mux beside its register, and the mask term,
-  // which changes only on a write, selects it from further away.
-  sg13g2_nand2_1 read_gate_0 (.A(read_select), .B(mask[0]), .Y(mask_read_clear[0]));
+  // Each bit's NAND of read_select and mask sits beside its mask register,
+  // built from an AND-OR-invert or OR-AND-invert spare with one input tied
+  // low (a cluster has one spare NAND, which the decode takes, and these
+  // are otherwise unused). The read data bit passes one mux beside its
+  // register, and the mask term selects it from further away.
+  sg13g2_a21oi_1 read_gate_0 (.A1(read_select), .A2(mask[0]), .B1(1'b0), .Y(mask_read_clear[0]));
   sg13g2_mux2_1 read_mux_0 (.A0(1'b1), .A1(rdata_next[0]), .S(mask_read_clear[0]), .X(rdata_d[0]));
-  sg13g2_nand2_1 read_gate_1 (.A(read_select), .B(mask[1]), .Y(mask_read_clear[1]));
+  sg13g2_o21ai_1 read_gate_1 (.A1(mask[1]), .A2(1'b0), .B1(read_select), .Y(mask_read_clear[1]));
   sg13g2_mux2_1 read_mux_1 (.A0(1'b1), .A1(rdata_next[1]), .S(mask_read_clear[1]), .X(rdata_d[1]));
-  sg13g2_nand2_1 read_gate_2 (.A(read_select), .B(mask[2]), .Y(mask_read_clear[2]));
+  sg13g2_a21oi_1 read_gate_2 (.A1(read_select), .A2(mask[2]), .B1(1'b0), .Y(mask_read_clear[2]));
   sg13g2_mux2_1 read_mux_2 (.A0(1'b1), .A1(rdata_next[2]), .S(mask_read_clear[2]), .X(rdata_d[2]));
-  sg13g2_nand2_1 read_gate_3 (.A(read_select), .B(mask[3]), .Y(mask_read_clear[3]));
+  sg13g2_o21ai_1 read_gate_3 (.A1(mask[3]), .A2(1'b0), .B1(read_select), .Y(mask_read_clear[3]));
   sg13g2_mux2_1 read_mux_3 (.A0(1'b1), .A1(rdata_next[3]), .S(mask_read_clear[3]), .X(rdata_d[3]));
-  sg13g2_nand2_1 read_gate_4 (.A(read_select), .B(mask[4]), .Y(mask_read_clear[4]));
+  sg13g2_a21oi_1 read_gate_4 (.A1(read_select), .A2(mask[4]), .B1(1'b0), .Y(mask_read_clear[4]));
   sg13g2_mux2_1 read_mux_4 (.A0(1'b1), .A1(rdata_next[4]), .S(mask_read_clear[4]), .X(rdata_d[4]));
-  sg13g2_nand2_1 read_gate_5 (.A(read_select), .B(mask[5]), .Y(mask_read_clear[5]));
+  sg13g2_o21ai_1 read_gate_5 (.A1(mask[5]), .A2(1'b0), .B1(read_select), .Y(mask_read_clear[5]));
   sg13g2_mux2_1 read_mux_5 (.A0(1'b1), .A1(rdata_next[5]), .S(mask_read_clear[5]), .X(rdata_d[5]));
-  sg13g2_nand2_1 read_gate_6 (.A(read_select), .B(mask[6]), .Y(mask_read_clear[6]));
+  sg13g2_a21oi_1 read_gate_6 (.A1(read_select), .A2(mask[6]), .B1(1'b0), .Y(mask_read_clear[6]));
   sg13g2_mux2_1 read_mux_6 (.A0(1'b1), .A1(rdata_next[6]), .S(mask_read_clear[6]), .X(rdata_d[6]));
 
   // Hold the muted triggers low

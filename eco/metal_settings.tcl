@@ -65,11 +65,13 @@ set spare_cluster_pattern {^spare_(\d+)_}
 
 # Groups
 # Each bit's read-back mux goes into one cluster by the read data register,
-# each port's trigger gating into one by its queue, and each bit's write mux
-# and register into one by the host registers. The read-back sits on the host
-# read data path, which has the least slack, so its groups take their
-# clusters first, and the write groups, whose data wait in the copy registers,
-# take what is left. The decode takes the other gates of the host's clusters.
+# each port's trigger gating into one by its queue, and each bit's write mux,
+# register and read-back gate into one by the host registers, so that the
+# mask reaches its read-back gate inside the cluster and only the trigger
+# gate needs a long wire. The read-back sits on the host read data path,
+# which has the least slack, so its groups take their clusters first, and
+# the write groups, whose data wait in the copy registers, take what is left.
+# The decode takes the other gates of the host's clusters.
 set metal_groups {
     read0 {read_mux_0}
     read1 {read_mux_1}
@@ -85,13 +87,13 @@ set metal_groups {
     port4 {trigger_inverter_4 trigger_gate_4}
     port5 {trigger_inverter_5 trigger_gate_5}
     port6 {trigger_inverter_6 trigger_gate_6}
-    write0 {write_mux_0 mask_register_0}
-    write1 {write_mux_1 mask_register_1}
-    write2 {write_mux_2 mask_register_2}
-    write3 {write_mux_3 mask_register_3}
-    write4 {write_mux_4 mask_register_4}
-    write5 {write_mux_5 mask_register_5}
-    write6 {write_mux_6 mask_register_6}
+    write0 {write_mux_0 mask_register_0 read_gate_0}
+    write1 {write_mux_1 mask_register_1 read_gate_1}
+    write2 {write_mux_2 mask_register_2 read_gate_2}
+    write3 {write_mux_3 mask_register_3 read_gate_3}
+    write4 {write_mux_4 mask_register_4 read_gate_4}
+    write5 {write_mux_5 mask_register_5 read_gate_5}
+    write6 {write_mux_6 mask_register_6 read_gate_6}
 }
 
 # Repeaters
