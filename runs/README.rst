@@ -76,6 +76,7 @@ drc 1.4     extra DRC rules      --       --       --        --       0         
 rel 1.4     all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_4.rst``
 rel 1.4.1   all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_4_1.rst``
 check 1.4.1 floorplan checks     --       --       --        --       --        --         ``spare_reach.rst``
+trial       all, release mode   +1.000   0.00     +0.070    0        0         520,950    ``release_trial.rst``
 =========== =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal

@@ -27,9 +27,9 @@ except = [
     "cw_codeword[36]", "cw_codeword[37]", "cw_codeword[38]", "cw_codeword[39]", "cw_trigger[4]",
     "cw_codeword[40]", "cw_codeword[41]", "cw_codeword[42]", "cw_codeword[43]",
     "cw_codeword[44]", "cw_codeword[45]", "cw_codeword[46]", "cw_codeword[47]", "cw_trigger[5]",
-    "output29805", "output29806", "output29807", "output29808", "output29809", "output29810",
-    "output29811", "output29812", "output29814", "output29815", "output29816", "output29817",
-    "output29818", "output29819", "output29820", "output29821", "output29840", "output29841",
+    "output29449", "output29450", "output29451", "output29452", "output29453", "output29454",
+    "output29455", "output29456", "output29458", "output29459", "output29460", "output29461",
+    "output29462", "output29463", "output29464", "output29465", "output29484", "output29485",
     "rst_n",
 ]
 reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the eighteen output buffers that drive them, which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
