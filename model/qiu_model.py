@@ -54,7 +54,7 @@ Profile = namedtuple("Profile", "first_issue execute_offset branch_penalty load_
 
 # Pipeline estimates: the nominal one follows the specification, the others bracket it
 PROFILES = {
-    "nominal": Profile(first_issue=2, execute_offset=2, branch_penalty=4, load_use=3, head_latency=3),
+    "nominal": Profile(first_issue=2, execute_offset=2, branch_penalty=4, load_use=3, head_latency=2),
     "fast": Profile(first_issue=1, execute_offset=2, branch_penalty=3, load_use=2, head_latency=2),
     "slow": Profile(first_issue=5, execute_offset=3, branch_penalty=6, load_use=4, head_latency=5),
 }
@@ -213,6 +213,18 @@ class Outcome:
         self.issued = []
         self.violations = []
         self.snapshots = {}
+        # Timeline of the cycle of each drop counted late, as the documents give it: the
+        # write-bus cycle of a repeated stamp, the judgement cycle of a head entry
+        self.late_cycles = []
+
+    def late_steps(self):
+        """Return (cycle, late count after the cycle) for each cycle with a drop."""
+        steps = []
+        total = 0
+        for cycle in sorted(set(self.late_cycles)):
+            total = min(total + self.late_cycles.count(cycle), COUNT_LIMIT)
+            steps.append((cycle, total))
+        return steps
 
     def expectations(self):
         snapshots = tuple(sorted((cycle, tuple(words)) for cycle, words in self.snapshots.items()))
@@ -515,6 +527,7 @@ class Model:
                 if queue in self.stamp_taken:
                     self.outcome.late = min(self.outcome.late + 1, COUNT_LIMIT)
                     self.outcome.sticky |= STICKY_LATE
+                    self.outcome.late_cycles.append(cycle + 1)
                     continue
                 self.stamp_taken.add(queue)
                 late = lead < LATE_LEAD
@@ -587,6 +600,7 @@ class Model:
             entry.outcome = "late"
             outcome.late = min(outcome.late + 1, COUNT_LIMIT)
             outcome.sticky |= STICKY_LATE
+            outcome.late_cycles.append(cycle)
             entry.exact = not entry.written_late and previous is not None and previous.exact \
                 and previous.judged >= entry.stamp
             if not entry.written_late and not entry.exact:
@@ -808,7 +822,8 @@ def read_hex(path):
 
 def read_expect(path):
     expect = {"delay": 1, "results": {}, "cw": [], "dmem": {}, "count": None, "sticky": None,
-              "halt_pc": None, "cycles": None, "timeline": None, "depth": None, "stalled": []}
+              "halt_pc": None, "cycles": None, "timeline": None, "depth": None, "stalled": [],
+              "late_cycles": []}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -839,6 +854,8 @@ def read_expect(path):
                 expect["depth"] = int(fields[1])
             elif key == "stalled":
                 expect["stalled"].append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
+            elif key == "late_cycle":
+                expect["late_cycles"].append((int(fields[1]), int(fields[2])))
             elif key == "end":
                 break
     return expect
@@ -871,6 +888,8 @@ def compare_case(folder, depth=QUEUE_DEPTH):
         differences.append("counts %d %d, expected %d %d" % (outcome.late, outcome.pended, *expect["count"]))
     if expect["sticky"] is not None and expect["sticky"] != outcome.sticky:
         differences.append("sticky %x, expected %x" % (outcome.sticky, expect["sticky"]))
+    if expect["late_cycles"] and expect["late_cycles"] != outcome.late_steps():
+        differences.append("late counts by cycle %s, expected %s" % (outcome.late_steps(), expect["late_cycles"]))
     if expect["halt_pc"] is not None and expect["halt_pc"] != outcome.halt_pc:
         differences.append("halt_pc %x, expected %x" % (outcome.halt_pc, expect["halt_pc"]))
     if expect["timeline"] is not None and expect["timeline"] != outcome.idle_cycle:

@@ -471,3 +471,14 @@ def test_late_mix_follows_the_nominal_timing():
     assert outcome.idle_cycle == expect["timeline"]
     margins = ("cycles from its write", "follows a late entry too closely")
     assert all(any(margin in text for margin in margins) for text in outcome.violations)
+
+
+# Drops count in the cycle that the specification gives: a repeated stamp in its write-bus
+# cycle, a late head entry in the cycle of its judgement, both of one cycle together
+def test_late_counts_by_cycle():
+    source = "qwait 40\nqcw 0xa5, 0x40, 0\nli x5, 16\nspin:\naddi x5, x5, -1\nbne x5, x0, spin\n"
+    source += "qcw 0x01, 0x7f, 1\nqcw 0x02, 0x7f, 1\n"
+    source += "".join("qcw 0x%02x, 0x7f, 0\n" % (0x10 + index) for index in range(10)) + "ebreak\n"
+    steps = run(source).late_steps()
+    first = steps[0][0]
+    assert steps == [(first, 7), (first + 1, 21)] + [(first + 2 + index, 28 + 7 * index) for index in range(9)]

@@ -157,6 +157,7 @@ module qiu_timestamp #(
   logic [2:0]            repeat_drops;
   logic [2:0]            repeat_count;
   logic [2:0]            repeat_late;
+  logic [2:0]            repeat_counted;
 
   assign queue_mask = register_codeword ? q_operand_b[NUM_QUEUES-1:0] : q_insn[17 +: NUM_QUEUES];
   assign repeat_select = (is_codeword && pre == 2'd0) ? queue_mask & stamp_taken : '0;
@@ -207,8 +208,20 @@ module qiu_timestamp #(
   end
 
   // Count dropped entries
-  // As at the heads, no drop counts in the cycle of a START or an ABORT.
+  // A repeated stamp is dropped in its write-bus cycle, and a head entry in the cycle of its
+  // judgement, which the queue registers as queue_late. The repeats of a cycle are registered
+  // once more, so that both kinds reach the count and the LATE flag one edge after their cycle,
+  // together, and a STICKY clear in that cycle keeps the flag for either. As at the heads, no
+  // drop counts in the cycle of a START or an ABORT.
   assign repeat_late = queue_clear ? 3'd0 : repeat_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_counted <= 3'd0;
+    end else begin
+      repeat_counted <= repeat_late;
+    end
+  end
 
   logic [2:0]  late_drops;
   logic [2:0]  pended_drops;
@@ -224,7 +237,7 @@ module qiu_timestamp #(
     end
   end
 
-  assign late_sum = {1'b0, late_count} + {14'd0, late_drops} + {14'd0, repeat_late};
+  assign late_sum = {1'b0, late_count} + {14'd0, late_drops} + {14'd0, repeat_counted};
   assign pended_sum = {1'b0, pended_count} + {14'd0, pended_drops};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,7 +255,7 @@ module qiu_timestamp #(
       late_count <= late_sum[16] ? 16'hffff : late_sum[15:0];
       pended_count <= pended_sum[16] ? 16'hffff : pended_sum[15:0];
       // A drop in the cycle of a clear sets the flag again.
-      sticky_late <= |queue_late || repeat_late != 3'd0 || (sticky_late && !sticky_clear[0]);
+      sticky_late <= |queue_late || repeat_counted != 3'd0 || (sticky_late && !sticky_clear[0]);
       sticky_pend <= |queue_pended || (sticky_pend && !sticky_clear[1]);
     end
   end

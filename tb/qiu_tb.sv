@@ -487,6 +487,18 @@ module qiu_tb;
   // usual at that edge and read 0 from the next one.
   int reset_edges = 0;
 
+  // Time of the last edge of each clock, for aiming a host access at a clk edge
+  realtime clk_edge_time = 0.0;
+  realtime clk_step = 0.0;
+  realtime hclk_edge_time = 0.0;
+
+  always @(posedge hclk) hclk_edge_time = $realtime;
+
+  always @(posedge clk) begin
+    if (clk_edge_time > 0.0) clk_step = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+  end
+
   always @(posedge clk) begin
     logic [QUBITS-1:0] valid_next;
     logic [QUBITS-1:0] result_next_value;
@@ -573,6 +585,8 @@ module qiu_tb;
   longint stalled_timeline [$];
   int stalled_index [$];
   logic [31:0] stalled_value [$];
+  longint late_step_cycle [$];
+  int late_step_count [$];
 
   function automatic void read_hex(input string path, ref logic [31:0] words [$]);
     int file;
@@ -628,6 +642,8 @@ module qiu_tb;
     stalled_timeline.delete();
     stalled_index.delete();
     stalled_value.delete();
+    late_step_cycle.delete();
+    late_step_count.delete();
     for (int qubit = 0; qubit < QUBITS; qubit++) case_results[qubit] = "";
     for (int queue = 0; queue < NUM_QUEUES; queue++) previous[queue] = -1;
     path = {folder, "/expect.txt"};
@@ -688,6 +704,10 @@ module qiu_tb;
         stalled_timeline.push_back(second);
         stalled_index.push_back(first);
         stalled_value.push_back(value);
+      end else if (key == "late_cycle") begin
+        void'($sscanf(line, "%s %d %d", key, second, first));
+        late_step_cycle.push_back(second);
+        late_step_count.push_back(first);
       end else begin
         fail($sformatf("%s: unknown line '%s'", name, key));
       end
@@ -1676,6 +1696,145 @@ module qiu_tb;
     race_memories();
   endtask
 
+  // Post one transfer so that the core does it at the edge that ends the cycle of a timeline.
+  // The core takes a request at the third clk edge after its request edge and does a register
+  // access at the fourth (Interface, Host port), and a read raises its request at the hclk edge
+  // that ends its address phase, a write at the one after. An hclk edge that is the request
+  // edge is one with that cycle's end as the fourth clk edge after it, at least 1 ns from the
+  // clk edges on either side. With no such hclk edge far enough ahead, aimed is 0 and nothing
+  // is posted. The last transfer into the unit must have ended at least 8 hclk cycles before.
+  task automatic aimed_access(input bit write, input logic [31:0] address, input logic [31:0] wdata,
+                              input longint timeline, output bit aimed, output logic [31:0] rdata,
+                              output int response);
+    realtime target;
+    realtime request;
+    realtime drive;
+    aimed = 0;
+    rdata = 'x;
+    response = ABORTED;
+    #0.01;
+    if (!locked || clk_step <= 0.0) return;
+    target = clk_edge_time + real'(timeline_zero + timeline - cycle) * clk_step;
+    request = hclk_edge_time;
+    while (request < target - 4.0 * clk_step + 1.0) request += 20.0;
+    if (request > target - 3.0 * clk_step - 1.0) return;
+    drive = request - (write ? 40.0 : 20.0);
+    if (drive <= $realtime + 1.0) return;
+    while ($realtime < drive - 0.5) @(posedge hclk);
+    #1;
+    aimed = 1;
+    ahb_access(0, write, address, wdata, 3'd2, rdata, response);
+  endtask
+
+  task automatic wait_locked();
+    while (!locked) begin
+      if (cycle - start_cycle > case_cycles) begin
+        fail($sformatf("%s: no codeword played to lock the time base", step_case));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // LATE read at the end of each cycle around the drops of late_reads: every read must give
+  // the count after a whole cycle, as the case's late_cycle lines give it. Each run aims one
+  // read, at the first cycle not read yet that the run's clock phase can reach. The cycles
+  // are counted from the first with a drop. START is done at an hclk edge, so some cycles of
+  // one program are out of reach at every phase; late_reads_2 moves the drops by a round of
+  // its loop, and the two cases together must read every cycle.
+  task automatic run_late_reads();
+    localparam int FIRST = -2;
+    localparam int LAST = 12;
+    bit done [int];
+    bit allowed;
+    bit aimed;
+    int runs;
+    longint first_cycle;
+    logic [31:0] data;
+    int response;
+    string name;
+    for (int variant = 0; variant < 2 && done.num() < LAST - FIRST + 1; variant++) begin
+      name = variant == 0 ? "late_reads" : "late_reads_2";
+      load_case(name, 0);
+      if (late_step_cycle.size() == 0) begin
+        fail($sformatf("%s: the case gives no late_cycle lines", name));
+        return;
+      end
+      first_cycle = late_step_cycle[0];
+      for (runs = 0; runs < 20 && done.num() < LAST - FIRST + 1; runs++) begin
+        // START at another phase of the two clocks in each of ten runs (20 ns is 2.3 clk cycles)
+        hclk_cycles(runs % 10);
+        start_case(0);
+        wait_locked();
+        aimed = 0;
+        for (int offset = FIRST; offset <= LAST && !aimed; offset++) begin
+          if (done.exists(offset)) continue;
+          aimed_access(0, LATE_COUNT, 32'd0, first_cycle + offset, aimed, data, response);
+          if (!aimed) continue;
+          done[offset] = 1;
+          allowed = data === 32'd0;
+          foreach (late_step_count[index]) if (data === 32'(late_step_count[index])) allowed = 1;
+          if (response != OKAY) fail($sformatf("%s: LATE read at the end of timeline %0d ended with an error", name, first_cycle + offset));
+          else if (!allowed) fail($sformatf("%s: LATE read at the end of timeline %0d gave %0d, a count of no cycle", name, first_cycle + offset, data));
+          else $display("[%0t] %s: LATE read at the end of timeline %0d (drop cycle %0d) gave %0d", $time, name, first_cycle + offset, offset, data);
+        end
+        wait_idle();
+        finish_case(1);
+      end
+    end
+    if (done.num() < LAST - FIRST + 1)
+      fail($sformatf("late_reads: %0d of the cycles %0d to %0d from the first drop not read", LAST - FIRST + 1 - done.num(), FIRST, LAST));
+  endtask
+
+  // STICKY clear of 7 done at the end of the last drop's cycle of late_clear, which must keep
+  // LATE set, and at the end of the cycle after it, which must clear it. Each takes runs until
+  // the clock phase lets the write be aimed.
+  task automatic run_late_clear();
+    longint last;
+    bit aimed;
+    int runs;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int response;
+    load_case("late_clear", 0);
+    if (late_step_cycle.size() == 0) begin
+      fail("late_clear: the case gives no late_cycle lines");
+      return;
+    end
+    last = late_step_cycle[late_step_cycle.size() - 1];
+    for (int after = 0; after <= 1; after++) begin
+      aimed = 0;
+      for (runs = 0; runs < 10 && !aimed; runs++) begin
+        hclk_cycles(runs % 10);
+        start_case(0);
+        has_sticky = 0;
+        wait_locked();
+        // The aim itself: a TIMELINE read aimed at the end of a cycle must give its timeline
+        for (longint probe = 48; probe <= 56 && !aimed; probe++) begin
+          aimed_access(0, TIMELINE, 32'd0, probe, aimed, data, response);
+          if (aimed && (response != OKAY || data !== 32'(probe)))
+            fail($sformatf("late_clear: TIMELINE read aimed at the end of timeline %0d gave %0d", probe, data));
+        end
+        if (!aimed) fail("late_clear: no TIMELINE read could be aimed between timelines 48 and 56");
+        hclk_cycles(8);
+        aimed_access(1, STICKY, 32'd7, last + after, aimed, data, response);
+        if (aimed) begin
+          expected = after == 0 ? 32'd1 : 32'd0;
+          if (response != OKAY) fail("late_clear: STICKY write ended with an error");
+          read_word(STICKY, data);
+          if (data !== expected)
+            fail($sformatf("late_clear: STICKY %h after a clear at the end of timeline %0d, %s the last drop's cycle, expected %h",
+                           data, last + after, after == 0 ? "which ends" : "one after", expected));
+          else
+            $display("[%0t] late_clear: STICKY %h after a clear at the end of timeline %0d", $time, data, last + after);
+        end
+        wait_idle();
+        finish_case(1);
+      end
+      if (!aimed) fail($sformatf("late_clear: no run let the STICKY write be aimed at the end of timeline %0d", last + after));
+    end
+  endtask
+
   // Host port protocol, errors and run control
   task automatic run_host();
     logic [31:0] data;
@@ -1889,7 +2048,13 @@ module qiu_tb;
       end
       "timeline": run_listed($sformatf("depth_%0d,timeline_shots,timeline_late", QUEUE_DEPTH));
       "branch": run_listed("branch,upper_code");
-      "queues": run_listed("queues,count_limit,repeat_stamp,repeat_stamp_masks,late_mix");
+      "queues": begin
+        run_listed("queues,count_limit,repeat_stamp,repeat_stamp_masks,late_mix");
+        run_late_reads();
+        run_late_clear();
+      end
+      "late_reads": run_late_reads();
+      "late_clear": run_late_clear();
       "random": run_listed("random,random_2");
       default: run_listed(name);
     endcase

@@ -39,6 +39,7 @@ class Case:
         self.cleared_results = False
         self.depth = None
         self.stalled = None
+        self.late_cycles = False
 
     # Source lines
     def emit(self, text):
@@ -193,6 +194,9 @@ def write_case(case, program, outcome, folder):
         timeline, indexes = case.stalled
         for index in indexes:
             lines.append("stalled %d %d %08x" % (timeline, index, outcome.snapshots[timeline][index]))
+    if case.late_cycles:
+        for cycle, count in outcome.late_steps():
+            lines.append("late_cycle %d %d" % (cycle, count))
     lines += case.items
     lines.append("end")
     with open(os.path.join(path, "expect.txt"), "w") as handle:
@@ -727,6 +731,56 @@ def case_repeat_stamp_masks():
     case.qwait(20)
     case.qpcw(1, 0x15, ALL_QUEUES, 30, 0)
     case.qpcw(0, 0x16, ALL_QUEUES, 25, 0)
+    case.emit("ebreak")
+    return case
+
+
+# A codeword that plays at 40 (the bench's time base), then a loop to about timeline 100
+def late_prologue(case, rounds=16):
+    case.qwait(40)
+    case.qcw(0xA5, [7], 0)
+    case.emit("li x5, %d" % rounds)
+    case.label("spin")
+    case.emit("addi x5, x5, -1")
+    case.emit("bne x5, x0, spin")
+
+
+# Late entries at the heads and repeated stamps on the write bus in one cycle
+def case_late_reads(name="late_reads", rounds=16):
+    case = Case(name, 1, [
+        "After a loop to about timeline 100, two codewords far behind the timeline for every queue",
+        "(dropped at the heads, seven a cycle) and ten repeats of the second's stamp (dropped on",
+        "the write bus, seven a cycle, the first in the cycle of the second's head drops). The",
+        "bench reads LATE at the end of each cycle around the drops; every read must give the",
+        "count after a whole cycle (late_cycle lines: timeline of a cycle with drops, count after it).",
+        "late_reads_2 has one more round of the loop, which moves the drops against the host clock.",
+    ])
+    case.late_cycles = True
+    late_prologue(case, rounds)
+    case.qcw(0x01, ALL_QUEUES, 1)
+    case.qcw(0x02, ALL_QUEUES, 1)
+    for index in range(10):
+        case.qcw(0x10 + index, ALL_QUEUES, 0)
+    case.emit("ebreak")
+    return case
+
+
+# A STICKY clear in the cycle of the last of a run of repeated stamps
+def case_late_clear():
+    case = Case("late_clear", 1, [
+        "After a loop to about timeline 100, a codeword for queue 1 far behind the timeline and",
+        "twelve repeats of its stamp, dropped on the write bus one a cycle, then a codeword that",
+        "plays at 248. The bench clears STICKY with the register write at the end of the last",
+        "drop's cycle (LATE must stay set) and of the cycle after it (LATE must clear).",
+    ])
+    case.late_cycles = True
+    late_prologue(case)
+    case.qwait(8)
+    case.qcw(0x01, [1], 0)
+    for index in range(12):
+        case.qcw(0x20 + index, [1], 0)
+    case.qwait(200)
+    case.qcw(0x33, [1], 0)
     case.emit("ebreak")
     return case
 
@@ -1432,6 +1486,9 @@ CASES = {
     "count_limit": case_count_limit,
     "repeat_stamp": case_repeat_stamp,
     "repeat_stamp_masks": case_repeat_stamp_masks,
+    "late_reads": case_late_reads,
+    "late_reads_2": lambda: case_late_reads("late_reads_2", 17),
+    "late_clear": case_late_clear,
     "late_store": case_late_store,
     "store_burst": case_store_burst,
     "early_result": case_early_result,

@@ -32,7 +32,7 @@
          self.dmem = []
          self.dmem_written = set()
          self.registers = []
-@@ -222,7 +244,7 @@
+@@ -234,7 +256,7 @@
  class Model:
      def __init__(self, words, dmem=None, delay=1, results=None, profile="nominal", start_pc=0,
                   registers=None, result_bits=0, num_queues=NUM_QUEUES, depth=QUEUE_DEPTH,
@@ -41,7 +41,7 @@
          if delay < 1:
              raise ModelError("readout delay must be at least 1")
          if depth not in QUEUE_DEPTHS:
-@@ -272,6 +294,11 @@
+@@ -284,6 +306,11 @@
          self.stamp_taken = set()
          self.feedback_reads = []
  
@@ -53,7 +53,7 @@
          self.outcome = Outcome()
  
      # Event list, applied at the end of a cycle
-@@ -566,6 +593,12 @@
+@@ -579,6 +606,12 @@
                  self.leave_execute(payload, cycle)
          return applied
  
@@ -66,7 +66,7 @@
      # Queue heads, judged against the feedback file of the previous cycle
      def judge(self, queue_index, cycle):
          queue = self.queues[queue_index]
-@@ -615,6 +648,11 @@
+@@ -629,6 +662,11 @@
          if not play:
              entry.outcome = "dropped"
              return True
@@ -78,7 +78,7 @@
          entry.outcome = "played"
          outcome.played.append((queue_index + 1, cycle, entry.codeword))
          if queue_index + 1 == READOUT_QUEUE and entry.codeword & 0x80:
-@@ -709,6 +747,12 @@
+@@ -723,6 +761,12 @@
          outcome.result_bits = self.result_bits
          outcome.measured = dict(self.result_consumed)
          outcome.played.sort(key=lambda item: (item[1], item[0]))

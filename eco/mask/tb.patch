@@ -234,7 +234,7 @@
    function automatic void check_overdue();
      longint stamp;
      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-@@ -492,20 +687,32 @@
+@@ -504,20 +699,32 @@
      logic [QUBITS-1:0] result_next_value;
      logic [7:0] word;
      cycle++;
@@ -268,7 +268,7 @@
          end else if (word !== last_codeword[queue]) begin
            fail($sformatf("queue %0d codeword changed from %h to %h without a trigger", queue + 1, last_codeword[queue], word));
            last_codeword[queue] = word;
-@@ -530,6 +737,12 @@
+@@ -542,6 +749,12 @@
        if (reset_edges == 0) begin
          expect_on = 0;
          for (int queue = 0; queue < NUM_QUEUES; queue++) last_codeword[queue] = 8'd0;
@@ -281,7 +281,7 @@
          pulse_cycle.delete();
          pulse_qubit.delete();
          pulse_value.delete();
-@@ -768,8 +981,13 @@
+@@ -788,8 +1001,13 @@
          write_word(START_PC, 32'd0);
          arm_case(step_flag);
          start_cycle = cycle;
@@ -296,7 +296,7 @@
        end
  
        STEP_WAIT: begin
-@@ -1698,7 +1916,11 @@
+@@ -1857,7 +2075,11 @@
      expect_word(TIMELINE, 32'd0, "TIMELINE after reset");
      expect_word(RESULTS, 32'd0, "RESULTS after reset");
      expect_word(PENDING, 32'd0, "PENDING after reset");
@@ -309,7 +309,7 @@
        write_word(CTRL + 32'(offset), 32'hFFFF_FFFF);
        expect_word(CTRL + 32'(offset), 32'd0, $sformatf("unused register %h", offset));
      end
-@@ -1871,6 +2093,379 @@
+@@ -2030,6 +2252,379 @@
      if (response != ERROR || response1 != OKAY || second !== 32'h0000_0248) fail("ERROR followed at once by a read");
    endtask
  
@@ -689,9 +689,9 @@
    // Run selection
    task automatic run_test(input string name);
      case (name)
-@@ -1891,6 +2486,7 @@
-       "branch": run_listed("branch,upper_code");
-       "queues": run_listed("queues,count_limit,repeat_stamp,repeat_stamp_masks,late_mix");
+@@ -2056,6 +2651,7 @@
+       "late_reads": run_late_reads();
+       "late_clear": run_late_clear();
        "random": run_listed("random,random_2");
 +      "mask": run_mask();
        default: run_listed(name);
