@@ -252,11 +252,12 @@ count at 65,535                                       stays at 65,535
 ``START_PC`` written while running                    used at the next ``START``
 host IMEM access while running                        ERROR, no effect
 host IMEM access while draining or idle               done
-core reset during a host transfer into the core       the transfer ends with ERROR (two cycles) from the first
+core reset during a host transfer into the core       the transfer ends with ERROR (two cycles) from the second
                                                       ``hclk`` edge after ``rst_n`` falls, or with OKAY where
-                                                      the core had done the access and that edge already saw
-                                                      its acknowledge. An access that the core did before its
-                                                      reset edge stays done, and no other memory word changes
+                                                      the core had done the access and the first edge already
+                                                      saw its acknowledge. An access that the core did before
+                                                      its reset edge stays done, and no other memory word
+                                                      changes
 fabric reset during a host transfer                   the core finishes the access once from its own copy
                                                       if it took the request before ``hresetn`` fell (third
                                                       ``clk`` edge after the request edge); otherwise the

@@ -530,10 +530,11 @@ Core reset alone
   the cycle that ends at the core's reset edge is done, and no other word
   changes.
 * The AHB side takes the fall of ``rst_n`` at the next ``hclk`` edge, with or
-  without ``clk``. From then it ends a transfer into the core that is in
-  flight with an ERROR response, and answers every transfer into the core
-  with ERROR at once while the core is in reset and until its release has crossed to
-  ``hclk``. The core's own
+  without ``clk``, and acts on it from the edge after. It ends a transfer
+  into the core that is in flight then, or whose address phase ends at the
+  first edge, with an ERROR response, and answers every later transfer into
+  the core with ERROR at once while the core is in reset and until its
+  release has crossed to ``hclk``. The core's own
   reset rises at the second ``clk`` edge after ``rst_n``, and the ``hclk``
   side takes it at the second ``hclk`` edge after that. A transfer whose
   address phase ends at that edge still gets ERROR, and the first that is
