@@ -137,6 +137,11 @@ proc balance_clock_leaves {clock window step rounds} {
 # put ahead of the SRAM branch come out again, the last first, while the lead
 # at the slow corner is short of its setting by more than the tolerance. It
 # runs after the branches are balanced, which moves the registers' mean.
+# Balancing only delays early branches, so each pass raises the registers'
+# mean: after three passes the lead read 0.668 ns, over its setting by more
+# than the tolerance. A buffer then goes in ahead of the SRAM branch's root,
+# under the same name as the clock tree stage's, until the lead is back
+# within the tolerance.
 proc mean_clock_arrival {pins clock} {
     set sum 0.0
     set count 0
@@ -155,10 +160,28 @@ proc restore_sram_lead {clock} {
     set register_pins [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] { expr {[get_property $pin lib_pin_name] eq "CLK" ? $pin : [continue]} }]
     set sram_pins [get_pins {*/A_CLK */B_CLK}]
     set removed 0
+    set added 0
     while {1} {
         set lead [expr {[mean_clock_arrival $register_pins $clock] - [mean_clock_arrival $sram_pins $clock]}]
         puts [format "clock balance: SRAM lead %.3f ns at the slow corner" $lead]
-        if {$lead >= $sram_clock_lead - $sram_clock_lead_tolerance} break
+        if {$lead > $sram_clock_lead + $sram_clock_lead_tolerance} {
+            if {$added >= 6} break
+            set index 0
+            while {[$block findInst clk_sram_delay_$index] ne "NULL"} { incr index }
+            # The root, its feed and the stage's delay buffers are kept from the repairs
+            set root [$block findInst clk_sram_root]
+            set feed [[$root findITerm A] getNet]
+            set kept [list [$root isDoNotTouch] [$feed isDoNotTouch]]
+            $root setDoNotTouch 0
+            $feed setDoNotTouch 0
+            delay_tree_cell $root clk_sram_delay_$index
+            $root setDoNotTouch [lindex $kept 0]
+            $feed setDoNotTouch [lindex $kept 1]
+            [$block findInst clk_sram_delay_$index] setDoNotTouch 1
+            incr added
+            continue
+        }
+        if {$added || $lead >= $sram_clock_lead - $sram_clock_lead_tolerance} break
         set delays [lsort -dictionary [lmap inst [$block getInsts] { expr {[string match clk_sram_delay_* [$inst getName]] ? [$inst getName] : [continue]} }]]
         if {![llength $delays]} break
         set inst [$block findInst [lindex $delays end]]
@@ -179,6 +202,6 @@ proc restore_sram_lead {clock} {
         odb::dbNet_destroy $output
         incr removed
     }
-    puts "clock balance: $removed delay buffers taken out ahead of the SRAM branch"
-    return $removed
+    puts "clock balance: $removed delay buffers taken out and $added put in ahead of the SRAM branch"
+    return [expr {$removed + $added}]
 }
