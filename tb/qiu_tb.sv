@@ -138,11 +138,13 @@ module qiu_tb;
 
   // Clocks
   real clk_period_ns = 8.695;
+  bit clk_stopped = 0;
 
+  // clk_stopped holds clk low from its next fall, and clk runs on at the same phase once it clears
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk = 1'b0;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever #(clk_period_ns / 2.0) clk = clk_stopped ? 1'b0 : ~clk;
   end
 
   initial begin
@@ -1301,6 +1303,21 @@ module qiu_tb;
         release_probe(0.4 + 2.4 * step, edge_count, 0, 40 + step);
       end
     end
+
+    // Core reset with clk stopped: the fabric side takes the fall of rst_n without clk and
+    // answers transfers into the core with ERROR at once
+    $display("[%0t] core reset with clk stopped", $time);
+    @(negedge clk);
+    clk_stopped = 1;
+    hclk_cycles(3);
+    rst_n = 1'b0;
+    hclk_cycles(4);
+    bus_post(1, 0, STATUS, 32'd0, 3'd2, CHECK_ERROR_AT_ONCE, 32'd0, "STATUS read with clk stopped and rst_n low");
+    bus_post(1, 1, DMEM_BASE + 32'd96, 32'h5700_0024, 3'd2, CHECK_ERROR_AT_ONCE, 32'd0, "data write with clk stopped and rst_n low");
+    hclk_cycles(2);
+    clk_stopped = 0;
+    core_reset_recover();
+    expect_word(STATUS, STATUS_IDLE, "STATUS after a core reset with clk stopped");
   endtask
 
   // Write, then pull hresetn low a given time after the hclk edge that raises the write's

@@ -8,7 +8,7 @@
  
    localparam logic [31:0] CTRL_START = 32'd1;
    localparam logic [31:0] CTRL_HALT = 32'd2;
-@@ -155,6 +156,27 @@
+@@ -157,6 +158,27 @@
    bit checks_on = 0;
    longint cycle = 0;
  
@@ -36,7 +36,7 @@
    // Bus interconnect: the unit owns hready while it holds the data phase
    logic unit_data_phase = 1'b0;
    logic other_ready = 1'b1;
-@@ -387,6 +409,8 @@
+@@ -389,6 +411,8 @@
    int played [NUM_QUEUES];
    longint first_play [NUM_QUEUES];
    longint last_play [NUM_QUEUES];
@@ -45,7 +45,7 @@
    longint last_stamp_played = -1;
    int mark_queue = -1;
    longint mark_stamp = 0;
-@@ -409,6 +433,8 @@
+@@ -411,6 +435,8 @@
        played[queue] = 0;
        first_play[queue] = -1;
        last_play[queue] = -1;
@@ -54,7 +54,7 @@
      end
      locked = 0;
      prefix_mode = 0;
-@@ -445,10 +471,179 @@
+@@ -447,10 +473,179 @@
      played[queue]++;
      if (first_play[queue] < 0) first_play[queue] = cycle;
      last_play[queue] = cycle;
@@ -234,7 +234,7 @@
    function automatic void check_overdue();
      longint stamp;
      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-@@ -504,20 +699,32 @@
+@@ -506,20 +701,32 @@
      logic [QUBITS-1:0] result_next_value;
      logic [7:0] word;
      cycle++;
@@ -268,7 +268,7 @@
          end else if (word !== last_codeword[queue]) begin
            fail($sformatf("queue %0d codeword changed from %h to %h without a trigger", queue + 1, last_codeword[queue], word));
            last_codeword[queue] = word;
-@@ -542,6 +749,12 @@
+@@ -544,6 +751,12 @@
        if (reset_edges == 0) begin
          expect_on = 0;
          for (int queue = 0; queue < NUM_QUEUES; queue++) last_codeword[queue] = 8'd0;
@@ -281,7 +281,7 @@
          pulse_cycle.delete();
          pulse_qubit.delete();
          pulse_value.delete();
-@@ -788,8 +1001,13 @@
+@@ -790,8 +1003,13 @@
          write_word(START_PC, 32'd0);
          arm_case(step_flag);
          start_cycle = cycle;
@@ -296,7 +296,7 @@
        end
  
        STEP_WAIT: begin
-@@ -1857,7 +2075,11 @@
+@@ -1874,7 +2092,11 @@
      expect_word(TIMELINE, 32'd0, "TIMELINE after reset");
      expect_word(RESULTS, 32'd0, "RESULTS after reset");
      expect_word(PENDING, 32'd0, "PENDING after reset");
@@ -309,7 +309,7 @@
        write_word(CTRL + 32'(offset), 32'hFFFF_FFFF);
        expect_word(CTRL + 32'(offset), 32'd0, $sformatf("unused register %h", offset));
      end
-@@ -2030,6 +2252,379 @@
+@@ -2047,6 +2269,379 @@
      if (response != ERROR || response1 != OKAY || second !== 32'h0000_0248) fail("ERROR followed at once by a read");
    endtask
  
@@ -689,7 +689,7 @@
    // Run selection
    task automatic run_test(input string name);
      case (name)
-@@ -2056,6 +2651,7 @@
+@@ -2073,6 +2668,7 @@
        "late_reads": run_late_reads();
        "late_clear": run_late_clear();
        "random": run_listed("random,random_2");
