@@ -142,10 +142,12 @@ puts "eco: other pins with a new neighbour: [expr {[llength $reordered] ? [join 
 # top row under its new pin, so that the long wire lies ahead of it.
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set port_buffers {}
 foreach port $moved_ports {
     set net [$block findNet $port]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        dict set port_buffers [$inst getName] 1
         $inst setLocation [ord::microns_to_dbu $pin_x_of($port)] [ord::microns_to_dbu [expr {$core_top - $row_height}]]
         $inst setPlacementStatus PLACED
         foreach other [$inst getITerms] {
@@ -162,18 +164,32 @@ foreach corner $corner_names {
     puts [format "eco: moved, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
-# Limit and slew repair is held to the nets that the ECO touched, because
-# the buffering rules would also rebuild signed-off nets elsewhere.
+# Repair is held to the nets that the ECO touched, because the buffering
+# rules would also rebuild signed-off nets elsewhere. Timing repair is held
+# there too: every other net keeps its signed-off routes, but is timed here
+# from the placement, and those estimates read hold misses that the base's
+# extraction does not have (-0.045 ns at an SRAM data input of queue 6 on a
+# base whose extracted hold slack was +0.124 ns), for which the timing
+# repair put 88 hold buffers into signed-off logic and moved 58 cells. The
+# layout is judged on its own extraction after routing below. Cells other
+# than the moved port buffers are held as well, or the repair resizes them.
 set held {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held $net
 }
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [dict exists $port_buffers [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+}
 repair_design
-foreach net $held { $net setDoNotTouch 0 }
 if {[worst_slack -max] < 0} { repair_timing -setup -skip_last_gasp }
 if {[worst_slack -min] < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
+foreach net $held { $net setDoNotTouch 0 }
+foreach inst $held_cells { $inst setDoNotTouch 0 }
 
 # Legalize only new and resized cells
 set locked {}
