@@ -35,7 +35,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
 
 # Build and write the netlist
-synthesize -effort high -stages $stages
+synthesize -effort high -tries 4 -stages $stages
 report_results
 report_estimate
 report_cell_usage > [file rootname $netlist].cells.rpt
