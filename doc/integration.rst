@@ -264,9 +264,10 @@ Balance the registers that face the block's ports to it, not to the ``clk``
 pin.
 
 The 17 SRAM clock pins (``A_CLK`` of each SRAM and ``B_CLK`` of the seven
-two-port queue SRAMs) hang on a separate branch that is set to lead the
-registers' mean by 0.5 ns at the slow corner, which helps both the SRAM read
-paths and the hold of the SRAM inputs. In route 8 the SRAM clocks arrive at
+two-port queue SRAMs) hang on a separate branch that leads the registers'
+mean by about 0.65 ns at the slow corner on the routed layout (0.5 ns before
+the routed balancing), which helps both the SRAM read paths and the hold of
+the SRAM inputs. In route 8 the SRAM clocks arrive at
 1.735 to 1.828 ns at the slow corner, a lead of 0.575 ns, and at 0.796 to
 0.841 ns at the fast corner, a lead of 0.244 ns. Eco 4 has the same leads.
 The lead stays inside the block and needs nothing from you.

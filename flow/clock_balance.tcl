@@ -138,10 +138,10 @@ proc balance_clock_leaves {clock window step rounds} {
 # at the slow corner is short of its setting by more than the tolerance. It
 # runs after the branches are balanced, which moves the registers' mean.
 # Balancing only delays early branches, so each pass raises the registers'
-# mean: after three passes the lead read 0.668 ns, over its setting by more
-# than the tolerance. A buffer then goes in ahead of the SRAM branch's root,
-# under the same name as the clock tree stage's, until the lead is back
-# within the tolerance.
+# mean, by about 0.17 ns in all. The routed lead has a setting of its own
+# (sram_clock_lead_routed), and while the lead is over it by more than the
+# tolerance a buffer goes in ahead of the SRAM branch's root, under the same
+# name as the clock tree stage's.
 proc mean_clock_arrival {pins clock} {
     set sum 0.0
     set count 0
@@ -155,7 +155,7 @@ proc mean_clock_arrival {pins clock} {
     expr {$count ? $sum / $count : 0.0}
 }
 proc restore_sram_lead {clock} {
-    global sram_clock_lead sram_clock_lead_tolerance
+    global sram_clock_lead sram_clock_lead_tolerance sram_clock_lead_routed
     set block [ord::get_db_block]
     set register_pins [lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] { expr {[get_property $pin lib_pin_name] eq "CLK" ? $pin : [continue]} }]
     set sram_pins [get_pins {*/A_CLK */B_CLK}]
@@ -164,7 +164,7 @@ proc restore_sram_lead {clock} {
     while {1} {
         set lead [expr {[mean_clock_arrival $register_pins $clock] - [mean_clock_arrival $sram_pins $clock]}]
         puts [format "clock balance: SRAM lead %.3f ns at the slow corner" $lead]
-        if {$lead > $sram_clock_lead + $sram_clock_lead_tolerance} {
+        if {$lead > $sram_clock_lead_routed + $sram_clock_lead_tolerance} {
             if {$added >= 6} break
             set index 0
             while {[$block findInst clk_sram_delay_$index] ne "NULL"} { incr index }

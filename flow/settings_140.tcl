@@ -25,6 +25,7 @@ set pins_from_base 1
 # lose as much; the tightest, execute into the data SRAM's address, had
 # 1.88 ns with the 0.5 ns lead.
 set sram_clock_lead 0.95
+set sram_clock_lead_routed 0.95
 
 # Placement
 # The grade keeps the placer's timing buffers. Without them its routed

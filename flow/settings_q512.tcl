@@ -27,3 +27,10 @@ set queue_slots {{0 0} {0 1} {1 0} {1 1} {2 1} {3 0} {2 0}}
 set row_min_width 40.0
 # Codeword ports along the east edge from south to north, as in the base
 set codeword_port_order {1 2 3 4 7 5 6}
+
+# SRAM clock lead
+# The derivative keeps a lead of 0.5 ns for the tree and the routed layout:
+# its tree drifts less on the routed layout, and its read and write paths are
+# budgeted at that lead (specification, 512-entry queue derivative).
+set sram_clock_lead 0.5
+set sram_clock_lead_routed 0.5

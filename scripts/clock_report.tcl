@@ -22,9 +22,11 @@ proc limit {name default} { expr {[info exists ::env($name)] && $::env($name) ne
 set skew_limit [limit CLOCK_SKEW_LIMIT 0.3]
 set port_share [limit PORT_SKEW_SHARE 0.02]
 set port_floor [limit PORT_SKEW_FLOOR 0.3]
-# The SRAM lead may stand 0.15 ns either side of the settings' target.
-set lead_low [limit SRAM_LEAD_LOW [expr {$sram_clock_lead - 0.15}]]
-set lead_high [limit SRAM_LEAD_HIGH [expr {$sram_clock_lead + 0.15}]]
+# The SRAM lead may stand 0.15 ns either side of the settings' target for
+# the routed layout.
+set lead_target [expr {[info exists sram_clock_lead_routed] ? $sram_clock_lead_routed : $sram_clock_lead}]
+set lead_low [limit SRAM_LEAD_LOW [expr {$lead_target - 0.15}]]
+set lead_high [limit SRAM_LEAD_HIGH [expr {$lead_target + 0.15}]]
 set failures {}
 
 # Read the arrival of each clock pin
