@@ -265,7 +265,7 @@ pin.
 
 The 17 SRAM clock pins (``A_CLK`` of each SRAM and ``B_CLK`` of the seven
 two-port queue SRAMs) hang on a separate branch that leads the registers'
-mean by about 0.65 ns at the slow corner on the routed layout (0.5 ns before
+mean by 0.6 to 0.9 ns at the slow corner on the routed layout (0.6 ns before
 the routed balancing), which helps both the SRAM read paths and the hold of
 the SRAM inputs. In route 8 the SRAM clocks arrive at
 1.735 to 1.828 ns at the slow corner, a lead of 0.575 ns, and at 0.796 to

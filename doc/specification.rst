@@ -793,7 +793,7 @@ path                               budget
 ================================== ===========================================================
 clock period                       8.695 ns, 8.435 ns after 0.26 ns setup uncertainty
 512 x 64 read into the line buffer 6.7 ns x 1.05 = 7.04 ns, leaving 1.4 ns for setup and wire;
-                                   the SRAM clock about 0.65 ns early adds as much
+                                   the SRAM clock 0.6 to 0.8 ns early adds as much
 256 x 32 read into a register      5.4 ns x 1.05 = 5.67 ns, leaving 2.8 ns
 AHB address decode to hreadyout    20 ns - 9 ns input delay - 0.26 ns = 10.74 ns
 measurement input register         8.435 ns - 3.48 ns = 4.96 ns (4.09 ns after the ECO)
@@ -812,15 +812,15 @@ Clocking
 channel of queue 5 to a split just north of the die centre, which falls on
 queue 5. There the tree divides into a register root and an SRAM root. The
 SRAM clock pins hang on a branch whose insertion delay the clock tree stage
-sets 0.5 ns below the registers' on estimated wires, which helps the SRAM
+sets 0.6 ns below the registers' on estimated wires, which helps the SRAM
 read paths and the SRAM input hold together. The routed balancing below
-delays early register branches, which raises the registers' mean by about
-0.17 ns, and the routed lead is set at 0.65 ns: a buffer goes in ahead of the
-SRAM branch while it is over 0.73 ns, and the clock report takes 0.50 to
-0.80 ns. The longer lead needs fewer hold cells at the SRAM inputs and leaves
-the reads more setup for the sizing recovery, and the paths into the SRAMs
-lose as much. The 140 MHz grade sets 0.95 ns for both, and the 512-entry
-derivative 0.5 ns for both. The tree uses ``buf_2`` to ``buf_8`` and aims at a slew of 0.18 ns
+delays early register branches, which raises the registers' mean by up to
+0.17 ns. The routed lead has a setting of its own, 0.75 ns: a buffer goes in
+ahead of the SRAM branch while the lead is over 0.83 ns, and the clock report
+takes 0.60 to 0.90 ns. The longer lead needs fewer hold cells at the SRAM
+inputs and leaves the reads more setup for the sizing recovery, and the
+paths into the SRAMs lose as much. The 140 MHz grade sets 0.95 ns for both,
+and the 512-entry derivative 0.5 ns for both. The tree uses ``buf_2`` to ``buf_8`` and aims at a slew of 0.18 ns
 at the slow corner, about 0.10 ns at the typical one, under sign-off's
 0.15 ns. It leaves out ``buf_16``, whose internal power cost 0.6 mW on the
 ungated branches of release 1.2.

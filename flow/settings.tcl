@@ -143,18 +143,18 @@ set clock_max_skew 0.15
 # typical corner reads about 115 ps, under sign-off's 150 ps.
 set clock_max_slew 0.18
 # SRAM clock pins lead the registers' mean arrival by this much at the slow
-# corner, which helps the SRAM read paths and the hold of SRAM inputs.
+# corner on the clock tree stage's estimated wires, which helps the SRAM read
+# paths and the hold of SRAM inputs.
 set sram_clock_lead 0.6
 set sram_clock_lead_tolerance 0.08
 # The routed layout's lead, which the clock report takes within 0.15 ns. The
 # routed balancing delays early register branches, which raises the
-# registers' mean by about 0.17 ns, so the tree's 0.5 ns comes out at about
-# 0.67 ns. That longer lead needs fewer hold cells at the SRAM inputs and
-# leaves more setup on the SRAM reads for the sizing recovery: on the mended
-# RTL, buffers that took the routed lead back to 0.5 ns cost 14,000 um2 of
-# standard cells and 0.1 mW. The paths into the SRAMs lose as much as the
-# reads gain. A buffer goes in ahead of the SRAM branch only while the routed
-# lead is over this by more than the tolerance.
+# registers' mean by up to 0.17 ns. The longer lead needs fewer hold cells at
+# the SRAM inputs and leaves more setup on the SRAM reads for the sizing
+# recovery: on the mended RTL the SRAM input hold cells took 5,899 um2 at a
+# routed lead of 0.51 ns and 2,223 um2 at 0.69 ns. The paths into the SRAMs
+# lose as much as the reads gain. A buffer goes in ahead of the SRAM branch
+# only while the routed lead is over this by more than the tolerance.
 set sram_clock_lead_routed 0.75
 set clock_delay_cell sg13g2_buf_2
 # On the routed layout, branches that lead the latest register by more than
