@@ -27,9 +27,9 @@ except = [
     "cw_codeword[36]", "cw_codeword[37]", "cw_codeword[38]", "cw_codeword[39]", "cw_trigger[4]",
     "cw_codeword[40]", "cw_codeword[41]", "cw_codeword[42]", "cw_codeword[43]",
     "cw_codeword[44]", "cw_codeword[45]", "cw_codeword[46]", "cw_codeword[47]", "cw_trigger[5]",
-    "output29239", "output29240", "output29241", "output29242", "output29243", "output29244",
-    "output29245", "output29246", "output29248", "output29249", "output29250", "output29251",
-    "output29252", "output29253", "output29254", "output29255", "output29274", "output29275",
+    "output29416", "output29417", "output29418", "output29419", "output29420", "output29421",
+    "output29422", "output29423", "output29425", "output29426", "output29427", "output29428",
+    "output29429", "output29430", "output29431", "output29432", "output29451", "output29452",
     "rst_n",
 ]
 reason = "the revised top-level floorplan moves codeword ports 5 and 6 from the east edge to the north edge west of the PLL keep-out, so their eighteen pins move, and so do the eighteen output buffers that drive them, which now stand in the top row beside the new pins. rst_n keeps its place, but the moved pins now come before it on the north edge, which changes its order"
