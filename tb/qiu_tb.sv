@@ -139,13 +139,30 @@ module qiu_tb;
   // Clocks
   real clk_period_ns = 8.695;
   bit clk_stopped = 0;
+  realtime clk_stretch = 0.0;
 
-  // clk_stopped holds clk low from its next fall, and clk runs on at the same phase once it clears
+  // clk_stopped holds clk low from its next fall, and clk runs on at the same phase once it
+  // clears. clk_stretch lengthens the next low phase once, which moves every later clk edge
+  // against hclk; it is set only while the unit is idle.
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk = 1'b0;
-    forever #(clk_period_ns / 2.0) clk = clk_stopped ? 1'b0 : ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (!clk && clk_stretch > 0.0) begin
+        #(clk_stretch);
+        clk_stretch = 0.0;
+      end
+      clk = clk_stopped ? 1'b0 : ~clk;
+    end
   end
+
+  // Move clk against hclk by a share of its period, with the unit idle
+  task automatic shift_clk_phase(input real share);
+    clk_stretch = share * clk_period_ns;
+    wait (clk_stretch == 0.0);
+    @(posedge clk);
+  endtask
 
   initial begin
     hclk = 1'b0;
@@ -1756,9 +1773,9 @@ module qiu_tb;
   // LATE read at the end of each cycle around the drops of late_reads: every read must give
   // the count after a whole cycle, as the case's late_cycle lines give it. Each run aims one
   // read, at the first cycle not read yet that the run's clock phase can reach. The cycles
-  // are counted from the first with a drop. START is done at an hclk edge, so some cycles of
-  // one program are out of reach at every phase; late_reads_2 moves the drops by a round of
-  // its loop, and the two cases together must read every cycle.
+  // are counted from the first with a drop. Each run moves clk against hclk before its START,
+  // since a START at an hclk edge leaves some cycles out of reach at one phase; late_reads_2
+  // also moves the drops by a round of its loop. The two cases together must read every cycle.
   task automatic run_late_reads();
     localparam int FIRST = -2;
     localparam int LAST = 12;
@@ -1779,8 +1796,8 @@ module qiu_tb;
       end
       first_cycle = late_step_cycle[0];
       for (runs = 0; runs < 20 && done.num() < LAST - FIRST + 1; runs++) begin
-        // START at another phase of the two clocks in each of ten runs (20 ns is 2.3 clk cycles)
-        hclk_cycles(runs % 10);
+        // START at another phase of the two clocks in each run, in steps of 0.618 clk periods
+        shift_clk_phase(0.618 * (runs + 1) - $floor(0.618 * (runs + 1)));
         start_case(0);
         wait_locked();
         aimed = 0;
@@ -1804,8 +1821,9 @@ module qiu_tb;
   endtask
 
   // STICKY clear of 7 done at the end of the last drop's cycle of late_clear, which must keep
-  // LATE set, and at the end of the cycle after it, which must clear it. Each takes runs until
-  // the clock phase lets the write be aimed.
+  // LATE set, and at the end of the cycle after it, which must clear it. Each takes runs, at
+  // other phases of the two clocks, until the write can be aimed; late_clear_2 moves the drops
+  // by four cycles for the cycles that no phase reaches in late_clear.
   task automatic run_late_clear();
     longint last;
     bit aimed;
@@ -1813,42 +1831,46 @@ module qiu_tb;
     logic [31:0] data;
     logic [31:0] expected;
     int response;
-    load_case("late_clear", 0);
-    if (late_step_cycle.size() == 0) begin
-      fail("late_clear: the case gives no late_cycle lines");
-      return;
-    end
-    last = late_step_cycle[late_step_cycle.size() - 1];
+    string name;
     for (int after = 0; after <= 1; after++) begin
       aimed = 0;
-      for (runs = 0; runs < 10 && !aimed; runs++) begin
-        hclk_cycles(runs % 10);
-        start_case(0);
-        has_sticky = 0;
-        wait_locked();
-        // The aim itself: a TIMELINE read aimed at the end of a cycle must give its timeline
-        for (longint probe = 48; probe <= 56 && !aimed; probe++) begin
-          aimed_access(0, TIMELINE, 32'd0, probe, aimed, data, response);
-          if (aimed && (response != OKAY || data !== 32'(probe)))
-            fail($sformatf("late_clear: TIMELINE read aimed at the end of timeline %0d gave %0d", probe, data));
+      for (int variant = 0; variant < 2 && !aimed; variant++) begin
+        name = variant == 0 ? "late_clear" : "late_clear_2";
+        load_case(name, 0);
+        if (late_step_cycle.size() == 0) begin
+          fail($sformatf("%s: the case gives no late_cycle lines", name));
+          return;
         end
-        if (!aimed) fail("late_clear: no TIMELINE read could be aimed between timelines 48 and 56");
-        hclk_cycles(8);
-        aimed_access(1, STICKY, 32'd7, last + after, aimed, data, response);
-        if (aimed) begin
-          expected = after == 0 ? 32'd1 : 32'd0;
-          if (response != OKAY) fail("late_clear: STICKY write ended with an error");
-          read_word(STICKY, data);
-          if (data !== expected)
-            fail($sformatf("late_clear: STICKY %h after a clear at the end of timeline %0d, %s the last drop's cycle, expected %h",
-                           data, last + after, after == 0 ? "which ends" : "one after", expected));
-          else
-            $display("[%0t] late_clear: STICKY %h after a clear at the end of timeline %0d", $time, data, last + after);
+        last = late_step_cycle[late_step_cycle.size() - 1];
+        for (runs = 0; runs < 10 && !aimed; runs++) begin
+          shift_clk_phase(0.618 * (runs + 1) - $floor(0.618 * (runs + 1)));
+          start_case(0);
+          has_sticky = 0;
+          wait_locked();
+          // The aim itself: a TIMELINE read aimed at the end of a cycle must give its timeline
+          for (longint probe = 48; probe <= 56 && !aimed; probe++) begin
+            aimed_access(0, TIMELINE, 32'd0, probe, aimed, data, response);
+            if (aimed && (response != OKAY || data !== 32'(probe)))
+              fail($sformatf("%s: TIMELINE read aimed at the end of timeline %0d gave %0d", name, probe, data));
+          end
+          if (!aimed) fail($sformatf("%s: no TIMELINE read could be aimed between timelines 48 and 56", name));
+          hclk_cycles(8);
+          aimed_access(1, STICKY, 32'd7, last + after, aimed, data, response);
+          if (aimed) begin
+            expected = after == 0 ? 32'd1 : 32'd0;
+            if (response != OKAY) fail($sformatf("%s: STICKY write ended with an error", name));
+            read_word(STICKY, data);
+            if (data !== expected)
+              fail($sformatf("%s: STICKY %h after a clear at the end of timeline %0d, %s the last drop's cycle, expected %h",
+                             name, data, last + after, after == 0 ? "which ends" : "one after", expected));
+            else
+              $display("[%0t] %s: STICKY %h after a clear at the end of timeline %0d", $time, name, data, last + after);
+          end
+          wait_idle();
+          finish_case(1);
         end
-        wait_idle();
-        finish_case(1);
       end
-      if (!aimed) fail($sformatf("late_clear: no run let the STICKY write be aimed at the end of timeline %0d", last + after));
+      if (!aimed) fail($sformatf("late_clear: no run let the STICKY write be aimed at the end of the last drop's cycle%s", after ? " + 1" : ""));
     end
   endtask
 

@@ -746,17 +746,20 @@ def late_prologue(case, rounds=16):
 
 
 # Late entries at the heads and repeated stamps on the write bus in one cycle
-def case_late_reads(name="late_reads", rounds=16):
+def case_late_reads(name="late_reads", delay=False):
     case = Case(name, 1, [
         "After a loop to about timeline 100, two codewords far behind the timeline for every queue",
         "(dropped at the heads, seven a cycle) and ten repeats of the second's stamp (dropped on",
         "the write bus, seven a cycle, the first in the cycle of the second's head drops). The",
         "bench reads LATE at the end of each cycle around the drops; every read must give the",
         "count after a whole cycle (late_cycle lines: timeline of a cycle with drops, count after it).",
-        "late_reads_2 has one more round of the loop, which moves the drops against the host clock.",
+        "late_reads_2 has four nops ahead of the codewords, which move the drops by four cycles.",
     ])
     case.late_cycles = True
-    late_prologue(case, rounds)
+    late_prologue(case)
+    if delay:
+        for _ in range(4):
+            case.emit("nop")
     case.qcw(0x01, ALL_QUEUES, 1)
     case.qcw(0x02, ALL_QUEUES, 1)
     for index in range(10):
@@ -766,15 +769,19 @@ def case_late_reads(name="late_reads", rounds=16):
 
 
 # A STICKY clear in the cycle of the last of a run of repeated stamps
-def case_late_clear():
-    case = Case("late_clear", 1, [
+def case_late_clear(name="late_clear", delay=False):
+    case = Case(name, 1, [
         "After a loop to about timeline 100, a codeword for queue 1 far behind the timeline and",
         "twelve repeats of its stamp, dropped on the write bus one a cycle, then a codeword that",
         "plays at 248. The bench clears STICKY with the register write at the end of the last",
         "drop's cycle (LATE must stay set) and of the cycle after it (LATE must clear).",
+        "late_clear_2 has four nops ahead of the codewords, which move the drops by four cycles.",
     ])
     case.late_cycles = True
     late_prologue(case)
+    if delay:
+        for _ in range(4):
+            case.emit("nop")
     case.qwait(8)
     case.qcw(0x01, [1], 0)
     for index in range(12):
@@ -1487,8 +1494,9 @@ CASES = {
     "repeat_stamp": case_repeat_stamp,
     "repeat_stamp_masks": case_repeat_stamp_masks,
     "late_reads": case_late_reads,
-    "late_reads_2": lambda: case_late_reads("late_reads_2", 17),
+    "late_reads_2": lambda: case_late_reads("late_reads_2", True),
     "late_clear": case_late_clear,
+    "late_clear_2": lambda: case_late_clear("late_clear_2", True),
     "late_store": case_late_store,
     "store_burst": case_store_burst,
     "early_result": case_early_result,

@@ -8,7 +8,7 @@
  
    localparam logic [31:0] CTRL_START = 32'd1;
    localparam logic [31:0] CTRL_HALT = 32'd2;
-@@ -157,6 +158,27 @@
+@@ -174,6 +175,27 @@
    bit checks_on = 0;
    longint cycle = 0;
  
@@ -36,7 +36,7 @@
    // Bus interconnect: the unit owns hready while it holds the data phase
    logic unit_data_phase = 1'b0;
    logic other_ready = 1'b1;
-@@ -389,6 +411,8 @@
+@@ -406,6 +428,8 @@
    int played [NUM_QUEUES];
    longint first_play [NUM_QUEUES];
    longint last_play [NUM_QUEUES];
@@ -45,7 +45,7 @@
    longint last_stamp_played = -1;
    int mark_queue = -1;
    longint mark_stamp = 0;
-@@ -411,6 +435,8 @@
+@@ -428,6 +452,8 @@
        played[queue] = 0;
        first_play[queue] = -1;
        last_play[queue] = -1;
@@ -54,7 +54,7 @@
      end
      locked = 0;
      prefix_mode = 0;
-@@ -447,10 +473,179 @@
+@@ -464,10 +490,179 @@
      played[queue]++;
      if (first_play[queue] < 0) first_play[queue] = cycle;
      last_play[queue] = cycle;
@@ -234,7 +234,7 @@
    function automatic void check_overdue();
      longint stamp;
      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-@@ -506,20 +701,32 @@
+@@ -523,20 +718,32 @@
      logic [QUBITS-1:0] result_next_value;
      logic [7:0] word;
      cycle++;
@@ -268,7 +268,7 @@
          end else if (word !== last_codeword[queue]) begin
            fail($sformatf("queue %0d codeword changed from %h to %h without a trigger", queue + 1, last_codeword[queue], word));
            last_codeword[queue] = word;
-@@ -544,6 +751,12 @@
+@@ -561,6 +768,12 @@
        if (reset_edges == 0) begin
          expect_on = 0;
          for (int queue = 0; queue < NUM_QUEUES; queue++) last_codeword[queue] = 8'd0;
@@ -281,7 +281,7 @@
          pulse_cycle.delete();
          pulse_qubit.delete();
          pulse_value.delete();
-@@ -790,8 +1003,13 @@
+@@ -807,8 +1020,13 @@
          write_word(START_PC, 32'd0);
          arm_case(step_flag);
          start_cycle = cycle;
@@ -296,7 +296,7 @@
        end
  
        STEP_WAIT: begin
-@@ -1874,7 +2092,11 @@
+@@ -1896,7 +2114,11 @@
      expect_word(TIMELINE, 32'd0, "TIMELINE after reset");
      expect_word(RESULTS, 32'd0, "RESULTS after reset");
      expect_word(PENDING, 32'd0, "PENDING after reset");
@@ -309,7 +309,7 @@
        write_word(CTRL + 32'(offset), 32'hFFFF_FFFF);
        expect_word(CTRL + 32'(offset), 32'd0, $sformatf("unused register %h", offset));
      end
-@@ -2047,6 +2269,379 @@
+@@ -2069,6 +2291,379 @@
      if (response != ERROR || response1 != OKAY || second !== 32'h0000_0248) fail("ERROR followed at once by a read");
    endtask
  
@@ -689,7 +689,7 @@
    // Run selection
    task automatic run_test(input string name);
      case (name)
-@@ -2073,6 +2668,7 @@
+@@ -2095,6 +2690,7 @@
        "late_reads": run_late_reads();
        "late_clear": run_late_clear();
        "random": run_listed("random,random_2");
