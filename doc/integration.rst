@@ -235,31 +235,32 @@ itself.
 
 The figures below are from the clock report of the routed layout, with
 extracted parasitics and the functional constraints. The base figures come
-from route 8 and the ECO figures from eco 4 in the run table (*Runs*). The
+from route 9 and the ECO figures from eco 5 in the run table (*Runs*),
+the layouts of release 1.5. The
 ECO left the tree as it was, and so did the metal revisions. They count from the input of the ``sg13g2_buf_4``
 that the block's constraints put in front of each clock pin.
 
 ======== ===== ====== =================================== =========
 Revision Clock Corner Insertion delay, min / mean / max   Skew
 ======== ===== ====== =================================== =========
-base     clk   slow   2.308 / 2.375 / 2.444 ns            0.135 ns
-base     clk   fast   1.002 / 1.063 / 1.194 ns            0.191 ns
-base     hclk  slow   0.658 / 0.705 / 0.720 ns            0.062 ns
-base     hclk  fast   0.278 / 0.304 / 0.313 ns            0.035 ns
-ECO      clk   slow   2.313 / 2.379 / 2.448 ns            0.135 ns
-ECO      clk   fast   1.004 / 1.065 / 1.195 ns            0.191 ns
-ECO      hclk  slow   0.658 / 0.705 / 0.720 ns            0.062 ns
-ECO      hclk  fast   0.278 / 0.304 / 0.313 ns            0.035 ns
+base     clk   slow   2.353 / 2.423 / 2.520 ns            0.167 ns
+base     clk   fast   1.017 / 1.081 / 1.144 ns            0.127 ns
+base     hclk  slow   0.662 / 0.711 / 0.719 ns            0.057 ns
+base     hclk  fast   0.282 / 0.307 / 0.312 ns            0.030 ns
+ECO      clk   slow   2.358 / 2.428 / 2.525 ns            0.167 ns
+ECO      clk   fast   1.019 / 1.083 / 1.146 ns            0.127 ns
+ECO      hclk  slow   0.662 / 0.711 / 0.719 ns            0.057 ns
+ECO      hclk  fast   0.282 / 0.307 / 0.312 ns            0.030 ns
 ======== ===== ====== =================================== =========
 
 The registers at the measurement and codeword ports are clocked within
-0.062 ns of the ``clk`` mean at the slow corner and within 0.129 ns at the
-fast one. The AHB port registers are within 0.039 ns and 0.020 ns of the
+0.065 ns of the ``clk`` mean at the slow corner and within 0.041 ns at the
+fast one. The AHB port registers are within 0.033 ns and 0.019 ns of the
 ``hclk`` mean. Release 1.2's base had a mean ``clk`` insertion delay of
 2.138 ns at the slow corner and 1.022 ns at the fast one in this report.
-The routed repair of release 1.3 balances the tree's early branches, which
-moved the mean by +0.237 ns and +0.041 ns, so take the figures above and
-the SDC views' values for your tree, not release 1.2's. The port budgets count from the mean insertion delay.
+The routed repair balances the tree's early branches, which moved the mean
+to the figures above, so take them and the SDC views' values for your tree,
+not release 1.2's. The port budgets count from the mean insertion delay.
 Balance the registers that face the block's ports to it, not to the ``clk``
 pin.
 
@@ -267,9 +268,10 @@ The 17 SRAM clock pins (``A_CLK`` of each SRAM and ``B_CLK`` of the seven
 two-port queue SRAMs) hang on a separate branch that leads the registers'
 mean by 0.6 to 0.9 ns at the slow corner on the routed layout (0.6 ns before
 the routed balancing), which helps both the SRAM read paths and the hold of
-the SRAM inputs. In route 8 the SRAM clocks arrive at
-1.735 to 1.828 ns at the slow corner, a lead of 0.575 ns, and at 0.796 to
-0.841 ns at the fast corner, a lead of 0.244 ns. Eco 4 has the same leads.
+the SRAM inputs. In route 9 the SRAM clocks arrive at
+1.735 to 1.821 ns at the slow corner, a lead of 0.632 ns, and at 0.789 to
+0.833 ns at the fast corner, a lead of 0.268 ns. Eco 5 has leads of 0.631
+and 0.267 ns.
 The lead stays inside the block and needs nothing from you.
 
 Resets

@@ -77,6 +77,17 @@ rel 1.4     all, release mode   +0.671   0.00     +0.062    0        0         5
 rel 1.4.1   all, release mode   +0.671   0.00     +0.062    0        0         525,779    ``release_1_4_1.rst``
 check 1.4.1 floorplan checks     --       --       --        --       --        --         ``spare_reach.rst``
 trial       all, release mode   +1.000   0.00     +0.070    0        0         520,950    ``release_trial.rst``
+trial 22    GDS, whole sign-off +0.629   0.00     +0.096    0        0         535,041    ``release_1_5.rst``
+trial 23    GDS, flow           --       --       --        0        --        534,870    ``release_1_5.rst``
+trial 24    GDS, flow           --       --       --        0        --        531,280    ``release_1_5.rst``
+trial 25    GDS, flow           --       --       --        0        --        533,460    ``release_1_5.rst``
+trial 26    GDS, flow           --       --       --        0        --        526,420    ``release_1_5.rst``
+route 9     GDS, whole sign-off +0.793   0.00     +0.099    0        0         525,637    ``release_1_5.rst``
+eco 5       ECO, partial        +0.793   0.00     +0.099    0        --        525,637    ``release_1_5.rst``
+g140 10     GDS, partial        +0.341   0.00     +0.099    0        --        521,096    ``release_1_5.rst``
+metal 7     GDS, partial        +0.393   0.00     +0.100    0        --        525,637    ``release_1_5.rst``
+q512 4      GDS, partial        +0.604   0.00     +0.095    0        --        534,355    ``release_1_5.rst``
+rel 1.5     all, release mode   +0.793   0.00     +0.099    0        0         525,637    ``release_1_5.rst``
 =========== =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -162,5 +173,16 @@ gives the base's figures, and ``release_1_4.rst`` the others. Rel 1.4.1
 repeats it with the testbench and antenna deck of that release, on layouts
 equal to release 1.4's.
 
+The trial row without a number is the release-mode trial of ``488dd08``
+(``release_trial.rst``). Trials 22 to 26 and route 9 are the base laid out
+from the RTL of ``49d04c2``, on the way to the SRAM clock lead and area of
+release 1.5; trial 22 had a whole sign-off, not in release mode, which
+failed only its goals, and trials 23 to 26 are judged by the clock report
+and sign-off's placement check. Route 9 had a whole sign-off, not in release
+mode, and eco 5, g140 10, metal 7 and q512 4, on route 9's flow, were
+recorded from the checks that give the recorded figures; their hold figure
+is the fast corner's in the functional mode. Rel 1.5 is release 1.5, every
+check on all six levels from a clean clone (``release_1_5.rst``).
+
 ``releases.rst`` lists what each release closed, from release 1.0 to
-release 1.4.1, newest first.
+release 1.5, newest first.

@@ -135,6 +135,40 @@ With the repair in place, ``make metal`` gave the same ``final.def``,
 ``final.v`` and ``final.spares`` for both revisions as release 1.2, byte
 for byte, since neither needed a diode.
 
+Metal 7
+-------
+
+Metal 7 is ``make metal`` on route 9 and on eco 5, the layouts of release
+1.5 (``release_1_5.rst``). Since ``488dd08`` each mask bit's read-back gate
+is an ``a21oi`` (B1 tied low) or ``o21ai`` (A2 tied low) spare in its bit's
+write group, beside its mask register, so that only the trigger gate needs a
+long wire; before, the read-back took NAND spares wherever the decode left
+one, and the host's clusters ran out of ``buf_4`` repeaters. Both revisions
+took the same spares and wires.
+
+============================== ==================== ====================
+figure                         ``qiu_metal``        ``qiu_eco_metal``
+============================== ==================== ====================
+spares used                    88 (61 gates, 27     88 (61 gates, 27
+                               repeaters)           repeaters)
+cells added, removed, moved,   0                    0
+resized
+nets changed                   171                  171
+router violations              0                    0
+antenna violations on the      0                    0
+changed nets
+slew, capacitance and fanout   0                    0
+violations on the changed nets
+setup, slow corner, final      +0.391 ns            +0.391 ns
+hold, fast corner, final       +0.100 ns            +0.100 ns
+setup, sign-off                +0.393 ns            +0.393 ns
+============================== ==================== ====================
+
+The setup and hold figures are the flow's on its extraction, and the last
+row is sign-off's in the release run. The two revisions' netlists prove
+equal, and the base's and ``qiu_metal``'s differ (``make metal-equiv``,
+``make metal-equiv-bad``).
+
 Not checked here
 ----------------
 

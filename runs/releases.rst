@@ -7,6 +7,31 @@ this file. Each release below lists what it closed, newest first. What
 stays open is listed under Open items in the README at the root of the
 repository.
 
+Release 1.5
+-----------
+
+Release 1.5 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of ``67ae540`` (``release_1_5.rst``, ``excerpts/release_1_5.txt``). It laid
+every level out again from synthesis and gave SIGNOFF PASS for all six
+levels, every goal met and every recorded figure. Closed with it:
+
+* a repeated stamp in a queue is dropped when it is written, so a late
+  drop never delays the entries behind it, and a dense stream behind two
+  entries with one stamp plays one a cycle (``repeat_stamp``,
+  ``repeat_stamp_masks``, ``late_mix``)
+* each reset reaches the other domain's registers and the SRAM pins only
+  at a clock edge: a transfer cut by a core reset ends with ERROR and no
+  effect, a fabric reset repeats no host access, and a core reset changes
+  no other memory word (``reset_race``, and the core reset with ``clk``
+  stopped in ``reset_core``)
+* a repeated stamp counts with the head drops of its cycle, so every
+  ``LATE`` read gives a whole cycle's count and a ``STICKY`` clear in the
+  cycle of a repeated stamp keeps ``LATE`` (``late_reads``, ``late_clear``)
+* the SRAM clock lead of every routed layout lies within the clock
+  report's window around the level's setting
+* the interface and specification give the host port's ERROR after a core
+  reset from the second ``hclk`` edge, as the design does
+
 Release 1.4.1
 -------------
 
