@@ -234,35 +234,44 @@ AHB half of the host bridge. The block crosses between the two clocks
 itself.
 
 The figures below are from the clock report of the routed layout, with
-extracted parasitics and the functional constraints. The base figures come
-from route 9 and the ECO figures from eco 5 in the run table (*Runs*),
-the layouts of release 1.5. The
-ECO left the tree as it was, and so did the metal revisions. They count from the input of the ``sg13g2_buf_4``
-that the block's constraints put in front of each clock pin.
+extracted parasitics and the functional constraints, on the layouts of
+release 1.5 in the run table (*Runs*): route 9 for the base, eco 5 for the
+ECO revision and metal 7 for the two metal revisions. The ECO left the tree
+as it was, and so did the metal changes, though the metal revisions'
+extracted figures differ from their start revisions' by up to 0.008 ns.
+The figures count from the input of the ``sg13g2_buf_4`` that the block's
+constraints put in front of each clock pin.
 
-======== ===== ====== =================================== =========
-Revision Clock Corner Insertion delay, min / mean / max   Skew
-======== ===== ====== =================================== =========
-base     clk   slow   2.353 / 2.423 / 2.520 ns            0.167 ns
-base     clk   fast   1.017 / 1.081 / 1.144 ns            0.127 ns
-base     hclk  slow   0.662 / 0.711 / 0.719 ns            0.057 ns
-base     hclk  fast   0.282 / 0.307 / 0.312 ns            0.030 ns
-ECO      clk   slow   2.358 / 2.428 / 2.525 ns            0.167 ns
-ECO      clk   fast   1.019 / 1.083 / 1.146 ns            0.127 ns
-ECO      hclk  slow   0.662 / 0.711 / 0.719 ns            0.057 ns
-ECO      hclk  fast   0.282 / 0.307 / 0.312 ns            0.030 ns
-======== ===== ====== =================================== =========
+=========== ===== ====== =================================== =========
+Revision    Clock Corner Insertion delay, min / mean / max   Skew
+=========== ===== ====== =================================== =========
+base        clk   slow   2.353 / 2.423 / 2.520 ns            0.167 ns
+base        clk   fast   1.017 / 1.081 / 1.144 ns            0.127 ns
+base        hclk  slow   0.662 / 0.711 / 0.719 ns            0.057 ns
+base        hclk  fast   0.282 / 0.307 / 0.312 ns            0.030 ns
+ECO         clk   slow   2.358 / 2.428 / 2.525 ns            0.167 ns
+ECO         clk   fast   1.019 / 1.083 / 1.146 ns            0.127 ns
+ECO         hclk  slow   0.662 / 0.711 / 0.719 ns            0.057 ns
+ECO         hclk  fast   0.282 / 0.307 / 0.312 ns            0.030 ns
+base metal  clk   slow   2.354 / 2.427 / 2.525 ns            0.171 ns
+base metal  clk   fast   1.017 / 1.083 / 1.146 ns            0.129 ns
+base metal  hclk  slow   0.666 / 0.712 / 0.720 ns            0.055 ns
+base metal  hclk  fast   0.284 / 0.308 / 0.312 ns            0.029 ns
+ECO metal   clk   slow   2.359 / 2.432 / 2.530 ns            0.171 ns
+ECO metal   clk   fast   1.019 / 1.085 / 1.148 ns            0.129 ns
+ECO metal   hclk  slow   0.666 / 0.712 / 0.720 ns            0.055 ns
+ECO metal   hclk  fast   0.284 / 0.308 / 0.312 ns            0.029 ns
+=========== ===== ====== =================================== =========
 
 The registers at the measurement and codeword ports are clocked within
 0.065 ns of the ``clk`` mean at the slow corner and within 0.041 ns at the
-fast one. The AHB port registers are within 0.033 ns and 0.019 ns of the
-``hclk`` mean. Release 1.2's base had a mean ``clk`` insertion delay of
-2.138 ns at the slow corner and 1.022 ns at the fast one in this report.
-The routed repair balances the tree's early branches, which moved the mean
-to the figures above, so take them and the SDC views' values for your tree,
-not release 1.2's. The port budgets count from the mean insertion delay.
-Balance the registers that face the block's ports to it, not to the ``clk``
-pin.
+fast one in the base and ECO revisions, and within 0.068 ns and 0.042 ns in
+the metal revisions. The AHB port registers are within 0.033 ns and
+0.019 ns of the ``hclk`` mean (0.026 ns and 0.017 ns in the metal
+revisions). The routed repair balances the tree's early branches, which
+sets the mean, so take the figures above and the SDC views' values for your
+tree. The port budgets count from the mean insertion delay. Balance the
+registers that face the block's ports to it, not to the ``clk`` pin.
 
 The 17 SRAM clock pins (``A_CLK`` of each SRAM and ``B_CLK`` of the seven
 two-port queue SRAMs) hang on a separate branch that leads the registers'
@@ -271,7 +280,7 @@ the routed balancing), which helps both the SRAM read paths and the hold of
 the SRAM inputs. In route 9 the SRAM clocks arrive at
 1.735 to 1.821 ns at the slow corner, a lead of 0.632 ns, and at 0.789 to
 0.833 ns at the fast corner, a lead of 0.268 ns. Eco 5 has leads of 0.631
-and 0.267 ns.
+and 0.267 ns, and both metal revisions 0.633 and 0.268 ns.
 The lead stays inside the block and needs nothing from you.
 
 Resets
@@ -319,23 +328,25 @@ Scan
 The block has full scan with eight chains, stitched by location after
 placement. Chains 0 to 6 hold ``clk`` flops and chain 7 ``hclk`` flops, so
 no chain crosses a clock domain and none needs a lockup latch. The lengths
-are those of the stitch in route 8, with the spare flops in them. The ECO
-and metal revisions have the same chains.
+are those of the stitch in route 9, with the spare flops in them. The ECO
+and metal revisions have the same chains, and the 140 MHz grade's chains
+have the same lengths. The 512-entry derivative's are longer
+(`512-entry queue derivative`_).
 
 ===== ======== ===== ================ =================
 Chain Clock    Flops Input            Output
 ===== ======== ===== ================ =================
-0     ``clk``  685   ``scan_in[0]``   ``scan_out[0]``
-1     ``clk``  686   ``scan_in[1]``   ``scan_out[1]``
-2     ``clk``  686   ``scan_in[2]``   ``scan_out[2]``
-3     ``clk``  686   ``scan_in[3]``   ``scan_out[3]``
-4     ``clk``  686   ``scan_in[4]``   ``scan_out[4]``
-5     ``clk``  686   ``scan_in[5]``   ``scan_out[5]``
-6     ``clk``  686   ``scan_in[6]``   ``scan_out[6]``
+0     ``clk``  687   ``scan_in[0]``   ``scan_out[0]``
+1     ``clk``  688   ``scan_in[1]``   ``scan_out[1]``
+2     ``clk``  688   ``scan_in[2]``   ``scan_out[2]``
+3     ``clk``  688   ``scan_in[3]``   ``scan_out[3]``
+4     ``clk``  688   ``scan_in[4]``   ``scan_out[4]``
+5     ``clk``  688   ``scan_in[5]``   ``scan_out[5]``
+6     ``clk``  688   ``scan_in[6]``   ``scan_out[6]``
 7     ``hclk`` 95    ``scan_in[7]``   ``scan_out[7]``
 ===== ======== ===== ================ =================
 
-The chains hold 4,896 flops in all, 134 of them spares. A spare flop holds
+The chains hold 4,910 flops in all, 134 of them spares. A spare flop holds
 0 from reset on, and the metal revisions' mask register sits on seven of
 them. ``scan_en`` is the shift enable and the
 test enable of all clock gates, and ``scan_mode`` bypasses the reset
@@ -347,7 +358,7 @@ For scan shift, the tester must:
 * set ``scan_mode`` and ``scan_en`` to 1
 * hold ``rst_n`` and ``hresetn`` high, because with ``scan_mode`` at 1 they
   clear the flops directly
-* run ``clk`` and ``hclk`` at 25 MHz (40 ns), for 686 cycles a load, of
+* run ``clk`` and ``hclk`` at 25 MHz (40 ns), for 688 cycles a load, of
   which chain 7 uses the last 95
 * drive ``scan_in`` and sample ``scan_out`` within the shift budget of 20 ns
   each way, counted from the mean clock arrival
@@ -355,8 +366,8 @@ For scan shift, the tester must:
 The constraints of each mode hold ``scan_en`` and ``scan_mode`` constant,
 and their changes are not timed. Change them while the clocks are stopped.
 Sign-off timed shift on every revision at both corners, and a shift
-simulation through each chain passed on the final netlists of route 8,
-eco 4, g140 9 and both metal revisions (metal 6) in release 1.3.
+simulation through each chain passed on the final netlists of route 9,
+eco 5, g140 10, both metal revisions (metal 7) and q512 4 in release 1.5.
 
 Power
 -----
@@ -378,9 +389,11 @@ are taken from the final DEF and are the same in both revisions.
 ==== ====== ======================== ========================
 Net  Straps Centres, x (um)          Extent, y (um)
 ==== ====== ======================== ========================
-VDD  22     95.76 to 1683.36         22.46 to 1448.37
+VDD  22     95.76 to 1683.36         22.46 to 1447.96 or
+                                     1448.37
 VDD  6      1758.96 to 2136.96       22.46 to 1023.13
-VSS  23     57.96 to 1721.16         22.05 to 1447.96
+VSS  23     57.96 to 1721.16         22.05 or 22.46 to
+                                     1447.96
 VSS  6      1796.76 to 2174.76       22.46 to 1023.13
 VSS  3      1444.84                  22.05 to 166.95, 233.73
                                      to 386.19, 672.21 to
@@ -407,22 +420,22 @@ ends on the block's edges: at its south end (y 22.46 um) and at its north
 end (about y 1448 um). The twelve straps that stop at the keep-out, at
 y 1023.13 um, are fed at their south end only, and so is the short ``VSS``
 piece at the south edge. With that feed, the static drop inside the block is
-0.077% (0.92 mV) on ``VDD`` and 0.097% (1.17 mV) on ``VSS`` at the
-workload's 13.87 mW (route 8). Your grid must feed each strap at least
+0.073% (0.88 mV) on ``VDD`` and 0.120% (1.44 mV) on ``VSS`` at the
+workload's 13.96 mW (route 9). Your grid must feed each strap at least
 that well, for example by a TopMetal2 ring or straps along the block's north
 and south edges, or by TopMetal2 straps that cross the block, and must
 itself drop no more than 3% less the block's figure between the pads and
 the straps.
 
-Sign-off's power check put the block at 13.87 mW on the testbench's workload
-at the typical corner (route 8), 16.35 mW for the 140 MHz grade (g140 9).
-Release 1.2 had 15.59 mW and 18.26 mW.
+Sign-off's power check put the block at 13.96 mW on the testbench's workload
+at the typical corner (route 9), 13.98 mW for the metal revisions (metal 7)
+and 16.09 mW for the 140 MHz grade (g140 10).
 
 Decoupling
 ~~~~~~~~~~
 
-The block holds 22,575 ``sg13g2_decap_8`` and 2,257 ``sg13g2_decap_4``
-cells (route 8), about 842 pF between ``VDD`` and ``VSS`` at the typical corner. That
+The block holds 22,544 ``sg13g2_decap_8`` and 2,318 ``sg13g2_decap_4``
+cells (route 9), about 842 pF between ``VDD`` and ``VSS`` at the typical corner. That
 is ten times the capacitance that switches in a cycle at the workload's
 power (14 mW at 1.2 V and 115 MHz gives 85 pF). The cells went into the
 free row space before detailed routing, so the router worked around them.
@@ -465,40 +478,41 @@ The shift budgets are converted in the same way.
 
 ``make views`` measures L on the routed layout with the views' own
 extraction and with no driver on the clock pins, because your tree drives
-them. It is therefore not the mean of the clock table above: 2.424 ns and
-1.008 ns for ``clk``, 0.666 ns and 0.282 ns for ``hclk``, at the slow and the
-fast corner (route 8, release 1.3). Release 1.2 had 2.139 ns and 0.970 ns
-for ``clk``. Each SDC view gives its values in its header. In the
-functional mode this gives:
+them. It is therefore not the mean of the clock table above: 2.479 ns and
+1.025 ns for ``clk``, 0.657 ns and 0.282 ns for ``hclk``, at the slow and the
+fast corner (route 9, release 1.5), and 2.484 ns and 1.026 ns for ``clk`` in
+the ECO revision (eco 5). Each SDC view gives its values in its header. In
+the functional mode this gives:
 
 ======================== =========== ============ ===========
 Delay at the port        Base (ns)   ECO (ns)     Clock
 ======================== =========== ============ ===========
-``meas_*`` input, max    5.904       6.778        clk
-``meas_*`` input, min    1.008       1.010        clk
-``cw_*`` output, max     1.486       2.352        clk
-``cw_*`` output, min     -1.008      -1.010       clk
-AHB input, max           9.666       9.666        hclk
+``meas_*`` input, max    5.959       6.834        clk
+``meas_*`` input, min    1.025       1.026        clk
+``cw_*`` output, max     1.431       2.296        clk
+``cw_*`` output, min     -1.025      -1.026       clk
+AHB input, max           9.658       9.658        hclk
 AHB input, min           0.282       0.282        hclk
-AHB output, max          8.334       8.334        hclk
+AHB output, max          8.342       8.342        hclk
 AHB output, min          -0.282      -0.282       hclk
 ======================== =========== ============ ===========
 
 A Liberty model fits its revision when the ``meas_*`` setup time plus the
 input delay at the port, and the ``cw_*`` clock-to-output time plus the
 output delay at the port, each stay within the period less the setup
-uncertainty (8.435 ns). That allows at most 2.531 ns of setup and 6.949 ns
-of clock-to-output in the base revision, and 1.657 ns and 6.083 ns in the
-ECO revision. ``make check-views`` read these figures from the slow models
-of route 8 and eco 4 in release 1.3. The metal revisions' models differ
-from their start revisions' by 0.005 ns at most. The clock-to-output times include the 5% late derate,
-which the model writer leaves out of those arcs.
+uncertainty (8.435 ns). That allows at most 2.476 ns of setup and 7.004 ns
+of clock-to-output in the base revision, and 1.601 ns and 6.139 ns in the
+ECO revision. ``make check-views`` read the figures below from the slow
+models of route 9 and eco 5 in release 1.5. The metal revisions' largest
+setup and clock-to-output times differ from their start revisions' by
+0.003 ns at most, and their margins by 0.002 ns. The clock-to-output times
+include the 5% late derate, which the model writer leaves out of those arcs.
 
 ======== ============= ========= ======================= =========
 Revision largest setup margin    largest clock-to-output margin
 ======== ============= ========= ======================= =========
-base     -0.881 ns     3.412 ns  4.591 ns                2.358 ns
-ECO      -0.885 ns     2.542 ns  4.736 ns                1.347 ns
+base     -0.227 ns     2.703 ns  4.783 ns                2.221 ns
+ECO      -0.232 ns     1.832 ns  4.788 ns                1.351 ns
 ======== ============= ========= ======================= =========
 
 140 MHz grade
@@ -525,30 +539,34 @@ Figure                         base                         140 MHz grade
 ============================== ============================ ============================
 ``clk`` period                 8.695 ns                     7.142 ns
 crossing and ``rst_n`` bound   8.0 ns                       7.0 ns
-``clk`` insertion, slow        2.308 / 2.375 / 2.444 ns     2.546 / 2.621 / 2.699 ns
-``clk`` insertion, fast        1.002 / 1.063 / 1.194 ns     1.121 / 1.171 / 1.242 ns
-``clk`` skew, slow / fast      0.135 / 0.191 ns             0.153 / 0.121 ns
-port registers from the mean,  0.062 ns                     0.067 ns
+``clk`` insertion, slow        2.353 / 2.423 / 2.520 ns     2.561 / 2.631 / 2.695 ns
+``clk`` insertion, fast        1.017 / 1.081 / 1.144 ns     1.127 / 1.170 / 1.206 ns
+``clk`` skew, slow / fast      0.167 / 0.127 ns             0.135 / 0.079 ns
+port registers from the mean,  0.065 ns                     0.051 ns
 slow
-SRAM clock lead, slow / fast   0.575 / 0.244 ns             0.879 / 0.391 ns
-L of the SDC views, ``clk``,   2.424 / 1.008 ns             2.676 / 1.113 ns
+SRAM clock lead, slow / fast   0.632 / 0.268 ns             0.927 / 0.369 ns
+L of the SDC views, ``clk``,   2.479 / 1.025 ns             2.679 / 1.114 ns
 slow / fast
-``meas_*`` input at the port,  5.904 / 1.008 ns             6.156 / 1.113 ns
+``meas_*`` input at the port,  5.959 / 1.025 ns             6.159 / 1.114 ns
 max / min
-``cw_*`` output at the port,   1.486 / -1.008 ns            1.234 / -1.113 ns
+``cw_*`` output at the port,   1.431 / -1.025 ns            1.231 / -1.114 ns
 max / min
-slow model's setup margin      3.412 ns                     1.230 ns
-slow model's clock-to-output   2.358 ns                     0.952 ns
+slow model's setup margin      2.703 ns                     1.199 ns
+slow model's clock-to-output   2.221 ns                     0.774 ns
 margin
-worst setup, sign-off          +0.671 ns                    +0.464 ns
-worst hold, sign-off           +0.062 ns                    +0.085 ns
+power on the workload          13.96 mW                     16.09 mW
+worst setup, sign-off          +0.793 ns                    +0.341 ns
+worst hold, sign-off           +0.099 ns                    +0.099 ns
 ============================== ============================ ============================
 
-The insertion figures are the clock report's, min / mean / max, on route 8
-and on g140 9 (*Runs*). The grade's register tree runs later because its
-SRAM branch leads by about 0.95 ns in place of 0.5 ns, for the SRAM read
-paths at the shorter period; the SRAM clock pins themselves arrive at
-1.674 to 1.777 ns at the slow corner. ``hclk`` is as in the base. Balance the
+Every figure is that of route 9 and of g140 10 (*Runs*), the layouts of
+release 1.5. The insertion figures are the clock report's, min / mean /
+max, and the setup and hold sign-off's, at the slow and the fast corner. The
+grade's register tree runs later because its SRAM branch is set to lead by
+0.95 ns in place of the base's 0.6 ns (0.75 ns on the routed layout), for
+the SRAM read paths at the shorter period; the SRAM clock pins themselves
+arrive at 1.598 to 1.833 ns at the slow corner. ``hclk`` arrives at 0.656 to
+0.689 ns at the slow corner (0.662 to 0.719 ns in the base). Balance the
 registers that face the grade's ports to its own mean, and take its SDC
 views, whose port delays count from it. The margins of the slow model are
 against the grade's period less the setup uncertainty, 6.882 ns.
@@ -558,8 +576,8 @@ against the grade's period less the setup uncertainty, 6.882 ns.
 
 ``qiu_q512`` is the base with 512 entries in each of its seven timing
 queues, so that a program can write up to 512 codewords a queue ahead of the
-timeline. Its ports, their budgets, clocks, resets, scan, supplies and
-registers are the base's (*Interface of the quantum instruction unit*), but
+timeline. Its ports, their budgets, clocks, resets, scan ports, supplies
+and registers are the base's (*Interface of the quantum instruction unit*), but
 its seven 512 x 32 queue SRAMs need a larger outline, so it is a block of its
 own with its own footprint and pins, and does not take the base's place on
 the chip. There is no I/O ECO or metal revision of it. ``make views`` writes
@@ -630,29 +648,38 @@ Figure                         base                         512-entry derivative
 die                            2203.20 x 1470.42 um         2485.44 x 1659.42 um
 keep-out                       440.65 um square             497.09 um square
 queue entries                  256                          512
-``clk`` insertion, slow        2.308 / 2.375 / 2.444 ns     2.626 / 2.698 / 2.773 ns
-``clk`` insertion, fast        1.002 / 1.063 / 1.194 ns     1.162 / 1.227 / 1.280 ns
-``clk`` skew, slow / fast      0.135 / 0.191 ns             0.147 / 0.118 ns
-SRAM clock lead, slow / fast   0.575 / 0.244 ns             0.513 / 0.244 ns
-L of the SDC views, ``clk``,   2.424 / 1.008 ns             2.765 / 1.163 ns
+scan chains 0 to 6, flops      687, then 688 each           692 or 693 each
+scan chain 7, flops            95                           95
+scan flops, spares among them  4,910, 134                   4,943, 146
+shift cycles a load            688                          693
+``clk`` insertion, slow        2.353 / 2.423 / 2.520 ns     2.669 / 2.739 / 2.809 ns
+``clk`` insertion, fast        1.017 / 1.081 / 1.144 ns     1.144 / 1.209 / 1.277 ns
+``clk`` skew, slow / fast      0.167 / 0.127 ns             0.141 / 0.133 ns
+SRAM clock lead, slow / fast   0.632 / 0.268 ns             0.548 / 0.240 ns
+L of the SDC views, ``clk``,   2.479 / 1.025 ns             2.812 / 1.145 ns
 slow / fast
-``meas_*`` input at the port,  5.904 / 1.008 ns             6.245 / 1.163 ns
+``meas_*`` input at the port,  5.959 / 1.025 ns             6.292 / 1.145 ns
 max / min
-``cw_*`` output at the port,   1.486 / -1.008 ns            1.145 / -1.163 ns
+``cw_*`` output at the port,   1.431 / -1.025 ns            1.098 / -1.145 ns
 max / min
-slow model's setup margin      3.412 ns                     2.917 ns
-slow model's clock-to-output   2.358 ns                     1.743 ns
+slow model's setup margin      2.703 ns                     2.921 ns
+slow model's clock-to-output   2.221 ns                     1.901 ns
 margin
-static drop, worst rail        0.097%                       0.082%
-power on the workload          13.871 mW                    14.197 mW
-worst setup, sign-off          +0.671 ns                    +0.697 ns
-worst hold, sign-off           +0.062 ns                    +0.090 ns
+static drop, worst rail        0.120%                       0.089%
+power on the workload          13.96 mW                     14.71 mW
+worst setup, sign-off          +0.793 ns                    +0.604 ns
+worst hold, sign-off           +0.099 ns                    +0.095 ns
 ============================== ============================ ============================
 
-The insertion figures are the clock report's, min / mean / max, on route 8
-and on q512 3 (*Runs*). The derivative's registers are clocked about
-0.34 ns later than the base's, because its trunk from ``clk`` to the split
-is 1,489 um with seven buffers against 1,245 um with six. Balance the
+Every figure is that of route 9 and of q512 4 (*Runs*), the layouts of
+release 1.5. The insertion figures are the clock report's, min / mean /
+max, and the setup and hold sign-off's, at the slow and the fast corner.
+The derivative's registers are clocked about 0.32 ns later than the
+base's, because its trunk from ``clk`` to the split is 1,489 um with seven
+buffers against 1,245 um with six. Its scan chains are stitched by location
+as the base's, chain 7 on ``hclk`` and the others on ``clk``, and hold 33
+more flops: three more pointer and count bits in each of the seven queues
+and 12 more spare flops. Balance the
 registers that face its ports to its own mean, and take its SDC views, whose
 port delays count from it.
 
@@ -674,8 +701,8 @@ revision, with spare cells that every layout carries. No cell was added,
 removed, moved or resized, so the base layers, the fill, the clock tree,
 the pins and the outline are those of the start revision, and a chip
 whose base layers are those of the start revision takes the metal revision
-with new metal masks. The change took 82 spares (58 gates and 24 buffers as
-repeaters) and rewired 162 nets (metal 6). Their wires differ from the start
+with new metal masks. The change took 88 spares (61 gates and 27 buffers as
+repeaters) and rewired 171 nets (metal 7). Their wires differ from the start
 revision's on Metal1 to Metal5 and Via1 to Via4. The layers below Metal1,
 TopVia1, TopMetal1 and TopMetal2 are the start revision's.
 
@@ -691,11 +718,10 @@ clock arrival.
 What was not checked
 --------------------
 
-Every level passed sign-off in release 1.4 and again in release 1.4.1 on
-the same layouts: both revisions (route 8 and eco 4), the 140 MHz grade
-(g140 9), both metal revisions (metal 6) and the 512-entry derivative
-(q512 3). These things were not checked, or were
-checked only in part:
+Every level passed sign-off in release 1.5 on its delivered layout: both
+revisions (route 9 and eco 5), the 140 MHz grade (g140 10), both metal
+revisions (metal 7) and the 512-entry derivative (q512 4). These things
+were not checked, or were checked only in part:
 
 * DRC did not run the density rules, and the GDS holds no metal or active
   fill. Your fill must cover the block.
@@ -708,11 +734,12 @@ checked only in part:
   the 512 x 64 SRAM gives its data outputs a capacitance limit that no wire
   meets. The flow buffers all 128 outputs, and its report still shows the
   limit broken, which sign-off does not judge.
-* The worst hold slack in sign-off is +0.062 ns at the fast corner in scan
-  shift in the base, ECO and metal revisions and +0.085 ns in the grade,
+* The worst hold slack in sign-off is +0.099 ns at the fast corner in both
+  modes in the base and ECO revisions, +0.100 ns in the metal revisions,
+  +0.099 ns in the grade's functional mode and +0.095 ns in the derivative,
   over the +0.03 ns that the hold floors keep (*Specification*, Hold
-  floors). No flat timing
-  of the chip with the block's netlist and parasitics was run.
+  floors). No flat timing of the chip with the block's netlist and
+  parasitics was run.
 * The static drop was not analysed with your grid and pads. The block's
   figure rests on the feed given under `Static IR drop`_.
 * Antennas were checked inside the block only, by the router and by the

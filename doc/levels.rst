@@ -8,8 +8,9 @@ a shorter clock period, and the 512-entry derivative is a larger block with
 its own outline. All six gave SIGNOFF PASS in release 1.5
 (``runs/release_1_5.rst``), which laid every level out again from the
 mended RTL, with every figure as recorded by route 9, eco 5, g140 10,
-metal 7 and q512 4. The placed utilization and the spare reach of each
-layout are the floorplan check's in that release run. The
+metal 7 and q512 4. The placed utilization of each layout is the floorplan
+check's, and its spare reach the routed layout's check, in that release
+run. The
 base's targets and results are in the README (``README.rst``, Targets and
 results). Every layout of the base's outline carries 1,174 spare cells in
 65 clusters (*Specification*, Spare cells). The cell count of each level is
@@ -148,7 +149,7 @@ static IR drop                    3% per rail                0.089% (0.120%)    
                                                              (sign-off)
 spare cells                       reach 150 um from planned  71 clusters, farthest sample      ``make check-final``
                                   points, 160 um from the    149.8 um from a planned point,
-                                  middle of placed clusters  152.7 um from a placed cluster
+                                  middle of placed clusters  152.6 um from a placed cluster
                                                              (150.0 um, 151.3 um)
 DRC and LVS                       no marker                  none, with the extra rules        sign-off ``drc``, lvs
 ================================= ========================== ================================= ================================

@@ -604,11 +604,10 @@ up to whole rows, so the die is 2,203.20 x 1,470.42 um, 1.498:1. The keep-out is
 blocked for placement, routing and the grid.
 
 The quarter was the estimate at the RTL freeze, and the outline stays as it
-was sized from it. On the routed base of release 1.3 (route 8) the
-standard cells take 525,779 um2, 1.35 times the synthesized area, of which
-the spare cells are 18,770 um2, and cells and macros fill 53.3% of the core
-less the keep-out (52.7% without the spares). Release 1.2's route 7 had
-567,862 um2 and 54.8%.
+was sized from it. On the routed base of release 1.5 (route 9) the
+standard cells take 525,637 um2, 1.35 times the synthesized area of
+389,259 um2, of which the spare cells are 18,770 um2, and cells and macros
+fill 53.3% of the core less the keep-out (52.7% without the spares).
 
 The 52% is thus the figure that the outline is sized for, and the layout's
 own figure moves with each run, since placement, repair and the clock tree
@@ -718,11 +717,11 @@ hclk_flop   sg13g2_sdfrbpq_1   2            D low, only in the two clusters
                                             nearest the ``hclk`` pin
 =========== ================== ============ ===================================
 
-That is 1,174 cells, 4.4% of the 26,648 other cells of the placed base, and
-18,770 um\ :sup:`2`, which raises the placed utilization by 0.6 points. The
-count is over the first estimate of about 2% (500 to 600 cells). The reach
-rule sets the number of clusters, since the macros cut the standard-cell
-area into channels that need clusters of their own.
+That is 1,174 cells, 4.3% of the 27,191 other cells of the routed base
+(route 9), and 18,770 um\ :sup:`2`, which raises the placed utilization by
+0.6 points. The count is over the first estimate of about 2% (500 to 600
+cells). The reach rule sets the number of clusters, since the macros cut
+the standard-cell area into channels that need clusters of their own.
 
 The flop is the one that the scan swap makes for nearly every register. The
 buffer is the smallest that drives 500 um of wire (0.087 pF at 0.173 fF/um,
@@ -770,9 +769,10 @@ The reach of 150 um is the planned points'. Legalization moves a cluster's
 cells among the placed cells, so their middle stands a few microns off the
 planned point and reaches a sample that much further, and the placed reach
 is judged at 150 um plus the 10 um that the middle may move. In the
-layouts of release 1.4.1 the middles stand up to 7.2 um off their points on
-the base, 6.8 um on the grade and 9.1 um on the derivative, and the placed
-reach is 151.3 um, 152.2 um and 152.7 um (*Runs*, check 1.4.1).
+layouts of release 1.5 (route 9, g140 10 and q512 4, by ``make
+check-final``) the middles stand up to 6.8 um off their points on the base
+and the grade and 8.3 um on the derivative, and the placed reach is
+151.3 um, 152.3 um and 152.6 um.
 
 Every spare must also lie within 30 um of its cluster's point. The cells
 and their count by kind must be as listed and as the settings give them,
@@ -855,11 +855,12 @@ extracts the routed layout with sign-off's extractor and reads sign-off's
 corners, so its hold can be compared with sign-off's on one layout. On
 route 7 of release 1.2 the two agreed within 0.002 ns at the fast corner in
 both modes (functional +0.158 against +0.157 ns, scan shift +0.159 against
-+0.159 ns). On the balanced layouts of this release they agreed within
++0.159 ns). On the balanced layouts of release 1.3 they agreed within
 0.005 ns in the functional mode. In scan shift, sign-off times the
 ``scan_in`` ports from the register nearest the mean clock arrival, which
 the balancing moves, and read up to 0.022 ns less than the flow there. The
-floors follow from these figures:
+floors follow from these figures. On route 9 of release 1.5 the flow and
+sign-off both read +0.099 ns at the fast corner in both modes.
 
 ======================================= ======== ======== ============
 item                                    func     shift    repair aims
@@ -908,13 +909,14 @@ three words of 9 bits, one a queue, 7 7 small               7 wide
 a word and a constant, and the rest   small                 small
 ===================================== ===================== =====================
 
-In the base grade the longest path runs from the instruction register
-through the ALU's ripple-like carry into the fixed-function result, 42 cells
-with +1.136 ns at the slow corner, so wider networks would buy nothing but
-area. At 7.142 ns such chains would be short, so the grade's synthesis
-builds twenty sums with wide networks for 0.3% more synthesized cell area, and the same
-path has 28 cells and +0.63 ns (both figures from the routed layouts with
-extracted wires, base route 5 and grade run 6).
+The forms were chosen on the routed layouts of base route 5 and grade run
+6, with extracted wires. In the base grade the longest path ran from the
+instruction register through the ALU's ripple-like carry into the
+fixed-function result, 42 cells with +1.136 ns at the slow corner, so wider
+networks would buy nothing but area. At 7.142 ns such chains would be
+short, so the grade's synthesis builds twenty sums with wide networks for
+0.3% more synthesized cell area, and the same path had 28 cells and
++0.63 ns.
 
 In the 140 MHz grade the instruction SRAMs' read into the line buffer binds:
 6.76 ns from the SRAM clock to the data at the slow corner, with the
@@ -1003,8 +1005,9 @@ south side to pin 6, so the codeword pins keep the base's order 1 2 3 4 7 5
 where a cluster fits.
 
 The fetch register of each queue stands at its macro's pins, and with the
-0.5 ns SRAM clock lead the read keeps +1.19 to +1.51 ns on the
-routed layout (*Runs*, q512 3).
+0.5 ns SRAM clock lead the read keeps +1.50 to +1.56 ns at the slow corner
+on the routed layout of release 1.5 (*Runs*, q512 4), in the flow's timing
+with extracted wires.
 
 Power grid
 ~~~~~~~~~~
