@@ -8,13 +8,10 @@ instruction unit* (section Codeword port mask) and *Interface of the quantum
 instruction unit* (sections Host port and Codeword port mask) specify it.
 
 The mask is never applied to ``rtl/``, ``model/`` and ``tb/`` themselves, so
-that make still rebuilds the released layouts from them. Release 1.4 changed
-all three for the queue depth (the define of ``30463e7`` in ``rtl/``) and for
-the testbench's depth case and reset edges, and the patches were rebased on
-the changed files (*Design review*, T-5). The released levels rebuilt from
-them gave final DEFs equal to release 1.3's byte for byte
-(``runs/release_1_4.rst``). The mask is kept here as three patches, which
-make applies to copies in ``build/metal``:
+that make still rebuilds the released layouts from them. When one of the
+three changes, the patches are rebased on the changed files (*Design
+review*, T-5), and make applies them with no fuzz and no offset. The mask is kept here as three patches, which make applies to
+copies in ``build/metal``:
 
 ================= ============================ ================================================
 patch             copies                       change
