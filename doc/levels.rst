@@ -32,7 +32,7 @@ target                            specification              measured           
 port 5 and 6 pins                 north edge, west of PLL    x 1701.12 to 1717.44 um on top    ``make eco-check``
 output and input budgets          4.78 ns out, 4.35 ns in    setup slack +0.793 ns             ECO sign-off ``slack``
 instances changed                 at most 800                18 moved, none added or resized   ``make eco-check``
-clock tree                        identical to the base      1,329 cells, same places, sinks   ``make eco-check``
+clock tree                        identical to the base      1,197 cells, same places, sinks   ``make eco-check``
 equivalence                       equal to the base netlist  proved                            ``make eco-equiv``
 ================================= ========================== ================================= ================================
 
