@@ -88,6 +88,7 @@ g140 10     GDS, partial        +0.341   0.00     +0.099    0        --        5
 metal 7     GDS, partial        +0.393   0.00     +0.100    0        --        525,637    ``release_1_5.rst``
 q512 4      GDS, partial        +0.604   0.00     +0.095    0        --        534,355    ``release_1_5.rst``
 rel 1.5     all, release mode   +0.793   0.00     +0.099    0        0         525,637    ``release_1_5.rst``
+drc 1.5     extra DRC rules      --       --       --        --       0         --         ``extra_rules.rst``
 =========== =================== ======== ======== ========= ======== ========= ========== ==============================
 
 The hold figure of place 2 is taken before the clock tree, with ideal
@@ -182,7 +183,10 @@ and sign-off's placement check. Route 9 had a whole sign-off, not in release
 mode, and eco 5, g140 10, metal 7 and q512 4, on route 9's flow, were
 recorded from the checks that give the recorded figures; their hold figure
 is the fast corner's in the functional mode. Rel 1.5 is release 1.5, every
-check on all six levels from a clean clone (``release_1_5.rst``).
+check on all six levels from a clean clone (``release_1_5.rst``). Drc 1.5
+ran sign-off's DRC check alone, with the kit's extra rules, on the GDS of
+all six levels of release 1.5, and the kit's antenna deck on the four that
+the release run does not give it (``extra_rules.rst``).
 
 ``releases.rst`` lists what each release closed, from release 1.0 to
 release 1.5, newest first.
